@@ -37,8 +37,9 @@ Plan review
        allocator (no input VC granted more flits than its record holds, no
        output VC used without a credit) and in the input unit (no grant to an
        empty VC, no write into a full one). ``+test=latency``: a one-flit
-       packet alone, a one-credit output, the allocator bound, and every
-       flit at exactly +9. Planned: placed and routed timing of the loop at
+       packet alone, a one-credit output, the allocator bound on every
+       output with body flits, and every flit at exactly +9, also with all
+       inputs sending at once. Planned: placed and routed timing of the loop at
        SS. The allocator timed alone gives 919 ps logic-only, WNS -15.7 ps
        (specification, Allocator loop).
    * - R2
@@ -87,7 +88,9 @@ Plan review
        their enables from the ring and the group mask. Gates below the root
        take the internal scan enable.
      - RTL assertion in the clock root that at most one group gate is open
-       while the internal scan enable is high. Planned: netlist scan shift
+       while the internal scan enable is high. ``+test=test_mode`` checks
+       that each group's link outputs change only at its own shift edges and
+       that a group masked out holds them. Planned: netlist scan shift
        simulation that checks each group's flops move once in four ``clk``
        cycles and in group order, and the shift IR script on the same
        activity.
@@ -159,9 +162,10 @@ near 8% of full load, the SLVT share and the cell ceilings.
 Two of these do not hold in the design as built. The top synthesizes to
 58,865 cells against its ceiling of 24,000, because the single-cycle loop
 needs per-flit request records that the plan did not count. Throughput on
-uniform random traffic is 0.711 against 0.8. The credit loop costs little
-there, and the shortfall comes from head-of-line blocking and the
-wavefront's matching (specification, Budgets).
+uniform random traffic was 0.711 against 0.8. The credit loop costs little
+there, and the shortfall came from head-of-line blocking and the
+wavefront's matching. Case A1 below removes most of the head-of-line
+blocking, and the figure is now 0.768 at depth 6 (specification, Budgets).
 
 Second review
 -------------
@@ -190,9 +194,10 @@ the units concerned now exists.
        outputs are quiet with all credits back and no owner, for 16 cycles
        in a row, which covers grants in flight.
      - ``+test=disable`` (R4), which ends with a credit audit after the
-       groups restart. Planned: a directed case that disables the ports
-       while the downstream link layer still holds credits, and checks that
-       the group keeps running until they are back.
+       groups restart. Its first case disables groups 0 to 2 with work left
+       (credits held downstream, a buffered flit, an open packet) and checks
+       with dropped flits and ``GROUP_STATUS`` that each group runs until
+       the work is done and 16 cycles after its last output activity.
    * - S2
      - high
      - The change between shift and capture was untimed. ``scan_en`` fell
@@ -245,3 +250,43 @@ the units concerned now exists.
        into the specification (Two-cycle allocator) in case it is needed.
      - Nothing while the fallback is not built. If it is built, the
        allocator pipeline model must first be run with its two-cycle timing.
+
+Architecture changes
+--------------------
+
+Changes to the architecture after the plan are entered here with the case
+that called for them, in the same form. They have not yet been through a
+review by readers outside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix and status
+     - Covered by
+   * - A1
+     - high
+     - Uniform random traffic with all ports loaded gave 0.711 flits per
+       port per cycle at ``VC_DEPTH`` 6 against the required 0.8. Every
+       minimal hop was class 0, so a transit input had only VCs 0 and 1 for
+       minimal packets. Two FIFO queues per input left heads blocked behind
+       flits for busy outputs.
+     - A minimal hop may take any of the four downstream VCs. A detour hop
+       keeps class 0 and the hop after a detour class 1, which keeps the
+       channel dependency graph free of cycles (specification, VC classes
+       and deadlock). The hop travels in the route code of the request, and
+       only ``route_compute`` changes in the tile. Status: in the RTL, 0.754
+       at depth 5 and 0.768 at depth 6, still short of 0.8. No matching
+       improvement that we measured fits the allocator loop (run record
+       Throughput on uniform random traffic).
+     - The link model with the new rule finds no error, and its variants
+       with every hop in class 0 and with any VC on a detour hop deadlock
+       (Protocol models). The bench checks the VC of every head against
+       the table of allowed VCs (interface, VC classes) and sends on any
+       input VC. ``+test=routing`` starts with a directed case per kind of
+       hop: minimal hops take VC 2 and 3 while VCs 0 and 1 have no credit, a
+       hop after a detour takes VC 2 while VC 0 is free, and a detour hop
+       waits for a credit on VC 0 or 1. ``+test=uniform`` gives 0.7745.

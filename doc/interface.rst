@@ -266,19 +266,55 @@ set forbids a second detour in that dimension.
 VC classes
 ~~~~~~~~~~
 
-VCs 0 and 1 form class 0 and VCs 2 and 3 class 1. A packet's class on its
-next link is the value of the detour bit of that link's dimension as the
-packet arrived: class 0 for the first hop in a dimension and class 1 for the
-hop after a detour. On ejection ports 14 and 15 any of the four VCs may be
-used. Classes only rise within a dimension and X links wait for Y links, never
-the reverse, so the channel dependency graph has no cycle.
+VCs 0 and 1 form class 0 and VCs 2 and 3 class 1. The downstream VCs that a
+head may take on its next link depend on the kind of hop it makes there.
+The router decides the hop when the head arrives, from the head's detour
+bits as it arrived and the detour decision above, and the allowed VCs
+follow from the hop alone:
+
+.. list-table:: Downstream VCs a head may take
+   :header-rows: 1
+
+   * - Hop
+     - Condition
+     - Allowed VCs
+   * - minimal
+     - the output is the minimal X or Y port and the detour bit of its
+       dimension was clear on arrival
+     - 0, 1, 2, 3
+   * - detour
+     - the router sends the head to an intermediate router and sets the
+       dimension's detour bit
+     - 0, 1
+   * - after a detour
+     - the detour bit of the output's dimension was set on arrival (the
+       output is then always the minimal one)
+     - 2, 3
+   * - ejection
+     - output 14 or 15
+     - 0, 1, 2, 3
+
+For example, at router (3, 5) a head for (6, 2) that arrives with both
+detour bits clear leaves on X port 5. If that port is not congested the hop
+is minimal and any VC may be used. If it is congested and adaptive routing
+is on, the head leaves on the port of an intermediate router with
+``detour_x`` set and must take VC 0 or 1. At the intermediate router the
+head arrives with ``detour_x`` set, so its hop to router x = 6 must take VC 2
+or 3. Its Y hop is again minimal or a detour, judged by ``detour_y``.
+
+A terminal may set detour bits in the heads it injects. Such a head is
+treated as above, so a set bit gives class 1 on that dimension's hop. Since
+neighbouring routers follow the same rule, a packet may arrive on any of
+the four VCs of any input. The rule keeps the network free of deadlock,
+because every wait goes up the order X class 0, X class 1, Y class 0, Y
+class 1, ejection (the specification gives the argument).
 
 VC allocation
 ~~~~~~~~~~~~~
 
 The downstream VC of a packet is chosen when its head is granted: the lowest
-numbered VC of the packet's class (any VC on ports 14 and 15) that no packet
-owns and that has at least one credit. The packet owns that VC from its head
+numbered of the VCs that its hop allows (table above) that no packet owns
+and that has at least one credit. The packet owns that VC from its head
 until its tail is granted. A head waits while no such VC exists. Body and
 tail flits wait for a credit on the owned VC. Flits of packets from one
 input to one output may be interleaved on different downstream VCs.
@@ -290,8 +326,9 @@ Every cycle the allocator grants at most one flit to each output and at most
 one flit from each input. The configuration unit counts as a seventeenth
 output that only inputs 14 and 15 can reach, and its responses share the
 input row of port 14. A flit is eligible when it is the oldest ungranted flit
-of its input VC and its output can take it (a free VC with a credit for a
-head, a credit on the owned VC otherwise, an enabled output for a head). An
+of its input VC and its output can take it (for a head an enabled output
+and a free VC with a credit among those its hop allows, a credit on the
+owned VC otherwise). An
 input VC is never granted more flits than it holds, and an output VC is
 never granted more flits than its credits.
 
@@ -494,7 +531,7 @@ credit error in the cycle of its clear stays set.
      - ``DROP_COUNT``
      - RO, a write clears
      - 0
-     - 15:0 flits and credits dropped, saturating at 0xFFFF
+     - 15:0 cycles with a dropped flit or credit, saturating at 0xFFFF
    * - 0x07
      - ``GROUP_STATUS``
      - RO
@@ -653,3 +690,9 @@ Status and error behaviour
      - both act
    * - Two events on ``DROP_COUNT`` in one cycle
      - counted as one
+
+``DROP_COUNT`` counts cycles, not flits. It goes up by one for every ``clk``
+cycle in which a flit or credit arrives at a port that drops it, when the
+clock of the port's group takes the edge at the end of that cycle. A flit in
+the last cycle before its group's clock stops is therefore counted once, and
+nothing that arrives while the clock is stopped is seen or counted.

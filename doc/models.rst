@@ -8,62 +8,75 @@ classes. The allocator model follows the switch allocator pipeline cycle by
 cycle, with the tables that the loop reads and writes. Both are run by
 ``make model``, outside CI. It translates each model with rumur (Debian
 package ``rumur``), compiles the verifier with ``gcc -O2 -mcx16`` and runs it
-with four threads and a limit of five minutes. A run passes only with a
-complete search and no error. A variant that must fail passes only when the
-verifier stops with the error it is meant to show. A run that times out or
-cannot be built fails. The logs, with every counterexample trace, are in
+with four threads (``MODEL_THREADS``) and a limit of five minutes. A run
+passes only with a complete search and no error. A variant that must fail
+passes only when the verifier stops with the error it is meant to show. A
+run that times out or cannot be built fails. The logs, with every counterexample trace, are in
 ``build/model``.
 
-.. list-table:: Results of ``make model`` on the project's 15-core machine
+.. list-table:: Results of ``make model`` with three threads
    :header-rows: 1
 
    * - Run
      - Settings
-     - Rules
      - States
      - Rules fired
      - Time
      - Verdict
    * - ``link``
-     - as in ``model/link.m``
-     - 141
-     - 4,963,056
-     - 26,727,160
-     - 169 s
+     - as in ``model/link.m`` (traffic entries 3, 0 and 1)
+     - 680,512
+     - 3,128,176
+     - 27 s
+     - no error
+   * - ``link_column``
+     - ``FIRST_ENTRY`` 0 (entries 0, 1 and 2)
+     - 521,046
+     - 2,168,364
+     - 22 s
      - no error
    * - ``link_depth2``
-     - ``VC_DEPTH`` 2, packets 0 to 2
-     - 141
-     - 275,518
-     - 1,206,672
-     - 7 s
+     - ``VC_DEPTH`` 2
+     - 966,656
+     - 4,938,768
+     - 46 s
+     - no error
+   * - ``link_column_depth2``
+     - ``VC_DEPTH`` 2, ``FIRST_ENTRY`` 0
+     - 972,226
+     - 4,579,660
+     - 40 s
      - no error
    * - ``link_one_class``
      - ``VC_CLASSES`` false
-     - 141
-     - 54,344
-     - 178,226
-     - 1 s
-     - deadlock after 10 steps, as it must
+     - 68,689
+     - 251,910
+     - 2 s
+     - deadlock after 9 steps, as it must
+   * - ``link_detour_any``
+     - ``DETOUR_ANY_VC`` true
+     - 512,472
+     - 2,000,007
+     - 17 s
+     - deadlock after 9 steps, as it must
    * - ``allocator``
      - as in ``model/allocator.m``
-     - 25
      - 11,297,934
      - 26,226,090
-     - 175 s
+     - 251 s
      - no error
    * - ``allocator_registered``
      - ``ELIGIBILITY_REGISTERED`` true
-     - 25
-     - 416
-     - 415
+     - 112
+     - 111
      - 0 s
      - input VC granted twice after 6 cycles, as it must
 
-Rules are the rule instances of the model after its rulesets are expanded.
-The state counts of the two failing runs vary a little from run to run,
-because the four threads stop at the first error they meet. The whole of
-``make model`` takes about 6.5 minutes.
+The runs above used ``make model MODEL_THREADS=3``. The state counts of
+the failing runs vary a little from run to run, because the threads stop
+at the first error they meet. The whole of ``make model`` took 7.6 minutes,
+most of it in the allocator run, which is close to its limit with three
+threads.
 
 Link protocol
 -------------
@@ -79,7 +92,7 @@ packet has a head and a tail.
 .. list-table:: Traffic
    :header-rows: 1
 
-   * - Packet
+   * - Entry
      - From
      - To
      - Minimal path
@@ -105,77 +118,89 @@ packet has a head and a tail.
      - R2, R1
      - via R0
 
-Packets 0 and 2 compete for the column links and the ejection VCs of R4,
-packets 1 and 2 for the terminal of R1 and the X links out of it, and
-packets 0, 1 and 3 can each hold a link that the next one needs once they
-all detour around the row.
+Each run takes three of the four entries. Entries 3, 0 and 1 can each hold
+a link that the next one needs once they all detour around the row, so they
+are the default set. Entries 0, 1 and 2 compete for the column links, the
+ejection VCs of R4, the terminal of R1 and the X links out of it.
 
 In each step a terminal or a router sends one flit and the far end receives
 it. A router routes a head as it arrives, minimal or, while the detour bit
 of that dimension is clear, through the third router of the dimension. The
-choice is free and stands for the congestion flag. A head takes any free VC
-of its class with a credit (any VC on a terminal's link), and a body flit
-follows on the VC its packet owns. A credit goes back when a flit leaves a
-buffer. Flits and credits have no flight time, because a message in flight
-touches only its own VC, and the free choice of VC covers credits that come
-back late.
+choice is free and stands for the congestion flag. The hop decides which
+VCs the head may take: either VC on a minimal hop and on a terminal's link,
+VC 0 on a detour hop and VC 1 on the hop after a detour. A head takes any
+free VC that its hop allows and that has a credit, and a body flit follows
+on the VC its packet owns. A credit goes back when a flit leaves a buffer.
+Flits and credits have no flight time, because a message in flight touches
+only its own VC, and the free choice of VC covers credits that come back
+late.
 
 The receiving side treats every unexpected message as an error: a flit on a
 VC without a credit, a head on a VC that a packet still owns, a body flit on
 a VC that no packet owns or out of order, a credit to a VC that holds all its
-credits, a head on a VC of the wrong class, an X hop after a Y hop, a third
-hop in one dimension, and a packet ejected away from its destination. Two
-invariants hold the owner table of each link against the input VCs that feed
-it, and require every credit home and no owner left once all packets are
-delivered. Every step moves a flit forward, so every run of the model ends.
-The deadlock check flags any end state in which a packet is not delivered,
-so passing it means that every packet is delivered in every order of events
-and every choice of detour.
+credits, a head on a detour hop outside class 0 or after a detour outside
+class 1, an X hop after a Y hop, a third hop in one dimension, and a packet
+ejected away from its destination. The receiver judges the hop from the
+packet's hop count and detour mark, not from the sender's choice. Two
+invariants hold the owner table of each link against the input VCs that
+feed it, and require every credit home and no owner left once all packets
+are delivered. Every step moves a flit forward, so every run of the model
+ends. The deadlock check flags any end state in which a packet is not
+delivered, so passing it means that every packet is delivered in every
+order of events and every choice of detour and VC.
 
 Decisions
 ~~~~~~~~~
 
-The model relies on these statements, which the specification should carry:
+The model relies on these statements, which the specification carries:
 
 * The route of a head, detour included, is fixed when the head arrives and
-  is not revisited while the head waits for a VC.
+  is not revisited while the head waits for a VC. So is the set of VCs that
+  its hop allows.
 * The congestion flag may have any value at any time. Ownership, credits and
   deadlock freedom do not depend on it, so counts two or three cycles old
   are safe.
-* Which free VC of the class a head takes does not matter for correctness.
+* Which allowed free VC a head takes does not matter for correctness.
   Lowest numbered is a free choice.
 * A downstream VC is free again once its tail is granted, while that tail
   may still sit in the downstream buffer. The next head on the VC arrives
   behind it.
-* The VC on which a terminal injects has no class. A packet's class on its
-  first router link comes from its detour bits alone.
-* Class 1 after a detour is what keeps the row free of deadlock. With every
-  hop in class 0, three packets deadlock (below).
+* The VC on which a terminal injects has no class. A packet's VCs on its
+  first router link come from its detour bits and the detour decision
+  alone.
+* A minimal hop may take any VC, and the detour hop must stay in class 0.
+  With any VC on a detour hop, three packets deadlock round the row. With
+  every hop in class 0 they deadlock as well (below).
 
 Left out
 ~~~~~~~~
 
 The model has one VC per class, where the router has two. With two, three
-packets gave no verdict in five minutes on two threads. ``VC_DEPTH`` 2 is checked with
-packets 0 to 2 only, and depths 3 to 6 not at all. The fragment has one
+packets gave no verdict in five minutes on two threads. All four entries
+together, with any VC on a minimal hop, passed 23 million states without a
+verdict in five minutes on three threads, so each run takes three packets
+and no run has the row ring and the column together. ``VC_DEPTH`` 2 is
+checked for both sets, and depths 3 to 6 not at all. The fragment has one
 candidate per detour, so the rotating counter k is not modelled. Terminals
 send their packets one after the other and take every flit at once.
 Configuration packets, port enables, ``CREDIT_MAX``, resets and the
 allocator's timing are outside the model.
 
-Counterexample
-~~~~~~~~~~~~~~
+Counterexamples
+~~~~~~~~~~~~~~~
 
-With ``VC_CLASSES`` false, packets 0, 1 and 3 are injected and each is
-routed round the row (R0 to R1, R1 to R2, R2 to R0). Each head crosses its
-detour hop on VC 0 and then waits at the intermediate router for VC 0 of the
-next link, which the next packet owns while its tail waits behind. No rule is enabled
-after 10 steps. On the router this becomes a bench test in which heads
-arrive on X and Y inputs with the detour bit of their dimension set and
-clear, VCs 0 and 1 of the output free, and each must leave on VC 2 or 3 when
-the bit is set and on VC 0 or 1 when it is clear. The scoreboard's class
-check on every ``tx_vc``, with random detour bits in generated heads,
-already covers the rule in the random runs.
+With ``VC_CLASSES`` false, the three packets of the default set are
+injected and each is routed round the row (R0 to R1, R1 to R2, R2 to R0).
+Each head crosses its detour hop on VC 0 and then waits at the intermediate
+router for VC 0 of the next link, which the next packet owns while its tail
+waits behind. No rule is enabled after 9 steps. With ``DETOUR_ANY_VC`` true
+the same three heads take VC 1 on their detour hops and then wait for VC 1,
+the only class 1 VC, of the next link. On the router this is the directed
+case at the start of ``+test=routing``: minimal heads take VC 2 and 3 while
+VCs 0 and 1 have no credit, a head after a detour takes VC 2 while VC 0 is
+free, and a detour head waits for a credit on VC 0 or 1. The scoreboard's
+check of the allowed VCs on every ``tx_vc``, with random detour bits in
+generated heads, covers the rule in the random runs.
 
 Allocator pipeline
 ------------------
@@ -261,6 +286,8 @@ only adds behaviour. Downstream never stalls, input 1 has one VC, packets
 always have two flits, and depths above 1 are not checked. The
 configuration column and responses, port enables, ``CREDIT_MAX`` and credit
 errors, the congestion flags, VC classes and resets are outside the model.
+So is the choice between the two offers of an output (the lowest free VC of
+all four, or of class 1), which the bench checks on every head.
 
 Counterexample
 ~~~~~~~~~~~~~~

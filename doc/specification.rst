@@ -160,6 +160,102 @@ The credit for an input buffer slot goes upstream on ``rx_credit`` in cycle
 slot is read in cycle 7, and a flit sent on that credit is on ``rx_*`` in
 cycle 8 at the earliest and written in cycle 9.
 
+VC classes and deadlock
+-----------------------
+
+The interface document gives the rule (Routing, VC classes). A minimal hop
+may take any of the four downstream VCs, a detour hop only VC 0 or 1
+(class 0), and the hop after a detour only VC 2 or 3 (class 1). Ejection
+takes any VC. The plan put every first hop in a dimension into class 0. With
+minimal routing that left each of the inputs 0 to 13 with two usable VCs,
+and head-of-line blocking held uniform random traffic at 0.711 flits per
+port per cycle (run record Throughput on uniform random traffic).
+
+The argument for deadlock freedom follows the channel dependency graph. A
+packet holds the VC of its current link and waits only for a VC of its next
+hop, and routing is dimension ordered, X first. The table lists what the
+holder of each kind of VC can wait for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet holds
+     - Its hop onto that link
+     - It can wait for
+   * - an X link, VC 0 or 1
+     - minimal
+     - any Y link, or ejection
+   * - an X link, VC 0 or 1
+     - detour
+     - VC 2 or 3 of an X link
+   * - an X link, VC 2 or 3
+     - minimal, or after a detour
+     - any Y link, or ejection
+   * - a Y link, VC 0 or 1
+     - minimal
+     - ejection
+   * - a Y link, VC 0 or 1
+     - detour
+     - VC 2 or 3 of a Y link
+   * - a Y link, VC 2 or 3
+     - minimal, or after a detour
+     - ejection
+
+Every wait goes up the order X class 0, X class 1, Y class 0, Y class 1,
+ejection, and the terminals take every ejected flit, so the graph has no
+cycle and every packet is delivered. The key is that a packet on a minimal
+hop has reached its position in that dimension and never again waits for a
+link of it. The detour hop must stay in class 0. If it could take VC 2 or 3,
+a packet holding VC 2 of one X link could wait for VC 2 of another, and
+three packets detouring round a row could each hold what the next one
+needs. Keeping the hop after a detour in class 1 keeps the graph itself free
+of cycles, so the argument needs no escape channels. The link model checks
+the rule, and the variant with any VC on a detour hop deadlocks (Protocol
+models, Link protocol).
+
+A head's hop is decided in the input unit with its route, from the detour
+bits as the head arrived and the congestion flag, and travels to the
+allocator as a route code on ``req_route`` and ``req_class``. The code of a
+detour hop is the output plus 16, so that the configuration unit, the
+output and the allowed VCs are told apart without a wider request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_class``
+     - ``req_route``
+     - Destination
+     - Allowed downstream VCs
+   * - 0
+     - 0 to 15
+     - output ``req_route``, minimal hop or ejection
+     - 0 to 3
+   * - 1
+     - 0 to 13
+     - output ``req_route``, hop after a detour
+     - 2, 3
+   * - 1
+     - 16 to 29
+     - output ``req_route`` - 16, detour hop
+     - 0, 1
+   * - 0
+     - 16
+     - configuration unit
+     - none
+
+``route_compute`` is the only unit of the tile that the rule touches. The
+allocator's record keeps a head's allowed VCs as two flags, one per class,
+and a head that may take any VC has both. The head is eligible when its
+output has a free VC with a credit in a flagged class. Each
+``output_control`` offers two choices, computed from its registers before
+the loop: the lowest free VC with a credit of all four, and the same within
+class 1. A head with the class 0 flag takes the first and any other head the
+second. A head that may use class 0 only is eligible only while class 0 has
+such a VC, and the lowest of all four is then in class 0, so one offer
+serves both kinds of head. The loop therefore has the same two grant events
+per output as before the change (on ejection outputs both offers are the
+same).
+
 Allocator loop
 --------------
 
@@ -340,8 +436,7 @@ Names and widths are final. Two-port signals are packed by local port, and
      - 2, 4, 2, 2, 10, 2
      - spine
      - one arrival per input and cycle, registered at the end of cycle 1,
-       with the route (5 bits, 16 for the configuration unit) and next class
-       of a head
+       with the route code of a head (VC classes and deadlock)
    * - ``grant_valid``, ``grant_vc``
      - in
      - 2, 4
@@ -894,7 +989,8 @@ Budgets
      - project script
    * - throughput
      - ``bench_throughput`` from ``test=uniform`` at least 0.8 flits per
-       port per cycle (0.711 measured, a known miss, see below)
+       port per cycle (0.768 at depth 6 with a bench copy that follows the
+       VC rule, a known miss, see below)
      - testbench figure
    * - latency
      - ``bench_latency_cycles`` from ``test=latency`` at most 13
@@ -903,20 +999,17 @@ Budgets
 The tile's port budgets follow from these and from the spine wires, and
 are derived in the tile budgets document.
 
-Throughput falls short. The bench's ``test=uniform`` run gives 0.711 flits
-per port per cycle at ``VC_DEPTH`` 6 against the required 0.8. The run
-record Throughput on uniform random traffic gives the causes, measured on
-scratch copies of the RTL and bench over seeds 1 to 5. Two dominate. With
-minimal routing every packet on inputs 0 to 13 is class 0, so each input has
-only two FIFO queues and head-of-line blocking holds the inputs back. The
-wavefront also reaches only 86% of a maximum matching of the same requests
-(11.2 grants per cycle against 13.0). Credit loops cost little (0.715 with
-ten credits per downstream VC at depth 5). On the scratch copies, letting a
-minimal hop use any VC gave 0.775 at depth 6, and adding degree-one pruning
-and a second wavefront gave 0.814. Neither change is in the design. The
-matching change lengthens the allocator loop, which already misses timing,
-and both changes need this specification, the link model and the design
-review to follow.
+Throughput falls short. Before the VC rule changed (VC classes and
+deadlock), the bench's ``test=uniform`` run gave 0.711 flits per port per
+cycle at ``VC_DEPTH`` 6 against the required 0.8. With the new rule a copy
+of the bench whose reference model follows it gives 0.754 at depth 5 and
+0.768 at depth 6 over seeds 1 to 5 (run record Throughput on uniform random
+traffic). The rest of the gap is the wavefront's matching, which grants
+12.4 flits per cycle where a maximum matching of the same requests has 14.6.
+Degree-one pruning together with the larger of two wavefronts reaches 0.806
+on the scratch copies, but the two stages add about 330 ps and 680 ps to a
+loop that has no margin, so the allocator is unchanged. Credit loops cost
+little (0.715 with ten credits per downstream VC at depth 5, first study).
 
 Resets
 ------

@@ -4,10 +4,20 @@ const
   VC_DEPTH: 1;
   VCS_PER_CLASS: 1;
   PACKET_FLITS: 2;
-  PACKETS: 4;
+
+  -- Packets 0 to PACKETS - 1 take traffic entries FIRST_ENTRY onwards, round
+  -- the four entries below. All four together give no verdict in five
+  -- minutes, so each run takes three: by default 3, 0 and 1, the three that
+  -- go round the row.
+  ENTRIES: 4;
+  PACKETS: 3;
+  FIRST_ENTRY: 3;
 
   -- Set false to put every hop in class 0, which must deadlock.
   VC_CLASSES: true;
+
+  -- Set true to let a detour hop take any VC, which must deadlock.
+  DETOUR_ANY_VC: false;
 
   ROUTERS: 5;
   NETWORK_LINKS: 9;
@@ -18,6 +28,7 @@ type
   router_id: 0..ROUTERS-1;
   router_or_none: 0..ROUTERS;
   position: 0..2;
+  entry_id: 0..ENTRIES-1;
   packet_id: 0..PACKETS-1;
   packet_or_none: 0..PACKETS;
   flit_index: 0..PACKET_FLITS-1;
@@ -26,6 +37,9 @@ type
   vc_id: 0..NUM_VCS-1;
   vc_or_none: 0..NUM_VCS;
   class_id: 0..1;
+
+  -- downstream VCs a hop may take: class 0, class 1 or any
+  vc_set: enum { CLASS0, CLASS1, ANY_VC };
   slot_count: 0..VC_DEPTH;
   hop_count: 0..2;
   dimension: enum { X, Y };
@@ -42,7 +56,7 @@ type
 
   next_hop: record
     link: link_id;
-    class: class_id;
+    vcs: vc_set;
   end;
 
   output_vc: record
@@ -164,14 +178,19 @@ end;
 
 -- Traffic
 --
--- Packets 0 and 2 compete for the column and the ejection port of R4, and
--- packets 1 and 2 for the terminal of R1 and both X links out of it. R1
--- injects packet 1 before packet 2. Packets 0, 1 and 3 go once round the
--- row, so that with detours each can hold a link that the next one needs.
+-- Entries 0 and 2 compete for the column and the ejection port of R4, and
+-- entries 1 and 2 for the terminal of R1 and both X links out of it. R1
+-- injects the lower numbered packet first. Entries 3, 0 and 1 go once round
+-- the row, so that with detours each can hold a link that the next one needs.
+
+function entry(p: packet_id): entry_id;
+begin
+  return (p + FIRST_ENTRY) % ENTRIES;
+end;
 
 function source(p: packet_id): router_id;
 begin
-  switch p
+  switch entry(p)
   case 0: return 0;
   case 1, 2: return 1;
   else return 2;
@@ -180,7 +199,7 @@ end;
 
 function destination(p: packet_id): router_id;
 begin
-  switch p
+  switch entry(p)
   case 0, 2: return 4;
   case 1: return 0;
   else return 1;
@@ -269,13 +288,17 @@ var d: dimension;
 begin
   if at_destination(r, p) then
     route[p].link := ejection_link(r);
-    route[p].class := 0;
+    route[p].vcs := ANY_VC;
   else
     d := minimal_dimension(r, p);
-    if VC_CLASSES & detour[p][d] then
-      route[p].class := 1;
+    if !VC_CLASSES then
+      route[p].vcs := CLASS0;
+    elsif detour[p][d] then
+      route[p].vcs := CLASS1;
+    elsif take_detour & !DETOUR_ANY_VC then
+      route[p].vcs := CLASS0;
     else
-      route[p].class := 0;
+      route[p].vcs := ANY_VC;
     end;
 
     if take_detour then
@@ -287,12 +310,21 @@ begin
   end;
 end;
 
--- A head may take any VC of its class (any VC off the network) that no
--- packet owns and that holds a credit.
-function vc_free(l: link_id; v: vc_id; c: class_id): boolean;
+-- A head may take any VC that its hop allows (any VC off the network) that
+-- no packet owns and that holds a credit.
+function vc_allowed(v: vc_id; s: vc_set): boolean;
+begin
+  switch s
+  case CLASS0: return class_of(v) = 0;
+  case CLASS1: return class_of(v) = 1;
+  else return true;
+  end;
+end;
+
+function vc_free(l: link_id; v: vc_id; s: vc_set): boolean;
 begin
   return isundefined(owner[l][v]) & credits[l][v] > 0 &
-         (!is_network(l) | class_of(v) = c);
+         (!is_network(l) | vc_allowed(v, s));
 end;
 
 -- Arrival at the far end
@@ -330,8 +362,16 @@ begin
   if hops[p][d] = 2 then
     error "second detour in one dimension";
   end;
-  if VC_CLASSES & class_of(v) != hops[p][d] then
-    error "head on a VC of the wrong class";
+  -- The hop as the receiver sees it: the second in a dimension follows a
+  -- detour, a first one that set the mark is a detour, and any other first
+  -- one is minimal.
+  if VC_CLASSES then
+    if hops[p][d] = 1 & class_of(v) != 1 then
+      error "head after a detour on a VC outside class 1";
+    end;
+    if hops[p][d] = 0 & detour[p][d] & !DETOUR_ANY_VC & class_of(v) != 0 then
+      error "head on a detour hop on a VC outside class 0";
+    end;
   end;
   hops[p][d] := hops[p][d] + 1;
 end;
@@ -404,7 +444,7 @@ begin
   if p = PACKETS then return false; end;
   l := injection_link(r);
   if injected[p] = 0 then
-    return vc_free(l, v, 0) & (!take_detour | may_detour(r, p));
+    return vc_free(l, v, ANY_VC) & (!take_detour | may_detour(r, p));
   end;
   if take_detour | isundefined(owner[l][v]) then return false; end;
   return owner[l][v] = p & credits[l][v] > 0;
@@ -425,7 +465,7 @@ begin
         return false;
       end;
     end;
-    return vc_free(out.link, w, route[f.packet].class);
+    return vc_free(out.link, w, route[f.packet].vcs);
   end;
   out := forwarding[l][v];
   return !take_detour & out.vc = w & credits[out.link][w] > 0;

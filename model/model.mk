@@ -9,8 +9,11 @@ MODEL_CHECK := MODEL_THREADS=$(MODEL_THREADS) MODEL_TIME_LIMIT=$(MODEL_TIME_LIMI
 model:
 	@status=0; \
 	$(MODEL_CHECK) link model/link.m $(MODEL_DIR) pass || status=1; \
-	$(MODEL_CHECK) link_depth2 model/link.m $(MODEL_DIR) pass VC_DEPTH=2 PACKETS=3 || status=1; \
+	$(MODEL_CHECK) link_column model/link.m $(MODEL_DIR) pass FIRST_ENTRY=0 || status=1; \
+	$(MODEL_CHECK) link_depth2 model/link.m $(MODEL_DIR) pass VC_DEPTH=2 || status=1; \
+	$(MODEL_CHECK) link_column_depth2 model/link.m $(MODEL_DIR) pass VC_DEPTH=2 FIRST_ENTRY=0 || status=1; \
 	$(MODEL_CHECK) link_one_class model/link.m $(MODEL_DIR) deadlock VC_CLASSES=false || status=1; \
+	$(MODEL_CHECK) link_detour_any model/link.m $(MODEL_DIR) deadlock DETOUR_ANY_VC=true || status=1; \
 	$(MODEL_CHECK) allocator model/allocator.m $(MODEL_DIR) pass || status=1; \
 	$(MODEL_CHECK) allocator_registered model/allocator.m $(MODEL_DIR) \
 	  "input VC granted more flits than it holds" ELIGIBILITY_REGISTERED=true || status=1; \

@@ -9,13 +9,14 @@ module input_row
   parameter int DEPTH = VC_DEPTH,
   localparam int SLOTS = DEPTH - 1,
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1,
-  localparam int VC_WIDTH = DEPTH + 13 + 6*SLOTS + 2*SLOT_BITS + NUM_VCS,
+  localparam int VC_WIDTH = DEPTH + 13 + 7*SLOTS + 2*SLOT_BITS + NUM_VCS,
   localparam int ROW_WIDTH = NUM_VCS * VC_WIDTH,
   localparam int COLUMNS = NUM_PORTS + 1,
   localparam int REQUESTERS = NUM_VCS + 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   // records of the row above, which this row takes over at the clock edge
   input  logic [ROW_WIDTH-1:0]          state_in,
@@ -24,13 +25,13 @@ module input_row
   // arrival for the input of this row
   input  logic                          push_valid,
   input  logic [1:0]                    push_vc,
-  input  logic [5:0]                    push_code,
+  input  logic [6:0]                    push_code,
 
   // output state by column
   input  logic [COLUMNS-1:0]            ready_class0,
   input  logic [COLUMNS-1:0]            ready_class1,
   input  logic [NUM_PORTS*NUM_VCS-1:0]  credit_nonzero,
-  input  logic [COLUMNS*NUM_VCS-1:0]    choice_class0,
+  input  logic [COLUMNS*NUM_VCS-1:0]    choice_lowest,
   input  logic [COLUMNS*NUM_VCS-1:0]    choice_class1,
 
   // VC order for this cycle, priority[u*REQUESTERS+v]: u goes before v
@@ -44,7 +45,7 @@ module input_row
   input  logic [COLUMNS-1:0]            grant,
 
   // what a grant in each column would do to that output, ready before the grant
-  output logic [NUM_PORTS-1:0]          column_class0,
+  output logic [NUM_PORTS-1:0]          column_lowest,
   output logic [NUM_PORTS-1:0]          column_class1,
   output logic [NUM_PORTS-1:0]          column_tail,
   output logic [NUM_PORTS*NUM_VCS-1:0]  column_body_vc,
@@ -58,13 +59,14 @@ module input_row
 
   // record of one input VC. The front is the oldest ungranted flit, decoded.
   // Its route stays in place after the front empties, because a body flit
-  // that arrives later belongs to the same packet. wants_class0 also marks
-  // every flit to the configuration unit, which has no VCs.
+  // that arrives later belongs to the same packet. A head that may take any
+  // VC wants both classes. wants_class0 also marks every flit to the
+  // configuration unit, which has no VCs.
   typedef struct packed {
     logic [NUM_VCS-1:0]          owned_vc;
     logic [SLOT_BITS-1:0]        write_slot;
     logic [SLOT_BITS-1:0]        read_slot;
-    logic [SLOTS-1:0][5:0]       slots;
+    logic [SLOTS-1:0][6:0]       slots;
     logic                        owned_body;
     logic                        wants_class1;
     logic                        wants_class0;
@@ -104,26 +106,24 @@ module input_row
 
   assign state_out = record_next;
 
-  // Flit code: {tail, kind}. Kind 31 is a body flit, 30 a head to the
-  // configuration unit, 0 to 15 a head to that output (class 0, or either
-  // class on 14 and 15), and 16 to 29 a class 1 head to output kind - 16.
-  function automatic front_t decode(input logic [5:0] code, input front_t current);
+  // Flit code: {tail, kind}. Kind 63 is a body flit, 48 a head to the
+  // configuration unit, and otherwise bits 3:0 are the output of a head and
+  // bits 5:4 its VCs: 0 any, 1 class 0 only, 2 class 1 only.
+  function automatic front_t decode(input logic [6:0] code, input front_t current);
     front_t front;
     logic body;
     logic sink;
-    logic class1;
-    body = code[4:0] == 5'd31;
-    sink = code[4:0] == 5'd30;
-    class1 = code[4] & ~body & ~sink;
+    body = code[5:0] == 6'd63;
+    sink = code[5:0] == 6'd48;
     front = current;
-    front.tail = code[5];
+    front.tail = code[6];
     if (body) begin
       front.wants_class0 = current.route_high[4];
       front.wants_class1 = 1'b0;
       front.owned_body = ~current.route_high[4];
     end else begin
-      front.wants_class0 = ~class1;
-      front.wants_class1 = class1;
+      front.wants_class0 = ~code[5] | sink;
+      front.wants_class1 = ~code[4] & ~sink;
       front.owned_body = 1'b0;
       front.route_low = sink ? 4'b0001 : 4'b0001 << code[1:0];
       front.route_high = sink ? 5'b10000 : 5'b00001 << code[3:2];
@@ -208,14 +208,14 @@ module input_row
   end
 
   // downstream VC that a granted head takes
-  logic [NUM_VCS-1:0] row_choice_class0;
+  logic [NUM_VCS-1:0] row_choice_lowest;
   logic [NUM_VCS-1:0] row_choice_class1;
 
   always_comb begin
-    row_choice_class0 = '0;
+    row_choice_lowest = '0;
     row_choice_class1 = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      row_choice_class0 |= {NUM_VCS{grant[c]}} & choice_class0[c*NUM_VCS +: NUM_VCS];
+      row_choice_lowest |= {NUM_VCS{grant[c]}} & choice_lowest[c*NUM_VCS +: NUM_VCS];
       row_choice_class1 |= {NUM_VCS{grant[c]}} & choice_class1[c*NUM_VCS +: NUM_VCS];
     end
   end
@@ -272,10 +272,10 @@ module input_row
         if (write_granted) begin
           record_next[v].write_slot = next_slot(current.write_slot);
         end
-        if (current.wants_class1) begin
+        if (current.wants_class0) begin
+          record_next[v].owned_vc = row_choice_lowest;
+        end else if (current.wants_class1) begin
           record_next[v].owned_vc = row_choice_class1;
-        end else if (current.wants_class0) begin
-          record_next[v].owned_vc = row_choice_class0;
         end
       end else begin
         record_next[v].count = count_waiting;
@@ -292,26 +292,30 @@ module input_row
       end
     end
 
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !vc_grant[v] || current.count[0]);
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !vc_grant[v] || current.count[0]);
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(push_here && current.count[DEPTH-1]) || vc_grant[v]);
-    head_ready: assert property (@(posedge clk) disable iff (!rst_n)
-      !(vc_grant[v] && current.wants_class0) || (|(route[v] & ready_class0)));
-    body_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    head_ready: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !(vc_grant[v] && (current.wants_class0 || current.wants_class1))
+      || (|(route[v] & ((current.wants_class0 ? ready_class0 : '0) | (current.wants_class1 ? ready_class1 : '0)))));
+    body_credit: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(vc_grant[v] && current.owned_body) || (|(route[v] & owned_credit[v])));
   end
 
   // Attributes of the VC picked for each column. The output takes them with
-  // the grant, so the per-row grant decode stays off the output update.
+  // the grant, so the per-row grant decode stays off the output update. A head
+  // that may take class 0 takes the lowest offer, which is in class 0 whenever
+  // it was eligible by class 0 alone.
   always_comb begin
     for (int c = 0; c < NUM_PORTS; c++) begin
-      column_class0[c] = pick[NUM_VCS] & route[NUM_VCS][c];
+      column_lowest[c] = pick[NUM_VCS] & route[NUM_VCS][c];
       column_class1[c] = 1'b0;
       column_tail[c] = pick[NUM_VCS] & route[NUM_VCS][c];
       column_body_vc[c*NUM_VCS +: NUM_VCS] = '0;
       for (int v = 0; v < NUM_VCS; v++) begin
-        column_class0[c] |= pick[v] & route[v][c] & record_q[v].wants_class0;
-        column_class1[c] |= pick[v] & route[v][c] & record_q[v].wants_class1;
+        column_lowest[c] |= pick[v] & route[v][c] & record_q[v].wants_class0;
+        column_class1[c] |= pick[v] & route[v][c] & record_q[v].wants_class1 & ~record_q[v].wants_class0;
         column_tail[c] |= pick[v] & route[v][c] & record_q[v].tail;
         column_body_vc[c*NUM_VCS +: NUM_VCS] |= {NUM_VCS{pick[v] & route[v][c] & record_q[v].owned_body}} & record_q[v].owned_vc;
       end
@@ -329,7 +333,7 @@ module input_row
     end
   end
 
-  one_per_input: assert property (@(posedge clk) disable iff (!rst_n) (vc_grant & (vc_grant - 1'b1)) == '0);
-  grant_requested: assert property (@(posedge clk) disable iff (!rst_n) ((grant & (grant - 1'b1)) == '0) && ((grant & ~request) == '0));
+  one_per_input: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (vc_grant & (vc_grant - 1'b1)) == '0);
+  grant_requested: assert property (@(posedge clk) disable iff (!rst_n || test_mode) ((grant & (grant - 1'b1)) == '0) && ((grant & ~request) == '0));
 
 endmodule

@@ -1,8 +1,9 @@
 // Control of one output, beside the allocator. It counts the credits of the
-// four downstream VCs, keeps which of them a packet owns, and offers the
-// lowest free VC with a credit of each class to the next head. Grant events
-// arrive late in the cycle, so every next state is prepared both ways and the
-// events only select.
+// four downstream VCs, keeps which of them a packet owns, and offers the next
+// head the lowest free VC with a credit, of all four and of class 1. A head
+// that may take class 0 or any VC takes the first offer, which lies in class 0
+// whenever class 0 has a free VC. Grant events arrive late in the cycle, so
+// every next state is prepared both ways and the events only select.
 module output_control
   import altay_pkg::*;
 #(
@@ -11,6 +12,7 @@ module output_control
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   input  logic [NUM_VCS-1:0]           credit,
   input  logic [CREDIT_WIDTH-1:0]      credit_max,
@@ -19,7 +21,7 @@ module output_control
   input  logic [4:0]                   threshold,
 
   // grant at this output, from the wavefront
-  input  logic                         head_class0,
+  input  logic                         head_lowest,
   input  logic                         head_class1,
   input  logic                         tail,
   input  logic [NUM_VCS-1:0]           body_vc,
@@ -27,7 +29,7 @@ module output_control
   output logic                         ready_class0,
   output logic                         ready_class1,
   output logic [NUM_VCS-1:0]           nonzero,
-  output logic [NUM_VCS-1:0]           choice_class0,
+  output logic [NUM_VCS-1:0]           choice_lowest,
   output logic [NUM_VCS-1:0]           choice_class1,
   output logic [NUM_VCS-1:0]           used,
 
@@ -73,17 +75,17 @@ module output_control
     assign at_max[d] = count[d] == credit_max;
   end
 
-  // lowest free VC with a credit, per class
+  // lowest free VC with a credit, of all four and of class 1
+  assign choice_lowest = {available[3] & ~(|available[2:0]),
+                          available[2] & ~(|available[1:0]),
+                          available[1] & ~available[0],
+                          available[0]};
+
   if (ANY_CLASS) begin : g_any
-    assign choice_class0 = {available[3] & ~(|available[2:0]),
-                            available[2] & ~(|available[1:0]),
-                            available[1] & ~available[0],
-                            available[0]};
-    assign choice_class1 = choice_class0;
+    assign choice_class1 = choice_lowest;
     assign ready_class0 = enable_q & (|available);
     assign ready_class1 = ready_class0;
   end else begin : g_classes
-    assign choice_class0 = {2'b00, available[1] & ~available[0], available[0]};
     assign choice_class1 = {available[3] & ~available[2], available[2], 2'b00};
     assign ready_class0 = enable_q & (available[0] | available[1]);
     assign ready_class1 = enable_q & (available[2] | available[3]);
@@ -92,7 +94,7 @@ module output_control
   assign nonzero = nonzero_q;
 
   // grant events select the prepared states
-  assign take = ({NUM_VCS{head_class0}} & choice_class0) | ({NUM_VCS{head_class1}} & choice_class1);
+  assign take = ({NUM_VCS{head_lowest}} & choice_lowest) | ({NUM_VCS{head_class1}} & choice_class1);
   assign used = take | body_vc;
   assign release_vc = {NUM_VCS{tail}} & used;
 
@@ -125,13 +127,14 @@ module output_control
     end
   end
 
+  // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
   for (genvar d = 0; d < NUM_VCS; d++) begin : g_check
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !used[d] || one_or_more[d]);
-    take_free: assert property (@(posedge clk) disable iff (!rst_n) !take[d] || available[d]);
-    body_owned: assert property (@(posedge clk) disable iff (!rst_n) !body_vc[d] || !free[d]);
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !used[d] || one_or_more[d]);
+    take_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !take[d] || available[d]);
+    body_owned: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !body_vc[d] || !free[d]);
   end
 
-  one_event: assert property (@(posedge clk) disable iff (!rst_n)
-    (({head_class0, head_class1, body_vc}) & ({head_class0, head_class1, body_vc} - 1'b1)) == '0);
+  one_event: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (({head_lowest, head_class1, body_vc}) & ({head_lowest, head_class1, body_vc} - 1'b1)) == '0);
 
 endmodule

@@ -1,8 +1,11 @@
 // Routing is dimension ordered, X first. When the minimal X or Y output is
 // congested and the packet has not yet detoured in that dimension, the head
 // goes to the k-th of the six other routers of that dimension instead and the
-// dimension's detour mark is set. The class of the next link is the detour mark
-// of its dimension as the head arrived.
+// dimension's detour mark is set. The route code also tells the allocator which
+// downstream VCs the hop may take. A minimal hop sends the output with class 0
+// and may take any VC. The hop after a detour sends the output with class 1 and
+// takes VC 2 or 3. A detour hop sends the output plus 16 with class 1 and takes
+// VC 0 or 1. Route 16 with class 0 is the configuration unit.
 module route_compute
   import altay_pkg::*;
 (
@@ -20,6 +23,7 @@ module route_compute
 
   localparam logic [ROUTE_WIDTH-1:0] Y_PORT_BASE = ROUTE_WIDTH'(7);
   localparam logic [ROUTE_WIDTH-1:0] EJECT_PORT_BASE = ROUTE_WIDTH'(14);
+  localparam logic [ROUTE_WIDTH-1:0] DETOUR_CODE = ROUTE_WIDTH'(16);
 
   logic [2:0] dest_x;
   logic [2:0] dest_y;
@@ -84,20 +88,27 @@ module route_compute
   assign detour_y = ~config_route & take_y;
 
   // route and class
+  logic [ROUTE_WIDTH-1:0] route_port;
+  logic                   marked;
+
   always_comb begin
     if (config_route) begin
-      route = ROUTE_WIDTH'(CONFIG_ROUTE);
-      route_class = 1'b0;
+      route_port = ROUTE_WIDTH'(CONFIG_ROUTE);
+      marked = 1'b0;
     end else if (x_differs) begin
-      route = take_x ? x_detour_route[dest_x] : x_route[dest_x];
-      route_class = marked_x;
+      route_port = take_x ? x_detour_route[dest_x] : x_route[dest_x];
+      marked = marked_x;
     end else if (y_differs) begin
-      route = take_y ? y_detour_route[dest_y] : y_route[dest_y];
-      route_class = marked_y;
+      route_port = take_y ? y_detour_route[dest_y] : y_route[dest_y];
+      marked = marked_y;
     end else begin
-      route = EJECT_PORT_BASE + ROUTE_WIDTH'(dest_term);
-      route_class = 1'b0;
+      route_port = EJECT_PORT_BASE + ROUTE_WIDTH'(dest_term);
+      marked = 1'b0;
     end
   end
+
+  // the detour hop code goes on last, off the port select
+  assign route = route_port | (detour_x | detour_y ? DETOUR_CODE : '0);
+  assign route_class = marked | detour_x | detour_y;
 
 endmodule

@@ -9,6 +9,7 @@ module switch_allocator
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,
 
   input  logic [NUM_PORTS-1:0]               req_valid,
   input  logic [2*NUM_PORTS-1:0]             req_vc,
@@ -47,8 +48,8 @@ module switch_allocator
   localparam int REQUESTERS = NUM_VCS + 1;
   localparam int SLOTS = VC_DEPTH - 1;
   localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
-  localparam int ROW_WIDTH = NUM_VCS * (VC_DEPTH + 13 + 6*SLOTS + 2*SLOT_BITS + NUM_VCS);
-  localparam int PUSH_WIDTH = 9;
+  localparam int ROW_WIDTH = NUM_VCS * (VC_DEPTH + 13 + 7*SLOTS + 2*SLOT_BITS + NUM_VCS);
+  localparam int PUSH_WIDTH = 10;
 
   // request register, end of cycle 2
   logic [NUM_PORTS-1:0]             request_valid_q;
@@ -125,15 +126,17 @@ module switch_allocator
   always_comb begin
     push_by_input = '0;
     for (int i = 0; i < NUM_PORTS; i++) begin
-      logic [4:0] kind;
+      logic [5:0] kind;
+      logic       sink;
+      logic       restricted;
+      sink = request_route_q[i] == 5'(CONFIG_ROUTE) && !request_class_q[i];
+      restricted = request_class_q[i] && request_route_q[i][3:0] < 4'(NUM_PORTS - 2);
       if (!request_head_q[i]) begin
-        kind = 5'd31;
-      end else if (request_route_q[i] == 5'(CONFIG_ROUTE)) begin
-        kind = 5'd30;
-      end else if (request_route_q[i] >= 5'(NUM_PORTS - 2)) begin
-        kind = {1'b0, request_route_q[i][3:0]};
+        kind = 6'd63;
+      end else if (sink) begin
+        kind = 6'd48;
       end else begin
-        kind = {request_class_q[i], request_route_q[i][3:0]};
+        kind = {restricted & ~request_route_q[i][4], restricted & request_route_q[i][4], request_route_q[i][3:0]};
       end
       push_by_input[i*PUSH_WIDTH +: PUSH_WIDTH] = {request_valid_q[i], request_vc_q[i], request_tail_q[i], kind};
     end
@@ -205,14 +208,14 @@ module switch_allocator
   logic [COLUMNS-1:0]              ready_class0;
   logic [COLUMNS-1:0]              ready_class1;
   logic [NUM_PORTS*NUM_VCS-1:0]    credit_nonzero;
-  logic [COLUMNS*NUM_VCS-1:0]      choice_class0;
+  logic [COLUMNS*NUM_VCS-1:0]      choice_lowest;
   logic [COLUMNS*NUM_VCS-1:0]      choice_class1;
 
   // rows and wavefront
   logic [ROWS-1:0][ROW_WIDTH-1:0]  row_state;
   logic [ROWS*COLUMNS-1:0]         request;
   logic [ROWS*COLUMNS-1:0]         grant;
-  logic [ROWS-1:0][NUM_PORTS-1:0]          cell_class0;
+  logic [ROWS-1:0][NUM_PORTS-1:0]          cell_lowest;
   logic [ROWS-1:0][NUM_PORTS-1:0]          cell_class1;
   logic [ROWS-1:0][NUM_PORTS-1:0]          cell_tail;
   logic [ROWS-1:0][NUM_PORTS*NUM_VCS-1:0]  cell_body_vc;
@@ -231,22 +234,23 @@ module switch_allocator
     input_row u_row (
       .clk              (clk),
       .rst_n            (rst_n),
+      .test_mode        (test_mode),
       .state_in         (row_state[ROW_ABOVE]),
       .state_out        (row_state[r]),
-      .push_valid       (push[8]),
-      .push_vc          (push[7:6]),
-      .push_code        (push[5:0]),
+      .push_valid       (push[9]),
+      .push_vc          (push[8:7]),
+      .push_code        (push[6:0]),
       .ready_class0     (ready_class0),
       .ready_class1     (ready_class1),
       .credit_nonzero   (credit_nonzero),
-      .choice_class0    (choice_class0),
+      .choice_lowest    (choice_lowest),
       .choice_class1    (choice_class1),
       .priority_order   (priority_order),
       .response_valid   (rotation_onehot[ROW_OF_14] & response_count[0]),
       .response_port    (response_port[0]),
       .request          (request[r*COLUMNS +: COLUMNS]),
       .grant            (grant[r*COLUMNS +: COLUMNS]),
-      .column_class0    (cell_class0[r]),
+      .column_lowest    (cell_lowest[r]),
       .column_class1    (cell_class1[r]),
       .column_tail      (cell_tail[r]),
       .column_body_vc   (cell_body_vc[r]),
@@ -269,7 +273,7 @@ module switch_allocator
   // grant events by column
   logic [COLUMNS-1:0]              column_granted;
   logic [COLUMNS-1:0][4:0]         column_row;
-  logic [NUM_PORTS-1:0]            column_class0;
+  logic [NUM_PORTS-1:0]            column_lowest;
   logic [NUM_PORTS-1:0]            column_class1;
   logic [NUM_PORTS-1:0]            column_tail;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] column_body_vc;
@@ -284,12 +288,12 @@ module switch_allocator
       end
     end
     for (int c = 0; c < NUM_PORTS; c++) begin
-      column_class0[c] = 1'b0;
+      column_lowest[c] = 1'b0;
       column_class1[c] = 1'b0;
       column_tail[c] = 1'b0;
       column_body_vc[c] = '0;
       for (int r = 0; r < ROWS; r++) begin
-        column_class0[c] |= grant[r*COLUMNS + c] & cell_class0[r][c];
+        column_lowest[c] |= grant[r*COLUMNS + c] & cell_lowest[r][c];
         column_class1[c] |= grant[r*COLUMNS + c] & cell_class1[r][c];
         column_tail[c] |= grant[r*COLUMNS + c] & cell_tail[r][c];
         column_body_vc[c] |= {NUM_VCS{grant[r*COLUMNS + c]}} & cell_body_vc[r][c*NUM_VCS +: NUM_VCS];
@@ -306,19 +310,20 @@ module switch_allocator
     ) u_output_control (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .credit       (credit_in[o*NUM_VCS +: NUM_VCS]),
       .credit_max   (credit_max[o*CREDIT_WIDTH +: CREDIT_WIDTH]),
       .enable       (port_enable[o]),
       .adaptive     (adaptive),
       .threshold    (threshold),
-      .head_class0  (column_class0[o]),
+      .head_lowest  (column_lowest[o]),
       .head_class1  (column_class1[o]),
       .tail         (column_tail[o]),
       .body_vc      (column_body_vc[o]),
       .ready_class0 (ready_class0[o]),
       .ready_class1 (ready_class1[o]),
       .nonzero      (credit_nonzero[o*NUM_VCS +: NUM_VCS]),
-      .choice_class0(choice_class0[o*NUM_VCS +: NUM_VCS]),
+      .choice_lowest(choice_lowest[o*NUM_VCS +: NUM_VCS]),
       .choice_class1(choice_class1[o*NUM_VCS +: NUM_VCS]),
       .used         (used_vc[o]),
       .congested    (congested[o]),
@@ -330,7 +335,7 @@ module switch_allocator
   // configuration column
   assign ready_class0[CONFIG_ROUTE] = sink_credit[0];
   assign ready_class1[CONFIG_ROUTE] = sink_credit[0];
-  assign choice_class0[CONFIG_ROUTE*NUM_VCS +: NUM_VCS] = '0;
+  assign choice_lowest[CONFIG_ROUTE*NUM_VCS +: NUM_VCS] = '0;
   assign choice_class1[CONFIG_ROUTE*NUM_VCS +: NUM_VCS] = '0;
   assign sink_used = column_granted[CONFIG_ROUTE];
 
@@ -419,9 +424,10 @@ module switch_allocator
   end
 
   // checks
+  // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
   for (genvar i = 0; i < NUM_PORTS - 2; i++) begin : g_route_check
-    sink_from_injection: assert property (@(posedge clk) disable iff (!rst_n)
-      !(request_valid_q[i] && request_head_q[i]) || request_route_q[i] != 5'(CONFIG_ROUTE));
+    sink_from_injection: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !(request_valid_q[i] && request_head_q[i] && !request_class_q[i]) || request_route_q[i] != 5'(CONFIG_ROUTE));
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
@@ -429,12 +435,12 @@ module switch_allocator
     for (genvar r = 0; r < ROWS; r++) begin : g_bit
       assign column_grants[r] = grant[r*COLUMNS + c];
     end
-    one_per_output: assert property (@(posedge clk) disable iff (!rst_n) (column_grants & (column_grants - 1'b1)) == '0);
+    one_per_output: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (column_grants & (column_grants - 1'b1)) == '0);
   end
 
-  response_room: assert property (@(posedge clk) disable iff (!rst_n)
+  response_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(response_push_q && response_count[1]) || response_granted);
-  sink_room: assert property (@(posedge clk) disable iff (!rst_n)
+  sink_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(sink_release_q && sink_credit[1]) || sink_used);
 
 endmodule

@@ -113,22 +113,42 @@ package altay_ref;
     return result;
   endfunction
 
-  // class of the link a packet takes: the detour bit of that link's dimension as it arrived
-  function automatic logic [NUM_VCS-1:0] output_vcs(int port, flit_t arrived_head);
+  // kind of hop a head makes on an output, from its detour bits as it arrived
+  typedef enum int {
+    HOP_MINIMAL,
+    HOP_DETOUR,
+    HOP_AFTER_DETOUR,
+    HOP_EJECTION
+  } hop_t;
+
+  function automatic hop_t hop_kind(int port, flit_t arrived_head, int node_x, int node_y);
     int dimension;
     dimension = port_dimension(port);
     if (dimension == 2)
-      return '1;
-    return arrived_head[detour_bit_of(dimension)] ? 4'b1100 : 4'b0011;
+      return HOP_EJECTION;
+    if (port != minimal_port(arrived_head, node_x, node_y))
+      return HOP_DETOUR;
+    if (arrived_head[detour_bit_of(dimension)])
+      return HOP_AFTER_DETOUR;
+    return HOP_MINIMAL;
   endfunction
 
-  // VCs an upstream router may have used to deliver a packet on an input
-  function automatic logic [NUM_VCS-1:0] input_vcs(int port, flit_t head);
-    int dimension;
-    dimension = port_dimension(port);
-    if (dimension == 2)
-      return '1;
-    return head[detour_bit_of(dimension)] ? 4'b1111 : 4'b0011;
+  // downstream VCs that each kind of hop may take
+  function automatic logic [NUM_VCS-1:0] hop_vcs(hop_t hop);
+    case (hop)
+      HOP_DETOUR: return 4'b0011;
+      HOP_AFTER_DETOUR: return 4'b1100;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  function automatic string hop_name(hop_t hop);
+    case (hop)
+      HOP_MINIMAL: return "minimal hop";
+      HOP_DETOUR: return "detour hop";
+      HOP_AFTER_DETOUR: return "hop after a detour";
+      default: return "ejection";
+    endcase
   endfunction
 
   // a head that leaves minimally on a given output

@@ -17,6 +17,7 @@ package altay_bench_pkg;
   localparam int CREDIT_LAG = 8;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int MARK_LSB = CONFIG_BIT + 1;
 
   class packet;
     flit_t flits[$];
@@ -118,6 +119,7 @@ package altay_bench_pkg;
     bit lowest_vc_exact = 1'b0;
     bit vc_choice_check = 1'b1;
     int latency_max = 0;
+    int hop_vc_count[4][V];
     int interleave_events = 0;
     int tx_count[P];
     int sent_flits = 0;
@@ -129,6 +131,7 @@ package altay_bench_pkg;
     int gap_last[P];
     int gap_max = 0;
     logic [P-1:0] quiet_ports = '0;
+    int last_activity[P];
     bit idle_noise = 1'b1;
 
     // downstream link layers
@@ -144,6 +147,19 @@ package altay_bench_pkg;
     int returned_total[P][V];
     int returned_history[P][V][HISTORY];
     int received_total[P][V];
+
+    // link outputs in shift
+    logic scan_phase;
+    bit shift_watch = 1'b0;
+    logic [NUM_GROUPS-1:0] shift_mask;
+    int shift_phase_tick;
+    int shift_changes[NUM_GROUPS];
+    logic [V*P-1:0] previous_rx_credit;
+    logic [P-1:0] previous_tx_valid;
+    logic [2*P-1:0] previous_tx_vc;
+    logic [P-1:0] previous_tx_head;
+    logic [P-1:0] previous_tx_tail;
+    logic [W*P-1:0] previous_tx_data;
 
     // configuration software
     logic [31:0] register_model[NUM_ADDRESSES];
@@ -323,15 +339,9 @@ package altay_bench_pkg;
       return item;
     endfunction
 
-    // a legal input VC for the packet's class, at random
-    function int pick_input_vc(int input_port, flit_t head);
-      logic [V-1:0] legal;
-      int choice;
-      legal = input_vcs(input_port, head);
-      do
-        choice = random_below(V);
-      while (!legal[choice]);
-      return choice;
+    // any input VC, since a neighbour may deliver a packet on any of the four
+    function int pick_input_vc();
+      return random_below(V);
     endfunction
 
     function void queue_packet(int input_port, int vc, packet item);
@@ -376,24 +386,19 @@ package altay_bench_pkg;
         detour_y = gen_random_detour ? random32() % 2 == 1 : 1'b0;
         item = make_packet(input_port, output_port, length, detour_x, detour_y);
         item.alternating = gen_alternating;
-        vc = gen_fixed_vc >= 0 ? gen_fixed_vc : pick_input_vc(input_port, item.flits[0]);
+        vc = gen_fixed_vc >= 0 ? gen_fixed_vc : pick_input_vc();
         if (gen_alternating)
-          item.flits[0] = marked_head(item.flits[0], output_port, vc);
+          item.flits[0] = marked_head(item.flits[0], vc);
         queue_packet(input_port, vc, item);
       end
     endfunction
 
     // The power virus sends the same data on every VC, so we tell the heads of one input
-    // apart by a head field that does not change the route: dest_y toward an X port,
-    // dest_term toward a Y port and the config bit, which is payload there, toward ejection.
-    function flit_t marked_head(flit_t head, int output_port, int vc);
+    // apart by their VC number in the two payload bits above the routing fields.
+    function flit_t marked_head(flit_t head, int vc);
       flit_t result;
       result = head;
-      case (port_dimension(output_port))
-        0: result[DEST_Y_LSB +: 3] = 3'(vc);
-        1: result[DEST_TERM_BIT] = vc[0];
-        default: result[CONFIG_BIT] = vc[0];
-      endcase
+      result[MARK_LSB +: 2] = 2'(vc);
       return result;
     endfunction
 
@@ -531,19 +536,31 @@ package altay_bench_pkg;
       return returned_history[output_port][vc][then % HISTORY] - received_total[output_port][vc];
     endfunction
 
-    function void check_vc_choice(int output_port, int vc, logic [V-1:0] allowed, int tick);
+    // the VC must be one that the hop allows, and the lowest of them that was free with a
+    // credit
+    function void check_vc_choice(int output_port, int vc, hop_t hop, int tick);
+      logic [V-1:0] allowed;
+      allowed = hop_vcs(hop);
+      hop_vc_count[hop][vc]++;
       if (!allowed[vc]) begin
-        fail($sformatf("output %0d: packet on VC %0d outside its class (allowed %b)",
-                       output_port, vc, allowed));
+        fail($sformatf("output %0d: %s on VC %0d (allowed %b)", output_port, hop_name(hop), vc,
+                       allowed));
         return;
       end
       for (int lower = 0; lower < vc; lower++) begin
         if (!allowed[lower] || bound_source[output_port][lower] >= 0)
           continue;
         if (lowest_vc_exact || (vc_choice_check && certain_credits(output_port, lower, tick) > 0))
-          fail($sformatf("output %0d: head took VC %0d while VC %0d was free with credits",
-                         output_port, vc, lower));
+          fail($sformatf("output %0d: %s took VC %0d while VC %0d was free with credits",
+                         output_port, hop_name(hop), vc, lower));
       end
+    endfunction
+
+    function void report_hops();
+      for (int hop = 0; hop < 4; hop++)
+        $display("%s: heads on VCs 0 to 3: %0d %0d %0d %0d", hop_name(hop_t'(hop)),
+                 hop_vc_count[hop][0], hop_vc_count[hop][1], hop_vc_count[hop][2],
+                 hop_vc_count[hop][3]);
     endfunction
 
     function bit match_response(int output_port, flit_t data, bit head, bit tail);
@@ -563,8 +580,9 @@ package altay_bench_pkg;
                                    response_expect[index].tag, node_x_position,
                                    node_y_position);
         if (data != expected)
-          fail($sformatf("output %0d: response to a read of 0x%02h is %h, expected %h",
-                         output_port, response_expect[index].address, data, expected));
+          fail($sformatf("output %0d: read of 0x%02h returned 0x%0h, expected 0x%0h (response %h, expected %h)",
+                         output_port, response_expect[index].address,
+                         data[CFG_DATA_LSB +: CFG_DATA_WIDTH], value, data, expected));
         if (!(head && tail))
           fail($sformatf("output %0d: configuration response is not a one-flit packet",
                          output_port));
@@ -638,7 +656,7 @@ package altay_bench_pkg;
       if (source_port < 0) begin
         if (output_port >= EJECT_PORT && data[CONFIG_BIT] &&
             match_response(output_port, data, 1'b1, tail)) begin
-          check_vc_choice(output_port, vc, '1, tick);
+          check_vc_choice(output_port, vc, HOP_EJECTION, tick);
           return;
         end
         explain_unmatched(output_port, data);
@@ -646,7 +664,8 @@ package altay_bench_pkg;
       end
 
       record = inflight[source_port][source_vc].pop_front();
-      check_vc_choice(output_port, vc, output_vcs(output_port, record.data), tick);
+      check_vc_choice(output_port, vc,
+                      hop_kind(output_port, record.data, node_x_position, node_y_position), tick);
       if (record.tail != tail)
         fail($sformatf("output %0d: tail flag %0d, sent as %0d", output_port, tail,
                        record.tail));
@@ -811,7 +830,7 @@ package altay_bench_pkg;
         pattern = alternate_count[port] % 2 == 1 ? {9{8'hAA}} : {9{8'h55}};
         alternate_count[port]++;
         if (head)
-          pattern[CONFIG_BIT:0] = data[CONFIG_BIT:0];
+          pattern[MARK_LSB+1:0] = data[MARK_LSB+1:0];
         data = pattern;
       end
       rx_valid[port] = 1'b1;
@@ -873,6 +892,71 @@ package altay_bench_pkg;
         end
     endfunction
 
+    // Link outputs in shift mode
+
+    // A port's outputs come from registers of its group, so in shift they may change only
+    // at that group's shift edges. The watch starts in test mode before the first shift
+    // edge, while every gate is shut.
+    function void start_shift_watch(logic [NUM_GROUPS-1:0] mask);
+      shift_watch = 1'b1;
+      shift_mask = mask;
+      shift_phase_tick = -1;
+      for (int group = 0; group < NUM_GROUPS; group++)
+        shift_changes[group] = 0;
+      save_link_outputs();
+    endfunction
+
+    function void save_link_outputs();
+      previous_rx_credit = rx_credit;
+      previous_tx_valid = tx_valid;
+      previous_tx_vc = tx_vc;
+      previous_tx_head = tx_head;
+      previous_tx_tail = tx_tail;
+      previous_tx_data = tx_data;
+    endfunction
+
+    function bit link_outputs_changed(int port);
+      return rx_credit[V*port +: V] !== previous_rx_credit[V*port +: V] ||
+             tx_valid[port] !== previous_tx_valid[port] ||
+             tx_vc[2*port +: 2] !== previous_tx_vc[2*port +: 2] ||
+             tx_head[port] !== previous_tx_head[port] ||
+             tx_tail[port] !== previous_tx_tail[port] ||
+             tx_data[W*port +: W] !== previous_tx_data[W*port +: W];
+    endfunction
+
+    // group g shifts at the edge g cycles after group 0's, which ends a scan_phase cycle
+    function void watch_shift(int tick);
+      int group;
+      for (int port = 0; port < P; port++) begin
+        if (!link_outputs_changed(port))
+          continue;
+        group = port_group(port);
+        shift_changes[group]++;
+        if (!shift_mask[group])
+          fail($sformatf("shift: output of port %0d changed, but group %0d is masked out",
+                         port, group));
+        else if (shift_phase_tick < 0)
+          fail($sformatf("shift: output of port %0d changed before any shift edge", port));
+        else if ((tick - shift_phase_tick - 1 - group) % 4 != 0)
+          fail($sformatf("shift: output of port %0d (group %0d) changed at edge %0d of the ring, expected %0d",
+                         port, group, (tick - shift_phase_tick - 1) % 4, group));
+      end
+      if (scan_phase === 1'b1)
+        shift_phase_tick = tick;
+      save_link_outputs();
+    endfunction
+
+    // The watch starts with the core frozen in its reset credit burst, so the rx_credit
+    // registers of every shifting group fall at its shift edges.
+    function void end_shift_watch();
+      shift_watch = 1'b0;
+      $display("shift with group mask %b: output changes by group %0d %0d %0d %0d", shift_mask,
+               shift_changes[0], shift_changes[1], shift_changes[2], shift_changes[3]);
+      for (int group = 0; group < NUM_GROUPS; group++)
+        if (shift_mask[group] && shift_changes[group] == 0)
+          fail($sformatf("shift: no output of group %0d changed", group));
+    endfunction
+
     // Clock edges
 
     function void rising_edge(logic reset_input);
@@ -897,6 +981,9 @@ package altay_bench_pkg;
       if (!reset_sampled_high && tick_index == reset_low_edge)
         link_reset();
 
+      if (shift_watch)
+        watch_shift(tick_index);
+
       if (!checks_on) begin
         drive_idle();
         tx_credit = '0;
@@ -917,9 +1004,12 @@ package altay_bench_pkg;
 
       if (reset_checks)
         check_reset_outputs(tick_index);
-      for (int port = 0; port < P; port++)
+      for (int port = 0; port < P; port++) begin
+        if (tx_valid[port] || rx_credit[V*port +: V] != '0)
+          last_activity[port] = tick_index;
         if (quiet_ports[port] && (tx_valid[port] || rx_credit[V*port +: V] != '0))
           fail($sformatf("port %0d is disabled but not quiet", port));
+      end
       observe_credits(tick_index);
       observe_transmit(tick_index);
       drive_downstream_credits(tick_index);
@@ -1117,6 +1207,7 @@ module altay_tb;
   end
 
   always @(negedge clk) begin
+    bench.scan_phase = scan_phase;
     bench.rx_credit = rx_credit;
     bench.tx_valid = tx_valid;
     bench.tx_vc = tx_vc;
@@ -1137,6 +1228,7 @@ module altay_tb;
   end
 
   function automatic void finish_run();
+    bench.report_hops();
     if (bench.error_count == 0)
       $display("BENCH PASS");
     else
@@ -1287,6 +1379,33 @@ module altay_tb;
     join
   endtask
 
+  // Load the test register and let test_mode rise in the tiles' reset credit burst, with
+  // a core reset that ends six clk edges before the update edge. The gates then shut while
+  // every rx_credit is high, and each group's outputs must fall at its own shift edges.
+  // Traffic in flight would do as well in a netlist, but the RTL has no chains and shifts
+  // its functional state at staggered edges, which trips its assertions.
+  task automatic freeze_in_credit_burst(logic [6:0] control);
+    logic [6:0] previous;
+    real offset;
+    int update_edge;
+    test_register_shift(control, previous);
+    bench.checks_on = 1'b0;
+    bench.resume_checks_on_reset = 1'b0;
+    scan_random = 1'b1;
+    @(negedge test_clk);
+    offset = ($realtime + 30.0 - last_rise_time) / period_ns;
+    update_edge = bench.edge_count + int'($floor(offset)) + 1;
+    @(tick_done);
+    rst_n = 1'b0;
+    @(negedge test_clk);
+    test_update = 1'b1;
+    while (bench.edge_count < update_edge - 7)
+      @(tick_done);
+    rst_n = 1'b1;
+    @(negedge test_clk);
+    test_update = 1'b0;
+  endtask
+
   task automatic expect_shift_running(int cycles);
     int ones[$];
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -1371,6 +1490,7 @@ module altay_tb;
 
   task automatic run_latency();
     packet item;
+    int longest_wait;
     power_up();
 
     // one-credit output VC: only one credit of output 9 is returned after reset
@@ -1394,34 +1514,62 @@ module altay_tb;
         int output_port;
         output_port = (port + 1 + 6 * step) % P;
         item = bench.make_packet(port, output_port, 4, step == 1, step == 1);
-        bench.queue_packet(port, bench.pick_input_vc(port, item.flits[0]), item);
+        bench.queue_packet(port, bench.pick_input_vc(), item);
         drain(200);
       end
 
     // a one-flit packet alone
     bench.queue_packet(5, 0, bench.make_packet(5, 12, 1, 1'b0, 1'b0));
     drain(200);
+
+    // Every input at once, each to its own output, so that nothing contends. The inputs
+    // move through the allocator's 17 rows, one row per cycle, and four start phases let
+    // the back-to-back body flits of every input VC and output request from every row.
+    for (int vc = 0; vc < V; vc++)
+      for (int phase = 0; phase < 4; phase++) begin
+        while ((bench.edge_count - bench.reset_high_edge) % 17 != 5 * phase)
+          @(tick_done);
+        for (int port = 0; port < P; port++)
+          bench.queue_packet(port, vc,
+                             bench.make_packet(port, (port + 1 + vc) % P, 6, 1'b0, 1'b0));
+        drain(200);
+      end
     $display("FIGURE latency_cycles %0d", bench.latency_max);
     bench.credit_timing_check = 1'b0;
     bench.latency_exact_check = 1'b0;
     bench.lowest_vc_exact = 1'b0;
 
-    // allocator bound: every input streams one-flit packets to output 14
-    bench.gen_outputs = '0;
-    bench.gen_outputs[14] = 1'b1;
+    // Allocator bound on every output. The other inputs stream one-flit packets to it,
+    // and one input sends long packets, whose body flits wait only for the allocator.
     bench.gen_length_min = 1;
     bench.gen_length_max = 1;
     bench.gen_random_detour = 1'b0;
     bench.gen_fixed_vc = 0;
-    bench.gap_output = 14;
-    bench.gap_from = bench.edge_count + 100;
-    bench.traffic(1'b1, '1);
-    wait_ticks(400);
-    bench.gap_output = -1;
-    $display("longest wait between grants of one input %0d cycles", bench.gap_max);
-    if (bench.gap_max > ALLOCATOR_BOUND)
-      bench.fail($sformatf("an input waited %0d cycles for output 14", bench.gap_max));
-    drain();
+    longest_wait = 0;
+    for (int output_port = 0; output_port < P; output_port++) begin
+      int long_input;
+      long_input = (output_port + 3) % P;
+      for (int count = 0; count < 3; count++)
+        bench.queue_packet(long_input, 1,
+                           bench.make_packet(long_input, output_port, 8, 1'b0, 1'b0));
+      for (int port = 0; port < P; port++)
+        bench.gap_last[port] = NEVER;
+      bench.gap_max = 0;
+      bench.gap_output = output_port;
+      bench.gap_from = bench.edge_count + 40;
+      bench.gen_outputs = '0;
+      bench.gen_outputs[output_port] = 1'b1;
+      bench.traffic(1'b1, ~(P'(1) << long_input));
+      wait_ticks(160);
+      bench.gap_output = -1;
+      if (bench.gap_max > ALLOCATOR_BOUND)
+        bench.fail($sformatf("an input waited %0d cycles for output %0d", bench.gap_max,
+                             output_port));
+      if (bench.gap_max > longest_wait)
+        longest_wait = bench.gap_max;
+      drain();
+    end
+    $display("longest wait between grants of one input %0d cycles", longest_wait);
     bench.audit();
   endtask
 
@@ -1467,6 +1615,73 @@ module altay_tb;
     wait_ticks(12);
   endtask
 
+  // a one-flit packet alone, which must leave on a given port and VC
+  task automatic single_packet_vc(int input_port, flit_t head, int exact_port, int vc);
+    head[CONFIG_BIT] = 1'b0;
+    single_packet(input_port, bench.pick_input_vc(), head, exact_port);
+    if (bench.last_tx_vc[exact_port] != vc)
+      bench.fail($sformatf("input %0d: head left port %0d on VC %0d, expected VC %0d",
+                           input_port, exact_port, bench.last_tx_vc[exact_port], vc));
+  endtask
+
+  function automatic int y_port_departures();
+    int total;
+    total = 0;
+    for (int port = FIRST_Y_PORT; port < EJECT_PORT; port++)
+      total += bench.tx_count[port];
+    return total;
+  endfunction
+
+  // Each kind of hop and the VCs it may take, at node (6, 1) right after reset. The Y
+  // outputs get credits back on VCs 2 and 3 only, and output 9 just one on VC 2.
+  task automatic hop_vc_case();
+    packet item;
+    int departures;
+    for (int port = FIRST_Y_PORT; port < EJECT_PORT; port++) begin
+      bench.down_hold[port] = 1'b1;
+      bench.down_allow[port][2] = port == 9 ? 1 : VC_DEPTH;
+      bench.down_allow[port][3] = VC_DEPTH;
+    end
+    wait_ticks(20);
+
+    // minimal hops take VC 2 and 3 when VCs 0 and 1 have no credit
+    single_packet_vc(0, head_for_output(9, 6, 1, bench.random_flit(), 1'b0, 1'b0), 9, 2);
+    single_packet_vc(1, head_for_output(9, 6, 1, bench.random_flit(), 1'b0, 1'b0), 9, 3);
+    single_packet_vc(4, head_for_output(3, 6, 1, bench.random_flit(), 1'b0, 1'b1), 3, 0);
+
+    // after a detour only VC 2 or 3, though VC 0 is free; ejection takes any
+    single_packet_vc(5, head_for_output(2, 6, 1, bench.random_flit(), 1'b1, 1'b0), 2, 2);
+    single_packet_vc(8, head_for_output(15, 6, 1, bench.random_flit(), 1'b1, 1'b1), 15, 0);
+
+    // A detour from congested output 9 goes to another Y port, where only VCs 2 and 3
+    // have credits. It must wait until VC 0 gets one, while the other VCs of its input
+    // stream packets to output 2.
+    bench.config_write(14, 0, REG_MODE, 1);
+    bench.config_write(14, 0, REG_THRESHOLD, 1);
+    config_settle();
+    departures = y_port_departures();
+    item = bench.make_packet(0, 9, 1, 1'b0, 1'b0);
+    item.must_detour = 1'b1;
+    bench.queue_packet(0, 0, item);
+    for (int count = 0; count < 9; count++)
+      bench.queue_packet(0, 1 + count % 3, bench.make_packet(0, 2, 6, 1'b0, 1'b0));
+    wait_ticks(60);
+    if (y_port_departures() != departures)
+      bench.fail("a detour hop left without a credit on VC 0 or 1");
+    for (int port = FIRST_Y_PORT; port < EJECT_PORT; port++)
+      bench.down_allow[port][0] = 1;
+    wait_ticks(40);
+    if (y_port_departures() != departures + 1)
+      bench.fail("a detour hop did not leave on VC 0");
+
+    for (int port = FIRST_Y_PORT; port < EJECT_PORT; port++)
+      bench.down_hold[port] = 1'b0;
+    bench.config_write(14, 0, REG_MODE, 0);
+    bench.config_write(14, 0, REG_THRESHOLD, 0);
+    config_settle();
+    drain();
+  endtask
+
   task automatic run_routing();
     packet item;
     flit_t head;
@@ -1476,6 +1691,7 @@ module altay_tb;
     node_x = 3'd6;
     node_y = 3'd1;
     power_up();
+    hop_vc_case();
 
     // every input to every output, and every destination from input 15
     for (int port = 0; port < P; port++)
@@ -1483,7 +1699,7 @@ module altay_tb;
         item = bench.make_packet(port, output_port, 1 + bench.random_below(3),
                                  bench.random32() % 2 == 1, bench.random32() % 2 == 1);
         item.exact_port = output_port;
-        bench.queue_packet(port, bench.pick_input_vc(port, item.flits[0]), item);
+        bench.queue_packet(port, bench.pick_input_vc(), item);
       end
     drain();
     for (int destination = 0; destination < 128; destination++) begin
@@ -1571,11 +1787,11 @@ module altay_tb;
         int other;
         item = bench.make_packet(port, congested, 1, 1'b0, 1'b0);
         item.must_detour = 1'b1;
-        bench.queue_packet(port, bench.pick_input_vc(port, item.flits[0]), item);
+        bench.queue_packet(port, bench.pick_input_vc(), item);
         other = (congested + 1 + port % (EJECT_PORT - 1)) % EJECT_PORT;
         item = bench.make_packet(port, other, 1, 1'b0, 1'b0);
         item.exact_port = other;
-        bench.queue_packet(port, bench.pick_input_vc(port, item.flits[0]), item);
+        bench.queue_packet(port, bench.pick_input_vc(), item);
       end
       drain();
     end
@@ -1767,10 +1983,136 @@ module altay_tb;
       bench.fail("ports of groups 0 to 2 did not drain");
   endtask
 
+  // a flit on a disabled port in each of the next cycles, outside the scoreboard
+  task automatic drop_probes(int port, int count);
+    for (int cycle = 0; cycle < count; cycle++) begin
+      @(tick_done);
+      rx_valid[port] = 1'b1;
+      rx_head[port] = 1'b1;
+      rx_tail[port] = 1'b1;
+      rx_vc[2*port +: 2] = 2'(cycle);
+      rx_data[W*port +: W] = bench.random_flit();
+    end
+  endtask
+
+  function automatic int group_activity(int group);
+    int last;
+    last = -1;
+    for (int port = 0; port < P; port++)
+      if (port_group(port) == group && bench.last_activity[port] > last)
+        last = bench.last_activity[port];
+    return last;
+  endfunction
+
+  // wait for the next link output activity of a group, then for a given number of cycles
+  task automatic after_group_activity(int group, int cycles, output int last);
+    last = group_activity(group);
+    while (group_activity(group) == last)
+      @(tick_done);
+    last = group_activity(group);
+    wait_ticks(cycles);
+  endtask
+
+  // Groups 0 to 2 are disabled with work left, and each must run until its work is done
+  // and then for 16 more cycles with no tx_valid or rx_credit high. A flit dropped at a
+  // disabled port shows that its clock still runs, since a stopped port sees nothing.
+  // Group 1 waits for three credits that output 3 holds downstream. Group 2 waits for a
+  // flit in input 4 for output 6, whose credits are used up, so its last activity is that
+  // flit's credit on rx_credit. Group 0 waits for the tail of a packet on output 0. Its
+  // CREDIT_MAX is lowered to the count that the tail leaves, so the tail on tx_valid is
+  // its last activity.
+  task automatic group_stop_case();
+    localparam logic [P-1:0] STOPPING = 16'h3F3F;
+    int last;
+
+    // credits downstream: output 0 gets 6 on VC 0 and 4 on the others
+    bench.down_hold[0] = 1'b1;
+    bench.down_allow[0] = '{VC_DEPTH, 4, 4, 4};
+    bench.down_hold[3] = 1'b1;
+    bench.down_allow[3] = '{VC_DEPTH, VC_DEPTH, VC_DEPTH, VC_DEPTH};
+    bench.down_hold[6] = 1'b1;
+    bench.down_allow[6] = '{VC_DEPTH, VC_DEPTH, VC_DEPTH, VC_DEPTH};
+    bench.config_write(15, 0, REG_CREDIT_MAX, 4);
+    config_settle();
+
+    for (int count = 0; count < V * VC_DEPTH; count++)
+      bench.queue_packet(15, count % V, bench.make_packet(15, 6, 1, 1'b0, 1'b0));
+    for (int count = 0; count < 3; count++)
+      bench.queue_packet(14, count % V, bench.make_packet(14, 3, 1, 1'b0, 1'b0));
+    wait_ticks(80);
+    bench.queue_packet(4, 0, bench.make_packet(4, 6, 1, 1'b0, 1'b0));
+    bench.queue_packet(14, 0, bench.make_packet(14, 0, 2, 1'b0, 1'b0));
+    while (bench.send_index[14][0] == 0)
+      @(tick_done);
+    bench.send_percent[14] = 0;
+    wait_ticks(40);
+    if (bench.tx_count[0] != 1 || bench.tx_count[3] != 3 || bench.tx_count[6] != V * VC_DEPTH)
+      bench.fail($sformatf("group stop setup: %0d, %0d and %0d flits on outputs 0, 3 and 6",
+                           bench.tx_count[0], bench.tx_count[3], bench.tx_count[6]));
+
+    bench.config_write(15, 0, REG_PORT_ENABLE, ~STOPPING);
+    bench.config_write(15, 0, REG_DROP_COUNT, 0);
+    config_settle();
+    wait_ticks(100);
+    drop_probes(9, 1);
+    wait_ticks(2);
+    drop_probes(10, 1);
+    wait_ticks(2);
+    drop_probes(12, 1);
+    wait_ticks(10);
+    bench.register_model[REG_DROP_COUNT] = 3;
+    bench.config_read(15, 0, REG_DROP_COUNT);
+    bench.config_read(15, 1, REG_GROUP_STATUS);
+    config_settle();
+
+    // credits of output 3 come home and group 1 stops
+    bench.down_hold[3] = 1'b0;
+    wait_ticks(60);
+    bench.register_model[REG_GROUP_STATUS] = 32'hD;
+    bench.config_read(15, 0, REG_GROUP_STATUS);
+    config_settle();
+
+    // The flit leaves input 4 and its credit on rx_credit in cycle L ends the work of group
+    // 2. The conditions then hold in cycles L+1 to L+16, so a flit in cycle L+16 must still
+    // be seen and counted.
+    bench.down_hold[6] = 1'b0;
+    after_group_activity(2, 15, last);
+    drop_probes(12, 1);
+    wait_ticks(40);
+    if (group_activity(2) != last)
+      bench.fail("group 2: link output active after its last flit left");
+    bench.register_model[REG_DROP_COUNT] = 4;
+    bench.config_read(15, 0, REG_DROP_COUNT);
+    bench.register_model[REG_GROUP_STATUS] = 32'h9;
+    bench.config_read(15, 1, REG_GROUP_STATUS);
+    config_settle();
+
+    // the tail of the packet on output 0, in cycle L on tx_valid, ends the work of group 0
+    bench.send_percent[14] = 100;
+    after_group_activity(0, 15, last);
+    drop_probes(9, 1);
+    wait_ticks(40);
+    if (group_activity(0) != last)
+      bench.fail("group 0: link output active after its last flit left");
+    bench.register_model[REG_DROP_COUNT] = 5;
+    bench.config_read(15, 0, REG_DROP_COUNT);
+    bench.register_model[REG_GROUP_STATUS] = 32'h8;
+    bench.config_read(15, 1, REG_GROUP_STATUS);
+    config_settle();
+
+    bench.config_write(15, 0, REG_CREDIT_MAX, VC_DEPTH);
+    bench.config_write(15, 0, REG_PORT_ENABLE, 32'hFFFF);
+    bench.config_write(15, 0, REG_DROP_COUNT, 0);
+    config_settle();
+    bench.down_hold[0] = 1'b0;
+    drain();
+  endtask
+
   task automatic run_disable();
     logic [P-1:0] stopped;
     stopped = 16'h3F3F;
     power_up();
+    group_stop_case();
     bench.random_traffic(90);
     bench.down_random_holds = 1'b0;
     bench.down_percent = 100;
@@ -1949,18 +2291,16 @@ module altay_tb;
     bench.audit();
 
     // enter shift mode through the test register, with random chain data
-    bench.checks_on = 1'b0;
-    bench.resume_checks_on_reset = 1'b0;
-    scan_random = 1'b1;
-    test_register_shift(7'b0011111, previous);
-    test_register_update();
+    freeze_in_credit_burst(7'b0011111);
     wait_ticks(12);
 
     // test mode starts with every gate shut and shifts only once scan_en is seen high
+    bench.start_shift_watch(4'b1111);
     expect_shift_stopped(20);
     @(tick_done);
     scan_en = 1'b1;
     expect_shift_restart();
+    bench.end_shift_watch();
 
     // capture: the ring stops, then restarts at group 0 when scan_en rises
     @(tick_done);
@@ -2006,6 +2346,19 @@ module altay_tb;
     drain();
     bench.audit();
     expect_shift_stopped(10);
+
+    // group 3 masked out of shifting: its outputs hold, the others move
+    scan_en = 1'b0;
+    test_register_shift(7'b0001110, previous);
+    test_register_update();
+    freeze_in_credit_burst(7'b0001111);
+    wait_ticks(12);
+    bench.start_shift_watch(4'b0111);
+    expect_shift_stopped(20);
+    @(tick_done);
+    scan_en = 1'b1;
+    expect_shift_restart();
+    bench.end_shift_watch();
     scan_en = 1'b0;
   endtask
 
