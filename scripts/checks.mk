@@ -1,0 +1,45 @@
+# Scan shift simulation and four-state reset check on the gate-level netlists
+
+# A netlist may also be an OpenROAD database, from which the check writes Verilog.
+PYTHON ?= python3
+CHECK_WORK ?= $(abspath $(BUILD))/checks
+CHECK_THREADS ?= 3
+TILE_NETLIST ?= $(abspath $(BUILD))/tile/results/asap7/altay_tile/base/6_final.odb
+TOP_NETLIST ?= $(abspath $(BUILD))/top/results/asap7/altay_rtr/base/6_final.odb
+TILE_CHAINS ?= $(abspath $(BUILD))/tile/altay_tile_scan_chains.txt
+TOP_CHAINS ?= $(abspath $(BUILD))/top/top_chains.txt
+
+.PHONY: check-scan-shift check-four-state check-scan-shift-tile check-scan-shift-top \
+	check-four-state-tile check-four-state-top check-scan-shift-case check-four-state-case \
+	check-scan-shift-top-case
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+check-four-state: check-four-state-tile check-four-state-top
+
+check-scan-shift-tile:
+	$(PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(TILE_NETLIST) --chains $(TILE_CHAINS) \
+		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/scan_shift_tile
+
+check-scan-shift-top:
+	$(PYTHON) scripts/scan_shift_sim.py --level top --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+		--tile-netlist $(TILE_NETLIST) --tile-chains $(TILE_CHAINS) \
+		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/scan_shift_top
+
+check-four-state-tile:
+	$(PYTHON) scripts/four_state_reset.py --level tile --netlist $(TILE_NETLIST) \
+		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/four_state_tile
+
+check-four-state-top:
+	$(PYTHON) scripts/four_state_reset.py --level top --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+		--threads $(CHECK_THREADS) --work $(CHECK_WORK)/four_state_top
+
+# must fail: each case passes only if the check rejects its bad netlist
+check-scan-shift-case:
+	CHECK_THREADS=$(CHECK_THREADS) bash tests/cases/scan_shift/broken_link.sh $(TILE_NETLIST) $(TILE_CHAINS) $(CHECK_WORK)/case_broken_link
+
+check-four-state-case:
+	CHECK_THREADS=$(CHECK_THREADS) bash tests/cases/four_state/unreset_valid.sh $(TILE_NETLIST) $(CHECK_WORK)/case_unreset_valid
+
+check-scan-shift-top-case:
+	CHECK_THREADS=$(CHECK_THREADS) bash tests/cases/scan_shift/swapped_tile_clocks.sh $(TOP_NETLIST) $(TOP_CHAINS) \
+		$(TILE_NETLIST) $(TILE_CHAINS) $(CHECK_WORK)/case_swapped_tile_clocks
