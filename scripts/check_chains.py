@@ -12,8 +12,9 @@ import sys
 
 # flops that must never end a chain: the first stage of a synchronizer
 SYNC_FIRST_STAGE = re.compile(r"u_sync\.stage1|sync.*stage1")
-# flops that make the shift clocks and the mode, never scanned
-UNSCANNED = re.compile(r"u_clock_root\.|u_test_control\.")
+# flops that make the shift clocks and the mode, never scanned; scan_phase
+# is the clock root's phase register, which synthesis names without its prefix
+UNSCANNED = re.compile(r"u_clock_root\.|u_test_control\.|^scan_phase")
 
 results = []
 

@@ -119,6 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True, help="the top's flow settings")
+    parser.add_argument("--region", required=True, help="the allocator region written by the floorplan")
     parser.add_argument("--tile-config", required=True, help="the tile's flow settings")
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--tile-cells", help="the tile's placed cell report")
@@ -171,17 +172,34 @@ def main():
     else:
         spine_bottom = spine_top = spine_middle
 
-    # keep-outs: rows and cells stay off the tiles, the channels and the bus band
+    # allocator region: at the spine centre, spanning the spine, with the
+    # allocator's registers inside it after legalization (2 um of slack)
+    with open(arguments.region) as handle:
+        region = [float(value) for value in handle.read().split()]
+    check("allocator region", len(region) == 4, f"{arguments.region} holds {len(region)} numbers")
+    centre = (region[0] + region[2]) / 2
+    die_centre = (die_left + die_right) / 2
+    check("allocator region at the spine centre",
+          abs(centre - die_centre) < 1 and region[1] >= spine_bottom and region[3] <= spine_top,
+          f"x {region[0]:.3f} to {region[2]:.3f}, y {region[1]:.3f} to {region[3]:.3f}; "
+          f"die centre {die_centre:.3f}, spine {spine_bottom:.3f} to {spine_top:.3f}")
+    slack = 2.0
+    registers = [(name, x, y) for name, master, x, y, *_ in design["components"]
+                 if name.startswith("u_allocator.") and master.startswith(("SDFH", "DFF"))]
+    outside = [name for name, x, y in registers
+               if x is None or not (region[0] - slack <= x <= region[2] + slack
+                                    and region[1] - slack <= y <= region[3] + slack)]
+    allocator_count = len(registers)
+    check("allocator registers inside the region", allocator_count > 0 and not outside,
+          f"{len(outside)} of {allocator_count} outside" + (f", first {outside[0]}" if outside else ""))
+
+    # keep-outs: rows and cells stay off the tiles and the channels
     tile_boxes = [(x, y, x + tile_width, y + tile_height) for members in rows.values() for x, y, *_ in members]
-    band_height = float(top["TOP_BAND_HEIGHT"])
-    band = (die_left, spine_middle - band_height / 2 + 0.3, die_right, spine_middle + band_height / 2 - 0.3)
     row_height = 0.27
     rows_over = [r for r in design["rows"]
-                 if any(r[1] < box[3] and r[1] + row_height > box[1] for box in tile_boxes)
-                 or (r[1] < band[3] and r[1] + row_height > band[1])]
-    check("no rows beside tiles or in the bus band", not rows_over,
-          f"{len(rows_over)} of {len(design['rows'])} rows at tile heights or in the "
-          f"{band_height} um band")
+                 if any(r[1] < box[3] and r[1] + row_height > box[1] for box in tile_boxes)]
+    check("no rows beside tiles", not rows_over,
+          f"{len(rows_over)} of {len(design['rows'])} rows at tile heights")
     intruders = []
     unplaced = 0
     for name, master, x, y, orientation, status in design["components"]:
@@ -192,12 +210,12 @@ def main():
             continue
         width, height = sizes.get(master, (0, 0))
         box = (x, y, x + width, y + height)
-        for other in tile_boxes + [band]:
+        for other in tile_boxes:
             if box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]:
                 intruders.append(name)
                 break
     check("cells placed", unplaced == 0, f"{unplaced} unplaced")
-    check("no cells on tiles, in channels or in the bus band", not intruders,
+    check("no cells on tiles or in channels", not intruders,
           f"{len(intruders)} cells" + (f", first {intruders[0]}" if intruders else ""))
 
     # pin sides

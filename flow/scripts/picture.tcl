@@ -3,6 +3,9 @@
 read_db $::env(RESULTS_DIR)/$::env(RUN_STAGE)
 file delete -force $::env(PICTURE)
 
+# micrometres per pixel
+set ::resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+
 # The view is drawn inside the GUI's own loop, the only place where
 # save_image writes a file when there is no display.
 set view {
@@ -20,7 +23,7 @@ set view {
       ICG* { gui::highlight_inst [$inst getName] 0 }
     }
   }
-  save_image -resolution 0.1 $::env(PICTURE)
+  save_image -resolution $::resolution $::env(PICTURE)
 }
 gui::show $view false
 

@@ -7,7 +7,7 @@ export TOP_HOOKS = $(PROJECT)/flow/top
 
 # synthesis
 export VERILOG_FILES = $(TOP_RTL)
-export SDC_FILE = $(PROJECT)/constraints/altay_rtr_func.sdc
+export SDC_FILE = $(PROJECT)/constraints/altay_rtr_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export CORNER = WC
@@ -26,15 +26,18 @@ export TOP_CHANNEL = 10
 export TOP_END_MARGIN = 5
 export TOP_EDGE_STRIP = 4
 export TOP_SPINE_HEIGHT = 96
-export TOP_BAND_HEIGHT = 48
 export TOP_TILE_HALO = 1
+export TOP_ALLOCATOR_DENSITY = 0.5
 export DIE_AREA := $(shell TILE_LEF=$(TILE_LEF) TOP_CHANNEL=$(TOP_CHANNEL) TOP_END_MARGIN=$(TOP_END_MARGIN) \
-	TOP_EDGE_STRIP=$(TOP_EDGE_STRIP) TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) TOP_BAND_HEIGHT=$(TOP_BAND_HEIGHT) \
+	TOP_EDGE_STRIP=$(TOP_EDGE_STRIP) TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) \
 	TOP_TILE_HALO=$(TOP_TILE_HALO) tclsh $(TOP_HOOKS)/geometry.tcl die)
 export CORE_AREA = $(DIE_AREA)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(TOP_HOOKS)/floorplan.tcl
+# Synthesis buffers go before placement, since repair at the floorplan
+# has no wires to judge them by.
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
@@ -42,8 +45,8 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 # scan
 # The stagger ring, the test control register and its synchronizers make
 # the shift clocks and the mode, so they stay out of the chains.
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export SCAN_EXCLUDE = u_clock_root.* u_test_control.* test_mode* group_mask* double_capture*
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan_swap.tcl
+export SCAN_EXCLUDE = u_clock_root.* u_test_control.* test_mode* group_mask* double_capture* test_tdo* scan_phase*
 export SCAN_NO_END = u_reset_sync.u_sync.stage1*
 export TOP_SCAN_CHAINS = 3
 export TOP_SCAN_FIRST = 32
@@ -54,4 +57,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(WORK_HOME)/top_chains.txt
+# The detailed placement optimizer stopped on the allocator's region (bad
+# optional access). It has not been tried since the region is released
+# before legalization, so only the legalizer runs.
+export ENABLE_DPO = 0
+export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/release_region.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/detail_place.tcl

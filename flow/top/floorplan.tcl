@@ -47,10 +47,47 @@ dict for {number inst} $tiles {
     [expr {[$box xMin] * $micron}] [expr {[$box yMin] * $micron}] [$inst getOrient]]
 }
 
+# Allocator region
+# The allocator's single-cycle loop closes only with its cells close
+# together, so they are held in one region at the spine centre, as tall as
+# the spine and as wide as their area needs at TOP_ALLOCATOR_DENSITY.
+source $::env(TOP_HOOKS)/allocator_group.tcl
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "u_allocator.*" [$inst getName]]} {
+    dict set members [$inst getName] 1
+  }
+}
+set members [allocator_grow $block $members]
+set allocator_area 0.0
+foreach name [dict keys $members] {
+  set master [[$block findInst $name] getMaster]
+  set allocator_area [expr {$allocator_area + [$master getWidth] * [$master getHeight] * $micron * $micron}]
+}
+set region_bottom [expr {$spine_bottom + $tile_halo}]
+set region_top [expr {$spine_top - $tile_halo}]
+set region_width [round_up [expr {$allocator_area / $::env(TOP_ALLOCATOR_DENSITY) / ($region_top - $region_bottom)}] $origin_step]
+set region_left [round_up [expr {($die_width - $region_width) / 2}] $origin_step]
+set region_right [expr {$region_left + $region_width}]
+
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block allocator]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+  [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $region allocator]
+foreach name [dict keys $members] {
+  $group addInst [$block findInst $name]
+}
+puts [format "allocator region %.3f to %.3f by %.3f to %.3f um, %d cells, %.1f um2" \
+  $region_left $region_right $region_bottom $region_top [dict size $members] $allocator_area]
+set region_file [open $::env(RESULTS_DIR)/allocator_region.txt w]
+puts $region_file [format "%.3f %.3f %.3f %.3f" $region_left $region_bottom $region_right $region_top]
+close $region_file
+
 # Rows
-# Cells go only in the edge strips for the port buffers and in the spine
-# rows on either side of the bus band. Channels, tile rows and the band keep
-# no rows.
+# Cells go only in the edge strips for the port buffers and in the spine.
+# Channels and tile rows keep no rows.
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]

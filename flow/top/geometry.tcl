@@ -31,25 +31,22 @@ set die_width [expr {2 * $end_margin + 3 * $tile_pitch + $tile_width}]
 # rows, south to north
 set edge_strip [round_up $::env(TOP_EDGE_STRIP) $row_height]
 set spine_height [round_up $::env(TOP_SPINE_HEIGHT) $row_height]
-set band_height [round_up $::env(TOP_BAND_HEIGHT) [expr {2 * $row_height}]]
 set tile_halo [round_up $::env(TOP_TILE_HALO) $row_height]
 set south_tile_y $edge_strip
 set spine_bottom [expr {$south_tile_y + $tile_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set north_tile_y $spine_top
 set die_height [expr {$north_tile_y + $tile_height + $edge_strip}]
-set band_bottom [round_up [expr {$spine_bottom + ($spine_height - $band_height) / 2}] $row_height]
-set band_top [expr {$band_bottom + $band_height}]
-
 # y ranges that keep their rows
-# The outermost row on each die edge stays empty, since its rail on the die
-# boundary gets no vias, and every row keeps the halo off a tile edge, where
-# a rail would lose its via stacks to M7.
+# The two outermost rows on each die edge stay empty: the ports' M5 pins
+# reach 0.384 um into the die and block the via stacks of the first rail.
+# Every row also keeps the halo off a tile edge, where a rail would lose its
+# via stacks to M7.
+set edge_keepout [expr {2 * $row_height}]
 set row_bands [list \
-  [list $row_height [expr {$edge_strip - $tile_halo}]] \
-  [list [expr {$spine_bottom + $tile_halo}] $band_bottom] \
-  [list $band_top [expr {$spine_top - $tile_halo}]] \
-  [list [expr {$die_height - $edge_strip + $tile_halo}] [expr {$die_height - $row_height}]]]
+  [list $edge_keepout [expr {$edge_strip - $tile_halo}]] \
+  [list [expr {$spine_bottom + $tile_halo}] [expr {$spine_top - $tile_halo}]] \
+  [list [expr {$die_height - $edge_strip + $tile_halo}] [expr {$die_height - $edge_keepout}]]]
 
 if {[info exists argv0] && [file tail $argv0] eq "geometry.tcl" && [lindex $argv 0] eq "die"} {
   puts [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -27,13 +27,8 @@ set view {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.3 $::env(TOP_REPORTS)/placement.png
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   save_image -resolution 0.3 $::env(TOP_REPORTS)/congestion.png
-  foreach direction {Horizontal Vertical} {
-    gui::set_heatmap Routing Direction $direction
-    save_image -resolution 0.3 $::env(TOP_REPORTS)/congestion_[string tolower $direction].png
-  }
 }
 gui::show $view false

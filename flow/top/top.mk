@@ -6,7 +6,7 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := $(PROJECT)/flow/top/config.mk
 TOP_HOOK_DIR := $(PROJECT)/flow/top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/altay_rtr/base
-TOP_SDC := $(addprefix $(PROJECT)/constraints/altay_rtr_,func.sdc shift.sdc capture.sdc)
+TOP_SDC := $(addprefix $(PROJECT)/constraints/altay_rtr_,flow.sdc func.sdc shift.sdc capture.sdc)
 
 # RTL: every unit except the tile's own, which the top sees through its views
 TILE_ONLY_UNITS := altay_tile.sv input_unit.sv output_unit.sv tile_clock.sv route_compute.sv
@@ -30,18 +30,19 @@ endif
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),TOP_RTL='$(TOP_RTL)' TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) $(1))
 top_run = $(call top_orfs,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 
-.PHONY: top top-provisional top-synth top-floorplan top-place top-route top-drop top-timing top-check
-top: top-route top-drop top-timing top-check
+.PHONY: top top-provisional top-synth top-floorplan top-place top-picture top-route top-drop top-timing top-check
+top: top-picture top-route top-drop top-timing top-check
 top-provisional: $(TILE_PROVISIONAL)/altay_tile.lef
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-picture: $(TOP_STAMPS)/picture.done
 top-route: $(TOP_STAMPS)/route.done
 top-drop: $(TOP_STAMPS)/drop.done
 top-timing: $(TOP_STAMPS)/timing.done
 top-check: $(TOP_STAMPS)/place.done
 	$(PYTHON) $(PROJECT)/scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.odb.def \
-		--config $(TOP_CONFIG) --tile-lef $(TILE_LEF) --tile-config $(PROJECT)/flow/tile/config.mk \
+		--region $(TOP_RESULTS)/allocator_region.txt --config $(TOP_CONFIG) --tile-lef $(TILE_LEF) --tile-config $(PROJECT)/flow/tile/config.mk \
 		$(if $(wildcard $(abspath $(BUILD))/tile/placed_cells.rpt),--tile-cells $(abspath $(BUILD))/tile/placed_cells.rpt)
 
 # provisional tile views
@@ -63,13 +64,16 @@ $(TOP_STAMPS)/synth.sha: $(TOP_STAMPS)/environment $(TILE_LEF) FORCE
 		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl,)
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/synth.sha FORCE
-	@$(call stage_stamp,$@,floorplan,$<,TOP_CHANNEL TOP_END_MARGIN TOP_EDGE_STRIP TOP_SPINE_HEIGHT TOP_BAND_HEIGHT TOP_TILE_HALO \
-		TEST_ENABLE_NET SCAN_EXCLUDE,\
-		$(addprefix $(TOP_HOOK_DIR)/,geometry.tcl floorplan.tcl pdn.tcl) $(FLOW_SCRIPTS)/scan_swap.tcl,$(TOP_STAMPS)/synth.sha)
+	@$(call stage_stamp,$@,floorplan,$<,TOP_CHANNEL TOP_END_MARGIN TOP_EDGE_STRIP TOP_SPINE_HEIGHT TOP_TILE_HALO \
+		TOP_ALLOCATOR_DENSITY TEST_ENABLE_NET SCAN_EXCLUDE,\
+		$(addprefix $(TOP_HOOK_DIR)/,geometry.tcl floorplan.tcl allocator_group.tcl scan_swap.tcl pdn.tcl) $(FLOW_SCRIPTS)/scan_swap.tcl,$(TOP_STAMPS)/synth.sha)
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/floorplan.sha FORCE
 	@$(call stage_stamp,$@,place,$<,TOP_SCAN_CHAINS TOP_SCAN_FIRST SCAN_NO_END,\
-		$(addprefix $(TOP_HOOK_DIR)/,scan_stitch.tcl detail_place.tcl),$(TOP_STAMPS)/floorplan.sha)
+		$(addprefix $(TOP_HOOK_DIR)/,scan_stitch.tcl release_region.tcl detail_place.tcl),$(TOP_STAMPS)/floorplan.sha)
+
+$(TOP_STAMPS)/picture.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/place.sha FORCE
+	@$(call stage_stamp,$@,place,$<,,$(FLOW_SCRIPTS)/picture.tcl,$(TOP_STAMPS)/place.sha)
 
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/place.sha FORCE
 	@$(call stage_stamp,$@,grt,$<,,$(TOP_HOOK_DIR)/global_route.tcl,$(TOP_STAMPS)/place.sha)
@@ -96,6 +100,10 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.done
 	$(call top_run,$(FLOW_SCRIPTS)/report_cells.tcl,3_6_cells,CELL_REPORT=$(TOP_WORK)/placed_cells.rpt RUN_STAGE=3_place.odb)
 	touch $@
 
+$(TOP_STAMPS)/picture.done: $(TOP_STAMPS)/picture.sha $(TOP_STAMPS)/place.done
+	$(call top_run,$(FLOW_SCRIPTS)/picture.tcl,3_8_picture,PICTURE=$(TOP_WORK)/altay_rtr_placed.png RUN_STAGE=3_place.odb PICTURE_RESOLUTION=0.4)
+	touch $@
+
 # global route of the placed top with its congestion map, no repair
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/place.done
 	$(call top_run,$(TOP_HOOK_DIR)/global_route.tcl,5_1_top_grt,TOP_REPORTS=$(TOP_WORK)/route)
@@ -114,3 +122,12 @@ $(TOP_STAMPS)/timing.done: $(TOP_STAMPS)/timing.sha $(TOP_STAMPS)/place.done
 		TIMING_REPORT=$(TOP_WORK)/placed_timing_$(mode).rpt RUN_STAGE=3_place.odb \
 		MODE_SDC=$(PROJECT)/constraints/altay_rtr_$(mode).sdc) &&) true
 	touch $@
+
+# The top's clock tree, routing, GDS and views are not written yet, so its
+# sign-off stops here with a failure.
+.PHONY: top-final top-signoff
+top-final:
+	@echo "top-final: the top's clock tree, routing and GDS stages are not built yet"; exit 1
+
+top-signoff: top-final
+	cd $(PROJECT) && signoff run signoff/altay_rtr.toml
