@@ -145,11 +145,13 @@ Plan review
      - An 80 um spine has about 2,900 horizontal tracks on M4 and M6, but the
        via stack of every rail to M7 costs one of each. With the layer
        adjustment about 1,740 remained for 1,900 through-wires.
-     - A spine of about 96 um, with the buses in a band without cell rows.
-       The first floorplan has a 96.12 um spine with a 48 um band.
-     - First figure: the global route of the top on the first floorplan
-       overflows by 334,912 in total. Planned: global route of the final
-       floorplan, with its congestion map.
+     - A spine of about 96 um. The first floorplan had a 48 um band without
+       cell rows; the current one has rows throughout and holds the
+       allocator in a region at the spine centre.
+     - Global route of the top: 334,912 overflow on the first floorplan,
+       301,598 with the allocator region (run top-6), inside the region.
+       Planned: global route of the final floorplan, with its congestion
+       map.
 
 The review also worked through these and found them sound: the 9-cycle
 zero-load latency and the 3-cycle allocator, the credit return at grant ahead

@@ -767,10 +767,10 @@ Floorplan
     +--------+  +--------+  +--------+  +--------+
     | tile 0 |  | tile 1 |  | tile 2 |  | tile 3 |   R0, 147.744 x 38.88 um
     +--------+  +--------+  +--------+  +--------+
-    | cell rows, 24.03 um with a 1.08 um halo    |   spine, 96.12 um:
-    | bus band without rows, 48.06 um            |   bus stages 0-7,
-    | cell rows, 24.03 um with a 1.08 um halo    |   allocator, clock root,
-    +--------+  +--------+  +--------+  +--------+   config, bus stages 8-15
+    | cell rows  +-----------------+            |   spine, 96.12 um of rows
+    |            | allocator region|            |   with a 1.08 um halo:
+    |            | 141 x 94 um     |            |   bus stages, clock root,
+    +--------+  +-----------------+  +--------+   config at the east end
     | tile 4 |  | tile 5 |  | tile 6 |  | tile 7 |   MX
     +--------+  +--------+  +--------+  +--------+
       port-buffer strip, 4.05 um
@@ -849,12 +849,24 @@ allocator (1,184 bus bits and about 250 control wires of the four tiles on
 the far side), so the 1,900 carries margin for repeater jogs and wires that
 leave the band.
 
-The first floorplan has a 96.12 um spine (96 um rounded up to the rows)
-with a bus band of 48.06 um without rows in its middle (48 um rounded up to
-pairs of rows), and 22.95 um of cell rows on each side between the band and
-a 1.08 um halo along the tiles. Its global route overflows by 334,912 in
-total, so the spine's height and band are not settled, and the track
-arithmetic above is not confirmed by a route.
+The first floorplan had a 96.12 um spine with a 48.06 um band without rows
+in its middle. Its global route overflowed by 334,912, mostly on M2 to M4
+in the spine's rows, where the allocator's 50,000 cells had spread over the
+whole length, and the allocator loop missed setup by 1,767 ps.
+
+The allocator is now held in one region at the spine centre during global
+placement. Its cells are found from its registers backwards (a cell belongs
+to it when every load of its outputs does), and the region is as tall as
+the spine and as wide as their area needs at a density of 0.5, which gives
+141.264 x 93.96 um. The region is released before legalization, so repair
+buffers and clock buffers are placed freely later. The band was given up,
+because the placer counts placement blockages into every region's area, so
+the spine has rows from edge to edge and the buses route over the rows on
+M4, M6 and M7. With the allocator compact, the placed loop misses by 718 ps
+(about 700 ps of it wires and buffers) and the global route still
+overflows by 301,598, now inside the region, where the rows are about 68%
+full (run record Top, allocator region). So the spine's track arithmetic
+holds outside the allocator, and the allocator itself does not yet fit.
 
 Die
 ~~~
