@@ -19,6 +19,11 @@ sdc = ["constraints/altay_tile_shift.sdc"]
 name = "capture"
 sdc = ["constraints/altay_tile_capture.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["congested[15]"]
+reason = "route computation never takes port 15 as a minimal output, so its congestion flag is not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,6 +34,14 @@ puts [format "Tile grid: M5 pitch %.3f um, offset %.3f um" $m5_pitch $m5_offset]
 add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
 
+# West of the first pair, 14 um in, the rails had no strap, and the routed
+# tile dropped 2.3% on VDD and 3.1% on VSS there. Two more pairs go in: one
+# in the pin-free margin at the edge and one halfway to the first.
+set west_offset 0.192
+set west_pitch [expr {round(($m5_offset - $west_offset) / 2 / 0.048) * 0.048}]
+add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $west_pitch -offset $west_offset -number_of_straps 2
+
 # M6 straps every 20 rows, the pins on which the top's M7 lands
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 

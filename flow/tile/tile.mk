@@ -90,3 +90,88 @@ $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.sha $(TILE_STAMPS)/place.d
 tile-check-placed: $(TILE_STAMPS)/place.done
 	$(call tile_run,$(FLOW_SCRIPTS)/check_placed.tcl,3_9_check,\
 		PLACED_DB=$(TILE_RESULTS)/3_place.odb PLACED_SDC=$(PROJECT)/constraints/altay_tile_func.sdc)
+
+# Clock tree to GDS, with the settings of route.mk
+TILE_ROUTE_CONFIG := $(PROJECT)/flow/tile/route.mk
+TILE_FLOW_SDC := $(PROJECT)/constraints/altay_tile_flow.sdc
+TILE_HANDOFF := $(TILE_WORK)/handoff
+
+tile_late = $(call orfs,$(TILE_ROUTE_CONFIG),$(TILE_WORK),TILE_RTL='$(TILE_RTL)' TILE_FLOW_SDC=$(TILE_FLOW_SDC) $(1))
+tile_late_run = $(call tile_late,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3))
+TILE_CORNER_VARIABLES := CORNERS SLOW_LIB_FILES FAST_LIB_FILES TILE_FLOW_SDC
+
+.PHONY: tile-cts tile-route tile-final tile-views tile-signoff
+tile-cts: $(TILE_STAMPS)/cts.done
+tile-route: $(TILE_STAMPS)/route.done
+tile-final: $(TILE_STAMPS)/final.done
+tile-views: $(TILE_STAMPS)/views.done
+
+# late stage inputs, by content
+$(TILE_STAMPS)/environment.route: FORCE
+	@$(call orfs_environment,$(TILE_ROUTE_CONFIG),$(TILE_WORK),TILE_RTL='$(TILE_RTL)' TILE_FLOW_SDC=$(TILE_FLOW_SDC),$(abspath $@))
+
+$(TILE_STAMPS)/cts.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/place.sha FORCE
+	@$(call stage_stamp,$@,cts,$<,$(TILE_CORNER_VARIABLES),\
+		$(addprefix $(PROJECT)/flow/tile/,route.mk clock_tree.tcl clock_repair.tcl clock_balance.tcl) $(TILE_FLOW_SDC) /opt/signoff/sdc.tcl,\
+		$(TILE_STAMPS)/place.sha)
+
+$(TILE_STAMPS)/grt.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/cts.sha FORCE
+	@$(call stage_stamp,$@,grt,$<,$(TILE_CORNER_VARIABLES) TILE_ROUTE_SETUP_FLOOR,\
+		$(addprefix $(PROJECT)/flow/tile/,global_route.tcl route_check.tcl),$(TILE_STAMPS)/cts.sha)
+
+$(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/grt.sha FORCE
+	@$(call stage_stamp,$@,route,$<,,,$(TILE_STAMPS)/grt.sha)
+
+$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/route.sha FORCE
+	@$(call stage_stamp,$@,final,$<,$(TILE_CORNER_VARIABLES),\
+		$(FLOW_SCRIPTS)/report_routed.tcl $(TILE_SDC),$(TILE_STAMPS)/route.sha)
+
+$(TILE_STAMPS)/views.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/final.sha FORCE
+	@$(call stage_stamp,$@,generate_abstract,$<,,\
+		$(FLOW_SCRIPTS)/write_views.tcl $(PROJECT)/constraints/altay_tile_abstract.sdc $(TILE_SDC),\
+		$(TILE_STAMPS)/final.sha)
+
+# late stages
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.sha $(TILE_STAMPS)/place.done
+	$(call tile_late,do-cts)
+	touch $@
+
+# global route, judged before detailed routing starts
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.sha $(TILE_STAMPS)/cts.done
+	$(call tile_late,do-5_1_grt)
+	$(call tile_late_run,$(PROJECT)/flow/tile/route_check.tcl,5_1_grt_check)
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha $(TILE_STAMPS)/grt.done
+	$(call tile_late,do-5_2_route)
+	touch $@
+
+# fill, final database and GDS, and routed timing at each corner in every mode
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha $(TILE_STAMPS)/route.done
+	$(call tile_late,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call tile_late,do-gds)
+	$(call tile_late_run,$(FLOW_SCRIPTS)/report_cells.tcl,6_2_cells,CELL_REPORT=$(TILE_WORK)/routed_cells.rpt RUN_STAGE=6_final.odb)
+	$(foreach corner,ss ff,$(foreach mode,func shift capture,$(call tile_late_run,$(FLOW_SCRIPTS)/report_routed.tcl,6_3_timing_$(mode)_$(corner),\
+		TIMING_REPORT=$(TILE_WORK)/routed_timing_$(mode)_$(corner).rpt TIMING_CORNER=$(corner) \
+		MODE_SDC=$(PROJECT)/constraints/altay_tile_$(mode).sdc) &&)) true
+	touch $@
+
+# LEF and Liberty of the routed tile, one session for each corner, and the
+# hand-off copies
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha $(TILE_STAMPS)/final.done $(TILE_STAMPS)/abstract.done
+	mkdir -p $(TILE_WORK)/abstract $(TILE_HANDOFF)
+	$(foreach corner,ss ff tt,$(call tile_late_run,$(FLOW_SCRIPTS)/write_views.tcl,6_4_views_$(corner),\
+		VIEW_CORNER=$(corner) VIEW_DIR=$(TILE_WORK)/abstract \
+		VIEW_SDC=$(PROJECT)/constraints/altay_tile_abstract.sdc) &&) true
+	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/altay_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/altay_tile.spef
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/altay_tile.gds
+	cp $(TILE_SDC) $(PROJECT)/constraints/altay_tile_abstract.sdc $(TILE_HANDOFF)/
+	touch $@
+
+# Sign-off reads its files from build/ under the project, so this runs only
+# when BUILD is that folder.
+tile-signoff: $(TILE_STAMPS)/views.done
+	@test "$(realpath $(BUILD))" = "$(realpath $(PROJECT)/build)" || \
+		{ echo "tile-signoff: BUILD must be $(PROJECT)/build, which signoff/altay_tile.toml reads"; exit 1; }
+	cd $(PROJECT) && signoff run signoff/altay_tile.toml
