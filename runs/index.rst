@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is setup at SS with OCV and
-uncertainty, ideal clocks, in the functional mode unless noted. Overflow is
+uncertainty, in the functional mode, with ideal clocks before the clock
+tree and from sign-off after routing. Overflow is
 the global router's total. Area is standard-cell area without taps, fill and
 decap.
 
@@ -61,3 +62,73 @@ decap.
      - top_first_floorplan.rst
 
 The throughput study (throughput.rst) ran the testbench only.
+   * - top-2
+     - top
+     - global placement; legalization failed
+     - -665 (resized)
+     -
+     -
+     - not run
+     - not run
+     -
+     - top_allocator_region.rst
+   * - top-3
+     - top
+     - global placement diverged
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - top_allocator_region.rst
+   * - top-4
+     - top
+     - placement and global route
+     - -740.9
+     - -1,627,137
+     - +15.3 (ideal clocks)
+     - 309,769
+     - not run
+     - 10,306 (top cells only)
+     - top_allocator_region.rst
+   * - top-5
+     - top
+     - placement, stopped
+     - -8,950
+     - -23,412,273
+     -
+     - not run
+     - not run
+     - 28,972 (top cells only)
+     - top_allocator_region.rst
+   * - top-6
+     - top
+     - placement and global route
+     - -718.3
+     - -1,563,886
+     - +0.3 (ideal clocks)
+     - 301,598
+     - not run
+     - 10,297 (top cells only)
+     - top_allocator_region.rst
+   * - tile route-1
+     - tile
+     - GDS and sign-off
+     - +3.2
+     - 0
+     - -42.2 at FF
+     - 0
+     - 0
+     - 3,248
+     - tile_first_route.rst
+   * - tile route-2
+     - tile
+     - GDS and sign-off
+     - +14.2
+     - 0
+     - -49.0 at SS, -39.0 at FF
+     - 0
+     - 0
+     - 3,220
+     - tile_first_route.rst
