@@ -207,6 +207,7 @@ module altay_rtr
   switch_allocator u_allocator (
     .clk             (top_clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .req_valid       (req_valid),
     .req_vc          (req_vc),
     .req_head        (req_head),
@@ -240,6 +241,7 @@ module altay_rtr
   config_unit u_config (
     .clk             (top_clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .node_x          (tile_node_x[3*7 +: 3]),
     .node_y          (tile_node_y[3*7 +: 3]),
     .sink_bus        (bus[BUS_WIDTH*14 +: 2*BUS_WIDTH]),

@@ -93,6 +93,7 @@ module altay_tile
       .clk        (clk),
       .gated_clk  (gated_clk),
       .rst_n      (tile_rst_n),
+      .scan_en    (scan_en),
       .tile_id    (tile_id),
       .node_x     (node_x_q),
       .node_y     (node_y_q),

@@ -11,6 +11,7 @@ module config_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [2:0] node_x,
   input  logic [2:0] node_y,
   input  logic [2*BUS_WIDTH-1:0] sink_bus,
@@ -87,6 +88,8 @@ module config_unit
   logic [13:0] enable_bits;
   logic [NUM_PORTS-1:0] credit_error_flags;
   logic [15:0] drop_count;
+  logic [NUM_GROUPS-1:0] group_clocked;
+  logic [NUM_PORTS-1:0] drop_fresh;
   logic drop_seen;
   logic [1:0] counting_stage;
   logic [CFG_DATA_WIDTH-1:0] read_data;
@@ -230,11 +233,25 @@ module config_unit
     resp_word[CFG_TAG_LSB +: CFG_TAG_WIDTH] = oldest.tag;
   end
 
+  // A stopped tile holds its drop register, so we take a drop only in the
+  // cycle after an edge that reached its tile. group_clocked repeats the clock
+  // root's functional gate enable one cycle late.
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_clocked
+    always_ff @(posedge clk) begin
+      group_clocked[group] <= group_running[group] || port_enable[2*group] || port_enable[2*group+1]
+                              || port_enable[2*group+8] || port_enable[2*group+9];
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_fresh
+    assign drop_fresh[port] = drop[port] && group_clocked[(port / 2) % NUM_GROUPS];
+  end
+
   // A tile registers a drop at the arrival edge, and we register it again after
   // the spine. We count it only if the unit was out of reset at the arrival
   // edge, which is two edges back.
   always_ff @(posedge clk) begin
-    drop_seen <= |drop;
+    drop_seen <= |drop_fresh;
     counting_stage <= {counting_stage[0], rst_n};
   end
 
@@ -288,7 +305,8 @@ module config_unit
 
   // The allocator hands out at most two request slots and grants a response
   // only after its push.
-  assert property (@(posedge clk) disable iff (!rst_n) !(sink_valid && (queue_count == 2'd2)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(response_pop && (response_count == 2'd0)));
+  // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(sink_valid && (queue_count == 2'd2)));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(response_pop && (response_count == 2'd0)));
 
 endmodule

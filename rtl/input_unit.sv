@@ -12,6 +12,7 @@ module input_unit
   input  logic                   clk,
   input  logic                   gated_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [2:0]             tile_id,
   input  logic [2:0]             node_x,
@@ -225,12 +226,13 @@ module input_unit
   assign wake = accept_c1 | req_valid | (|grant_c7);
   assign quiet = (&empty_vc) & ~wake & ~(|rx_credit) & (initial_credits == '0);
 
+  // Off in shift, since without chains the RTL shifts its functional state at staggered edges
   // A write into a full VC that is not read in the same cycle means the
   // sender used a credit it did not hold.
-  write_into_full: assert property (@(posedge clk) disable iff (!rst_n)
+  write_into_full: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (write_vc & full_vc & ~grant_c7) == '0);
 
-  grant_to_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_to_empty: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (grant_c7 & empty_vc) == '0);
 
 endmodule
