@@ -132,3 +132,23 @@ The throughput study (throughput.rst) ran the testbench only.
      - 0
      - 3,220
      - tile_first_route.rst
+   * - tile route-3
+     - tile
+     - GDS and sign-off, from the committed tree
+     - +14.2
+     - 0
+     - -49.0 at SS, -39.0 at FF
+     - 0
+     - 0
+     - 3,220
+     - tile_first_route.rst
+   * - alloc-2
+     - allocator alone
+     - quick placement, wires near zero; two-cycle forms
+     - +0.1 (two stages)
+     -
+     -
+     -
+     -
+     - 60,967 cells
+     - allocator_two_cycle.rst

@@ -208,6 +208,34 @@ Run times on 5 threads for route-1 were 1 min 16 s for the clock tree,
 fill to views and 9 min 53 s for sign-off. Route-2 took 74 min 39 s from
 synthesis to views and 7 min 43 s for sign-off.
 
+Route-3
+-------
+
+Route-2's netlist was synthesized while the RTL was being edited, so its
+``rtl`` check failed and its netlist simulation could not be judged. Route-3
+is route-2's flow rebuilt from a clean clone of the committed tree
+(``adf1f7b``) with ``make tile-views tile-signoff THREADS=6``: 58 minutes to
+the views, 29 minutes of sign-off. Its figures equal route-2's to the
+picosecond (setup +14.2 ps, hold -49.0 ps at SS and -39.0 ps at FF on the
+same grant inputs, drop 0.44% and 0.51%, 21,092 cells at 60.5%). Now the
+``rtl`` check passes, and the rest of the sign-off fails only on hold, IR and
+the netlist simulation:
+
+.. code-block:: text
+
+   fail synth/test=uniform: fails from seed1, seed3: %Error: config_unit.sv:292: Assertion failed in altay_tb.dut.u_config
+   fail drop/VDD: 0.44271 % (at most 0.4), 3.1 mV at clkbuf_leaf_0_clk_regs (6.318, 5.13)
+   fail drop/VSS: 0.51043 % (at most 0.4), 3.57 mV at delaybuf_0_clk (5.454, 4.86)
+   figures: synth_cells=14861 placed_cells=21092 power_mw=8.4853 clock_latency_ns=0.387 clock_skew_ns=0.036 port_skew_ns=0.024
+
+Every bench run on the synthesized and the final netlist stops 18 us in on
+the configuration unit's assertion that the allocator never grants a request
+slot with two already queued. The RTL bench passes, and the ``rtl`` check
+finds the netlist's registers equal to the RTL's with ``scan_en`` at 0, so
+the cause lies in the netlist's simulation and is not yet diagnosed. A race
+between flops on the tile's ungated clock and flops behind its clock gates
+in a simulation without delays is one candidate; it has not been checked.
+
 Open
 ----
 

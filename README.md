@@ -9,36 +9,44 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed tile (scan flops highlighted), 147.7 x 38.9 um](runs/pictures/tile_placed.png)
+![Placed top: eight tiles around the spine, the allocator's scan flops highlighted in its region at the centre, 632.4 x 182.0 um](runs/pictures/top_placed.png)
 
-The picture shows the placed tile. The top's floorplan (eight tiles, R0 above
-and MX below a 96 um spine) is in `runs/pictures/top_floorplan.png`.
+The picture shows the placed top (run top-6). The allocator is held in a
+141 x 94 um region at the spine centre; only scan flops are drawn at this
+scale. The routed tile is described in `runs/tile_first_route.rst`.
 
-**The design is not signed off.** It has been synthesized and placed at both
-levels. No clock tree, routing or GDS exists yet, and the misses below are
-listed with their figures in `signoff/pending`.
+**The design is not signed off.** The tile has been routed to GDS and has
+had whole sign-off runs, which fail on hold, IR and the netlist simulation;
+the top has been placed and routed globally only.
+The misses below stand with their figures in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.711 (miss) | signoff bench, `+test=uniform`, VC_DEPTH 6 |
+| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7745 (0.768 over five seeds), miss | signoff bench, `+test=uniform`, VC_DEPTH 6 |
 | Port-to-port latency without contention | at most 13 cycles | 9 | signoff bench, `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 3 | signoff bench, `+test=latency` |
-| Tile cells | about 23,000 (ceiling 46,000) | 14,856 synthesized, 15,812 placed | tile flow, synthesis and placement |
-| Top cells | about 12,000 (ceiling 24,000, synthesized at most 36,000) | 58,865 synthesized, of them about 5,800 buffers (miss) | top flow, synthesis |
-| Placed setup WNS at SS, tile (func, shift, capture) | no worse than -47 ps | +66.8, +1,714.7, +66.8 ps | tile flow, placement |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -1,767 ps (miss) | top flow, placement, ideal clocks |
-| Tile utilization | 52 +/- 2% routed | 48.8% placed (target 46.7 to 50.5% placed) | tile flow, placement |
-| Channels between tiles | at most 12 um | 10.4 um | floorplan check on the placed top |
-| SLVT share | at most 32% | tile 7.1%, top 12.7% (placed) | cell reports at placement |
-| Functional static IR drop, top share | 2.0% at the power virus's power | 5.55% on VDD, estimate from about 70 mW of spine power (miss) | top global route and drop run |
-| Spine global route | no overflow | 334,912 overflow (miss) | top global route |
-| Skew, idle power, shift IR, hold at FF | see the specification | not built yet | none |
+| Tile cells | about 23,000 | 14,861 synthesized, 21,092 routed | tile route-3 |
+| Top cells | about 12,000 (synthesized at most 36,000) | 63,378 synthesized, about 57,000 of them the allocator (miss) | top-4 synthesis |
+| Setup WNS at SS, tile (every mode) | 0 after routing | +14.2 ps | tile route-3, sign-off |
+| Hold WNS, tile (every mode) | 0 at SS and FF | -49.0 ps at SS, -39.0 ps at FF, on grant inputs (miss) | tile route-3, sign-off |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -718.3 ps (miss, allocator loop) | top-6, ideal clocks |
+| Tile utilization | 52% routed | 60.5% (miss) | tile route-3, sign-off |
+| Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
+| SLVT share | at most 32% | 9.3% of the block (placed) | `slvt_share.sh`, placed levels |
+| Idle power | at most 15% of full load | 3.1% of the power virus (placed estimate) | `idle_power.sh`, placed levels |
+| Functional static IR drop | 3% at 1.25 times the power virus | 10.41% VDD, 7.78% VSS (placed estimate, miss) | `functional_ir.sh`, placed levels |
+| Shift static IR drop | 3% at one group's current | 7.33% VDD, 8.16% VSS (placed estimate, miss) | `shift_ir.sh`, placed levels |
+| Tile static drop (sign-off) | the tile's 0.4% share | 0.44% VDD, 0.51% VSS (miss) | tile route-3, sign-off |
+| Tile clock skew, port register skew | 100 ps, 47 ps | 36 ps, 24 ps | tile route-3, sign-off |
+| Spine global route | no overflow | 301,598 overflow (miss) | top-6 global route |
+| Skew across the hierarchy | at most 100 ps | not measured (no top clock tree) | none |
 
-Figures come from the runs recorded in `runs/`, on the commit that holds this
-table. Throughput and latency are printed by the bench and read by
-`signoff run signoff/altay_rtr.toml --only bench`.
+Figures come from the runs recorded in `runs/` (table in `runs/index.rst`),
+on the commit that holds this table. Throughput and latency are printed by
+the bench and read by `signoff run signoff/altay_rtr.toml --only bench`. The
+placed estimates use placement parasitics and no clock tree.
 
 ## Building
 
@@ -51,21 +59,25 @@ project's sign-off and is not part of this repository.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (see below) |
-| `make tile` | tile synthesis, scan, floorplan, grid and placement, placed timing per mode, the abstract |
+| `make tile` | tile synthesis, scan, floorplan, grid and placement, placed timing per mode, the placed abstract |
+| `make tile-views` | the tile's clock tree, routing, fill, GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make top` | top synthesis, floorplan, placement, global route, drop estimate, floorplan check |
+| `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
+| `make handoff` | the hand-off views (the top's are not built yet, so this fails at the top) |
+| `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
+| `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing |
 | `make bench` | the testbench's ten runs in Verilator |
-| `make model` | the two Murphi models (about 7 minutes) |
+| `make model` | the Murphi models (about 8 minutes) |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the tile through placement with a check of legality, supplies
 and constraints, `signoff run --early` on the placed tile and on the top's
 synthesized netlist, the top through placement, and the floorplan and scan
-chain checks. It ends with a line `ci: N passed, N failed`. On a clean
-clone with 8 threads it took 37 minutes, 19.5 of them in the top's
-placement, against an aim of 20 minutes.
+chain checks. It ends with a line `ci: N passed, N failed`.
 
-Clock tree, routing, GDS, the hand-off views and `make signoff` are not built
-yet.
+The top's clock tree, routing and GDS are not built yet, so `make signoff`
+and `make handoff` fail at the top. The project's own checks take the final
+databases by default and fail while the top's does not exist.
 
 ## Documents
 
@@ -73,23 +85,32 @@ yet.
 - `doc/specification.rst`: units, pipeline, clocks, scan, floorplan, power grid and budgets
 - `doc/budgets.rst`: the tile's outline, pins and port budgets
 - `doc/models.rst`: the link and allocator models
-- `doc/design_review.rst`: the plan review and the cases of the second review
+- `doc/design_review.rst`: the plan review, the cases of the second review and later architecture changes
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and the records of runs that decided something
 
 ## Known weaknesses
 
-- Mutant survivors within the bars: at the top, group 3's shift-mask
-  synchronizer stuck at 0, which no RTL port shows because the chains are
-  stitched by the flow; in the tile, the `idle` output stuck at 1, its
-  `output_quiet` term stuck at 1, an empty flag and `accept_c1` stuck at 1.
-  Each needs a better test.
+- The allocator loop is 919 ps without wires against 913 ps, and 1,630 ps
+  placed. The top cannot close timing or routing until the loop is shortened
+  or split over two cycles (run record Top, allocator region).
+- Throughput is 0.768 over five seeds. Pruning or a second wavefront would
+  reach 0.81 but lengthens the loop (run record Throughput). The two-cycle
+  allocator that meets the clock without wires gives 0.742 (run record
+  Allocator over two cycles) and is not in the RTL.
+- The bench on the tile's netlists stops on a configuration unit assertion
+  18 us into every run, although the netlist matches the RTL; not yet
+  diagnosed (run record Tile, first route).
+- Tile mutant 94 (`accept_c1` stuck at 1 as the load condition of
+  `req_route`) survives. It changes `req_route` only while `req_valid` is
+  low, which nothing reads, so no port can show it.
 - The tile's RTL assertions fire before reset has reached the tile when the
   bench starts from random register values, because their `disable iff`
   uses a reset that is not yet low. Runs from zero, as sign-off runs the RTL
-  bench, pass, and so do all runs from random starts with assertions off.
-- The bench gives transit packets random detour bits, which spreads them
-  over all four VCs. Pure minimal traffic measures 0.635 instead of 0.711
-  (throughput record in `runs/`).
-- The shift-mode report of the placed top shows -103 ns on 28 endpoints, a
-  constraint fault not yet diagnosed.
+  bench, pass.
+- A flit dropped in the last clocked cycle before its group stops used to be
+  counted every cycle after. The configuration unit now takes a drop only
+  after an edge that reached the tile, but no bench case drops a flit in
+  exactly that cycle yet.
+- The own IR and power figures are estimates from placed databases without
+  a clock tree; the tile's part peaks west of its first M5 strap.
