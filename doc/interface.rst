@@ -405,8 +405,9 @@ The two tiles of a column form a clock group: group g holds ports 2g, 2g+1,
 its input buffers are empty, no ``tx_valid`` or ``rx_credit`` output of the
 group is high, every VC of its four outputs holds ``CREDIT_MAX`` credits with
 no owner, and all of this has held for 16 cycles in a row, which covers every
-grant still in flight. It starts again in the cycle after any of its ports is
-enabled. Group 3 holds ports 14 and 15 and never stops. While a group's clock
+grant still in flight. It starts again in the second cycle after any of its
+ports is enabled. Its first edge is then also the first at which the tile
+sees the enable. Group 3 holds ports 14 and 15 and never stops. While a group's clock
 is stopped its ports see nothing, so the upstream and downstream link layers
 must stay quiet, as the disable procedure requires. Because every credit is
 back before the clock stops, no credit can arrive while it is stopped.

@@ -1071,6 +1071,11 @@ reaches a register through these stages:
 * the clock gates, which must be open for the reset to act (1 edge),
 * the register's clock edge (1 edge).
 
+The synchronizer and the pipeline registers run on the ungated ``clk`` and
+are kept out of the scan chains. The reset is then taken while the top gate
+is shut, at power-up in test mode or in shift. The top is then in reset at
+the first edge after test mode ends, and the tiles one edge later.
+
 Every clock gate's enable includes the reset, so a register behind a closed
 gate still sees edges while reset is asserted. A group whose clock was
 stopped is opened by the clock root as soon as it sees the synchronized
@@ -1107,8 +1112,15 @@ held for 16 cycles in a row:
 * every VC of the group's four outputs holds ``CREDIT_MAX`` credits and has
   no owner (``output_quiet``).
 
-The gate opens again in the cycle after any of the group's ports is enabled,
-and ``GROUP_STATUS`` shows which groups run. Ports 14 and 15 cannot be
+The gate opens again in the second cycle after any of the group's ports is
+enabled, and ``GROUP_STATUS`` shows which groups run. The wake-up goes
+through the registered sleep flag and not straight from ``PORT_ENABLE``.
+That register sits at the east end of the spine and is clocked at the leaves
+of the tree, about 700 ps after the root gate at SS, so a direct path to the
+gate's enable missed setup by about 670 ps after the clock tree (run
+top-cts-1). The tile sees the new enable through its own settings register
+one cycle after the write, so the group's first edge is also the first at
+which the tile sees the enable. Ports 14 and 15 cannot be
 disabled, so group 3 and the configuration path never stop.
 
 The 16 cycles cover grants still in flight. They are longer than the whole

@@ -119,8 +119,11 @@ module altay_rtr
     .group_running       (group_running)
   );
 
+  // The reset synchronizer and the tile pipeline run on the free clk. On top_clk they
+  // would hold a stale reset while the top gate is shut (power-up in test mode, shift), and
+  // the core would leave test mode running for several cycles before the reset reached it.
   reset_sync u_reset_sync (
-    .clk       (top_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .core_rst_n(core_rst_n),
     .tile_rst_n(tile_rst_n)

@@ -159,10 +159,13 @@ module clock_root
       end
     end
 
-    // A port enable opens the gate straight from PORT_ENABLE, so the group's
-    // clock runs again in the next cycle.
+    // A port enable wakes the group through the sleep register and not straight
+    // from PORT_ENABLE, whose register sits at the far end of the spine and is
+    // clocked at the leaves of the tree, too late for the root gate. The gate
+    // thus opens in the second cycle after the write, the first cycle in which
+    // the tile sees the enable anyway.
     assign asleep[group] = sleeping;
-    assign awake[group] = !sleeping || any_enabled;
+    assign awake[group] = !sleeping;
   end
 
   // group 3 holds the injection ports and the configuration path

@@ -12,9 +12,10 @@ import sys
 
 # flops that must never end a chain: the first stage of a synchronizer
 SYNC_FIRST_STAGE = re.compile(r"u_sync\.stage1|sync.*stage1")
-# flops that make the shift clocks and the mode, never scanned; scan_phase
-# is the clock root's phase register, which synthesis names without its prefix
-UNSCANNED = re.compile(r"u_clock_root\.|u_test_control\.|^scan_phase")
+# flops that make the shift clocks and the mode, and the reset pipeline on
+# the ungated clk, never scanned; scan_phase, core_rst_n and tile_rst_n are
+# output registers, which synthesis names without their prefix
+UNSCANNED = re.compile(r"u_clock_root\.|u_test_control\.|u_reset_sync\.|^core_rst_n|^tile_rst_n|^scan_phase")
 
 results = []
 

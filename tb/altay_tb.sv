@@ -1301,6 +1301,11 @@ module altay_tb;
     test_rst_n = 1'b1;
     wait_ticks(10);
     bench.quiet_from = bench.edge_count + 1;
+
+    // The design's assertions are qualified by its own synchronous resets, which hold their
+    // power-up values until the test reset has opened the clock gates and the core reset has
+    // reached every register behind them. We turn them on here, with the output checks.
+    $asserton;
     wait_ticks(10);
     rst_n = 1'b1;
     wait_ready();
@@ -2360,11 +2365,17 @@ module altay_tb;
     // a second capture pulse delays the next shift by exactly one cycle
     measure_capture(single_delay);
     test_register_shift(7'b0111110, previous);
+
+    // Leaving test mode without a core reset runs the core from whatever the chains hold,
+    // which the interface leaves undefined, so the design's assertions are off until test
+    // mode is back.
+    $assertoff;
     test_register_update();
     expect_shift_stopped(12);
     test_register_shift(7'b0111111, previous);
     test_register_update();
     wait_ticks(12);
+    $asserton;
     expect_shift_running(40);
     measure_capture(double_delay);
     $display("shift resumes %0d cycles after scan_en falls, %0d with two capture pulses",
@@ -2373,8 +2384,10 @@ module altay_tb;
       bench.fail($sformatf("two capture pulses delay the shift by %0d cycles, not 1",
                            double_delay - single_delay));
 
-    // test reset in mid-shift with scan_en held: functional mode within a few cycles
+    // test reset in mid-shift with scan_en held: functional mode within a few cycles, from
+    // an undefined core state, so the design's assertions wait for the core reset
     @(negedge test_clk);
+    $assertoff;
     test_rst_n = 1'b0;
     phase = next_test_edge();
     while (bench.edge_count < transfer_edge + 3)
@@ -2387,6 +2400,7 @@ module altay_tb;
     scan_random = 1'b0;
     bench.resume_checks_on_reset = 1'b1;
     core_reset(16);
+    $asserton;
     bench.random_traffic(80);
     wait_ticks(300);
     drain();
@@ -2468,6 +2482,7 @@ module altay_tb;
       test_name = "uniform";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    $assertoff;
     bench = new(seed, test_name);
 
     // Keep test_clk edges off clk edges by a fraction of a picosecond, so that the order

@@ -44,10 +44,11 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 
 # scan
 # The stagger ring, the test control register and its synchronizers make
-# the shift clocks and the mode, so they stay out of the chains.
+# the shift clocks and the mode, so they stay out of the chains. The reset
+# synchronizer and pipeline run on the ungated clk, so they stay out too
+# (synthesis names their output registers without the prefix).
 export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan_swap.tcl
-export SCAN_EXCLUDE = u_clock_root.* u_test_control.* test_mode* group_mask* double_capture* test_tdo* scan_phase*
-export SCAN_NO_END = u_reset_sync.u_sync.stage1*
+export SCAN_EXCLUDE = u_clock_root.* u_test_control.* u_reset_sync.* core_rst_n* tile_rst_n* test_mode* group_mask* double_capture* test_tdo* scan_phase*
 export TOP_SCAN_CHAINS = 3
 export TOP_SCAN_FIRST = 32
 
