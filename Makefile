@@ -26,7 +26,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off, tile first. Every part runs even when an earlier one fails, and
-# the target fails if any did.
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) tile-signoff || status=1; \

@@ -284,7 +284,9 @@ review by readers outside the design.
        only ``route_compute`` changes in the tile. Status: in the RTL, 0.754
        at depth 5 and 0.768 at depth 6, still short of 0.8. No matching
        improvement that we measured fits the allocator loop (run record
-       Throughput on uniform random traffic).
+       Throughput on uniform random traffic). The two-cycle allocator that
+       the loop's timing called for gives 0.7463 (run record Allocator over
+       two cycles).
      - The link model with the new rule finds no error, and its variants
        with every hop in class 0 and with any VC on a detour hop deadlock
        (Protocol models). The bench checks the VC of every head against
@@ -292,4 +294,33 @@ review by readers outside the design.
        input VC. ``+test=routing`` starts with a directed case per kind of
        hop: minimal hops take VC 2 and 3 while VCs 0 and 1 have no credit, a
        hop after a detour takes VC 2 while VC 0 is free, and a detour hop
-       waits for a credit on VC 0 or 1. ``+test=uniform`` gives 0.7745.
+       waits for a credit on VC 0 or 1. ``+test=uniform`` gave 0.7745 with
+       the single-cycle allocator and gives 0.7463 now.
+   * - A2
+     - high
+     - The reset synchronizer ran on the gated ``top_clk``. At power-up in
+       test mode, and whenever test mode ended, the top gate was shut while
+       ``rst_n`` was low, so the synchronizer held a stale core reset and
+       the core ran for 3 to 4 edges from unreset or scan state. The bench
+       on the tile's netlists stopped on design assertions (tile route-3),
+       and the crossing run saw ``tx_valid`` during the core reset.
+     - The synchronizer and its pipeline run on the free ``clk`` and are
+       kept out of the scan chains (specification, Resets). Status: in the
+       RTL. The bench turns the design's assertions off while the core
+       state is undefined by the interface (after test mode without a core
+       reset) and on again after the core reset.
+     - The bench's ten runs pass from zero and from random register values.
+       The gate-level run of sign-off on the tile's final netlists is the
+       test that failed before.
+   * - A3
+     - medium
+     - ``PORT_ENABLE`` reached the group gates' enables combinationally.
+       Its register sits at the east end of the spine, at the leaves of the
+       clock tree, and the gates sit at the root, so the path missed setup
+       by about 670 ps after the tree (run top-cts-1).
+     - A group wakes through its registered sleep flag, so its gate opens
+       in the second cycle after the enable is written, the first cycle in
+       which the tile sees the enable (specification, Group clock stop).
+       Status: in the RTL.
+     - ``+test=disable`` disables groups 0 to 2 in mid-traffic, drains them
+       and enables them again through port 14.

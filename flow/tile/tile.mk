@@ -100,9 +100,10 @@ tile_late = $(call orfs,$(TILE_ROUTE_CONFIG),$(TILE_WORK),TILE_RTL='$(TILE_RTL)'
 tile_late_run = $(call tile_late,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 TILE_CORNER_VARIABLES := CORNERS SLOW_LIB_FILES FAST_LIB_FILES TILE_FLOW_SDC
 
-.PHONY: tile-cts tile-route tile-final tile-views tile-signoff
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-signoff
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
+tile-eco: $(TILE_STAMPS)/eco.done
 tile-final: $(TILE_STAMPS)/final.done
 tile-views: $(TILE_STAMPS)/views.done
 
@@ -122,9 +123,12 @@ $(TILE_STAMPS)/grt.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/cts.sha 
 $(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/grt.sha FORCE
 	@$(call stage_stamp,$@,route,$<,,,$(TILE_STAMPS)/grt.sha)
 
-$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/route.sha FORCE
+$(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/route.sha FORCE
+	@$(call stage_stamp,$@,route,$<,$(TILE_CORNER_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,$(PROJECT)/flow/tile/hold_eco.tcl,$(TILE_STAMPS)/route.sha)
+
+$(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/eco.sha FORCE
 	@$(call stage_stamp,$@,final,$<,$(TILE_CORNER_VARIABLES),\
-		$(FLOW_SCRIPTS)/report_routed.tcl $(TILE_SDC),$(TILE_STAMPS)/route.sha)
+		$(FLOW_SCRIPTS)/report_routed.tcl $(TILE_SDC),$(TILE_STAMPS)/eco.sha)
 
 $(TILE_STAMPS)/views.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/final.sha FORCE
 	@$(call stage_stamp,$@,generate_abstract,$<,,\
@@ -142,12 +146,19 @@ $(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.sha $(TILE_STAMPS)/cts.done
 	$(call tile_late_run,$(PROJECT)/flow/tile/route_check.tcl,5_1_grt_check)
 	touch $@
 
+# The router's own result is kept for the hold ECO, which writes 5_2_route.odb.
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha $(TILE_STAMPS)/grt.done
 	$(call tile_late,do-5_2_route)
+	cp $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_2_route_detail.odb
+	touch $@
+
+# hold on the extracted wires, repaired where it is under the margin
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha $(TILE_STAMPS)/route.done
+	$(call tile_late_run,$(PROJECT)/flow/tile/hold_eco.tcl,5_2_hold_eco)
 	touch $@
 
 # fill, final database and GDS, and routed timing at each corner in every mode
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha $(TILE_STAMPS)/route.done
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.sha $(TILE_STAMPS)/eco.done
 	$(call tile_late,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call tile_late,do-gds)
 	$(call tile_late_run,$(FLOW_SCRIPTS)/report_cells.tcl,6_2_cells,CELL_REPORT=$(TILE_WORK)/routed_cells.rpt RUN_STAGE=6_final.odb)
@@ -174,4 +185,4 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha $(TILE_STAMPS)/final.done $(
 tile-signoff: $(TILE_STAMPS)/views.done
 	@test "$(realpath $(BUILD))" = "$(realpath $(PROJECT)/build)" || \
 		{ echo "tile-signoff: BUILD must be $(PROJECT)/build, which signoff/altay_tile.toml reads"; exit 1; }
-	cd $(PROJECT) && signoff run signoff/altay_tile.toml
+	cd $(PROJECT) && signoff run signoff/altay_tile.toml $(SIGNOFF_ARGS)

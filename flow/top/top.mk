@@ -202,4 +202,4 @@ $(TILE_GDS):
 top-signoff: $(TOP_STAMPS)/final.done
 	@test "$(realpath $(BUILD))" = "$(realpath $(PROJECT)/build)" || \
 		{ echo "top-signoff: BUILD must be $(PROJECT)/build, which signoff/altay_rtr.toml reads"; exit 1; }
-	cd $(PROJECT) && signoff run signoff/altay_rtr.toml
+	cd $(PROJECT) && signoff run signoff/altay_rtr.toml $(SIGNOFF_ARGS)

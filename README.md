@@ -96,16 +96,12 @@ databases by default and fail while the top's does not exist.
 ## Known weaknesses
 
 - The two-cycle allocator is in the RTL (throughput 0.7463). Placed in the
-  top it still misses by 686 ps on column terms that cross the region, and
-  its 20,000 extra cells tripled the global-route overflow (run record Top
-  with the two-cycle allocator). A smaller allocator is needed before the
-  top can route.
-- ``port_enable`` reaches the clock root's group gate enables
-  combinationally and misses by about 670 ps after the tree (top-cts-1).
-- The bench on the tile's netlists stops on design assertions, because the
-  top's reset synchronizer runs on the gated top clock (run record Tile
-  route-4). The fix, kept as `runs/excerpts/reset_sync_clock.patch`, is not
-  applied.
+  top it misses by 686 ps on column terms that cross the region, and global
+  routing overflows by 930,423 (run record Top with the two-cycle
+  allocator). A taller spine with a region 1.7 times larger made both worse
+  (-1,567 ps, 967,116; run record Top with a taller spine). The rows of the
+  allocator make nearly all of its size (run record Allocator size), and
+  the top cannot route until the allocator's architecture changes.
 - The bench case that kills the row 1 configuration-token mutant relies on
   the lower input winning output 0 one wavefront earlier, which holds for
   the present row and diagonal order only.
