@@ -192,3 +192,43 @@ The throughput study (throughput.rst) ran the testbench only.
      - 0
      - 3,201
      - tile_route4.rst
+   * - top-9
+     - top
+     - placement and global route, spine 180 um, region at density 0.3
+     - -1,567.0
+     - -2,550,967
+     - +29.5 (ideal clocks)
+     - 967,116
+     - not run
+     - 113,585 cells
+     - top_tall_spine.rst
+   * - top-10
+     - top
+     - placement and global route, reset and wake-up changes (765598c)
+     - -629.4
+     - -305,282
+     - +11.8 (ideal clocks)
+     - 983,965
+     - not run
+     - 111,938 cells
+     - top_tall_spine.rst
+   * - tile route-5
+     - tile
+     - GDS and sign-off, hold ECO
+     - +15.3
+     - 0
+     - +10.0 at SS, +4.7 at FF
+     - 0
+     - see record
+     - 3,213
+     - tile_route5.rst
+   * - top-cts-2
+     - top
+     - clock tree and repair, two-cycle allocator, tile route-5 views
+     - -587.2
+     - -360,697
+     - +6.0 (both corners)
+     - see top-grt-1
+     - not run
+     - 115,591 cells
+     - top_cts2.rst

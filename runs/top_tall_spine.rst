@@ -65,3 +65,16 @@ A larger region neither routes the allocator nor keeps its timing, as
 top-8's wider region had shown along the other axis. The spine stays at
 96 um, and the allocator's size has to come down in the RTL (record
 Allocator size).
+
+The committed floorplan on the present RTL
+------------------------------------------
+
+Top-10 is the committed flow with the 96 um spine on commit 765598c, which
+moved the reset synchronizer to the free clock and wakes a sleeping group
+through its sleep register. The region came out 163.3 x 94.0 um for the
+same 63,843 cells. Placed setup is -629.4 ps (TNS -305,282 ps, 2,173
+endpoints) on the same loop, shift mode meets setup by 87.0 ps, hold is
++11.8 ps, and global routing overflows by 983,965 (M2 443,319, M4 233,019,
+M3 162,774; ``runs/pictures/top10_congestion.png``). The placed top has
+111,938 cells with 5,382 taps at 53.8% of the 120,557 um2 die, 39,945 of
+them buffers.

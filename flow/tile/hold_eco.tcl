@@ -16,9 +16,7 @@ set setup_margin $::env(SETUP_SLACK_MARGIN)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_detail.spef
+# extracted by extract_routed.tcl
 read_spef $::env(RESULTS_DIR)/5_2_route_detail.spef
 
 proc eco_slack {label} {
@@ -165,10 +163,14 @@ if {![design_is_routed]} {
   error "hold ECO: the design has unrouted nets"
 }
 
+# Written before extraction, which drops the router's min-area patches
+# (tile route-5 lost 8,466 of them on M2 and failed DRC).
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 puts $report [eco_slack "after the buffers"]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_2_hold_eco.rpt]
-write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -124,7 +124,7 @@ $(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/grt.sh
 	@$(call stage_stamp,$@,route,$<,,,$(TILE_STAMPS)/grt.sha)
 
 $(TILE_STAMPS)/eco.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/route.sha FORCE
-	@$(call stage_stamp,$@,route,$<,$(TILE_CORNER_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,$(PROJECT)/flow/tile/hold_eco.tcl,$(TILE_STAMPS)/route.sha)
+	@$(call stage_stamp,$@,route,$<,$(TILE_CORNER_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,$(addprefix $(PROJECT)/flow/tile/,extract_routed.tcl hold_eco.tcl),$(TILE_STAMPS)/route.sha)
 
 $(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/eco.sha FORCE
 	@$(call stage_stamp,$@,final,$<,$(TILE_CORNER_VARIABLES),\
@@ -154,6 +154,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.sha $(TILE_STAMPS)/grt.done
 
 # hold on the extracted wires, repaired where it is under the margin
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.sha $(TILE_STAMPS)/route.done
+	$(call tile_late_run,$(PROJECT)/flow/tile/extract_routed.tcl,5_2_extract)
 	$(call tile_late_run,$(PROJECT)/flow/tile/hold_eco.tcl,5_2_hold_eco)
 	touch $@
 

@@ -9,17 +9,17 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top: eight tiles around the spine, the allocator's scan flops highlighted in its region at the centre, 632.4 x 182.0 um](runs/pictures/top_placed.png)
+![Placed top: eight tiles around the spine, the allocator's scan flops highlighted in its region at the centre, 632.4 x 190.6 um](runs/pictures/top_placed.png)
 
-The picture shows the placed top of run top-6 (single-cycle allocator). The allocator is held in a
-141 x 94 um region at the spine centre; only scan flops are drawn at this
-scale. The routed tile is described in `runs/tile_first_route.rst`.
+The picture shows the placed top of run top-10 (two-cycle allocator). The
+allocator is held in a 163 x 94 um region at the spine centre; only scan
+flops are drawn at this scale. The routed tile is described in
+`runs/tile_route5.rst`.
 
-**The design is not signed off and the RTL is not frozen.** The tile has
-been routed to GDS and signed off in full (tile route-4), which fails on
-1.3 ps of FF hold and on the netlist simulation. The top has been placed,
-routed globally and taken through its clock tree; it cannot be routed
-until the allocator shrinks.
+**The design is not signed off and the RTL is not frozen.** The tile is
+routed to GDS and passes its whole sign-off (tile route-5, `SIGNOFF PASS`).
+The top has been placed, routed globally and taken through its clock tree;
+it cannot be routed until the allocator's architecture changes.
 The misses below stand with their figures in `signoff/pending`.
 
 ## Targets and results
@@ -29,20 +29,20 @@ The misses below stand with their figures in `signoff/pending`.
 | Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7463 (0.742 over five seeds), miss | signoff bench, `+test=uniform`, VC_DEPTH 6, two-cycle allocator |
 | Port-to-port latency without contention | at most 13 cycles | 9 | signoff bench, `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 3 | signoff bench, `+test=latency` |
-| Tile cells | about 23,000 | 20,721 routed | tile route-4 |
-| Top cells | about 12,000 (synthesized at most 36,000) | 82,175 synthesized, 10,428 of them synthesis buffers, most of the rest the allocator (miss) | top-7 synthesis |
-| Setup WNS at SS, tile (every mode) | 0 after routing | +29.7 ps | tile route-4, sign-off |
-| Hold WNS, tile (every mode) | 0 at SS and FF | +9.4 ps at SS, -1.3 ps at FF on 3 link inputs (miss) | tile route-4, sign-off |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -686.1 ps (miss, allocator column terms) | top-7, ideal clocks |
-| Tile utilization | 52% routed | 53.8% | tile route-4, `check_utilization.py` |
+| Tile cells | about 23,000 | 20,891 routed (535 taps) | tile route-5 |
+| Top cells | about 12,000 (synthesized at most 36,000) | 82,572 synthesized, 10,472 of them synthesis buffers, most of the rest the allocator (miss) | top-10 synthesis |
+| Setup WNS at SS, tile (every mode) | 0 after routing | +15.3 ps | tile route-5, sign-off |
+| Hold WNS, tile (every mode) | 0 at SS and FF | +10.0 ps at SS, +4.7 ps at FF | tile route-5, sign-off |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -629.4 ps (miss, allocator column terms); -587.2 ps after the clock tree | top-10, ideal clocks; top-cts-2 |
+| Tile utilization | 52% routed | 54.0% | tile route-5, `check_utilization.py` |
 | Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
-| SLVT share | at most 32% | 9.3% of the block (placed) | `slvt_share.sh`, placed levels |
-| Idle power | at most 15% of full load | 3.1% of the power virus (placed estimate) | `idle_power.sh`, placed levels |
+| SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
+| Idle power | at most 15% of full load | 7.1% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
 | Functional static IR drop | 3% at 1.25 times the power virus | 10.41% VDD, 7.78% VSS (placed estimate, miss) | `functional_ir.sh`, placed levels |
-| Shift static IR drop | 3% at one group's current | 7.33% VDD, 8.16% VSS (placed estimate, miss) | `shift_ir.sh`, placed levels |
-| Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-4, sign-off |
-| Tile clock skew, port register skew | 100 ps, 47 ps | 36 ps, 24 ps | tile route-3, sign-off (route-4 passes the clocks check) |
-| Spine global route | no overflow | 930,423 overflow (miss) | top-7 global route |
+| Shift static IR drop | 3% at one group's current | 2.25% VDD, 2.87% VSS, of which the top 2.09% and 2.68% against its 2.0% share (miss) | `shift_ir.sh`, tile route-5 and top-10 placed |
+| Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
+| Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
+| Spine global route | no overflow | 983,965 overflow (miss) | top-10 global route |
 | Skew across the hierarchy | at most 100 ps | not measured; the top's registers spread about 105 ps after the tree | top-cts-1 |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`),
@@ -62,7 +62,7 @@ project's sign-off and is not part of this repository.
 |---|---|
 | `make test` | the landing checks that CI runs (see below) |
 | `make tile` | tile synthesis, scan, floorplan, grid and placement, placed timing per mode, the placed abstract |
-| `make tile-views` | the tile's clock tree, routing, fill, GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make tile-views` | the tile's clock tree, routing, hold ECO, fill, GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make top` | top synthesis, floorplan, placement, global route, drop estimate, floorplan check |
 | `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
 | `make handoff` | the hand-off views (the top's are not built yet, so this fails at the top) |
@@ -91,7 +91,9 @@ databases by default and fail while the top's does not exist.
 - `doc/models.rst`: the link and allocator models
 - `doc/design_review.rst`: the plan review, the cases of the second review and later architecture changes
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the run table and the records of runs that decided something
+- `runs/`: the run table and the records of runs that decided something;
+  `runs/signoff.csv` holds the figures of the last whole sign-off run, as
+  written by `make tile-signoff SIGNOFF_ARGS=--record`
 
 ## Known weaknesses
 
@@ -102,6 +104,14 @@ databases by default and fail while the top's does not exist.
   (-1,567 ps, 967,116; run record Top with a taller spine). The rows of the
   allocator make nearly all of its size (run record Allocator size), and
   the top cannot route until the allocator's architecture changes.
+- Two of the clock root's group gates miss setup on their enables after
+  the top's clock tree (-551 and -354 ps, run record Top clock tree on the
+  present RTL): their enable registers are clocked at the tree's leaves,
+  after the gates, and placed far from them.
+- The tile's hold ECO routes the whole tile again after adding its
+  buffers, because the router could not keep the untouched wires (run
+  record Tile route-5). It costs as much as the routing stage and about
+  14 ps of setup slack.
 - The bench case that kills the row 1 configuration-token mutant relies on
   the lower input winning output 0 one wavefront earlier, which holds for
   the present row and diagonal order only.
