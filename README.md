@@ -37,8 +37,8 @@ The misses below stand with their figures in `signoff/pending`.
 | Tile utilization | 52% routed | 54.0% | tile route-5, `check_utilization.py` |
 | Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
 | SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
-| Idle power | at most 15% of full load | 7.1% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
-| Functional static IR drop | 3% at 1.25 times the power virus | 10.41% VDD, 7.78% VSS (placed estimate, miss) | `functional_ir.sh`, placed levels |
+| Idle power | at most 15% of full load | 7.2% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
+| Functional static IR drop | 3% at 1.25 times the power virus | 2.91% VDD, 3.79% VSS, of which the top 2.69% and 3.52% against its 2.5% share (miss) | `functional_ir.sh`, tile route-5 and top-10 placed |
 | Shift static IR drop | 3% at one group's current | 2.25% VDD, 2.87% VSS, of which the top 2.09% and 2.68% against its 2.0% share (miss) | `shift_ir.sh`, tile route-5 and top-10 placed |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
 | Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
@@ -130,5 +130,5 @@ databases by default and fail while the top's does not exist.
   counted every cycle after. The configuration unit now takes a drop only
   after an edge that reached the tile, but no bench case drops a flit in
   exactly that cycle yet.
-- The own IR and power figures are estimates from placed databases without
-  a clock tree; the tile's part peaks west of its first M5 strap.
+- The own IR and power figures take the routed tile but the placed top,
+  with estimated parasitics and no clock tree.
