@@ -228,7 +228,7 @@ The throughput study (throughput.rst) ran the testbench only.
      - -587.2
      - -360,697
      - +6.0 (both corners)
-     - see top-grt-1
+     - global route stopped, not converging (GRT-0273 rounds)
      - not run
      - 115,591 cells
      - top_cts2.rst

@@ -38,6 +38,26 @@ gate to the ICG, whose setup time grows to 256 ps on that slew::
 
 The fix belongs to the floorplan and the tree: the clock root's enable
 registers must sit beside the gates and take the clock from the root's own
-branch, ahead of the gates, and that is not done yet. The top was then
-taken to global routing (``make top-grt``) with the congested-route
-setting.
+branch, ahead of the gates, and that is not done yet.
+
+Global routing after the tree (top-grt-1)
+-----------------------------------------
+
+``make top-grt`` redid the clock tree first, because the tile's Liberty
+views had been written again in the meantime (the stamps hash them), and
+then started ``global_route -allow_congestion -congestion_iterations 5``
+on the 721 clock nets and the rest. The router does not converge here.
+After each round of five extra iterations it takes the non-default rule off
+about five clock nets and starts again::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+   [INFO GRT-0102] Start extra iteration 1/5
+
+It was stopped after 4 such rounds and 16 nets in 25 minutes, with no
+congestion table written. At that pace the 721 clock nets would take many
+hours, and the overflow of the placed top (983,965, top-10) leaves nothing
+for detailed routing to work with anyway. When the allocator is smaller,
+the tree should be built without the double-spacing rule on its leaf nets,
+or the rules taken off before global routing, so that this loop cannot
+start.

@@ -78,10 +78,14 @@ synthesized netlist, the top through placement, and the floorplan and scan
 chain checks. It ends with a line `ci: N passed, N failed`.
 
 The top's stages after the clock tree (`make top-grt`, `top-detail-route`,
-`top-final`) are written but have not been run. `TOP_ROUTE_CONGESTED=1`
-(the default in `flow/top/route.mk`) lets a congested top end with a
-bounded detailed route and its violations counted. The project's own checks take the final
-databases by default and fail while the top's does not exist.
+`top-final`) are written. Global routing after the tree was started once
+and stopped: the router kept taking the clock nets' non-default rules off a
+few at a time and did not converge (run record Top clock tree on the
+present RTL). Detailed routing, fill and GDS of the top have not run.
+`TOP_ROUTE_CONGESTED=1` (the default in `flow/top/route.mk`) lets a
+congested top end with a bounded detailed route and its violations counted.
+The project's own checks take the final databases by default and fail while
+the top's does not exist.
 
 ## Documents
 
