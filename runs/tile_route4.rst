@@ -79,8 +79,8 @@ reaches it (the bench reports ``tx_valid 0088 during core reset`` in
 flops out of the chains, and the bench's assertions on only where the
 interface defines the core state. With it ``signoff run --only gatesim``
 passed 20 of 20 items on route-3's netlists. It is kept as
-``excerpts/reset_sync_clock.patch`` and is not applied, since the top's
-chains, shift timing and equivalence with the new clock were not run.
+``excerpts/reset_sync_clock.patch``. It was applied later, on commit
+765598c, and tile route-5's gate-level runs pass with it.
 
 Not run on route-4: the own scan shift, four-state, IR and power scripts,
 and the top against the new LEF (the pins on the west end moved).
