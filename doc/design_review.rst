@@ -324,3 +324,25 @@ review by readers outside the design.
        Status: in the RTL.
      - ``+test=disable`` disables groups 0 to 2 in mid-traffic, drains them
        and enables them again through port 14.
+   * - A4
+     - high
+     - The top synthesizes to 82,572 cells against the specification's
+       ceiling of 24,000 (run top-10), and its placed allocator region
+       overflows global routing by 983,965 and misses setup by 629 ps.
+       Nearly all of it is the allocator's 17 rows, each of which evaluates
+       17 columns for its four VCs and the configuration response against
+       the columns' state, and mirrors its input's buffers flit by flit.
+     - Not fixed. Four loop forms were built and measured (single-cycle,
+       held back, two forms of withdrawal), from 50,800 to 64,400 allocator
+       cells. Cutting the record to two flits, the withdrawal terms and the
+       per-column grant attributes together still leaves a row at about
+       half its size, a top near 48,000 cells (run record Allocator size).
+       A smaller allocator needs a different organisation, for example a VC
+       allocation stage ahead of switch allocation, with the owned VC's
+       credits kept in the input VC's record while it owns it, so that the
+       loop reads no output state and its long wires can be registered, and
+       a link rule that keeps at most two packets in a VC. Either changes the link or allocator model and must
+       be reviewed first. Status: open; the top's size, timing and routing
+       stand in the pending list.
+     - Run records Allocator size, Allocator over two cycles and Top with a
+       taller spine.

@@ -232,3 +232,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 115,591 cells
      - top_cts2.rst
+   * - top-11
+     - top
+     - clock tree, global route after the tree, first detailed routing pass stopped at 10% (31b8b8f)
+     - -1,095.2 (global route estimate)
+     - -1,266,101
+     - -17.9 at SS (two corners loaded)
+     - 1,322,437
+     - not reached
+     - 115,591 cells
+     - top_route1.rst

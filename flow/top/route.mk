@@ -46,9 +46,11 @@ export TOP_ROUTE_SETUP_FLOOR = -20
 # route stops after TOP_ROUTE_ITERATIONS passes with the violations it has.
 # The layout is then not clean, and the reports say so. It is on while the
 # allocator region overflows; make ... TOP_ROUTE_CONGESTED=0 gives the normal
-# flow, which stops at the first overflow or unrouted net.
+# flow, which stops at the first overflow or unrouted net. One pass routes
+# every net, which is what a sign-off run on a layout that cannot be clean
+# needs; repair passes are left out to bound the run time.
 TOP_ROUTE_CONGESTED ?= 1
-TOP_ROUTE_ITERATIONS ?= 3
+TOP_ROUTE_ITERATIONS ?= 1
 export TOP_ROUTE_CONGESTED
 ifeq ($(TOP_ROUTE_CONGESTED),1)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose

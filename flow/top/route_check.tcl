@@ -38,22 +38,33 @@ if {$overflow eq ""} {
 }
 
 # Slack at each corner. SE pins are left out, since only scan_en reaches
-# them and every sign-off mode holds it constant.
+# them and every sign-off mode holds it constant. Path groups come out one
+# after another, so the worst is taken over all of them, and an empty result
+# is a miss.
 proc worst_slack {corner side} {
+  set worst ""
   foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100 -endpoint_path_count 1] {
-    if {[get_property [get_property $path endpoint] lib_pin_name] ne "SE"} {
-      return [get_property $path slack]
+    if {[get_property [get_property $path endpoint] lib_pin_name] eq "SE"} continue
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  return 0
+  return $worst
 }
 foreach corner {slow fast} {
-  note [format "%s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack $corner max] [worst_slack $corner min]]
+  foreach side {max min} {
+    set slack($corner,$side) [worst_slack $corner $side]
+    if {$slack($corner,$side) eq ""} {
+      note "MISS no timed path at the $corner corner ($side)"
+      incr misses
+      set slack($corner,$side) 0
+    }
+  }
+  note [format "%s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner $slack($corner,max) $slack($corner,min)]
 }
-set setup [worst_slack slow max]
-if {$setup < $::env(TOP_ROUTE_SETUP_FLOOR)} {
-  note [format "MISS setup WNS %.1f ps at the slow corner, below %s ps" $setup $::env(TOP_ROUTE_SETUP_FLOOR)]
+if {$slack(slow,max) < $::env(TOP_ROUTE_SETUP_FLOOR)} {
+  note [format "MISS setup WNS %.1f ps at the slow corner, below %s ps" $slack(slow,max) $::env(TOP_ROUTE_SETUP_FLOOR)]
   incr misses
 }
 close $::report

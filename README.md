@@ -42,7 +42,7 @@ The misses below stand with their figures in `signoff/pending`.
 | Shift static IR drop | 3% at one group's current | 2.25% VDD, 2.87% VSS, of which the top 2.09% and 2.68% against its 2.0% share (miss) | `shift_ir.sh`, tile route-5 and top-10 placed |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
 | Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
-| Spine global route | no overflow | 983,965 overflow (miss) | top-10 global route |
+| Spine global route | no overflow | 983,965 overflow placed, 1,322,437 after the clock tree (miss) | top-10 global route, top-11 |
 | Skew across the hierarchy | at most 100 ps | not measured; the top's registers spread about 105 ps after the tree | top-cts-1 |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`),
@@ -78,14 +78,15 @@ synthesized netlist, the top through placement, and the floorplan and scan
 chain checks. It ends with a line `ci: N passed, N failed`.
 
 The top's stages after the clock tree (`make top-grt`, `top-detail-route`,
-`top-final`) are written. Global routing after the tree was started once
-and stopped: the router kept taking the clock nets' non-default rules off a
-few at a time and did not converge (run record Top clock tree on the
-present RTL). Detailed routing, fill and GDS of the top have not run.
-`TOP_ROUTE_CONGESTED=1` (the default in `flow/top/route.mk`) lets a
-congested top end with a bounded detailed route and its violations counted.
-The project's own checks take the final databases by default and fail while
-the top's does not exist.
+`top-final`) are written. `TOP_ROUTE_CONGESTED=1` (the default in
+`flow/top/route.mk`) takes a congested top on with its overflow and a
+single detailed routing pass. In run top-11 global routing after the tree
+ran through (overflow 1,322,437, setup -1,095.2 ps at SS on global-route
+parasitics), but the first detailed routing pass reached 10% in an hour at
+33 GB and was stopped (run record Top through global routing after the
+tree). Fill, GDS and sign-off of the top have not run. The project's own
+checks take the final databases by default and fail while the top's does
+not exist.
 
 ## Documents
 
@@ -107,7 +108,17 @@ the top's does not exist.
   allocator). A taller spine with a region 1.7 times larger made both worse
   (-1,567 ps, 967,116; run record Top with a taller spine). The rows of the
   allocator make nearly all of its size (run record Allocator size), and
-  the top cannot route until the allocator's architecture changes.
+  the top cannot route until the allocator's architecture changes. Cutting
+  the row's record, its withdrawal terms and its per-column grant
+  attributes on scratch copies still left a top near 48,000 cells, so the
+  change has to be one of organisation (review case A4), and it is not
+  made.
+- The check after global routing took the first path group's worst path
+  instead of the worst of all groups until run top-11, and reported setup
+  +839.8 ps where the top had -1,095.2 ps. On the tile's route-5 database
+  both forms give the same figures; earlier tile runs were not checked
+  again (run record Top through global routing
+  after the tree).
 - Two of the clock root's group gates miss setup on their enables after
   the top's clock tree (-551 and -354 ps, run record Top clock tree on the
   present RTL): their enable registers are clocked at the tree's leaves,
