@@ -954,10 +954,14 @@ share the 2.4% out:
 The tile is fed at its M6 pins and needs about 0.2%. The top carries the
 spine's bus power (about 70 mW in 632 x 96 um) and the whole block's current
 down to the tiles, with one bump of each rail per 5,000 um2, so its M8 and M9
-straps are made close to their widest. The drop estimate on the first
-floorplan, from the global route with about 70 mW of spine power, gives
-5.55% on VDD against the top's 2.0%. That is a known miss, and the split is
-not confirmed. No IR run of the tile and no sign-off IR run exist yet.
+straps are made at the kit's widest, 2 um at a 6 um pitch. Most of the top's
+drop lies along the M1 and M2 rails under the rows of bus drivers at the
+tile edges, on their way to the next via stack, so the M7 straps come every
+5.4 um per rail (0.288 um wide), which halves that distance. The tile's
+sign-off run gives 0.16% on VDD and 0.20% on VSS at the power virus's power.
+The top has no routed database and no sign-off IR run yet, and its figures
+come from the project's scripts on the placed top (run record Top power
+grid).
 
 In shift mode one group draws the charge of a whole shift edge within one
 core cycle. The one-group current is that energy divided by 941 ps, which is

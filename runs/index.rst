@@ -242,3 +242,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not reached
      - 115,591 cells
      - top_route1.rst
+   * - grid-1
+     - top
+     - new power grid rebuilt on the placed top-10, IR scripts only
+     - -
+     - -
+     - -
+     - not run
+     - not run
+     - -
+     - top_grid_ir.rst

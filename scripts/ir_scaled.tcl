@@ -134,7 +134,10 @@ if {[llength $unknown]} {
 
 # The platform gives M8 and M9 no resistance. They take M7's 0.4 ohm a
 # square, as in the top's own drop run, which is also what sign-off assumes.
+# Without Liberty the command's units are ohm and metre, so the value is
+# given in kohm per um, as the flow's session reads it.
 if {$level eq "top"} {
+  set_cmd_units -resistance kohm -distance um
   set_layer_rc -layer M8 -resistance 0.01
   set_layer_rc -layer M9 -resistance 0.01
 }

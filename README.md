@@ -38,8 +38,8 @@ The misses below stand with their figures in `signoff/pending`.
 | Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
 | SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
 | Idle power | at most 15% of full load | 7.2% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
-| Functional static IR drop | 3% at 1.25 times the power virus | 2.91% VDD, 3.79% VSS, of which the top 2.69% and 3.52% against its 2.5% share (miss) | `functional_ir.sh`, tile route-5 and top-10 placed |
-| Shift static IR drop | 3% at one group's current | 2.25% VDD, 2.87% VSS, of which the top 2.09% and 2.68% against its 2.0% share (miss) | `shift_ir.sh`, tile route-5 and top-10 placed |
+| Functional static IR drop | 3% at 1.25 times the power virus | 1.89% VDD, 2.22% VSS, of which the top 1.68% and 1.94% against its 2.5% share (estimate; the old grid misses at 3.76% and 4.31% for the top) | `functional_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
+| Shift static IR drop | 3% at one group's current | 1.89% VDD, 1.97% VSS, of which the top 1.73% and 1.78% against its 2.0% share (estimate; the old grid misses at 3.96% and 3.69%) | `shift_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
 | Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
 | Spine global route | no overflow | 983,965 overflow placed, 1,322,437 after the clock tree (miss) | top-10 global route, top-11 |
@@ -146,4 +146,7 @@ not exist.
   after an edge that reached the tile, but no bench case drops a flit in
   exactly that cycle yet.
 - The own IR and power figures take the routed tile but the placed top,
-  with estimated parasitics and no clock tree.
+  with estimated parasitics and no clock tree. The IR figures with the new
+  top grid come from that grid rebuilt on the placed top-10, not from a
+  flow run, and the IR script counted M8 and M9 at almost no resistance
+  until this grid's study (run record Top power grid).
