@@ -8,8 +8,10 @@ the routed tile of route-5, with estimated parasitics and no clock tree,
 through ``make check-idle-power check-shift-ir check-functional-ir`` with
 ``TOP_ODB`` pointing at the copy and ``TOP_SPEF=estimate``, 3 threads. The
 new grid was built on a copy of that placement by removing the supply's
-special wiring and running pdngen with the new ``flow/top/pdn.tcl``. No
-flow run has built the top with it yet.
+special wiring and running pdngen with the new ``flow/top/pdn.tcl``. The
+flow has since built the grid through placement once, in the landing
+checks on commit 4bed358 (112,237 cells placed, floorplan check passed),
+but no IR figure comes from that run.
 
 A fault in the IR script
 ------------------------
