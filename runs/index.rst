@@ -252,3 +252,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - -
      - top_grid_ir.rst
+   * - enables-1
+     - top
+     - clock root enable hook on a copy of top-cts-2, tree stage's repairs
+     - -587.9 (unchanged, allocator)
+     - -354,221
+     - +6.0 at FF (func)
+     - not run
+     - not run
+     - -
+     - top_clock_root_enables.rst

@@ -149,7 +149,7 @@ $(TOP_STAMPS)/environment.route: FORCE
 
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/place.sha FORCE
 	@$(call stage_stamp,$@,cts,$<,$(TOP_CORNER_VARIABLES) TOP_SETUP_REPAIR_ITERATIONS,\
-		$(addprefix $(TOP_HOOK_DIR)/,route.mk clock_tree.tcl clock_repair.tcl clock_latency.tcl clock_balance.tcl) $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
+		$(addprefix $(TOP_HOOK_DIR)/,route.mk clock_tree.tcl clock_repair.tcl clock_latency.tcl clock_balance.tcl clock_root_enables.tcl) $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
 		$(TOP_STAMPS)/place.sha)
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/cts.sha FORCE

@@ -119,10 +119,12 @@ not exist.
   both forms give the same figures; earlier tile runs were not checked
   again (run record Top through global routing
   after the tree).
-- Two of the clock root's group gates miss setup on their enables after
-  the top's clock tree (-551 and -354 ps, run record Top clock tree on the
-  present RTL): their enable registers are clocked at the tree's leaves,
-  after the gates, and placed far from them.
+- Two of the clock root's group gates missed setup on their enables after
+  the top's clock tree (-551 and -354 ps), because the tree step moves the
+  gates away from their enable logic. The tree stage now moves that logic
+  and six enable registers beside the gates; on a copy of top-cts-2 this
+  gave +12.8 and +102.3 ps, but no flow run has used it yet (run record
+  Clock root gate enables after the tree).
 - The tile's hold ECO routes the whole tile again after adding its
   buffers, because the router could not keep the untouched wires (run
   record Tile route-5). It costs as much as the routing stage and about
