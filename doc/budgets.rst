@@ -11,14 +11,21 @@ given here.
 Outline
 -------
 
-The outline is set from the routed tile, so that it lands at 52%
-utilization (cells and taps over the core, fill and decap excluded). The
+The outline is set from the placed tile, so that the routed tile lands at
+52% utilization (cells and taps over the core, fill and decap excluded). The
 first outline allowed 7% of growth from placement to routing, and that was
 too little. The tile route-3 run grew from 2,593 um2 placed to 3,220 um2
 routed (+24%), because the clock tree (BUFx24 buffers and the delay chain
 of the ungated branch) and the hold buffers on the scan hops and the edge
-inputs came in after placement. Its core of 145.584 x 36.72 um was then
-60.5% used. We now size the core from the routed figure.
+inputs came in after placement. We therefore allow 23% of growth, so the
+placed tile must land between 50 / 1.23 = 40.7% and 54 / 1.23 = 43.9%. The
+43.2 um outline that followed bore this out: tile route-5 placed at 43.6%
+and routed at 53.8% (20,721 cells and taps of 3,201 um2).
+
+The limit of two announced packets per VC then made the input unit about
+14% larger. A placement run of the new tile in the 43.2 um outline gave
+2,945 um2 of cells and taps, 49.6% by the run's report, well above the
+placed range. The outline is sized again from that area:
 
 .. list-table::
    :header-rows: 1
@@ -26,24 +33,24 @@ inputs came in after placement. Its core of 145.584 x 36.72 um was then
 
    * - Figure
      - Value
-   * - routed cell area, tile route-3
-     - 3,220 um2
-   * - core area for 52%
-     - 6,192 um2
+   * - placed cells and taps, placement run of the new tile
+     - 2,945 um2
+   * - core area for 43.9% to 40.7% placed
+     - 6,708 to 7,236 um2
    * - core height for that, at a width of 145.584 um
-     - 42.5 um
-   * - core chosen, 145.584 x 41.04 um
-     - 5,975 um2 (route-3's area at 53.9%)
-   * - next height up, 145.584 x 45.36 um
-     - 6,604 um2 (48.8%)
-   * - die, with a 1.08 um margin on every side
-     - 147.744 x 43.2 um
+     - 46.1 to 49.7 um
+   * - die 147.744 x 47.52 um, core 145.584 x 45.36 um
+     - 6,604 um2 (44.6% placed)
+   * - die 147.744 x 51.84 um, core 145.584 x 49.68 um
+     - 7,233 um2 (40.7% placed)
 
 The die height must stay a multiple of 4.32 um (see below), so the choice
-is between 43.2 and 47.52 um. We take 43.2 um, which lands inside
-52 +/- 2%, while the next step falls below 50%. The width stays 147.744 um.
-Routed in this outline, the tile holds 20,721 cells and taps of 3,201 um2,
-which is 53.8% of the core.
+is between 47.52 and 51.84 um. At 47.52 um the placed tile sits above the
+range and would route at about 55%. We take 51.84 um, which places at the
+bottom of the range and should route at about 50%. The width stays
+147.744 um. The placed figures in the last two rows are computed from the
+area of the placement run, and the run record of the new outline will give
+its placed and routed figures.
 
 The die width is a multiple of 0.432 um, which is the common pitch of the
 site (54 nm) and the vertical M1, M3 and M5 tracks. The height is a multiple
@@ -52,9 +59,9 @@ tracks (48 and 64 nm). A copy placed on the top's grid, mirrored or not,
 therefore keeps its tracks on the top's tracks. The 1.08 um margin keeps the
 pins clear of the rows and the straps.
 
-The plan started from 160 x 42 um. The tile is narrower because the placed
-area came out at 2,600 um2 and not 3,000 to 3,700 um2 as planned, and a
-narrower tile keeps the spine shorter.
+The plan started from 160 x 42 um. The tile is narrower because the first
+placed area came out at 2,600 um2 and not 3,000 to 3,700 um2 as planned, and
+a narrower tile keeps the spine shorter.
 
 Pins
 ----

@@ -38,10 +38,13 @@ Plan review
        output VC used without a credit) and in the input unit (no grant to an
        empty VC, no write into a full one). ``+test=latency``: a one-flit
        packet alone, a one-credit output, the allocator bound on every
-       output with body flits, and every flit at exactly +9, also with all
-       inputs sending at once. Planned: placed and routed timing of the loop at
-       SS. The allocator timed alone gives 919 ps logic-only, WNS -15.7 ps
-       (specification, Allocator loop).
+       output with body flits, and every flit at exactly +9 with the
+       earlier allocator, also with all inputs sending at once. Planned:
+       placed and routed timing of the loop at SS. The allocator timed alone
+       gives 919 ps logic-only, WNS -15.7 ps (run record Allocator loop and
+       size). The present allocator's loop spans two cycles and withdraws
+       every request that a pending grant could make wrong (B7), and its
+       zero-load latency is 10 cycles, which the bench does not yet expect.
    * - R2
      - high
      - The allocator charged a credit to one downstream VC, and the output
@@ -51,7 +54,8 @@ Plan review
        told apart.
      - The output's VC state, credits and VC choice moved beside the
        allocator into ``output_control``, which chooses once, at the head's
-       grant. The select carries the input number and the downstream VC.
+       grant (at the packet's VC allocation since A4). The select carries
+       the input number and the downstream VC.
      - The link model (Protocol models, Link protocol) finds no error, and
        with every hop in class 0 it shows three packets deadlocking, as it
        must. ``+test=routing``: interleaved packets checked per ``tx_vc``,
@@ -168,7 +172,10 @@ needs per-flit request records that the plan did not count. Throughput on
 uniform random traffic was 0.711 against 0.8. The credit loop costs little
 there, and the shortfall came from head-of-line blocking and the
 wavefront's matching. Case A1 below removes most of the head-of-line
-blocking, and the figure is now 0.768 at depth 6 (specification, Budgets).
+blocking, and the figure was 0.768 at depth 6 with the single-cycle loop
+(specification, Budgets). The present allocator gives about 0.72 on
+``test=uniform``, and its zero-load latency is 10 cycles with 4 in the
+allocator, since its switch loop spans two cycles (B7).
 
 Second review
 -------------
@@ -224,7 +231,7 @@ the units concerned now exists.
        configuration column fell on one diagonal and were decided in the same
        step.
      - Fixed by a 17x17 array with 17 diagonals, in which each diagonal has
-       one cell in each row and column (specification, Allocator loop).
+       one cell in each row and column (specification, Wavefront array).
      - RTL assertions in the allocator of at most one grant per input and
        per output in each cycle, and ``+test=config`` (R3).
    * - S4
@@ -246,20 +253,22 @@ the units concerned now exists.
        to the old packet's output behind an unresolved tail, and two heads
        could both take the last free VC of an output and class and
        interleave on it.
-     - The fallback is not built, although the single-cycle loop now misses
-       timing (specification, Allocator loop). Its rule (hold back an input VC while a
-       possible tail grant is unresolved, and heads for an output and class
-       while a grant that may take its last free VC is unresolved) is written
-       into the specification (Two-cycle allocator) in case it is needed.
-     - Nothing while the fallback is not built. If it is built, the
-       allocator pipeline model must first be run with its two-cycle timing.
+     - A two-cycle allocator with these rules was built when the
+       single-cycle loop missed timing (run record Allocator over two
+       cycles), and A4 later replaced it. The present allocator's loop also
+       spans two cycles and marks every request that a pending grant could
+       make wrong, and it allocates VCs before the switch loop (B7,
+       specification, Switch allocator).
+     - The allocator model's two-cycle runs cover the earlier allocator
+       (Protocol models). No model run covers the present one yet.
 
 Architecture changes
 --------------------
 
 Changes to the architecture after the plan are entered here with the case
-that called for them, in the same form. They have not yet been through a
-review by readers outside the design.
+that called for them, in the same form. Apart from the allocator organisation
+that A4 calls for, which was reviewed on paper (below), they have not yet
+been through a review by readers outside the design.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +294,8 @@ review by readers outside the design.
        at depth 5 and 0.768 at depth 6, still short of 0.8. No matching
        improvement that we measured fits the allocator loop (run record
        Throughput on uniform random traffic). The two-cycle allocator that
-       the loop's timing called for gives 0.7463 (run record Allocator over
-       two cycles).
+       the loop's timing called for gave 0.7463 (run record Allocator over
+       two cycles), and the present allocator (A4) gives about 0.72.
      - The link model with the new rule finds no error, and its variants
        with every hop in class 0 and with any VC on a detour hop deadlock
        (Protocol models). The bench checks the VC of every head against
@@ -295,7 +304,8 @@ review by readers outside the design.
        hop: minimal hops take VC 2 and 3 while VCs 0 and 1 have no credit, a
        hop after a detour takes VC 2 while VC 0 is free, and a detour hop
        waits for a credit on VC 0 or 1. ``+test=uniform`` gave 0.7745 with
-       the single-cycle allocator and gives 0.7463 now.
+       the single-cycle allocator, 0.7463 with the earlier two-cycle
+       allocator and about 0.72 with the present one, below the 0.8 target.
    * - A2
      - high
      - The reset synchronizer ran on the gated ``top_clk``. At power-up in
@@ -332,17 +342,218 @@ review by readers outside the design.
        Nearly all of it is the allocator's 17 rows, each of which evaluates
        17 columns for its four VCs and the configuration response against
        the columns' state, and mirrors its input's buffers flit by flit.
-     - Not fixed. Four loop forms were built and measured (single-cycle,
-       held back, two forms of withdrawal), from 50,800 to 64,400 allocator
-       cells. Cutting the record to two flits, the withdrawal terms and the
+     - Four loop forms were built and measured (single-cycle, held back,
+       two forms of withdrawal), from 50,800 to 64,400 allocator cells.
+       Cutting the record to two flits, the withdrawal terms and the
        per-column grant attributes together still leaves a row at about
        half its size, a top near 48,000 cells (run record Allocator size).
-       A smaller allocator needs a different organisation, for example a VC
-       allocation stage ahead of switch allocation, with the owned VC's
-       credits kept in the input VC's record while it owns it, so that the
-       loop reads no output state and its long wires can be registered, and
-       a link rule that keeps at most two packets in a VC. Either changes the link or allocator model and must
-       be reviewed first. Status: open; the top's size, timing and routing
-       stand in the pending list.
+       Fixed by a new organisation: VC allocation ahead of switch
+       allocation, records of two packets per input VC, which the tile's
+       input unit keeps by announcing at most two packets per VC, and a
+       switch loop over two cycles that reads one ready bit per row and
+       column from the outputs (specification, Input unit and Switch
+       allocator). Its review gave B1 to B6 below, and its placement B7.
+       Status: in the RTL.
+       Its size and timing are measured by the integration runs, and the
+       run records give them. No model run covers it yet.
      - Run records Allocator size, Allocator over two cycles and Top with a
-       taller spine.
+       taller spine for the earlier allocator. Not yet recorded for the
+       present one.
+
+Review of the allocator organisation
+------------------------------------
+
+Case A4 replaced the allocator of the time, a two-cycle loop over per-flit
+records, with a new organisation, which was reviewed on paper before its RTL
+was final. In the form reviewed, the tile and its request and grant ports
+stayed as they were. Each input VC record held at most two packets, a front
+and a next one, with their counts of flits that are buffered and not yet
+granted, tail marks, routes and allowed classes. An arrival entered the
+record in cycle 3 and its count and tail mark took effect a cycle later, so
+every flit still asked first in cycle 5. VC allocation (VA) ran in cycle 4
+for a front packet's head. Each row sent one VA request per cycle, each
+output granted one, to the lowest array row, and chose the VC as before. The
+packet owned that VC from then until its tail was granted. A pair rule kept
+one input from owning two VCs of one output, and a link rule let a sender
+start a packet on a VC only once every flit of the packet before the
+previous one had been credited back. Switch allocation (SA) in cycle 5 was a
+single-cycle loop on registered bits, the eligibility of each row's
+requesters and, per row and column, a credit on the VC that the row owned
+there. Configuration responses were a fifth requester in the row of input
+14.
+
+The cases B1 to B6 were worked through that form cycle by cycle, and nothing
+was run for the review. B7 came later, from placing the organisation at the
+top. The fix column gives what was decided and where the design now states
+it (specification, Input unit and Switch allocator, and the interface
+document). The organisation as built is described there, with VA round robin
+over the inputs, the input unit's limit of two announced packets per VC in
+place of the link rule, and a switch loop over two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix and status
+     - Covered by
+   * - B1
+     - high
+     - The link rule binds the customer's link layer. Three one-flit packets
+       on VC 0 of input 3 in cycles 0, 1 and 2, each with a credit, are
+       legal today. They enter the record in cycles 3, 4 and 5, and the
+       third head finds front and next both valid, which is a protocol error
+       with no defined outcome. Since the link layer buffers the off-chip
+       round trip, the credits that an output counts come from the local
+       link layer, so our outputs cannot keep the rule for the router at the
+       far end.
+     - Fixed. The link rule is withdrawn, and the link stays credits only
+       (interface, Link ports). The tile's input unit announces the flits of
+       at most two packets per VC to the allocator, and holds later flits in
+       the VC buffer until the tail of the older announced packet has been
+       read (specification, Input unit). The failing case now sends C on
+       ``tx_*`` in cycle 18 (interface, Latency). Status: in the RTL, with
+       assertions that no input VC counts a third packet in the tile or
+       holds one in the allocator's record.
+     - Not yet run. ``+test=routing`` has a case with short packets queued
+       behind a blocked packet on one input VC (six one-flit packets, then
+       mixed lengths and outputs). It is not yet recorded as run.
+   * - B2
+     - high
+     - At VA the output sets ``older`` to ``CREDIT_MAX`` minus its credits,
+       which is right only when the link layer returns exactly
+       ``CREDIT_MAX``. Output 14 with its reset ``CREDIT_MAX`` of 6 and a
+       terminal link that returns 4: a one-flit response takes VC 0 with
+       ``older`` 2, its credit brings it to 1, and no further flit on VC 0
+       can ever bring it to 0. Four one-flit packets close all four VCs, and
+       responses, reads and every later configuration packet wait until a
+       core reset. Lowering ``CREDIT_MAX`` of output 9 from 6 to 3 while 4
+       flits of packet A sit downstream gives packet B ``older`` 1, so packet
+       C follows after one credit and is a third packet in that VC.
+     - Moot. With the link rule withdrawn (B1) the outputs keep no such
+       count, and a VC is available to a new packet when it is free, has a
+       credit and its port is enabled (interface, VC allocation).
+     - Nothing needed.
+   * - B3
+     - high
+     - A maturing flit is lost when its packet moves from next to front.
+       Input 3, VC 0 holds P (2 flits, output 5) and Q (3 flits, output 9),
+       sent in cycles 0 to 4. P0 waits a cycle at output 5, so P's tail is
+       granted in cycle 7, when Q1 (entered in cycle 6) is maturing and Q2
+       enters. Both are booked to next, which the tail grant empties. Q keeps
+       a count of 1 and no tail mark, so after Q0 it never asks again, and
+       input VC 0 and a VC of output 9 are held for good. If only Q1 is
+       lost, Q's body is taken for its tail and Q2 leaves later inside
+       another packet.
+     - Handled. In the RTL a row adds the flit that arrived in the cycle
+       before to its packet's count before it applies the grant, so the flit
+       moves with Q when Q becomes the front packet. Arrivals are booked
+       after the grant is applied, so Q2 joins Q as the front packet. A head
+       is an error only if front and next are both valid after the grant
+       (specification, Input VC records, with this case as its example).
+     - Not yet run. The queued case of ``+test=routing`` (B1) sends packets
+       of mixed lengths back to back on one input VC. It is not yet recorded
+       as run. The row's assertions check that a VC's counts never exceed
+       ``VC_DEPTH`` and that a body flit always finds a packet.
+   * - B4
+     - medium
+     - Under the pair rule the next packet from an input to the same output
+       is picked for VA after the owner's tail grant, allocated a cycle
+       later and asks the cycle after that, so a flow of L-flit packets
+       reaches at most L/(L+1) flits per cycle. ``+test=power_virus`` sends
+       every packet of input p to output p+5 in 8-flit packets and so runs
+       at most 0.889 of full rate, while the requirements define the virus
+       at full rate on every port. Its power sets the IR drop target and the
+       idle power reference, and traffic that alternates outputs still
+       reaches full rate, so the chip can draw more than the virus shows.
+     - Accepted and stated in the interface (VC allocation). With the
+       two-cycle loop the gap after a tail is 3 cycles in the wavefront, so
+       one input streaming L-flit packets to one output reaches L flits in
+       L + 2 cycles, 8 in 10 for the virus. The pair rule stays because it
+       lets each output describe a row with one bit per row and column in
+       the switch loop, and a row ask for a column without naming a VC. The
+       power virus has not been changed, so it still runs each port at most
+       at 0.8 of full rate, and its power and the IR and idle figures taken
+       from it are below those of full-rate traffic on every port.
+     - Not yet run. ``+test=routing`` sends packets of input 3 on every VC
+       to one output, which the pair rule sends one after another, and
+       reports the cycles in which an output interleaved packets. No bench
+       case checks the L + 2 limit or the virus's rate.
+   * - B5
+     - low
+     - A port disable is checked only at VA. A head of input 8 that took VC 0
+       of output 3 in cycle E-1, the cycle before VA sees the disable, still
+       asks with a credit, is granted by cycle E+16 and leaves on port 3 up
+       to cycle E+20. The interface says that no new packet is granted to a
+       disabled output. The group clock stop stays safe, since the owned VC
+       keeps the gate open.
+     - Stated in the interface (Port enables). No packet is allocated a VC
+       of a disabled output, and a packet that already owns one when the
+       disable reaches the allocator completes, within the switch
+       allocation bound. ``PORT_ENABLE`` acts at VC allocation
+       (Configuration).
+     - Not yet run. ``+test=disable`` has a packet that waits for a port
+       that is already disabled. Planned: a case with a head that owns its
+       VC when its port is disabled.
+   * - B6
+     - low
+     - Each row picks its one VA request by the rotating VC order without
+       regard to the outputs. Input 2 holds heads on VCs 0, 2 and 3 for
+       outputs with no free VC, and a head for the idle output 4 arrives on
+       VC 1 in cycle 0. The row asks for VCs 2, 3, 0 and 0 in cycles 4 to 7,
+       so the head is allocated in cycle 8 and leaves in cycle 13, the
+       requirement's limit, with its output idle. Under contention the row
+       is lowest only once in 17 cycles and the turn comes round once in 5,
+       so a head with a VC always available can wait up to 85 cycles for VA.
+     - Accepted and stated in the interface (VC allocation), with the
+       bound. Each output now allocates round robin over the inputs, so a
+       head that its row asks for in every cycle is allocated before any
+       other input gets a second VC of its output, provided a VC that it may
+       take is available whenever the output allocates one. A head that
+       shares its row's turns is asked for at least once in five cycles and
+       can lose up to 4 cycles to them. With the two-cycle loop the case
+       above leaves in cycle 14. The row's pick stays blind to the outputs,
+       so the rows need no wires from them, and the delay arises only while
+       other heads of the same input wait for VA.
+     - Not yet run. No bench case covers the row's pick. ``+test=latency``
+       reports the longest wait of a head before its grant but does not
+       check it.
+   * - B7
+     - high
+     - The switch loop as reviewed closes in one cycle: request registers,
+       the request AND, the 17x17 wavefront, the grant and the update of rows
+       and output controls. Placed at the top it missed by about 1.8 ns,
+       because the request wires into the array, the array and the grant
+       wires back out to the rows and output controls each take several
+       hundred ps.
+     - Fixed by a switch loop over two cycles with conditional requests
+       (specification, Switch allocation loop). The wavefront runs on
+       registered requests and registers its grants, and the rows and output
+       controls take them a cycle later. A request that the grant still in
+       the wavefront could make wrong is marked conditional and withdrawn
+       at the array input if that grant came. Zero-load latency becomes 10
+       cycles, the allocator 4 (the requirement's limit), and the credit
+       returns in cycle 8. A VC with one flit, or an output VC with one
+       credit, asks only in every other cycle. Status: in the RTL. Its size
+       and placed timing are measured by the integration runs.
+     - Not yet run. Placed timing of the top with this allocator, recorded
+       in the run records. ``+test=latency`` for the 10 cycles, which the
+       bench does not yet expect.
+
+The review also worked through these and found them sound: the 9-cycle
+zero-load latency, the 3 allocator cycles and the credit in cycle 7 with VA
+in cycle 4 and maturation; the switch loop, which never grants a one-flit VC
+or a one-credit output VC twice; VA and SA at one output in one cycle; the
+pair rule at the release of a VC, including the VA grant of the same cycle
+and the response requester; a tail granted in the cycle a head arrives; the
+rotation of rows, given that the column stores the winner's row of the next
+cycle; column 16 and the response requester in row 14; the core reset, given
+that the packet entries, owned bits, maturation and VA request registers and
+column owners are reset; deadlock freedom with the pair rule, whose waits
+point to the same output or a later link in the class order; the 17-cycle
+bound for an owned flit that stays eligible; the group clock stop with
+allocated but unsent heads; and the VC choice. The cycle counts no longer
+hold since B7, and the review's items on the link rule are left out here,
+since B1 withdrew the rule.

@@ -26,7 +26,7 @@ package ``altay_pkg``.
      - 4
      - virtual channels (VCs) per link
    * - ``VC_DEPTH``
-     - 5 (4 to 6 allowed)
+     - 6 (4 to 6 allowed)
      - flits buffered per input VC, and the credits returned per VC after reset
    * - ``FLIT_WIDTH``
      - 72
@@ -174,7 +174,8 @@ All link outputs come straight from registers. Inputs are sampled on every
 ``clk`` edge, with no handshake. The sender may put a flit on VC v only while
 it holds a credit for v, and gets one credit back for every flit that leaves
 the receiver's buffer. A packet's flits are sent in order on one VC, and the
-sender may interleave flits of packets on other VCs between them. A flit that
+sender may interleave flits of packets on other VCs between them. It may
+start any number of packets on a VC, as far as its credits allow. A flit that
 arrives on a VC without a credit is a protocol error, and its effect is not
 specified.
 
@@ -255,6 +256,8 @@ congested, the packet takes one intermediate hop in that dimension instead.
 The output is congested when the sum of its VC 0 and VC 1 credit counts is
 below ``THRESHOLD``. The congestion flag is registered and reaches the input
 units two cycles later, so the decision uses counts two to three cycles old.
+A head that waits in the input buffer (Latency) keeps the route decided on
+its arrival.
 
 The intermediate router is one of the six routers of that dimension that are
 neither this router nor the destination. Each input keeps a counter k (0 to
@@ -312,12 +315,59 @@ class 1, ejection (the specification gives the argument).
 VC allocation
 ~~~~~~~~~~~~~
 
-The downstream VC of a packet is chosen when its head is granted: the lowest
-numbered of the VCs that its hop allows (table above) that no packet owns
-and that has at least one credit. The packet owns that VC from its head
-until its tail is granted. A head waits while no such VC exists. Body and
-tail flits wait for a credit on the owned VC. Flits of packets from one
-input to one output may be interleaved on different downstream VCs.
+A packet's downstream VC is chosen at its VC allocation, before its head
+can be switch-granted. Without contention a head that is on ``rx_*`` in
+cycle 0 is allocated its VC in cycle 4 and is on ``tx_*`` in cycle 10
+(Latency). Under load the allocation can come many cycles before the head's
+grant, and the packet keeps the VC it was given even if a lower one becomes
+available in between. The packet owns the VC from its allocation until its
+tail is switch-granted. Body and tail flits wait for a credit on the owned
+VC.
+
+A VC of an output is available when no packet owns it, it has at least one
+credit and the output is enabled. A head is given the lowest numbered
+available VC among those that its hop allows (table above). It waits while
+there is none. It also waits while another packet from the same input owns a
+VC of the same output, which is the pair rule. A configuration response
+counts as a packet from input 14 for this rule. Packets for the
+configuration unit need no VC, and the rule does not hold them.
+
+A packet is allocated a VC only after the packet ahead of it on its input VC
+has been switch-granted up to its tail. In each cycle at most one packet
+from each input and at most one packet for each output is allocated a VC.
+Each output allocates round robin over the inputs, starting after the input
+that it served last. Each input asks for one of its waiting heads per cycle,
+whether or not the head's output has an available VC. A head that is the
+only one of its input waiting is asked for in every cycle. When several are
+waiting, the input asks for a different one in each cycle, taking its VCs
+(at input 14 also the configuration response) in a turn that moves on by one
+place every cycle over five places. In the cycle after one of its heads was
+allocated a VC, that head's request is dropped. This gives two bounds:
+
+* A head that is the only one of its input waiting for VC allocation is
+  allocated before any other input is allocated a second VC of its output,
+  provided a VC that it may take is available whenever the output allocates
+  one.
+* A head whose input has other heads waiting for VC allocation is asked for
+  at least once in five cycles. Behind heads whose outputs have no available
+  VC it can lose up to 4 cycles even when its own output is idle, and then
+  leaves up to 4 cycles later than the Latency table says.
+
+Beyond these bounds the order between competing heads is free.
+
+Because of the pair rule, packets from one input to one output are never
+interleaved. The second is allocated a VC only after the first packet's tail
+is switch-granted, so all of the first packet's flits are on ``tx_*`` before
+the second packet's head. After a tail, the next packet on the same input
+VC, and the next packet from the same input to the same output, leave at the
+earliest 3 cycles after that tail, with two cycles between them. A stream of
+L-flit packets on one input VC, or from one input to one output, therefore
+reaches at most L flits in L + 2 cycles (8 flits in 10 cycles for 8-flit
+packets). Which of the two packets goes first is free. For example, input 3
+holds two packets for output 5, one on its VC 0 and one on its VC 2, and
+both heads may take any downstream VC. If the packet on VC 0 is allocated
+downstream VC 0, the packet on VC 2 waits until that packet's tail is
+switch-granted, even while downstream VCs 1 to 3 of output 5 are available.
 
 Switch allocation and ordering
 ------------------------------
@@ -325,29 +375,35 @@ Switch allocation and ordering
 Every cycle the allocator grants at most one flit to each output and at most
 one flit from each input. The configuration unit counts as a seventeenth
 output that only inputs 14 and 15 can reach, and its responses share the
-input row of port 14. A flit is eligible when it is the oldest ungranted flit
-of its input VC and its output can take it (for a head an enabled output
-and a free VC with a credit among those its hop allows, a credit on the
-owned VC otherwise). An
-input VC is never granted more flits than it holds, and an output VC is
-never granted more flits than its credits.
+input row of port 14. A flit is eligible when its input unit has announced
+it (Latency), it is the oldest ungranted flit of its input VC, its packet
+owns its downstream VC, and that VC has at least one credit. A flit for the
+configuration unit needs no VC allocation and is eligible while the unit has
+room for a request. An input VC is never granted more flits than it holds,
+and an output VC is never granted more flits than its credits.
 
 Where several eligible flits compete for one output or one input in a cycle,
 the winner is chosen by a rotating priority, and the order between them is
-free. The rotation guarantees that an eligible flit whose request stays in
-the allocator is granted within 17 cycles of its first request. A flit asks
-at the earliest in the cycle after the flit ahead of it on its VC was
-granted, so it is then granted within 18 cycles of that grant. Flits of one
-input VC leave in the order they arrived. There is no ordering between VCs
-or between inputs.
+free. A flit for an output stays eligible until it is granted, and the
+rotation grants it within 17 cycles. The one exception is the cycle after a
+grant: an input VC that held a single flit at the allocator, or an output VC
+that had a single credit, cannot be granted again in the next cycle, so such
+a VC is granted at most in every other cycle. Flits of a packet that wait
+together otherwise leave in consecutive cycles while their output VC has
+credits. A head first waits for its VC allocation (VC allocation). Flits for
+the configuration unit also wait for room in the unit and take turns with
+the other VCs of their input that ask for it, so the bound is not given for
+them. Flits of one input VC leave in the order they arrived. There is no
+ordering between VCs or between inputs, except the one that the pair rule
+gives (VC allocation).
 
 Latency
 ~~~~~~~
 
 Without contention, a flit that is on ``rx_*`` in cycle 0 is on ``tx_*`` in
-cycle 9, and the credit for its input buffer is on ``rx_credit`` in cycle 7.
-Body flits that follow back to back keep that spacing. The requirement is at
-most 13 cycles.
+cycle 10, and the credit for its input buffer is on ``rx_credit`` in cycle
+8. Body flits that follow back to back keep that spacing. The requirement
+is at most 13 cycles.
 
 .. list-table:: Pipeline of one flit
    :header-rows: 1
@@ -360,31 +416,62 @@ most 13 cycles.
      - flit on ``rx_*``, captured at the end of the cycle
    * - 1
      - input unit
-     - buffer write, route and class of a head, request registered
+     - buffer write, route and class of a head, flit announced (request
+       registered)
    * - 2
      - spine
      - request registered at the allocator
    * - 3
      - allocator
-     - request entered in the VC's count, eligibility, request registered
+     - arrival entered in its VC's record
    * - 4
      - allocator
-     - wavefront, grants registered
+     - VC allocation of a head, requests for the wavefront registered
    * - 5
      - allocator
-     - count update, grant and select registers
+     - wavefront, grants registered
    * - 6
+     - allocator
+     - records and output VCs updated, grant and select registers
+   * - 7
      - tile edge
      - grant registered in the tile, credit register set
-   * - 7
-     - tile, spine
-     - buffer read onto the bus, bus registered at its source; ``rx_credit`` high
    * - 8
+     - tile, spine
+     - buffer read onto the bus, bus registered at its source; ``rx_credit``
+       high
+   * - 9
      - spine, tile
      - broadcast, output mux, transmit register
-   * - 9
+   * - 10
      - tile edge
      - flit on ``tx_*``
+
+The allocator keeps at most two packets of each input VC, and the input
+unit holds back the rest. An input announces one flit per cycle to the
+allocator, in order per VC, and at most two packets per VC whose tails have
+not yet been read from its buffer. A tail is read in cycle 8 of its own
+pipeline. A flit that cannot be announced on arrival waits in its VC buffer
+and is announced later, ahead of new arrivals. A flit waits when
+
+* its VC already holds a waiting flit,
+* it is a head and its VC already has two announced packets whose tails have
+  not been read,
+* a waiting flit of its input is announced in the same cycle.
+
+When waiting flits of several VCs of an input may be announced in the same
+cycle, the VC after the one that last announced a waiting flit goes first,
+and VC 0 follows VC 3. A waiting flit follows the table above from the cycle
+in which it is announced, which takes the place of cycle 1, so it leaves
+later than cycle 10. Every other flit keeps the table. Its credit comes back when it is read,
+as for any flit. Nothing changes for the sender, which sends on credits
+alone (Link ports).
+
+For example, input 3 receives one-flit packets A, B and C on VC 0 in cycles
+0, 1 and 2, all for the idle output 5. A is on ``tx_*`` in cycle 10. B
+follows A's tail on the same input VC and is on ``tx_*`` in cycle 13 (VC
+allocation). C finds A and B announced and waits until A is read in cycle 8.
+It is announced at the end of cycle 9 and is on ``tx_*`` in cycle 18.
 
 Port enables
 ------------
@@ -396,9 +483,11 @@ towards the port. A disabled port then behaves as follows:
 
 * A flit that still arrives is dropped and counted in ``DROP_COUNT``, and no
   credit is returned for it. Flits already buffered are forwarded as usual.
-* No new packet is granted to the output. A packet whose head has already
-  been granted completes. Credits returned by the downstream link layer are
-  counted as usual.
+* No packet is allocated a VC of the output. A packet that already owns one
+  when the disable reaches the allocator completes, even if its head has not
+  been granted yet, and its flits are granted within the bound of Switch
+  allocation and ordering. Credits returned by the downstream link layer
+  are counted as usual.
 
 The two tiles of a column form a clock group: group g holds ports 2g, 2g+1,
 2g+8 and 2g+9. A group's clock stops when all four of its ports are disabled,
@@ -487,7 +576,8 @@ write followed by a read of the same register from one port returns the
 written value. Between ports 14 and 15, the order of two requests is the
 order of their grants, which is free. A write to an idle configuration unit
 takes effect for flits granted from the eighth cycle after the request's
-grant on, and for flits granted earlier the order against traffic is free. A
+grant on, and for flits granted earlier the order against traffic is free.
+``PORT_ENABLE`` acts at VC allocation instead (Port enables). A
 write queued behind a read waits until the read's response has room. A drop
 counted in the cycle of a write that clears ``DROP_COUNT`` is kept, and a
 credit error in the cycle of its clear stays set.

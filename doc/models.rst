@@ -4,17 +4,18 @@ Protocol models
 Two small Murphi models check the parts of the router where an ownership or
 ordering mistake would hide from a short simulation. The link model follows
 packets between routers with their credits, VC ownership, detours and VC
-classes. The allocator model follows the switch allocator pipeline cycle by
-cycle, with the tables that the loop reads and writes. Both are run by
-``make model``, outside CI. It translates each model with rumur (Debian
-package ``rumur``), compiles the verifier with ``gcc -O2 -mcx16`` and runs it
-with four threads (``MODEL_THREADS``) and a limit of five minutes. A run
-passes only with a complete search and no error. A variant that must fail
-passes only when the verifier stops with the error it is meant to show. A
-run that times out or cannot be built fails. The logs, with every counterexample trace, are in
-``build/model``.
+classes. The allocator model follows the allocator cycle by cycle, with the
+tables that VC allocation and the two-cycle switch allocation loop read and
+write, and with the input unit's limit of two announced packets per VC. Both
+are run by ``make model``, outside CI. It translates each model with rumur
+(Debian package ``rumur``), compiles the verifier with ``gcc -O2 -mcx16`` and
+runs it with four threads (``MODEL_THREADS``) and a limit of five minutes. A
+run passes only with a complete search and no error. A variant that must fail
+passes only when the verifier stops with the error it is meant to show. A run
+that times out or cannot be built fails. The logs, with every counterexample
+trace, are in ``$(BUILD)/model``.
 
-.. list-table:: Results of ``make model`` with three threads
+.. list-table:: Results of ``make model BUILD=/var/cache/altay-model2 MODEL_THREADS=4``
    :header-rows: 1
 
    * - Run
@@ -25,104 +26,118 @@ run that times out or cannot be built fails. The logs, with every counterexample
      - Verdict
    * - ``link``
      - as in ``model/link.m`` (traffic entries 3, 0 and 1)
-     - 680,512
-     - 3,128,176
-     - 27 s
+     - 3,233,248
+     - 15,060,784
+     - 114 s
      - no error
    * - ``link_column``
      - ``FIRST_ENTRY`` 0 (entries 0, 1 and 2)
-     - 521,046
-     - 2,168,364
-     - 22 s
+     - 1,542,122
+     - 6,494,561
+     - 50 s
      - no error
    * - ``link_depth2``
      - ``VC_DEPTH`` 2
-     - 966,656
-     - 4,938,768
-     - 46 s
+     - 5,503,439
+     - 28,615,458
+     - 213 s
      - no error
    * - ``link_column_depth2``
      - ``VC_DEPTH`` 2, ``FIRST_ENTRY`` 0
-     - 972,226
-     - 4,579,660
-     - 40 s
+     - 4,335,500
+     - 20,633,470
+     - 163 s
+     - no error
+   * - ``link_burst``
+     - ``ENTRY_STEP`` 0 (three packets of entry 3), ``VC_DEPTH`` 4
+     - 75,310
+     - 259,010
+     - 2 s
+     - no error
+   * - ``link_burst_column``
+     - as ``link_burst`` with ``FIRST_ENTRY`` 0 (three packets of entry 0)
+     - 3,636,876
+     - 15,152,096
+     - 122 s
      - no error
    * - ``link_one_class``
      - ``VC_CLASSES`` false
-     - 68,689
-     - 251,910
-     - 2 s
-     - deadlock after 9 steps, as it must
+     - 54,104
+     - 175,865
+     - 1 s
+     - deadlock after 12 steps, as it must
    * - ``link_detour_any``
      - ``DETOUR_ANY_VC`` true
-     - 512,472
-     - 2,000,007
-     - 17 s
-     - deadlock after 9 steps, as it must
+     - 372,855
+     - 1,251,854
+     - 9 s
+     - deadlock after 12 steps, as it must
    * - ``allocator``
      - as in ``model/allocator.m``
-     - 11,297,934
-     - 26,226,090
-     - 251 s
+     - 2,269,497
+     - 11,142,692
+     - 166 s
      - no error
-   * - ``allocator_registered``
-     - ``ELIGIBILITY_REGISTERED`` true
-     - 112
-     - 111
+   * - ``allocator_short``
+     - ``SHORT_PACKETS`` true, ``VC_DEPTH`` 3, input 0 on one VC
+     - 946,536
+     - 5,176,116
+     - 74 s
+     - no error
+   * - ``allocator_stall``
+     - one VC per port, heads from both inputs to both outputs, ``DOWNSTREAM_STALL`` true, ``SHORT_PACKETS`` true
+     - 1,688,608
+     - 12,567,140
+     - 127 s
+     - no error
+   * - ``allocator_wait``
+     - ``WAIT_LIMIT`` 1
+     - 759
+     - 858
      - 0 s
-     - input VC granted twice after 6 cycles, as it must
-   * - ``two_cycle``
-     - ``TWO_CYCLE`` true, ``CHECK_WAIT`` false, ``INPUT1_OUTPUTS`` 1
-     - 5,022,225
-     - 10,890,669
-     - 145 s
-     - no error
-   * - ``two_cycle_depth2``
-     - as ``two_cycle``, one VC per input, ``VC_DEPTH`` 2, three-flit
-       packets
-     - 6,316,476
-     - 14,645,550
-     - 192 s
-     - no error
-   * - ``two_cycle_held_back``
-     - ``TWO_CYCLE`` true, ``CHECK_WAIT`` false, ``WITHDRAW`` false, one VC
-       on input 0
-     - 129,708
-     - 225,180
-     - 3 s
-     - no error
-   * - ``two_cycle_last_flit``
-     - as ``two_cycle_depth2``, ``HOLD_LAST_FLIT`` false
-     - 203
-     - 211
+     - request not granted within the wait limit after 5 cycles, as it must
+   * - ``allocator_pair``
+     - ``PAIR_RULE`` false
+     - 4,862
+     - 5,519
      - 0 s
-     - input VC granted twice after 7 cycles, as it must
-   * - ``two_cycle_tail``
-     - as ``two_cycle_depth2``, ``HOLD_TAIL`` false
-     - 546,563
-     - 750,357
-     - 9 s
-     - head granted to another output after 16 cycles, as it must
-   * - ``two_cycle_head``
-     - as ``two_cycle_depth2``, ``HOLD_HEAD`` false
-     - 1,083,008
-     - 1,809,138
-     - 22 s
-     - output VC granted beyond its credits after 17 cycles, as it must
-   * - ``two_cycle_last_vc``
-     - as ``two_cycle`` without the output limit, ``HOLD_LAST_VC`` false
-     - 338
-     - 340
+     - flit on a VC that its packet does not own after 6 cycles, as it must
+   * - ``allocator_withdraw``
+     - ``WITHDRAW`` false
+     - 530
+     - 642
      - 0 s
-     - head granted without a free VC after 9 cycles, as it must
+     - input VC granted more flits than it holds after 5 cycles, as it must
+   * - ``allocator_last_credit``
+     - ``COLUMN_CONDITIONAL`` false, ``CREDIT_MAX`` 1
+     - 1,399
+     - 1,600
+     - 0 s
+     - output VC granted more flits than its credits after 5 cycles, as it must
+   * - ``allocator_pending``
+     - ``ROW_PENDING`` false
+     - 279
+     - 278
+     - 0 s
+     - one grant taken by two VCs of an input after 4 cycles, as it must
+   * - ``allocator_third_packet``
+     - as ``allocator_short``, ``ANNOUNCE_LIMIT`` false
+     - 208
+     - 207
+     - 0 s
+     - third packet in a VC after 3 cycles, as it must
+   * - ``allocator_va_wait``
+     - as ``allocator_stall`` with two-flit packets, ``VA_PASS_LIMIT`` 3
+     - 383,876
+     - 2,202,079
+     - 24 s
+     - head passed over in VC allocation a fourth time after 23 cycles (the design as built)
 
-The runs above used ``make model MODEL_THREADS=3``. The state counts of
-the failing runs vary a little from run to run, because the threads stop
-at the first error they meet. The whole of ``make model`` took 7.6 minutes
-before the two-cycle runs were added, most of it in the allocator run, which
-is close to its limit with three threads. The two-cycle runs were made one
-by one with the same settings and add about 6.5 minutes. A later run of
-``allocator`` took 280 s for the same state count.
+The whole of ``make model`` took 19 minutes and 29 seconds. The state counts
+of the failing runs vary a little from run to run, because the threads stop
+at the first error they meet. ``link_depth2`` is the run closest to its
+limit, so on a loaded machine it may time out and must then be run again
+alone.
 
 Link protocol
 -------------
@@ -164,36 +179,47 @@ packet has a head and a tail.
      - R2, R1
      - via R0
 
-Each run takes three of the four entries. Entries 3, 0 and 1 can each hold
-a link that the next one needs once they all detour around the row, so they
-are the default set. Entries 0, 1 and 2 compete for the column links, the
-ejection VCs of R4, the terminal of R1 and the X links out of it.
+Each run takes three packets. Entries 3, 0 and 1 can each hold a link that
+the next one needs once they all detour around the row, so they are the
+default set. Entries 0, 1 and 2 compete for the column links, the ejection
+VCs of R4, the terminal of R1 and the X links out of it. With
+``ENTRY_STEP`` 0 all three packets take one entry, so that they follow each
+other over the same links and a receiver's VC can hold flits of all three.
 
-In each step a terminal or a router sends one flit and the far end receives
-it. A router routes a head as it arrives, minimal or, while the detour bit
-of that dimension is clear, through the third router of the dimension. The
-choice is free and stands for the congestion flag. The hop decides which
-VCs the head may take: either VC on a minimal hop and on a terminal's link,
-VC 0 on a detour hop and VC 1 on the hop after a detour. A head takes any
-free VC that its hop allows and that has a credit, and a body flit follows
-on the VC its packet owns. A credit goes back when a flit leaves a buffer.
-Flits and credits have no flight time, because a message in flight touches
-only its own VC, and the free choice of VC covers credits that come back
-late.
+A step of the model is one of three events. A terminal sends a flit, and
+takes the VC for a packet as it sends the head. A router gives the front
+packet of one of its input VCs, the packet whose head is the oldest flit
+there, a VC of the next link (VC allocation). A router sends the oldest flit
+of an input VC whose front packet owns a VC of the next link and has a
+credit there. The far end receives the flit in the same step and routes a
+head as it arrives, minimal or, while the detour bit of that dimension is
+clear, through the third router of the dimension. The choice is free and
+stands for the congestion flag. The hop decides which VCs the packet may
+take: either VC on a minimal hop and on a terminal's link, VC 0 on a detour
+hop and VC 1 on the hop after a detour. A credit goes back when a flit
+leaves a buffer.
+
+The link is credits only. VC allocation gives a packet any VC of its next
+link that its hop allows, that no packet owns and that has a credit, and
+the receiver's VC may still hold flits of any number of earlier packets.
+The pair rule also holds: no other VC of the same input may own a VC of the
+same link. The packet owns the VC from its allocation until its tail has
+been sent.
 
 The receiving side treats every unexpected message as an error: a flit on a
-VC without a credit, a head on a VC that a packet still owns, a body flit on
-a VC that no packet owns or out of order, a credit to a VC that holds all its
-credits, a head on a detour hop outside class 0 or after a detour outside
-class 1, an X hop after a Y hop, a third hop in one dimension, and a packet
-ejected away from its destination. The receiver judges the hop from the
-packet's hop count and detour mark, not from the sender's choice. Two
-invariants hold the owner table of each link against the input VCs that
-feed it, and require every credit home and no owner left once all packets
-are delivered. Every step moves a flit forward, so every run of the model
-ends. The deadlock check flags any end state in which a packet is not
-delivered, so passing it means that every packet is delivered in every
-order of events and every choice of detour and VC.
+VC without a credit, a head on a VC that a packet still owns, a body flit
+on a VC that no packet owns or out of order, a credit to a VC that holds
+all its credits, a head on a detour hop outside class 0 or after a detour
+outside class 1, an X hop after a Y hop, a third hop in one dimension, and
+a packet ejected away from its destination. The receiver judges the hop
+from the packet's hop count and detour mark, not from the sender's choice.
+Two invariants hold the books. The owner table of each link agrees with the
+input VCs that allocated it, and once every packet is delivered every
+credit is home, every buffer is empty and no VC is owned. Every run of the
+model ends, because every step moves a flit or a packet forward. The
+deadlock check flags any end state in which a packet is not delivered, so
+passing it means that every packet is delivered in every order of events
+and every choice of detour and VC.
 
 Decisions
 ~~~~~~~~~
@@ -201,16 +227,26 @@ Decisions
 The model relies on these statements, which the specification carries:
 
 * The route of a head, detour included, is fixed when the head arrives and
-  is not revisited while the head waits for a VC. So is the set of VCs that
-  its hop allows.
+  is not revisited while the packet waits for a VC. So is the set of VCs
+  that its hop allows.
 * The congestion flag may have any value at any time. Ownership, credits and
   deadlock freedom do not depend on it, so counts two or three cycles old
   are safe.
-* Which allowed free VC a head takes does not matter for correctness.
-  Lowest numbered is a free choice.
-* A downstream VC is free again once its tail is granted, while that tail
-  may still sit in the downstream buffer. The next head on the VC arrives
-  behind it.
+* Which allowed available VC a packet takes does not matter for
+  correctness. Lowest numbered is a free choice.
+* A packet owns its downstream VC from VC allocation until its tail is
+  granted, even while its head still waits for the switch. The next packet
+  on the VC arrives behind the tail.
+* A sender may start a packet on a VC as soon as the previous packet's tail
+  has been sent and a credit is left. The receiver must take any number of
+  packets on one VC. In ``link_burst`` a receiver's VC holds flits of three
+  packets after 8 steps, which we confirmed once with a temporary invariant
+  that is not part of the model.
+* A credit that comes back late only holds the sender back longer. Flits
+  and credits therefore need no flight time in the model.
+* The pair rule adds no deadlock. A packet that waits for the tail of
+  another packet from its input to the same output waits for a VC of that
+  output, and every such wait goes up the class order.
 * The VC on which a terminal injects has no class. A packet's VCs on its
   first router link come from its detour bits and the detour decision
   alone.
@@ -221,173 +257,302 @@ The model relies on these statements, which the specification carries:
 Left out
 ~~~~~~~~
 
-The model has one VC per class, where the router has two. With two, three
-packets gave no verdict in five minutes on two threads. All four entries
-together, with any VC on a minimal hop, passed 23 million states without a
-verdict in five minutes on three threads, so each run takes three packets
-and no run has the row ring and the column together. ``VC_DEPTH`` 2 is
-checked for both sets, and depths 3 to 6 not at all. The fragment has one
-candidate per detour, so the rotating counter k is not modelled. Terminals
-send their packets one after the other and take every flit at once.
-Configuration packets, port enables, ``CREDIT_MAX``, resets and the
-allocator's timing are outside the model.
+The model has one VC per class, where the router has two. Each run takes
+three packets, and no run has the row ring and the column together, because
+all four entries together gave no verdict within five minutes in an earlier
+form of the model. ``VC_DEPTH`` 2 is checked for both sets and 4 only for
+the three-packet bursts. The fragment has one candidate per detour, so the
+rotating counter k is not modelled. Terminals send their packets one after
+the other and take every flit at once. Configuration packets, port enables,
+changes of ``CREDIT_MAX``, resets and the allocator's timing are outside the
+model.
+
+A router of the link model forwards straight from its input buffers. It has
+no allocator records and no announcement, so the link model cannot show the
+limit of two packets per VC in the allocator's records. That limit lives in
+the router's input unit, and the allocator model checks it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 With ``VC_CLASSES`` false, the three packets of the default set are
 injected and each is routed round the row (R0 to R1, R1 to R2, R2 to R0).
-Each head crosses its detour hop on VC 0 and then waits at the intermediate
-router for VC 0 of the next link, which the next packet owns while its tail
-waits behind. No rule is enabled after 9 steps. With ``DETOUR_ANY_VC`` true
-the same three heads take VC 1 on their detour hops and then wait for VC 1,
-the only class 1 VC, of the next link. On the router this is the directed
-case at the start of ``+test=routing``: minimal heads take VC 2 and 3 while
-VCs 0 and 1 have no credit, a head after a detour takes VC 2 while VC 0 is
-free, and a detour head waits for a credit on VC 0 or 1. The scoreboard's
-check of the allowed VCs on every ``tx_vc``, with random detour bits in
-generated heads, covers the rule in the random runs.
+Each gets VC 0 of its detour hop, crosses it with its head and then waits
+at the intermediate router for VC 0 of the next link, which the next packet
+owns while its tail waits behind. No rule is enabled after 12 steps. With
+``DETOUR_ANY_VC`` true the same three packets take VC 1 on their detour
+hops and then wait for VC 1, the only class 1 VC, of the next link. On the
+router this is the directed case at the start of ``+test=routing``: minimal
+heads take VC 2 and 3 while VCs 0 and 1 have no credit, a head after a
+detour takes VC 2 while VC 0 is free, and a detour head waits for a credit
+on VC 0 or 1. The scoreboard's check of the allowed VCs on every ``tx_vc``,
+with random detour bits in generated heads, covers the rule in the random
+runs.
 
 Allocator pipeline
 ------------------
 
-The model has two inputs and two outputs, each output with two downstream
-VCs of one class, and ``VC_DEPTH`` 1. Input 0 uses both VCs and input 1 only
-VC 0, since with both VCs on both inputs the search passed 24 million states
-without a verdict in five minutes. One rule firing is one ``clk`` cycle, and
-each register of the pipeline is a state variable.
+The allocator keeps a record of two packets per input VC, gives a head's
+packet its downstream VC in VC allocation (VA), and grants flits in a switch
+allocation loop that spans two cycles. For a flit whose request reaches the
+allocator's register at the end of cycle 2, the router's cycles are these.
 
-.. list-table:: Pipeline in the model
+.. list-table:: Allocator cycles
    :header-rows: 1
 
    * - Cycle
-     - State
-   * - 1
-     - input buffer write and ``req_*`` register (tile)
-   * - 2
-     - request register at the allocator
+     - Work
    * - 3
-     - request entered in its input VC's record of ungranted flits
+     - arrival entered in its input VC's record (a head opens the front or
+       the next packet), the row's VA pick made from the updated records
    * - 4
-     - loop: eligibility from the records, credits and owners, wavefront,
-       VC choice at a head's grant, update of records, credits and owners
+     - arrival counted in its packet, VA of a head, requests for the
+       wavefront registered from the records after the last grant, with
+       their conditional bits
    * - 5
-     - ``grant_*`` and ``sel_*`` registers
+     - wavefront on the registered requests less the withdrawn ones, grants
+       registered
    * - 6
-     - grant and select registered in the tile, ``rx_credit`` set
-   * - 7
-     - buffer read onto the bus, select registered again
-   * - 8
-     - output mux into the transmit register
-   * - 9
-     - flit on ``tx_*``, taken downstream
+     - rows and output controls take the grants (counts, credits, release
+       at the tail), grant and select registers loaded
 
-Upstream, each input sends heads and tails of two-flit packets, each head to
-either output, in any cycle in which it holds a credit. Downstream holds
-each flit for one cycle and returns its credit on ``tx_credit`` in the next,
-and the credit passes the tile edge register and the spine register before
-the counter adds it. The 2x2 wavefront has two wrapped diagonals and its
-priority diagonal moves on every cycle. Among the VCs of one input that want
-the granted output, the first one counting from a turn that steps every
-cycle through the VCs and one more place wins, as in the RTL, where the
-extra place is the configuration response of row 14.
+.. list-table:: Tables in the model
+   :header-rows: 1
+
+   * - Table
+     - Contents
+   * - input unit
+     - per VC, the buffer's head and tail marks, the open packet and the
+       announced packets whose tail has not been read
+   * - input VC record
+     - front packet (valid, owned, count, tail, route) and next packet
+       (valid, count, tail, route)
+   * - arrival register
+     - the VC, tail mark and packet of the arrival still to be counted
+   * - VA pick
+     - one requester per row, with the turn of the VCs
+   * - asked, applied
+     - per input VC, whether it asks in the running wavefront, and whether
+       it asked in the wavefront whose grant arrives now
+   * - wavefront registers
+     - request and conditional bit per row and column, grant per column
+   * - output VC
+     - owner, credits and the credit register at the spine, and per output
+       the round-robin pointer of VA
+
+The model has two inputs and two outputs, each output with two VCs of one
+class. Input 0 uses both VCs and sends heads to both outputs, and input 1
+uses VC 0 and sends heads to output 0 only. Input VCs are two flits deep and
+output VCs have ``CREDIT_MAX`` 2. Packets have two flits, or one or two with
+``SHORT_PACKETS``. One rule firing is one ``clk`` cycle, in which the input
+unit of each input may announce one flit. The announcement enters its record
+in the same firing, so a model cycle n is router cycle n + 2 of a flit
+announced in model cycle 1.
+
+The announcement stands for the input unit and its link together. A flit is
+announced in order per VC while its buffer has room, and a head only while
+fewer than two announced packets of its VC have their tail unread. The model
+reads a flit from the buffer when its grant is applied, and the input unit
+counts the tail there. That is the earliest the input unit could know of it,
+since the tile reads the flit two cycles later, so the model allows every
+order of announcements that the router allows and more.
+
+The rows move down one array row per cycle. The model keeps each input's
+record in place and moves its array row instead, so the wavefront, which
+starts from a fixed diagonal, sees the same orders as in the RTL. VA per
+output is round robin over the inputs. The pointer stands for the mask of
+rows after the last winner, which moves down with the rows and so follows
+the inputs. Among the VCs of one input, the VA pick rotates with a turn that
+steps every cycle through the VCs and one more place, which stands for the
+configuration response of row 14.
+
+A model cycle does what the RTL does in one cycle. The wavefront runs on
+last cycle's requests, less every conditional request whose row the last
+wavefront granted in that column. Last cycle's arrival is counted. The rows
+take the last wavefront's grant, each for the requester that asked in that
+wavefront and is routed to the granted column. A grant takes one from the
+front packet's count, and a tail grant (tail mark and a count of 1) moves the
+next packet to the front, not owned. The column takes one credit from the VC
+that the granted row owns, after adding the credit registered at the spine,
+and releases the VC after a tail. VA gives each output's lowest VC that is
+not owned and had a credit at the start of the cycle to the first requesting
+input from the pointer on, and the pointer moves to the input after the
+winner. This cycle's announcement enters its record. Then the requests for
+the next wavefront are registered from the updated state. A row asks a column
+when one of its requesters owns its VC, is routed there and has a count of at
+least 1. The request is conditional when that requester also asks in the
+running wavefront and has fewer than two flits left, or when the VC that the
+row owns has exactly one credit left and the row's request for that column
+is in the running wavefront. The request is ANDed with the column's bit that
+the row's VC has a credit. Last, each row picks its next VA requester from
+the front packets that are valid, not owned and not in VA now, where a
+requester in VA now counts as an owner for the pair rule.
 
 The model stops with an error when an input VC is granted more flits than
-its record holds, an output VC more than its credits, a head finds no free
-VC, an input or an output gets two grants in a cycle, the tile reads an empty
-VC or a flit other than the one granted, a downstream VC sees a head while a
-packet owns it, a body flit without an owner or from another packet, or
-more flits than its depth, or when an eligible flit stays ungranted for 3
-cycles. Four invariants hold the books: upstream credits plus buffered flits
-make ``VC_DEPTH``, every buffered flit is requested, recorded or granted,
-every output credit is in the counter or on its way back, and the owner
-table agrees with each input VC's assignment. Deadlock freedom follows from
-these. No credit, flit or VC is lost, an eligible flit is granted within 3
-cycles, and a flit that is not eligible waits only for a credit or for the
-tail of the VC's owner, both of which the links deliver.
+its record holds, an output VC more flits than its credits, a grant reaches
+a row where no requester of that wavefront takes it or two take it, a flit
+is granted on a VC that its packet does not own, a granted tail mark differs
+from the flit that the tile reads, a downstream VC sees a head while a
+packet owns it, a body flit without an owner or from another packet, or more
+flits than its credits, an input VC record gets a third packet, or a request
+in the wavefront stays ungranted for ``WAIT_LIMIT`` cycles. With two rows
+every cell is on the priority diagonal every other cycle, so the limit is 2.
+With ``VA_PASS_LIMIT`` above 0 it also stops when a head that waits for VA
+at an output, with no other packet of its input owning a VC there, sees more
+than that many VAs of the output to other inputs. Four invariants hold the
+books: every buffered flit is counted in its record or waits to be, the
+input unit's count of announced packets matches the record, every output
+credit is in the counter or on its way back, and the owner table agrees with
+the owned bits of the records.
 
 Decisions
 ~~~~~~~~~
 
-* The tile reads the oldest flit of the granted VC. It is always the flit
-  that the allocator granted, since records and buffers keep one order, so
-  the grant needs to carry only the VC.
-* A request entered at the end of cycle 3 is first eligible in cycle 4. No
-  request bypasses its record.
-* A credit on ``tx_credit`` in cycle c is in the counter at the end of cycle
-  c+2 and can be granted from cycle c+3. A grant and a counted credit on one
-  VC in one cycle leave the count unchanged.
-* The VC chosen at a head's grant is owned from the end of that cycle, so a
-  head granted in the next cycle already sees it taken.
-* With three input VCs wanting one output, the last waits 2 cycles. With a
-  limit of 2 the model fails after 5 cycles, so 3 is the bound at this size.
-  The 17-cycle bound of the full array is not checked here.
+* A row takes a grant only for a requester that asked in the wavefront that
+  made it. The pair rule is not enough to find the requester by its route
+  alone, because a head that waits for VA may be routed to the same output
+  as the packet that owns the row's VC there (``allocator_pending``).
+* The row's VA pick leaves out the requester in VA now and counts it as an
+  owner for the pair rule, so the pick does not depend on this cycle's VA
+  grant. A head that loses VA is therefore asked for at most every other
+  cycle (below).
+* VA reads the output VCs as they stand at the start of the cycle. A VC that
+  a tail grant releases is offered from the next cycle on, and a credit
+  counted in this cycle is offered from the next cycle on.
+* The output side marks a request conditional from the wavefront's requests
+  after the withdrawal, and from the credits after this cycle's credit and
+  grant.
+* A head that arrives in the cycle in which the front's tail grant is
+  applied, with no next packet, becomes the front packet. The record applies
+  the grant before the arrival.
+* The input unit counts an announced packet until its tail is read. Any
+  count that drops no earlier than the record's update keeps the record to
+  two packets, and the router's count drops two cycles later.
 
 Left out
 ~~~~~~~~
 
-The upstream choice stands for the flit in the tile's edge register, which
-lets the upstream send one cycle sooner after a credit than it can. That
-only adds behaviour. Downstream never stalls, input 1 has one VC, packets
-always have two flits, and depths above 1 are not checked. The
-configuration column and responses, port enables, ``CREDIT_MAX`` and credit
-errors, the congestion flags, VC classes and resets are outside the model.
-So is the choice between the two offers of an output (the lowest free VC of
-all four, or of class 1), which the bench checks on every head.
+The tile's registers are not modelled. The announcement stands for the
+request in the allocator's input register, and the input unit's waiting
+flits and route queue are covered by the free choice of when to announce. A
+grant takes its flit out of the input buffer and puts it into the
+downstream buffer when it is applied. The output credit loop is short: a
+flit released downstream is counted in the next cycle. In ``allocator`` the
+downstream releases every flit in the next cycle. ``allocator_stall`` lets
+the downstream hold each flit for any number of cycles, which covers the
+real lag and a stalled link layer, but only with one VC per port. One-flit
+packets and the announcement limit are checked with input 0 on one VC
+(``allocator_short``), because with both VCs the search passed 4.9 million
+states in three minutes without a verdict. A stalled downstream with
+one-flit packets at a depth of 3 gave no verdict within five minutes either.
+Input 1 has one VC and one output, as in the previous form of this model.
 
-Counterexample
-~~~~~~~~~~~~~~
+The model has one VC class, so the class flags of a head and the two VC
+offers of an output are left out. The configuration column, its two request
+slots and its conditional rule (any row's grant withdraws), the
+configuration response, port enables, credit errors, resets and the
+congestion flag are outside the model. The 17 x 17 array and its bound of
+17 cycles are not checked here, and neither is the deadlock freedom of the
+allocator, since the model always has a next cycle.
 
-With ``ELIGIBILITY_REGISTERED`` true, eligibility is registered a cycle
-ahead of the wavefront, from counts that the grants of that cycle have not
-updated. Input 1 sends the head of a two-flit packet to output 0 and holds
-its tail back. The head is recorded at the end of cycle 3, found eligible in
-cycle 4 and granted in cycle 5, which takes the record to 0 and the credit
-of output 0, VC 0 to 0. The eligibility registered in cycle 5 still shows
-one flit, so in cycle 6 the VC is granted again with an empty record. This
-is fault R1 of the design review. It becomes a directed bench test: a
-two-flit packet into an idle router whose tail the upstream holds back for
-30 cycles, which must give exactly one flit on ``tx_*`` and one credit on
-``rx_credit`` until the tail is sent. It joins the existing tests of a lone
-one-flit packet and of a one-credit output VC, and the assertions that no
-input VC is granted more flits than it holds and no output VC more than its
-credits.
+Counterexamples
+~~~~~~~~~~~~~~~
 
-Two-cycle allocator
-~~~~~~~~~~~~~~~~~~~
+The traces count the model's cycles from 1, and a flit announced in model
+cycle 1 is in router cycle 3 of the pipeline table (request registered at
+the end of cycle 2). The cycles below are router cycles, with the first flit
+on ``rx_*`` in cycle 0. A grant of the wavefront of cycle t is on ``tx_*``
+in cycle t+5 and its credit on ``rx_credit`` in cycle t+3.
 
-With ``TWO_CYCLE`` true the model follows the allocator of the
-specification's Two-cycle allocator section. Each cycle runs the wavefront on
-the requests of the last cycle, less the conditional ones whose pending
-grant came, with one VC picked per input and output. It then applies the
-wavefront's grants of the last cycle, where a head takes the offer that the
-output registered at the end of the last cycle, and makes the requests of
-the next cycle from the updated records, credits and owners. The update's
-grants load the grant and select registers, so a flit keeps its place in
-the pipeline table above. A credit counts in the cycle after the spine
-register, as in ``output_control``.
+``allocator_withdraw`` (conditional requests kept). Packet A has two flits,
+and its head is on ``rx_*`` of input 0, VC 0, in cycle 0 for the idle
+output 0, while its tail is held upstream. The head enters its record in
+cycle 3, and in cycle 4 VA gives A VC 0 of output 0 and the row registers
+its request. The wavefront of cycle 5 grants the head. The request
+registered at the end of cycle 5 still counts the head, because the grant is
+applied only in cycle 6, and it is marked conditional since A has one flit.
+Nothing withdraws it, so the wavefront of cycle 6 grants A again, and in
+cycle 7 that grant reaches an empty record. The router would send a second
+flit on ``tx_*`` in cycle 11 and a second credit on ``rx_credit`` in cycle
+9. The bench case is a two-flit packet into an idle router
+whose tail the upstream holds back for 30 cycles: exactly one flit on
+``tx_*`` (cycle 10) and one credit on ``rx_credit`` (cycle 8) until the tail
+is sent.
 
-Each rule of the specification can be switched off (``HOLD_LAST_FLIT``,
-``HOLD_TAIL``, ``HOLD_HEAD``, ``HOLD_LAST_CREDIT``, ``HOLD_LAST_VC``), and
-``WITHDRAW`` false holds a request back instead of making it conditional.
-With one flit per VC the rules overlap, so ``two_cycle_depth2`` gives one VC
-to each input, two flits per VC and three flits per packet.
+``allocator_last_credit`` (output side marks nothing, ``CREDIT_MAX`` 1).
+Packet A has its head on ``rx_*`` of input 0 in cycle 0 and its tail in
+cycle 1, for output 0, whose VCs hold one credit each. VA gives A VC 0 in
+cycle 4 and the wavefront of cycle 5 grants the head. The tail counts from
+cycle 5, so the request registered at the end of cycle 5 sees two flits, and
+the row does not mark it. The VC's single credit is still in the counter,
+and only the output side knows that the pending grant takes it. In cycle 6
+the head's grant takes the credit while the wavefront grants the tail, and
+in cycle 7 the tail's grant finds no credit. The tail would be on ``tx_*``
+in cycle 11 into a full downstream VC. The bench case: ``CREDIT_MAX`` 1 on
+one output and a two-flit packet sent back to back into it. The tail must
+leave only after the head's credit has come back on ``tx_credit``, at least
+8 cycles after that credit.
 
-Every rule but ``HOLD_LAST_CREDIT`` is shown to be needed. Without
-``HOLD_LAST_FLIT`` a VC with one flit asks again while that flit's grant is
-pending, and the flit is granted twice. Without ``HOLD_TAIL`` a pending
-tail's new request is kept after its grant and reaches the head behind it,
-which wants another output. Without ``HOLD_HEAD`` the body flit behind a
-granted head is granted on a VC that the head left with no credit. Without
-``HOLD_LAST_VC`` two heads are granted to one output that has one free VC.
-A pending body flit on a VC with one credit does not arise at this size,
-because the record holds its successor only after the downstream credit has
-come back, so ``HOLD_LAST_CREDIT`` is kept without a counterexample.
+``allocator_pair`` (pair rule off). Input 0 receives the head of packet A on
+VC 0 in cycle 0 and the head of packet B on VC 1 in cycle 1, both for output
+0, and A's tail is held upstream. VA gives A VC 0 of output 0 in cycle 4 and
+B VC 1 in cycle 5, while A still owns VC 0. The wavefront of cycle 5 grants
+A's head. From cycle 6 the row's request for column 0 stands for B, and the
+wavefront of cycle 7 grants it. In cycle 8 the column finds the VC by the
+row alone, and the row owns two VCs there, so B's head takes A's VC and
+would be on ``tx_*`` in cycle 12 between A's head and tail. The bench case:
+two packets from one input to one output on two VCs, the first with its
+tail held back upstream for 30 cycles. The second head must not appear on
+``tx_*`` before the first tail, and every flit must leave on the VC of its
+own packet.
 
-The two-cycle runs leave out the wait counters, which multiply the states,
-so the bound of 18 cycles between the grants of one input VC is checked only
-by the bench's allocator bound case in ``test=latency``, whose limit must then
-be 18. In ``two_cycle`` and ``two_cycle_depth2``
-input 1 sends its heads to output 0 only. With heads to both outputs the
-search passed 31 million states without a verdict in five minutes on three
-threads. Everything left out of the single-cycle model is left out here too.
+``allocator_pending`` (the row ignores the running wavefront). Input 0
+receives A's head on VC 0 in cycle 0 and B's head on VC 1 in cycle 2, both
+for output 0. A gets VC 0 in cycle 4, and the wavefront of cycle 5 grants
+A's head while B's head enters its record, where the pair rule holds it from
+VA. In cycle 6 the row takes the grant for every requester routed to column
+0, which is A and B, so B's count drops although B was never granted, and
+B's head would never leave. The bench case is that of ``allocator_pair``
+with B two cycles after A: every flit of B leaves exactly once, after A's
+tail.
+
+``allocator_third_packet`` (announcement limit off). Input 1 receives
+one-flit packets A, B and C on VC 0 in cycles 0, 1 and 2, all for the idle
+output 0. A and B enter the record as front and next packet in cycles 3 and
+4. Without the limit C is announced in cycle 3 and enters in cycle 5, while
+the wavefront of cycle 5 has only just granted A, so the record would need a
+third packet. With the limit C waits until A is read in cycle 8, is
+announced at the end of cycle 9 and is on ``tx_*`` in cycle 18. This is the
+example of the interface document (Latency). The bench should also send six
+one-flit packets on one VC to a blocked output and then release it.
+
+``allocator_wait`` (``WAIT_LIMIT`` 1) is the wait check's own bad input.
+Inputs 0 and 1 send heads for output 0 in cycle 0 and input 0 its tail in
+cycle 2. Input 0 gets VC 0 in cycle 4, and input 1, which lost that VA, gets
+VC 1 in cycle 6. In the wavefront of cycle 7 both rows ask column 0, and one
+of them waits one cycle.
+
+``allocator_va_wait`` is not a variant but the design as built, with one VC
+per port and a downstream that holds flits. Input 0 sends two-flit packets
+for output 1 one after the other, and input 1 sends one head H for output 1
+in cycle 4. Output 1 allocates its VC to input 0 in cycles 8, 13, 19 and 25,
+each time in the cycle after the previous packet's tail grant released it.
+H loses the first of these to input 0 by the round robin. A row does not
+ask for the head that is in VA now, so H, which waits alone in its row, is
+then asked for in the even cycles 10, 12, 14 and so on, and never in a cycle
+in which the VC is available. The next packet of input 0 is
+picked in the cycle of the release and asks in the first cycle in which the
+VC is offered. Whenever input 0's packets follow each other at an even
+period, H waits as long as input 0 keeps sending. The round robin does not
+help, because it only orders the requests of one cycle. This contradicts the
+bound in the interface document (VC allocation) that a head alone in its
+input is allocated before another input gets a second VC of its output, and
+the statement of the specification that a row asks for the same head in
+every cycle. The bench case: output 1 with one VC that has credits (the
+bench's downstream holds the others at zero), input 0 sending two-flit
+packets for output 1 back to back, which gives them a period of four
+cycles, and input 1 one head for output 1, in one run in an even and in
+another in an odd cycle. Input 1's head must leave within a bound that the
+specification has yet to give.
+A run of ``allocator`` with ``VA_PASS_LIMIT`` 1, outside the run list, found
+no such case without stalls (2,300,001 states in 180 s).

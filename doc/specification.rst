@@ -14,10 +14,12 @@ to 3 form the north row (ports 0 to 7) and tiles 4 to 7 the south row (ports
 8 to 15), mirrored about the X axis. The top ``altay_rtr`` holds the spine
 with the allocator, the bus stages, the configuration unit, the clock root
 and the test control register. The plan estimated about 23,000 cells per tile
-and 12,000 in the top. The tile synthesizes to 14,856 cells and has 15,812
-once placed. The top synthesizes to 58,865 cells, almost five times its
-estimate, because of the switch allocator's per-flit request records
-(Allocator loop, Size and timing of the loop).
+and 12,000 in the top. Before its input unit took on the limit of two
+announced packets per VC, the tile synthesized to 14,856 cells and had
+15,812 once placed. The limit makes the input unit about 14% larger, and the
+tile grows to match (Floorplan, Tile). Most of the top is the switch
+allocator, whose present organisation replaced one that made the top far too
+large (Switch allocator).
 
 What is seen at the ports and in the registers is given in the Altay-RTR
 interface document. This document says how the block is built.
@@ -35,8 +37,9 @@ Units
    * - tile, x2
      - ``input_unit``
      - link receive edge registers, 4 VCs of ``VC_DEPTH`` flits in flops,
-       route and next class of a head, the detour counter, request register,
-       buffer read onto ``bus_out``, credit return
+       route and next class of a head, the detour counter, announcement of
+       at most two packets per VC with a route queue per VC, request
+       register, buffer read onto ``bus_out``, credit return
    * - tile, x2
      - ``output_unit``
      - 16:1 mux of ``bus_in`` per bit, transmit registers, ``tx_vc`` from
@@ -46,13 +49,15 @@ Units
      - ungated branch for the edge registers, tile activity gate
    * - top
      - ``switch_allocator``
-     - per-VC request records, the 17x17 wavefront, grant and select
-       registers, the configuration sink column, and the 16
+     - input VC records of two packets each in 17 rows, the 17x17
+       wavefront with its request, conditional and grant registers, grant
+       and select registers, the configuration sink column, and the 16
        ``output_control`` instances
    * - top, x16
      - ``output_control``
-     - downstream VC ownership, credit counters, VC choice at a head's grant,
-       congestion flag
+     - downstream VC ownership and owner rows, credit counters, VC
+       allocation (round robin over the inputs, VC choice), ready and
+       conditional bits for the wavefront, congestion flag
    * - top, x16
      - ``bus_stage``
      - one register stage of an input's bus, placed at its source tile.
@@ -96,8 +101,8 @@ before the flow's repair) gave these tile counts:
 
 Every allowed depth lies far below the planned 23,000 tile cells, so the
 nearest, 6, was taken. Nothing was added to the tile to reach the estimate.
-With the flow's synthesis settings the tile has 14,856 cells at depth 6, and
-15,812 once placed. Clock gates (``ICGx1_ASAP7_75t_R``) and
+With the flow's synthesis settings the tile had 14,856 cells at depth 6, and
+15,812 once placed, before the input unit grew. Clock gates (``ICGx1_ASAP7_75t_R``) and
 synchronizers sit behind the wrappers ``clock_gate`` and ``sync_cell``, and
 the design has no SRAM macros. All resets are synchronous and active low.
 
@@ -113,9 +118,10 @@ Pipeline
 
 The table follows one flit through the registers without contention. The
 requirement allows 13 cycles port to port and 4 cycles from the registered
-request to the registered grant. We use 9 and 3, which leaves 4 cycles for
-wire stages that timing may still call for. The bench's ``test=latency`` run
-measures 9 and 3.
+request to the registered grant. We use 10 and 4. That leaves 3 cycles for
+wire stages that timing may still call for, all of them outside the
+allocator. The bench's ``test=latency`` run has not yet measured the present
+allocator.
 
 .. list-table::
    :header-rows: 1
@@ -128,39 +134,114 @@ measures 9 and 3.
      - ``rx_*`` captured in the edge registers on the ungated tile clock
      -
    * - 1
-     - buffer write, route and next class of a head, ``req_*`` registered
+     - buffer write, route and next class of a head, the flit announced on
+       ``req_*`` (registered)
      -
    * - 2
      -
      - request registered at the allocator input
    * - 3
      -
-     - request entered in its input VC's record, request for the wavefront
-       registered
+     - arrival entered in its input VC's record, the row's VC allocation
+       request registered
    * - 4
      -
-     - the wavefront, its grants registered
+     - VC allocation of a head, the arrival's count and tail mark take
+       effect, requests for the wavefront registered
    * - 5
      -
-     - records and output state updated, ``grant_*`` and ``sel_*``
-       registered
+     - the wavefront, its grants registered
    * - 6
+     -
+     - records and output VC state take the grants, ``grant_*`` and
+       ``sel_*`` registered
+   * - 7
      - grant registered, ``rx_credit`` register set, select registered
      -
-   * - 7
+   * - 8
      - buffer read onto ``bus_out``, select registered again
      - ``bus_stage`` registers the bus at its source tile
-   * - 8
+   * - 9
      - mux from ``bus_in[sel_input]``, transmit registers load
      - bus broadcast along the spine
-   * - 9
+   * - 10
      - flit on ``tx_*``
      -
 
-The credit for an input buffer slot goes upstream on ``rx_credit`` in cycle
-7, set from the grant rather than from the read. That is safe because the
-slot is read in cycle 7, and a flit sent on that credit is on ``rx_*`` in
-cycle 8 at the earliest and written in cycle 9.
+The allocator takes cycles 3 to 6, from the request register at the end of
+cycle 2 to the grant register at the end of cycle 6. The credit for an input
+buffer slot goes upstream on ``rx_credit`` in cycle 8, set from the grant
+rather than from the read. That is safe because the slot is read in cycle 8,
+and a flit sent on that credit is on ``rx_*`` in cycle 9 at the earliest and
+written in cycle 10.
+
+A body flit needs no VC allocation, but its count takes effect in cycle 4
+like a head's, so every flit meets the wavefront first in cycle 5 (Input VC
+records). Under load a head's VC allocation and its switch grant can be many
+cycles apart. A flit that the input unit holds back (Input unit) follows the
+table from the cycle in which it is announced, which then counts as cycle 1.
+
+Input unit
+----------
+
+The input unit writes every accepted flit into the queue of its VC, which
+holds ``VC_DEPTH`` flits in flops. Slot 0 always holds the oldest flit, and a
+read shifts the queue down by one, so the read is a 4:1 select by the
+registered grant. For a head the unit computes the route and next class in
+the same cycle (VC classes and deadlock). It then announces the flit to the
+allocator on ``req_*``, one flit per input and cycle, and the allocator
+counts it (Input VC records). A grant from the allocator returns the credit
+of its VC at once and, registered at the tile edge, reads the oldest flit of
+the VC onto ``bus_out`` in the next cycle.
+
+The allocator keeps at most two packets per input VC, while the link lets a
+sender start any number of packets on a VC as far as its credits go. The
+input unit therefore announces the flits of at most two packets per VC. A
+packet counts from the announcement of its head until its tail has been read
+from the queue, which at zero load is cycle 8 of the tail. A flit that cannot
+be announced when it arrives stays in the queue unannounced (it waits). A
+flit waits when
+
+* its VC already has a waiting flit, so that a VC's flits are announced in
+  order,
+* it is a head and its VC already has two announced packets,
+* a waiting flit of the input is announced in the same cycle, since only one
+  flit per cycle can be announced.
+
+Waiting flits are announced ahead of new arrivals, one per cycle. A VC's
+first waiting flit may go unless it is a head and the VC still has two
+announced packets. Among the VCs whose first waiting flit may go, the VC
+after the last one that announced a waiting flit goes first. A waiting head is thus announced
+at the earliest in the cycle after the tail of the older of its VC's two
+packets is read.
+
+The hop of every head is decided when the head arrives, from the
+detour bits it arrived with and the congestion flags of that cycle. The
+route code of a head that waits goes into a queue of its VC and is sent on
+``req_route`` and ``req_class`` when the head is announced. A waiting head
+therefore keeps the hop it was given on arrival, however long it waits.
+
+.. list-table:: Announcement state per VC
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Meaning
+   * - ``announced``
+     - thermometer code beside the queue's occupancy, set for the slots
+       whose flits have been announced. A read shifts it with the queue.
+   * - ``packets``
+     - announced packets whose tail has not been read, 0 to 2
+   * - ``route_queue``
+     - route codes of waiting heads, ``VC_DEPTH`` entries with a write and a
+       read pointer
+
+Each input also keeps that turn among its VCs. The interface
+document (Latency) gives what the limit means at the ports. A flit that does
+not queue behind two packets of its VC or behind another waiting flit keeps
+the zero-load timing of the Pipeline table. An assertion in the input unit
+checks that no VC ever counts a third packet, and another that every flit is
+announced before it is read.
 
 VC classes and deadlock
 -----------------------
@@ -246,146 +327,384 @@ output and the allowed VCs are told apart without a wider request:
      - none
 
 ``route_compute`` is the only unit of the tile that the rule touches. The
-allocator's record keeps a head's allowed VCs as two flags, one per class,
-and a head that may take any VC has both. The head is eligible when its
-output has a free VC with a credit in a flagged class. Each
-``output_control`` offers two choices, computed from its registers before
-the loop: the lowest free VC with a credit of all four, and the same within
-class 1. A head with the class 0 flag takes the first and any other head the
-second. A head that may use class 0 only is eligible only while class 0 has
-such a VC, and the lowest of all four is then in class 0, so one offer
-serves both kinds of head. The loop therefore has the same two grant events
-per output as before the change (on ejection outputs both offers are the
-same).
+allocator's record keeps a packet's allowed VCs as two flags, one per class,
+and a head that may take any VC has both. The VC is chosen once, at the
+packet's VC allocation (Switch allocator). A head with the class 0 flag
+takes the lowest available VC of all four, and a head with only the class 1
+flag the lowest available of VCs 2 and 3. A head that may use class 0 only
+is allocated only while class 0 has an available VC, and the lowest of all
+four is then in class 0, so the one rule serves both kinds of head. On the
+ejection outputs every VC is in both classes.
 
-Allocator loop
---------------
+Switch allocator
+----------------
 
-Requests are counted per flit. For each input VC the allocator keeps the
-flits that are buffered and not yet granted, with the head and tail marks
-and the route of the packet in progress. For each output VC
-``output_control`` keeps its owner and its credits net of grants. These
-records, the eligibility taken from them, the wavefront and the update of
-the records form one loop, which spans two cycles (Two-cycle allocator).
+The allocator in the top works in two steps. VC allocation gives a packet
+its downstream VC, and switch allocation then grants the packet's flits one
+at a time through the wavefront. The array has one row per input, an empty
+row 16, one column per output and column 16 for the configuration unit.
+The inputs move down one row every cycle, and the last row wraps round to
+the first. The wavefront itself is fixed, so every input meets every output
+at the highest priority once in 17 cycles without any priority logic in the
+array. Everything that the allocator keeps about an input moves with it,
+including the owner rows and the round-robin pointers of the outputs.
 
-Eligibility cannot simply be registered one cycle ahead. A VC that holds one
-flit is eligible in cycle t and granted. In cycle t+1 the registered
-eligibility still says it holds a flit, so it is granted a second time,
-reads an empty slot and returns a credit it never had. Likewise an output VC
-with one credit would pass two flits into a downstream buffer with room for
-one. The two-cycle allocator therefore marks every request that a grant
-still being decided could make wrong, and withdraws or holds it back.
+Input VC records
+~~~~~~~~~~~~~~~~
 
-A plain wavefront over a 16x16 array has 31 diagonals. With eligibility and
-the update in the same cycle it needs about 775 ps against about 650 ps that
-are left (plan estimates), so we wrap the array. In a wrapped array the cells
-(i, (i+d) mod N) form diagonal d, and the wave starts at the priority
-diagonal and steps through all N diagonals once. The cells of one diagonal
-decide in the same step, which is correct only if no two of them share a row
-or a column.
+The allocator does not keep the flits of an input VC, only counts. For each
+input VC it keeps the front packet, the oldest packet with flits not yet
+granted, and the next packet behind it. The input unit announces at most two
+packets per VC (Input unit), so these two always suffice, and an assertion in
+each row reports a head that finds both in use. Since all flits of a packet
+go to one output, a count and the packet's route are all that the switch
+allocation needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Field
+     - Front
+     - Next
+     - Meaning
+   * - valid
+     - yes
+     - yes
+     - the packet exists
+   * - owned
+     - yes
+     - no
+     - the packet has its downstream VC
+   * - count
+     - yes
+     - yes
+     - flits that have taken effect and are not yet granted, 0 to
+       ``VC_DEPTH``
+   * - tail
+     - yes
+     - yes
+     - the packet's tail is among those flits
+   * - route
+     - yes
+     - yes
+     - output 0 to 15, or 16 for the configuration unit
+   * - class flags
+     - yes
+     - yes
+     - class 0 allowed, class 1 allowed. A minimal hop or an ejection has
+       both, a detour hop class 0 only and the hop after a detour class 1
+       only. A configuration packet has neither.
+
+Each cycle a row first applies the grant of the last wavefront, then the VC
+allocation of the cycle, and then enters the arrival. The flit that arrived
+in the cycle before is added to its packet's count ahead of the grant, so it
+moves with its packet when the next packet becomes the front. When the front
+packet's tail is granted, the next packet becomes the front packet, without
+a VC, and the next packet is cleared. An arriving body or tail flit then
+joins the next packet if there is one, and the front packet otherwise. An
+arriving head starts the front packet if there is none, and the next packet
+otherwise.
+
+An arrival that is registered at the allocator in cycle 2 enters its record
+at the end of cycle 3. A head's packet, route and class flags are there at
+once, so the row can pick the head for VC allocation at the end of cycle 3.
+The count and the tail mark of every arrival take effect one cycle later,
+in cycle 4, and the requests registered at the end of cycle 4 include the
+flit. A body flit of a packet that already owns its VC could ask a cycle
+earlier, but it would then leave a cycle earlier than a head. With the extra
+cycle every flit meets the wavefront first in cycle 5, and the latency and
+the credit timing are the same for every flit.
+
+For example, input 3 receives packet P (two flits, output 5) on VC 0 in
+cycles 0 and 1 and packet Q (three flits, output 9) on the same VC in cycles
+3 to 5, and P's head waits a cycle at output 5. P's tail is then granted in
+the wavefront of cycle 7, and the row applies that grant in cycle 8, when
+Q's second flit takes effect and Q's tail arrives. The second flit is added
+to Q while Q is still the next packet, Q then becomes the front packet with
+a count of 2, and the tail, entered after the grant, joins Q as the front
+packet.
+
+VC allocation
+~~~~~~~~~~~~~
+
+Each row registers one VC allocation request per cycle. It picks one of its
+requesters, the four VCs and in the row of input 14 also the configuration
+response, from the row's state after the cycle's updates. The pick follows a
+VC order that moves on by one place every cycle over five places (the four
+VCs and the response), the same in every row. It does not look at the
+outputs, so a row needs no wires from them. A requester can be picked when
+its front packet is valid, has no VC, is routed to an output 0 to 15 and
+passes the pair rule, which says that no other requester of the row owns a
+VC of the same output. The configuration response counts as a packet of
+input 14 for the pair rule, and packets for the configuration unit need no
+VC.
+
+A VC of an output is available when it is not owned, has at least one
+credit and its port is enabled. VCs 0 and 1 form class 0 and VCs 2 and 3
+class 1. On the ejection outputs 14 and 15 every VC is in both classes. A
+row's request for output o is acceptable when it has the class 0 flag and o
+has an available VC in class 0, or the class 1 flag and an available VC in
+class 1. Each output grants one acceptable request per cycle, round robin
+over the inputs. The search starts at the row after the last winner, and
+this pointer moves down one row every cycle with the inputs. The VC chosen
+is the one of VC classes and deadlock: with the class 0 flag the lowest
+available VC of all four, and otherwise the lowest available of VCs 2 and 3.
+
+At the end of the cycle the output VC becomes owned, with the array row of
+the input as its owner, and the requester's owned bit is set. The requests
+for the wavefront that are registered at the end of the same cycle already
+include the packet. At zero load a head therefore enters its record in
+cycle 3, is allocated in cycle 4 and meets the wavefront in cycle 5. Under
+load the VC allocation can come many cycles before the head's switch grant,
+and the packet keeps its VC even when a lower one becomes available in
+between. A disabled output has no available VC, so no packet is allocated
+one of its VCs, but a packet that already owns one completes.
+
+Only a front packet asks for VC allocation. When a tail is granted in the
+wavefront of cycle t, the row applies the grant in cycle t+1, where the next
+packet on that input VC becomes the front packet and the output releases its
+VC. The next packet is picked at the end of cycle t+1, allocated in cycle
+t+2 and meets the wavefront in cycle t+3 at the earliest. The same holds for
+the next packet of that input to that output, which the pair rule holds back
+until the release. A stream of L-flit packets on one input VC, or from one
+input to one output, therefore reaches at most L flits in L + 2 cycles.
+
+The pair rule is there for the switch loop. With it an input owns at most
+one VC of each output, so the output side can describe a row's chance with
+one bit per row and output, and a row asks for a column without naming a
+VC. Without the rule a column would need one bit per row and VC, and a row
+would have to say which of its packets asks. The cost is that the second of
+two packets from one input to one output waits for its VC allocation until
+the first packet's tail is granted, even while other VCs of the output are
+available. Packets from one input to one output are therefore never
+interleaved.
+
+The row's pick for the next cycle is made without this cycle's VC
+allocation grant, which would otherwise lie on a path from the output
+controls back into every row. The request now in VC allocation counts as an
+owner for the pair rule, the row picks another head when there is one, and
+otherwise the same head asks again. A request that was granted is dropped in
+the next cycle, when its record shows it owned. A head that its row asks for
+in every cycle is allocated before any other input gets two VCs of its
+output, because of the round robin, provided a VC that the head may take is
+available whenever the output allocates one. The row asks for the same head
+in every cycle while no other requester of the row can be picked. Otherwise
+the head shares the row's turns and is asked for at least once in five
+cycles, which can cost it up to four cycles even when its output is idle.
+The interface document gives these bounds (VC allocation). An earlier form
+left the request in VC allocation out of the next pick also when it was the
+only one, so a lone head asked only every other cycle and could lose to
+another input's stream for as long as that lasted; the allocator model
+found it (Protocol models).
+
+Switch allocation loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop spans two cycles. At the end of cycle t the rows and the output
+controls register the requests for the wavefront. In cycle t+1 the wavefront
+runs on those registers and registers its grants. In cycle t+2 the rows and
+the output controls take the grants, the grant and select registers load,
+and the requests for the wavefront of cycle t+3 are made from the updated
+state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Per
+     - Meaning
+   * - request
+     - row and column
+     - row r asks for column c, already ANDed with the output's ready bit
+       for that row
+   * - conditional
+     - row and column
+     - the request is wrong if the wavefront that ran while it was made
+       granted row r in column c
+   * - grant
+     - row and column
+     - the wavefront's grants, taken by the rows and output controls in the
+       next cycle
+
+On the row side a requester is eligible when its front packet is valid, owns
+its VC or is routed to the configuration unit, and has a count of at least
+1. Row r requests column c when one of its requesters is eligible and routed
+to c. For columns 0 to 15 the pair rule leaves at most one such requester in
+a row. For column 16 several VCs of input 14 or 15 may be eligible, and one
+of them is picked in the rotating VC order. On the output side the ready bit
+of row r says that the VC of output c that the input in row r owns has at
+least one credit after the cycle's credits and grants. For column 16 it says
+that the configuration unit has a free request slot, the same for every row.
+
+A request made at the end of cycle t cannot know the grant of the wavefront
+that runs in cycle t. It is marked conditional when that grant, if it comes,
+would make it wrong:
+
+* the requester's request is in the running wavefront and its front packet
+  has fewer than two flits left, so the pending flit may be its last
+  ungranted flit or its tail,
+* the output VC that the row owns has exactly one credit left and the row's
+  request for it is in the running wavefront,
+* for the configuration column, one request slot is left and any row's
+  request for it is in the running wavefront.
+
+A conditional request is withdrawn at the array input when the last
+wavefront granted its row in that column, or for the configuration column
+any row. The wavefront then grants at most one cell in each row and each
+column. For a grant (r, c) the row takes one from the count of the requester that
+asked for c in that wavefront (each row keeps which of its requesters
+asked), not merely one routed to c, since a head still waiting for VC
+allocation can be routed to the same column. If that flit was the tail (tail mark set and a count of 1)
+it moves its next packet to the front. The column takes one credit from the
+VC that row r owns and releases that VC in the same update if the flit is
+the tail. The grant and select registers load at the end of that cycle:
+``grant_vc`` is the input VC, ``sel_input`` the input of row r and
+``sel_vc`` the output VC.
+
+For example, input 3 holds a single flit on VC 0 for output 5, whose VC has
+credits. The row registers the request at the end of cycle t, and the
+wavefront of cycle t+1 grants it. The request registered at the end of cycle
+t+1 still counts the flit, because the grant is applied only in cycle t+2,
+and it is conditional, since the VC holds a single flit. The wavefront of
+cycle t+2 withdraws it, because the last wavefront granted row and column. A
+VC with one counted flit, or an output VC with one credit, is therefore
+granted at most in every other cycle. With two or more flits counted and two or more
+credits the request is unconditional, and the flits of a packet are granted
+in consecutive cycles.
+
+Every request that a pending grant could make wrong is withdrawn when that
+grant comes, so no input VC is granted more flits than it holds and no
+output VC more flits than its credits. Once a flit's request is in the
+wavefront, only the grant of that flit can withdraw it, and nothing else
+takes away its count, its VC or that VC's credits. The rotation of the rows then grants it at the latest in the
+17th cycle in which it asks (Wavefront array).
+
+The loop was first built to close in one cycle, with the request AND, the
+array and the update between two registers. Placed at the top it missed by
+about 1.8 ns, because the request wires into the 17x17 array, the array and
+the grant wires back out to the rows and output controls each take several
+hundred ps. With a register after the array, the wires into the array share
+one cycle with the array, and the grant wires share the next with the
+update. The rows read no output state, and the row's request meets the
+output's ready bit only at the request register. The columns read nothing
+of the rows but the grants, the tail marks of the granted flits and the
+requests in the running wavefront.
+
+Wavefront array
+~~~~~~~~~~~~~~~
+
+A plain wavefront over a 16x16 array has 31 diagonals, and the plan
+estimated about 775 ps for them against about 650 ps left in the cycle, so
+we wrap the array. In a wrapped array of N rows and columns the cells
+(r, c) with (r + c) mod N = d form diagonal d, and the wave starts at
+diagonal 0 and steps through all N diagonals once. The cells of one diagonal
+decide in the same step, which is correct only if no two of them share a
+row or a column.
 
 Rows 14 and 15 have 17 request cells, because inputs 14 and 15 can also
 request the configuration unit in column 16. With 16 diagonals, column 16
 wraps onto column 0, so the cells (14, 0) and (14, 16) lie on one diagonal.
-Both see row 14 free in the same step, and input 14 can be granted to output 0
-and to the configuration unit in one cycle. We therefore build a 17x17 array
-(16 inputs and an empty row 16, 16 outputs and the configuration column) with
-17 diagonals. Each diagonal then has one cell in each row and each column.
-The empty row has no requests and synthesizes to constants.
+Both see row 14 free in the same step, and input 14 could be granted to
+output 0 and to the configuration unit in one cycle. We therefore build a
+17x17 array (16 inputs and an empty row 16, 16 outputs and the
+configuration column) with 17 diagonals. Each diagonal then has one cell in
+each row and each column. The empty row has no requests and synthesizes to
+constants.
 
-The priority diagonal advances by one every cycle, whatever is granted, so
-its one-hot value for the next cycle is computed a cycle ahead and
-registered. The loop only sees a flop output there. Since each cell is on
-the priority diagonal once in 17 cycles, a flit whose request stays in the
-wavefront is granted within 17 cycles of its first request. At the plan's
-25 ps per diagonal (775 ps over 31), 17 diagonals were estimated at about
-425 ps. Timed alone they take 372 ps. The loop is the main user of the SLVT
-share.
+Diagonal 0 always decides first and is granted whatever it requests. Since
+the inputs move one row per cycle, each pair of input and output lies on
+diagonal 0 once in every 17 cycles, so a request that stands for 17 cycles
+is granted in one of them. At the plan's 25 ps per diagonal, the 17
+diagonals take about 425 ps.
 
-The configuration unit is the seventeenth column. Only inputs 14 and 15 can
-request it, and it has two request slots. Its responses share row 14 with
-input 14. A response is granted like a flit of a one-flit packet to output
-14 or 15, with the same VC and credit checks, and ``bus_stage`` 14 loads the
-response word instead of the tile's bus in that cycle. Row 14 granted to a
-response does not raise ``grant_valid[14]``.
+Output VC state
+~~~~~~~~~~~~~~~
 
-Size and timing of the loop
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The allocator misses both its size and its loop budget. These are known
-misses of the design as built, recorded in the run record Allocator loop and
-size.
-
-The allocator was synthesized and timed alone at SS with the 941 ps clock,
-28 ps of uncertainty and 5% derate. After a quick placement with buffering
-and sizing, and with wire RC near zero, the worst loop path is 919 ps, a WNS
-of -15.7 ps on 6 endpoints. This is logic only, without real wires. With ABC
-mapping alone it was 1,209 ps, because flops drove 68 to 288 loads
-unbuffered.
+Each ``output_control`` keeps the state of its four downstream VCs, makes
+the VC allocation of its output and registers its column's ready and
+conditional bits for the 17 rows.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
-   * - Part of the 919 ps loop
-     - Delay (ps)
-   * - clock to output
-     - 57
-   * - request logic
-     - 206
-   * - 17 diagonals, about 22 ps each
-     - 372
-   * - column OR and count update after the array
-     - 284
+   * - Register
+     - Meaning
+   * - free
+     - no packet owns the VC. A packet owns it from its VC allocation until
+       its tail is granted.
+   * - owner
+     - array row of the owning input, moved down one row every cycle with
+       the inputs
+   * - credits
+     - credits net of grants, 0 to ``CREDIT_MAX``, counted from
+       ``tx_credit``
+   * - round-robin pointer
+     - one per output, the rows from which the next VC allocation search
+       starts, moved down with the inputs
 
-The array alone is well within the 650 ps that the plan left for it. Clock
-to output, request logic and update take the other 547 ps.
+A credit on ``tx_credit`` in cycle c is registered at the tile edge and
+again in the spine, is counted in cycle c+2 and can be used by the
+wavefront of cycle c+3. A grant takes one credit from the VC that the
+granted row owns. If the flit is the tail, the same update releases the VC,
+so another packet can be allocated it from the next cycle on. The congestion
+flag is taken from the credits of VCs 0 and 1.
 
-The allocator maps to 42,000 to 52,000 cells at ``VC_DEPTH`` 6 (RVT area
-mapping to SLVT delay mapping), about 1,900 cells per row. The cause is the
-per-flit request records of the 64 input VCs. The single-cycle loop needs
-them, because eligibility must come from this cycle's records (see above),
-and the plan's 12,000 cells for the whole top did not count them. The top
-synthesizes to 58,865 cells, about 5,800 of them buffers, against the
-ceiling of 24,000 (Budgets). Placed with the tiles at ideal clocks, the top
-misses setup by 1,767 ps at SS in ``func``, on this loop and on the spine
-wires.
+Configuration column and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The single-cycle loop described above was replaced by the two-cycle
-allocator (run record Allocator over two cycles). With the same scripts (yosys and ABC on the SLVT SS libraries,
-placement with buffering and sizing, wire RC near zero, 941 ps, 28 ps
-uncertainty, 5% derate), the single-cycle loop reaches 1,032 ps with 33
-cells after its launch flop and misses by 137 ps. The two-cycle allocator
-meets the clock in both of its stages:
+The configuration unit is column 16. Only inputs 14 and 15 can request it,
+and it has two request slots. Configuration packets need no VC allocation
+and the pair rule does not apply to them, so several VCs of input 14 or 15
+can hold one at once. When more than one of them is eligible, one is picked
+in a rotating VC order before the wavefront.
 
-.. list-table::
-   :header-rows: 1
+The unit's oldest response is a fifth requester in the row of input 14. It
+is a one-flit packet to output 14 or 15 that may take any VC, and it has
+its own owned bit. It goes through VC allocation and switch allocation like
+any other one-flit packet, and it counts as a requester of that row for the
+pair rule. When the row of input 14 is granted to a response,
+``bus_stage`` 14 loads the response word instead of the tile's bus in that
+cycle, and ``grant_valid[14]`` stays low.
 
-   * - Stage
-     - Worst arrival
-     - Cells after the launch flop
-   * - wavefront: withdrawal, request, 17 diagonals, grant register
-     - 895 ps
-     - 26, 16 of them in the array
-   * - update and requests: arrival rotator, record update, request register
-     - 898 ps
-     - 18
-   * - update of the records alone
-     - 744 ps
-     - 13
+Deadlock
+~~~~~~~~
 
-The repair stops once the slack is zero. Timed against a 650 ps clock, so
-that the repair keeps working, the same netlist reaches 880 ps (28 cells) in
-the wavefront stage and 823 ps (18 cells) in the request stage. That leaves
-33 ps and 90 ps of the 913 ps for wires, where about 200 ps are needed. The
-wavefront stage spends 412 ps ahead of the array on the route decode, the
-grant of the VC and the withdrawal, and the request stage 117 ps on the
-fanout of ``rotation`` into the arrival rotator. The scripts scatter by about
-35 ps from run to run.
-The allocator maps to 60,967 cells and 5,799 flops with the wavefront cells
-kept apart, against 50,808 and 5,530 for the single-cycle loop, because the
-requests are now made from the updated records. The top's size check fails
-on this as before. Fanout copies of the ready and credit flags and a smaller
-record remain open.
+The pair rule and the input unit's limit of two announced packets add no
+cycle to the channel dependency graph of VC classes and deadlock. A head that
+waits for VC allocation holds nothing downstream, only the input VC it sits
+in, which is where that argument starts. A flit that the input unit holds
+back waits only for earlier flits of its own input VC to leave that buffer,
+which the order within a VC asks in any case, so it adds no edge.
+
+A head held back by the pair rule waits until another packet from the same
+input link to the same output has its tail granted. That packet owns a VC
+of the same next link, so this is also a wait for a VC of the next link,
+and it goes up the order. Every VC of the next link that a packet from this
+input can own lies above the input VC that the waiting head holds. When
+both links are in one dimension, both packets came in on a detour hop in
+class 0 and leave on the hop after it in class 1. Otherwise the next link is
+in a later dimension or is an ejection, or the head holds only a VC of an
+injection port, which lies below every router link. The graph keeps its
+order and has no cycle. This argument is made by hand, and no model run
+covers the present allocator yet (Protocol models).
+
+Earlier allocator
+~~~~~~~~~~~~~~~~~
+
+This organisation replaced a two-cycle allocator that kept a record of
+every buffered flit, because with it the top synthesized to 82,572 cells
+against the ceiling of 24,000 and the spine could not be routed (run record
+Allocator size, run top-11).
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The allocator's cell count and the timing of its loops at SS are measured
+by the integration runs, and the run records give them. They are held to
+the top's cell ceiling (Budgets) and to the 941 ps clock.
 
 Tile ports
 ----------
@@ -468,31 +787,32 @@ Names and widths are final. Two-port signals are packed by local port, and
      - out
      - 2, 4, 2, 2, 10, 2
      - spine
-     - one arrival per input and cycle, registered at the end of cycle 1,
-       with the route code of a head (VC classes and deadlock)
+     - one announced flit per input and cycle, registered at the end of
+       cycle 1 at zero load, with the route code of a head (VC classes and
+       deadlock, Input unit)
    * - ``grant_valid``, ``grant_vc``
      - in
      - 2, 4
      - spine
-     - grant for an input VC, registered in the top at the end of cycle 5
-       and in the tile at the end of cycle 6
+     - grant for an input VC, registered in the top at the end of cycle 6
+       and in the tile at the end of cycle 7
    * - ``bus_out``
      - out
      - 148
      - spine
-     - the flit read in cycle 7, combinational from the registered grant
+     - the flit read in cycle 8, combinational from the registered grant
        through the read mux (need not be 0 when not granted)
    * - ``bus_in``
      - in
      - 1184
      - spine
-     - the 16 registered buses, valid in cycle 8
+     - the 16 registered buses, valid in cycle 9
    * - ``sel_valid``, ``sel_input``, ``sel_vc``
      - in
      - 2, 8, 4
      - spine
-     - per local output, the bus and downstream VC of its flit in cycle 8,
-       registered in the tile at the end of cycles 6 and 7
+     - per local output, the bus and downstream VC of its flit in cycle 9,
+       registered in the tile at the end of cycles 7 and 8
    * - ``credit_out``
      - out
      - 8
@@ -798,7 +1118,7 @@ Floorplan
     north die edge: links of ports 0 to 7, scan ports of tiles 0 to 3
       port-buffer strip, 4.05 um
     +--------+  +--------+  +--------+  +--------+
-    | tile 0 |  | tile 1 |  | tile 2 |  | tile 3 |   R0, 147.744 x 43.2 um
+    | tile 0 |  | tile 1 |  | tile 2 |  | tile 3 |   R0, 147.744 x 51.84 um
     +--------+  +--------+  +--------+  +--------+
     | cell rows  +-----------------+            |   spine, 96.12 um of rows
     |            | allocator region|            |   with a 1.08 um halo:
@@ -809,7 +1129,7 @@ Floorplan
       port-buffer strip, 4.05 um
     south die edge: links of ports 8 to 15, scan ports of tiles 4 to 7
 
-    die 632.448 x 190.62 um, channels 10.368 um, end margins 5.184 um
+    die 632.448 x 207.9 um, channels 10.368 um, end margins 5.184 um
 
 Each tile's long edge faces the spine and carries the buses, requests,
 grants and selects. The links leave on the outer edge. The clock port enters
@@ -821,38 +1141,25 @@ The configuration unit sits at the east end, beside tile 7, which holds ports
 Tile
 ~~~~
 
-The tile outline is 147.744 x 43.2 um, a core of 145.584 x 41.04 um with a
-1.08 um margin on every side. It is sized from the first placed tile so that
-the routed tile lands at 52% utilization, with 23% allowed for the clock
-tree, the hold buffers of the short scan paths and further repair. The
-tile budgets document (Outline) gives the derivation, which runs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - placed cell area, taps excluded
-     - 2,593 um2
-   * - expected routed cell area, 2,593 x 1.07
-     - 2,775 um2
-   * - taps, about 480 of 0.029 um2
-     - 14 um2
-   * - core for 52%, (2,775 + 14) / 0.52
-     - 5,360 um2
-   * - core chosen, 145.584 x 36.72 um (136 rows of 0.27 um)
-     - 5,346 um2
-   * - placed utilization, (2,593 + 14) / 5,346
-     - 48.8%
+The tile outline is 147.744 x 51.84 um, a core of 145.584 x 49.68 um (184
+rows) with a 1.08 um margin on every side. It is sized from the placed tile
+so that the routed tile lands at 52% utilization, with 23% allowed for the
+clock tree, the hold buffers of the short scan paths and further repair.
+The tile budgets document (Outline) gives the derivation. The outline was
+147.744 x 43.2 um until the input unit grew with the limit of two announced
+packets per VC. A placement run of the new tile in that outline reached
+49.6%, well above the placed target, so the outline went up two row pitches
+of 4.32 um.
 
 The die width is a multiple of 0.432 um, the common pitch of the site
 (54 nm) and the vertical M1, M3 and M5 tracks, and the height a multiple of
 4.32 um, the common pitch of the rows and the horizontal M4 and M6 tracks.
 A copy placed on the top's grid, mirrored or not, keeps its tracks on the
 top's tracks. The plan started from 160 x 42 um for 3,000 to 3,700 um2 of
-placed cells. The placed area came out at 2,593 um2, and the narrower tile
-keeps the spine shorter. The routed utilization has not been measured,
-because the tile has not been routed. The tile is laid out in bit-slice
+placed cells. The first placed area came out at 2,593 um2, and the narrower
+tile keeps the spine shorter. The 43.2 um outline routed at 53.8% (tile
+route-5). The 51.84 um outline has not yet been routed, and its run record
+will give the routed figure. The tile is laid out in bit-slice
 columns from the spine edge to the link edge, with route computation and
 allocation control at the west end.
 
@@ -884,38 +1191,41 @@ leave the band.
 
 The first floorplan had a 96.12 um spine with a 48.06 um band without rows
 in its middle. Its global route overflowed by 334,912, mostly on M2 to M4
-in the spine's rows, where the allocator's 50,000 cells had spread over the
-whole length, and the allocator loop missed setup by 1,767 ps.
+in the spine's rows, where the 50,000 cells of the allocator of that time
+had spread over the whole length, and its loop missed setup by 1,767 ps.
 
-The allocator is now held in one region at the spine centre during global
-placement. Its cells are found from its registers backwards (a cell belongs
-to it when every load of its outputs does), and the region is as tall as
-the spine and as wide as their area needs at a density of 0.5, which gives
-141.264 x 93.96 um. The region is released before legalization, so repair
-buffers and clock buffers are placed freely later. The band was given up,
-because the placer counts placement blockages into every region's area, so
-the spine has rows from edge to edge and the buses route over the rows on
-M4, M6 and M7. With the allocator compact, the placed loop misses by 718 ps
-(about 700 ps of it wires and buffers) and the global route still
-overflows by 301,598, now inside the region, where the rows are about 68%
-full (run record Top, allocator region). So the spine's track arithmetic
-holds outside the allocator, and the allocator itself does not yet fit.
+The allocator has since been held in one region at the spine centre during
+global placement. Its cells are found from its registers backwards (a cell
+belongs to it when every load of its outputs does), and the region is as
+tall as the spine and as wide as their area needs at a density of 0.5, which
+gave 141.264 x 93.96 um for that allocator. The region is released before
+legalization, so repair buffers and clock buffers are placed freely later.
+The band was given up, because the placer counts placement blockages into
+every region's area, so the spine has rows from edge to edge and the buses
+route over the rows on M4, M6 and M7. With that allocator compact, the
+placed loop missed by 718 ps (about 700 ps of it wires and buffers) and the
+global route still overflowed by 301,598, then inside the region, where the
+rows were about 68% full (run record Top, allocator region). So the spine's
+track arithmetic holds outside the allocator, and that allocator did not
+fit, which led to the present organisation (Switch allocator).
 
 Die
 ~~~
 
-The first floorplan's die is 632.448 x 190.62 um. Tile origins sit on the
-0.432 um grid and rows on the 0.27 um grid, so the planned figures are
-rounded up:
+The die is 632.448 x 207.9 um. The top's flow takes the tile's size from
+its abstract and derives the die from it. Tile origins sit on the 0.432 um
+grid and rows on the 0.27 um grid, so the planned figures are rounded up:
 
 * Width: the tile pitch is 147.744 um + 10 um rounded up to 0.432 um, or
   158.112 um, which leaves channels of 10.368 um (12 allowed). The 5 um end
   margins for the spine's end ports and boundary cells round up to
   5.184 um. 2 x 5.184 + 3 x 158.112 + 147.744 = 632.448 um.
 * Height: the 4 um port-buffer strips round up to 4.05 um and the 96 um
-  spine to 96.12 um. 4.05 + 43.2 + 96.12 + 43.2 + 4.05 = 190.62 um.
+  spine to 96.12 um. 4.05 + 51.84 + 96.12 + 51.84 + 4.05 = 207.9 um.
 
-The plan's die was about 680 x 190 um. It shrank with the tile.
+The plan's die was about 680 x 190 um. It became narrower with the tile and,
+with the taller tile, about 18 um taller. The top runs so far (run records)
+used the 43.2 um tile and a die of 632.448 x 190.62 um.
 
 Power grid and IR drop
 ----------------------
@@ -924,8 +1234,8 @@ Tiles have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
 The top has M7 straps onto the tiles' M6 pins and a power-only mesh on M8 and
 M9. Supply enters from bumps on a 50 um grid over the whole die, in a VDD and
 VSS checkerboard. Each bump is modelled as source points on the M9 straps
-under a 20 um pad and no more. On the 632.448 x 181.98 um die (115,093 um2)
-that is about 46 bumps, 23 per rail, or one bump of each rail per 5,000 um2. M8 and
+under a 20 um pad and no more. On the 632.448 x 207.9 um die (131,486 um2)
+that is about 52 bumps, 26 per rail, or one bump of each rail per 5,000 um2. M8 and
 M9 need the platform's ``set_layer_rc`` values from the flow notes, since the
 platform's RC script stops at M7, and via arrays need the cut pitches that
 the ASAP7 rule deck asks for.
@@ -958,10 +1268,10 @@ straps are made at the kit's widest, 2 um at a 6 um pitch. Most of the top's
 drop lies along the M1 and M2 rails under the rows of bus drivers at the
 tile edges, on their way to the next via stack, so the M7 straps come every
 5.4 um per rail (0.288 um wide), which halves that distance. The tile's
-sign-off run gives 0.16% on VDD and 0.20% on VSS at the power virus's power.
-The top has no routed database and no sign-off IR run yet, and its figures
-come from the project's scripts on the placed top (run record Top power
-grid).
+sign-off run (tile route-5, in the 43.2 um outline) gives 0.16% on VDD and
+0.20% on VSS at the power virus's power. The top has no routed database and
+no sign-off IR run yet, and its figures come from the project's scripts on
+the placed top with the 43.2 um tiles (run record Top power grid).
 
 In shift mode one group draws the charge of a whole shift edge within one
 core cycle. The one-group current is that energy divided by 941 ps, which is
@@ -1012,15 +1322,18 @@ Budgets
      - sign-off layout
    * - cells
      - ceilings of 46,000 per tile and 24,000 at the top (twice the
-       estimates). The tile has 15,812 placed. The top synthesizes to
-       58,865, a known miss (Allocator loop, Size and timing of the loop)
+       estimates). The tile had 15,812 placed before its input unit grew.
+       The tile and the top with the present allocator are measured in the
+       run records (Switch allocator, Size and timing)
      - sign-off
    * - SLVT
      - at most 32% of all cells
      - project script
    * - tile utilization
      - 52 +/- 2% of the core at the routed stage, fill and decap excluded
-       (48.8% placed, not yet routed)
+       (53.8% routed in the 43.2 um outline before the input unit grew.
+       The 51.84 um outline is expected at 40.7% placed, from a placement
+       run of the new tile, and has not been routed)
      - project script
    * - channels
      - 10.368 um on the first floorplan, at most 12 um
@@ -1040,8 +1353,8 @@ Budgets
      - project script
    * - throughput
      - ``bench_throughput`` from ``test=uniform`` at least 0.8 flits per
-       port per cycle (0.742 at depth 6 over seeds 1 to 5, a known miss, see
-       below)
+       port per cycle (about 0.72 with the present allocator, a known
+       miss, see below)
      - testbench figure
    * - latency
      - ``bench_latency_cycles`` from ``test=latency`` at most 13
@@ -1058,11 +1371,18 @@ of the bench whose reference model follows it gives 0.754 at depth 5 and
 traffic). The rest of the gap is the wavefront's matching, which grants
 12.4 flits per cycle where a maximum matching of the same requests has 14.6.
 Degree-one pruning together with the larger of two wavefronts reaches 0.806
-on the scratch copies, but the two stages add about 330 ps and 680 ps to
-allocator stages that have no margin. Credit loops cost little (0.715 with
-ten credits per downstream VC at depth 5, first study). The two-cycle
-allocator costs a further 0.026 and gives 0.742 over the same seeds
-(Two-cycle allocator).
+on the scratch copies, but the two stages added about 330 ps and 680 ps to
+the allocator stages of the time, which had no margin. Credit loops cost
+little (0.715 with ten credits per downstream VC at depth 5, first study).
+The earlier two-cycle allocator cost a further 0.026 and gave 0.742 over
+the same seeds.
+
+The present allocator gives about 0.72 on ``test=uniform``, below the 0.8
+target. Unlike the copy that gave 0.768, its switch loop spans two cycles, so
+a VC with one flit or one credit asks only in every other cycle, and the next
+packet of an input VC, or of an input to the same output, meets the
+wavefront at the earliest 3 cycles after the tail before it (Switch
+allocator). How much of the gap each of these causes has not been measured.
 
 Resets
 ------
@@ -1128,7 +1448,7 @@ which the tile sees the enable. Ports 14 and 15 cannot be
 disabled, so group 3 and the configuration path never stop.
 
 The 16 cycles cover grants still in flight. They are longer than the whole
-zero-load pipeline (9 cycles) plus the registers that carry ``idle``,
+zero-load pipeline (10 cycles) plus the registers that carry ``idle``,
 ``input_empty`` and ``output_quiet`` to the clock root, so any flit granted
 before the condition first held has reached the link before the gate closes.
 
@@ -1140,70 +1460,7 @@ packet's last credits on ``tx_credit``, but the edge register that should
 count them sits behind the closed gate. When the port is enabled again, that
 output VC has fewer credits than the downstream buffer has room, and the loss
 is permanent. In the same way a select registered in the allocator at the end
-of cycle 5 reached a tile whose idle report was taken a cycle earlier, and
-the flit on the bus in cycle 8 was never captured although its credit had
+of cycle 6 reached a tile whose idle report was taken a cycle earlier, and
+the flit on the bus in cycle 9 was never captured although its credit had
 been charged. Requiring all credits back with no owner, and waiting out the
 pipeline, closes both holes.
-
-Two-cycle allocator
--------------------
-
-The allocator loop spans two cycles, with a register after the wavefront.
-In cycle t the wavefront works on the requests that the rows registered at
-the end of cycle t-1, and registers its grants. In the same cycle each row
-applies the grant that its input received in cycle t-1 to the records and
-to the output state, and turns the updated records into requests for cycle
-t+1. An arrival is entered in its record in the same cycle, so a flit that
-is registered at the allocator in cycle 2 asks in cycle 3, meets the
-wavefront in cycle 4 and is granted in cycle 5, as before (Pipeline).
-
-The requests of cycle t are thus made without the grants of the wavefront
-that runs in cycle t. We call a VC pending while its request is in that
-wavefront. A pending VC asks again for its oldest flit. That new request is
-right whether or not the pending one is granted when the flit behind belongs
-to the same packet, and its output VC keeps a credit after the pending
-grant. Otherwise it is conditional:
-
-* the VC holds one ungranted flit,
-* the oldest flit is a tail, so the flit behind is the head of a new packet,
-* the oldest flit is a head, and the VC that the next update would give it
-  has one credit,
-* the oldest flit is a body flit, and its output VC has one credit.
-
-A conditional request is withdrawn from the next wavefront if the pending
-grant came, which the row knows from the registered grant at the start of
-that cycle. A head also waits while a head's request for its output is in
-the running wavefront and the output has fewer than two free VCs with a
-credit of the kind that it may take, because that head may take the last
-one. The one VC of an input that a granted column serves is picked beside the
-wavefront, among the requests that were not withdrawn.
-
-For example, input 3 holds a one-flit packet on VC 0 for output 5 and the
-head of another packet behind it. The flit asks in cycle t. In cycle t+1 the
-wavefront grants it, and VC 0, now pending, asks again for the same flit
-with the request marked conditional, because the flit is a tail. In cycle
-t+2 the update moves the head to the front, the conditional request is
-withdrawn, and the head asks for its own output. It meets the wavefront in
-cycle t+3, so the two grants of VC 0 are at least two cycles apart. A flit
-whose request is never held back is therefore granted within 18 cycles of
-the grant of the flit ahead of it, where the single-cycle loop needed 17.
-
-These rules are the specification's earlier ones (an input VC waits while a
-grant that may take its tail is unresolved, heads for one output wait while
-a grant may take the last free VC, and the last flit and the last credit
-wait) with one change: a request that a grant would make wrong is withdrawn
-when that grant came, instead of being held back while it is unresolved.
-Held back as first planned, such a VC lost a cycle whether or not the grant
-came. That gave 0.716 flits per port per cycle on ``test=uniform`` and up to
-34 cycles between the grants of one input, against 0.742 and 18 with
-withdrawal. The allocator model checks the withdrawal form cycle by cycle,
-and the held-back form in a smaller case (Protocol models, Allocator
-pipeline).
-
-The price is throughput and size. A returned credit is first used one cycle
-later than in the single-cycle loop, and a VC loses a cycle after a granted
-tail. ``test=uniform`` gives 0.742 flits per port per cycle over seeds 1 to
-5 at ``VC_DEPTH`` 6, against 0.768 for the single-cycle loop, and both miss
-0.8. Withdrawing a head's request when the pending grant took the last free
-VC, instead of letting the head wait, gave 0.755, but the check sits before
-the array and made the wavefront stage 1,101 ps long.

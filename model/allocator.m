@@ -1,107 +1,115 @@
--- Altay-RTR switch allocator pipeline, one rule firing per clk cycle
+-- Altay-RTR allocator: VC allocation and the two-cycle switch allocation loop, one rule firing per clk cycle
 
 const
   INPUTS: 2;
   OUTPUTS: 2;
   VCS: 2;
-  VC_DEPTH: 1;
+  VC_DEPTH: 2;
 
-  -- VCs that each input uses. With both VCs on both inputs the check passes
-  -- 24 million states without a verdict in five minutes.
+  -- Depth of each downstream VC, which is also the credit count at reset.
+  CREDIT_MAX: 2;
+
+  -- Packets have a head and a tail. Set true to let a head also be the
+  -- tail (one-flit packets).
+  SHORT_PACKETS: false;
+
+  -- VCs that each input uses, and outputs that input 1 sends heads to.
+  -- Input 1 is cut down to keep the search within five minutes.
   INPUT0_VCS: 2;
   INPUT1_VCS: 1;
+  INPUT1_OUTPUTS: 1;
 
-  -- Outputs that input 1 sends heads to, from output 0 up.
-  INPUT1_OUTPUTS: 2;
+  -- Set true to let the downstream link layer hold a flit for any number of
+  -- cycles instead of one. RELEASE_SETS must then be 2 to the power
+  -- OUTPUTS * VCS.
+  DOWNSTREAM_STALL: false;
+  RELEASE_SETS: 1;
 
-  -- Set true for eligibility registered one cycle ahead of the wavefront,
-  -- outside the loop. That design grants a VC's last flit twice.
-  ELIGIBILITY_REGISTERED: false;
+  -- Set false to let a row ask for VC allocation while another VC of the
+  -- same input owns, or asks for, a VC of that output.
+  PAIR_RULE: true;
 
-  -- An eligible flit is granted within this many cycles. Three input VCs
-  -- can want one output at once, so the last one waits two cycles.
-  WAIT_LIMIT: 3;
+  -- Set false to let the input unit announce a head while its VC has two
+  -- announced packets whose tails have not been read.
+  ANNOUNCE_LIMIT: true;
 
-  -- Set false to leave out the wait counters, which multiply the states.
-  CHECK_WAIT: true;
-
-  -- Flits per packet, head and tail included.
-  PACKET_LENGTH: 2;
-
-  -- Set true for the two-cycle allocator: the wavefront of cycle t works on
-  -- requests registered from the records at the end of cycle t-1, and its
-  -- grants update the records, credits and owners in cycle t+1. Requests are
-  -- then made from records that lack the grants still being decided.
-  TWO_CYCLE: false;
-
-  -- A VC is pending while the wavefront may grant it. Its new request is
-  -- spoilt by that grant in the cases below, each of which can be switched
-  -- off to show that it is needed. With WITHDRAW false the VC is held back
-  -- in those cases. With WITHDRAW true it asks anyway, and the request is
-  -- withdrawn from the next wavefront if the pending grant came.
+  -- Set false to keep conditional requests in the wavefront.
   WITHDRAW: true;
-  HOLD_LAST_FLIT: true;   -- one ungranted flit
-  HOLD_TAIL: true;        -- the oldest flit is a tail
-  HOLD_HEAD: true;        -- a head, and the VC it takes has one credit
-  HOLD_LAST_CREDIT: true; -- a body flit, and its output VC has one credit
-  -- A head is held back while a head's request for its output is pending
-  -- and the output has fewer than two free VCs with a credit.
-  HOLD_LAST_VC: true;
+
+  -- Set false to have the output controls mark no request conditional.
+  COLUMN_CONDITIONAL: true;
+
+  -- Set false to have the rows ignore the running wavefront: no conditional
+  -- mark, and a grant goes to every requester routed to its column.
+  ROW_PENDING: true;
+
+  -- A request in the wavefront is granted within this many cycles, one
+  -- turn of the rows round the array.
+  WAIT_LIMIT: 2;
+
+  -- A head that waits for VC allocation at an output sees at most this
+  -- many VC allocations there to other inputs. 0 turns the check off.
+  VA_PASS_LIMIT: 0;
+
+  -- Set false for the earlier VC allocation pick, which left the head now
+  -- in VC allocation out of the next pick even when it was the only one.
+  VA_ASK_AGAIN: true;
+
+  -- Places of the VC turn: the VCs and one more, which stands for the
+  -- configuration response of row 14.
+  TURN_PLACES: 3;
 
 type
   input_id: 0..INPUTS-1;
+  input_or_none: 0..INPUTS;
   output_id: 0..OUTPUTS-1;
-  output_or_none: 0..OUTPUTS;
   vc_id: 0..VCS-1;
   vc_or_none: 0..VCS;
   depth_count: 0..VC_DEPTH;
+  credit_count: 0..CREDIT_MAX;
+  packet_count: 0..3;
   wait_count: 0..WAIT_LIMIT-1;
-  packet_count: 0..PACKET_LENGTH-1;
+  pass_count: 0..VA_PASS_LIMIT;
 
-  -- Upstream flit in one cycle: 0 none, else on VC (send - 1) / 2. A VC
-  -- with an open packet sends its next flit (code 1 or 3 only), any other VC a
-  -- head routed to output (send - 1) % 2.
-  send_code: 0..2*VCS;
+  -- Announcement in one cycle: 0 none, else code - 1 = (vc * OUTPUTS +
+  -- output) * 2 + short. A VC with an open packet announces its tail
+  -- (output 0, short 0), any other VC a head to output, which is also
+  -- the tail when short is 1.
+  send_code: 0..2*VCS*OUTPUTS;
 
-  flit: record
-    vc: vc_id;
+  -- downstream VCs that release a flit in one cycle, one bit per output VC
+  release_set: 0..RELEASE_SETS-1;
+
+  mark: record
     head: boolean;
+    tail: boolean;
+  end;
+
+  mark_queue: record
+    count: depth_count;
+    entry: array [0..VC_DEPTH-1] of mark;
+  end;
+
+  tail_queue: record
+    count: credit_count;
+    tail: array [0..CREDIT_MAX-1] of boolean;
+  end;
+
+  -- front or next packet of an input VC record
+  packet_record: record
+    valid: boolean;
+    owned: boolean;
+    count: depth_count;
     tail: boolean;
     route: output_id;
   end;
 
-  flit_register: record
-    valid: boolean;
-    flit: flit;
-  end;
-
-  flit_queue: record
-    count: depth_count;
-    entry: array [0..VC_DEPTH-1] of flit;
-  end;
-
-  input_grant: record
+  -- arrival entered in the record, counted one cycle later
+  arrival: record
     valid: boolean;
     vc: vc_id;
-    flit: flit;
-  end;
-
-  output_select: record
-    valid: boolean;
-    input: input_id;
-    vc: vc_id;
-  end;
-
-  transmit_register: record
-    valid: boolean;
-    flit: flit;
-    input: input_id;
-    vc: vc_id;
-  end;
-
-  assignment: record
-    output: output_id;
-    vc: vc_id;
+    tail: boolean;
+    to_next: boolean;
   end;
 
   input_vc: record
@@ -109,100 +117,42 @@ type
     vc: vc_id;
   end;
 
-  wavefront_grant: record
-    valid: boolean;
-    vc: vc_id;
-    output: output_id;
-  end;
-
-  credit_bits: array [output_id] of array [vc_id] of boolean;
-
 var
-  -- upstream link layers
-  upstream_credits: array [input_id] of array [vc_id] of depth_count;
-  upstream_open: array [input_id] of array [vc_id] of boolean;
-  upstream_sent: array [input_id] of array [vc_id] of packet_count;
+  -- input unit: buffer, open packet and announced packets per VC
+  buffer: array [input_id] of array [vc_id] of mark_queue;
+  open: array [input_id] of array [vc_id] of boolean;
+  announced: array [input_id] of array [vc_id] of packet_count;
 
-  -- tile: buffers and request register
-  buffer: array [input_id] of array [vc_id] of flit_queue;
-  tile_request: array [input_id] of flit_register;
+  -- rows
+  front: array [input_id] of array [vc_id] of packet_record;
+  next: array [input_id] of array [vc_id] of packet_record;
+  arriving: array [input_id] of arrival;
+  va_select: array [input_id] of vc_or_none;
+  asked: array [input_id] of array [vc_id] of boolean;
+  applied: array [input_id] of array [vc_id] of boolean;
 
-  -- allocator
-  spine_request: array [input_id] of flit_register;
-  ungranted: array [input_id] of array [vc_id] of flit_queue;
-  current: array [input_id] of array [vc_id] of assignment;
-  credits: array [output_id] of array [vc_id] of depth_count;
+  -- wavefront registers
+  request: array [input_id] of array [output_id] of boolean;
+  conditional: array [input_id] of array [output_id] of boolean;
+  grant: array [output_id] of input_or_none;
+
+  -- output controls
   owner: array [output_id] of array [vc_id] of input_vc;
-  priority: output_id;
-  vc_turn: 0..VCS;
-  waiting: array [input_id] of array [vc_id] of wait_count;
-  eligible_register: array [input_id] of array [vc_id] of output_or_none;
+  credits: array [output_id] of array [vc_id] of credit_count;
+  credit_register: array [output_id] of array [vc_id] of boolean;
+  va_pointer: array [output_id] of input_id;
 
-  -- two-cycle allocator: the output each VC asks for in the next wavefront,
-  -- whether that request is conditional, and the wavefront's grants for the
-  -- update
-  asked: array [input_id] of array [vc_id] of output_or_none;
-  conditional: array [input_id] of array [vc_id] of boolean;
-  wavefront_result: array [input_id] of wavefront_grant;
-  loop_grant: array [input_id] of input_grant;
-  loop_select: array [output_id] of output_select;
-  grant: array [input_id] of input_grant;
-  select: array [output_id] of output_select;
+  -- rotation of the rows and of the VC turn
+  phase: 0..INPUTS-1;
+  vc_turn: 0..TURN_PLACES-1;
 
-  -- grant and select back in the tile, bus and transmit registers
-  tile_grant: array [input_id] of input_grant;
-  tile_select: array [output_id] of output_select;
-  tile_select_late: array [output_id] of output_select;
-  bus: array [input_id] of flit_register;
-  transmit: array [output_id] of transmit_register;
-
-  -- credit return: tile edge and spine registers
-  credit_edge: credit_bits;
-  credit_spine: credit_bits;
-
-  -- downstream link layers
-  downstream_held: array [output_id] of array [vc_id] of depth_count;
+  -- checks
+  waiting: array [input_id] of array [output_id] of wait_count;
+  passed: array [input_id] of array [output_id] of pass_count;
+  downstream: array [output_id] of array [vc_id] of tail_queue;
   downstream_open: array [output_id] of array [vc_id] of input_vc;
 
--- Queues
-
-procedure push(var q: flit_queue; f: flit);
-begin
-  assert q.count < VC_DEPTH "queue overflow";
-  q.entry[q.count] := f;
-  q.count := q.count + 1;
-end;
-
-procedure pop(var q: flit_queue);
-begin
-  for i := 0 to VC_DEPTH - 1 do
-    if i + 1 < q.count then q.entry[i] := q.entry[i + 1]; end;
-  end;
-  undefine q.entry[q.count - 1];
-  q.count := q.count - 1;
-end;
-
-procedure clear_flit(var r: flit_register);
-begin
-  r.valid := false;
-  undefine r.flit;
-end;
-
-procedure clear_grant(var g: input_grant);
-begin
-  g.valid := false;
-  undefine g.vc;
-  undefine g.flit;
-end;
-
-procedure clear_select(var s: output_select);
-begin
-  s.valid := false;
-  undefine s.input;
-  undefine s.vc;
-end;
-
--- Upstream
+-- Input unit
 
 function vc_used(i: input_id; v: vc_id): boolean;
 begin
@@ -211,455 +161,329 @@ end;
 
 function send_vc(s: send_code): vc_id;
 begin
-  return (s - 1) / 2;
+  return (s - 1) / (2 * OUTPUTS);
 end;
 
+function send_output(s: send_code): output_id;
+begin
+  return ((s - 1) / 2) % OUTPUTS;
+end;
+
+function send_short(s: send_code): boolean;
+begin
+  return (s - 1) % 2 = 1;
+end;
+
+-- The tail that the grant of the last wavefront reads in this cycle. The
+-- model reads a flit when its grant is applied, which is the earliest that
+-- the input unit could count the tail (the tile reads it two cycles later).
+function tail_read(i: input_id; v: vc_id): boolean;
+var count: depth_count;
+    tail: boolean;
+begin
+  if !front[i][v].valid | !front[i][v].owned then return false; end;
+  if isundefined(grant[front[i][v].route]) then return false; end;
+  if grant[front[i][v].route] != i then return false; end;
+  if ROW_PENDING & !applied[i][v] then return false; end;
+  count := front[i][v].count;
+  tail := front[i][v].tail;
+  if arriving[i].valid & arriving[i].vc = v & !arriving[i].to_next then
+    count := count + 1;
+    tail := tail | arriving[i].tail;
+  end;
+  return tail & count = 1;
+end;
+
+-- A flit is announced in order per VC while the buffer has room, and a
+-- head only while fewer than two announced packets of its VC are unread.
 function send_valid(i: input_id; s: send_code): boolean;
 var v: vc_id;
+    packets: packet_count;
 begin
   if s = 0 then return true; end;
   v := send_vc(s);
-  if !vc_used(i, v) | upstream_credits[i][v] = 0 then return false; end;
-  if i = 1 & !upstream_open[i][v] & (s - 1) % 2 >= INPUT1_OUTPUTS then return false; end;
-  return !upstream_open[i][v] | (s - 1) % 2 = 0;
+  if !vc_used(i, v) | buffer[i][v].count = VC_DEPTH then return false; end;
+  if open[i][v] then return send_output(s) = 0 & !send_short(s); end;
+  if send_short(s) & !SHORT_PACKETS then return false; end;
+  if i = 1 & send_output(s) >= INPUT1_OUTPUTS then return false; end;
+  packets := announced[i][v];
+  if tail_read(i, v) then packets := packets - 1; end;
+  return !ANNOUNCE_LIMIT | packets < 2;
 end;
 
--- Loop
+-- Downstream
 
-function free_vc(o: output_id): vc_or_none;
+function bit(r: release_set; o: output_id; w: vc_id): boolean;
+var n: release_set;
 begin
-  for w: vc_id do
-    if isundefined(owner[o][w].input) & credits[o][w] > 0 then return w; end;
+  n := r;
+  for k := 0 to OUTPUTS * VCS - 1 do
+    if k < o * VCS + w then n := n / 2; end;
   end;
-  return VCS;
+  return n % 2 = 1;
 end;
 
--- output that the oldest ungranted flit of the VC can take this cycle
-function eligible(i: input_id; v: vc_id): output_or_none;
-var f: flit;
-    a: assignment;
+-- With stalls, a downstream VC releases its oldest flit in any cycle after
+-- it arrived. Without, it releases it in the next cycle, and only set 0 is
+-- used.
+function release_valid(r: release_set): boolean;
+var sets: 1..RELEASE_SETS;
 begin
-  if ungranted[i][v].count = 0 then return OUTPUTS; end;
-  f := ungranted[i][v].entry[0];
-  if f.head then
-    if free_vc(f.route) = VCS then return OUTPUTS; end;
-    return f.route;
-  end;
-  a := current[i][v];
-  if credits[a.output][a.vc] = 0 then return OUTPUTS; end;
-  return a.output;
+  if !DOWNSTREAM_STALL then return r = 0; end;
+  sets := 1;
+  for k := 0 to OUTPUTS * VCS - 1 do sets := sets * 2; end;
+  if r >= sets then return false; end;
+  return forall o: output_id do forall w: vc_id do
+    !bit(r, o, w) | downstream[o][w].count > 0
+  end end;
 end;
 
-procedure grant_flit(i: input_id; v: vc_id; o: output_id; head_vc: vc_or_none);
-var f: flit;
-    w: vc_or_none;
+function releases(r: release_set; o: output_id; w: vc_id): boolean;
 begin
-  if loop_grant[i].valid then error "two grants to one input in a cycle"; end;
-  if loop_select[o].valid then error "two grants to one output in a cycle"; end;
-  if ungranted[i][v].count = 0 then
-    error "input VC granted more flits than it holds";
-  end;
-  f := ungranted[i][v].entry[0];
-  pop(ungranted[i][v]);
-
-  -- VC choice at the head's grant
-  if f.head then
-    if f.route != o then error "head granted to another output"; end;
-    w := head_vc;
-    if w = VCS then error "head granted without a free VC"; end;
-    if !isundefined(owner[o][w].input) then error "head granted an owned VC"; end;
-    owner[o][w].input := i;
-    owner[o][w].vc := v;
-    current[i][v].output := o;
-    current[i][v].vc := w;
-  else
-    if current[i][v].output != o then error "body granted to another output"; end;
-    w := current[i][v].vc;
-  end;
-
-  if credits[o][w] = 0 then
-    error "output VC granted more flits than its credits";
-  end;
-  credits[o][w] := credits[o][w] - 1;
-
-  if f.tail then
-    undefine owner[o][w];
-    undefine current[i][v];
-  end;
-
-  loop_grant[i].valid := true;
-  loop_grant[i].vc := v;
-  loop_grant[i].flit := f;
-  loop_select[o].valid := true;
-  loop_select[o].input := i;
-  loop_select[o].vc := w;
+  if DOWNSTREAM_STALL then return bit(r, o, w); end;
+  return downstream[o][w].count > 0;
 end;
 
--- Among the VCs of one input that want the output, the first counting from
--- the turn, which steps every cycle through the VCs and one more place. The
--- extra place stands for the configuration response that shares row 14.
-function first_vc(target: array [vc_id] of output_or_none; o: output_id): vc_id;
-var u: 0..VCS;
+procedure receive(o: output_id; w: vc_id; i: input_id; v: vc_id; f: mark);
 begin
-  for k := 0 to VCS do
-    u := (vc_turn + k) % (VCS + 1);
-    if u < VCS then
-      if target[u] = o then return u; end;
-    end;
-  end;
-  error "no VC wants the granted output";
-end;
-
--- Counts, eligibility, wavefront and count update in one cycle. The 2x2
--- array has two diagonals, (0,0) (1,1) and (0,1) (1,0), taken from the
--- priority diagonal on, and the priority moves on every cycle.
-procedure allocate();
-var fresh: array [input_id] of array [vc_id] of output_or_none;
-    target: array [input_id] of array [vc_id] of output_or_none;
-    row_taken: array [input_id] of boolean;
-    column_taken: array [output_id] of boolean;
-    diagonal: output_id;
-    o: output_id;
-    v: vc_id;
-begin
-  for i: input_id do
-    for w: vc_id do
-      fresh[i][w] := eligible(i, w);
-      if ELIGIBILITY_REGISTERED then
-        target[i][w] := eligible_register[i][w];
-      else
-        target[i][w] := fresh[i][w];
-      end;
-    end;
-    row_taken[i] := false;
-    clear_grant(loop_grant[i]);
-  end;
-  for k: output_id do
-    column_taken[k] := false;
-    clear_select(loop_select[k]);
-  end;
-
-  -- wavefront
-  for step := 0 to OUTPUTS - 1 do
-    diagonal := (priority + step) % OUTPUTS;
-    for i: input_id do
-      o := (i + diagonal) % OUTPUTS;
-      if !row_taken[i] & !column_taken[o] &
-         exists w: vc_id do target[i][w] = o end then
-        row_taken[i] := true;
-        column_taken[o] := true;
-
-        v := first_vc(target[i], o);
-        grant_flit(i, v, o, free_vc(o));
-      end;
-    end;
-  end;
-
-  -- grant within WAIT_LIMIT cycles
-  for i: input_id do
-    for w: vc_id do
-      if fresh[i][w] = OUTPUTS | (loop_grant[i].valid & loop_grant[i].vc = w) then
-        waiting[i][w] := 0;
-      else
-        if waiting[i][w] = WAIT_LIMIT - 1 then
-          error "eligible flit not granted within the wait limit";
-        end;
-        waiting[i][w] := waiting[i][w] + 1;
-      end;
-    end;
-  end;
-
-  -- The variant registers this cycle's eligibility, from counts that the
-  -- grants above have not yet updated.
-  if ELIGIBILITY_REGISTERED then
-    eligible_register := fresh;
-  end;
-
-  priority := (priority + 1) % OUTPUTS;
-  vc_turn := (vc_turn + 1) % (VCS + 1);
-end;
-
--- Two-cycle allocator
-
--- A head asks for output o in this cycle's wavefront, before withdrawals.
-function head_asks(o: output_id): boolean;
-begin
-  for j: input_id do
-    for w: vc_id do
-      if asked[j][w] = o then
-        if ungranted[j][w].count > 0 then
-          if ungranted[j][w].entry[0].head then return true; end;
-        end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
--- request of a VC in this cycle's wavefront, less withdrawn ones
-function in_wavefront(i: input_id; v: vc_id): output_or_none;
-var o: output_or_none;
-begin
-  o := asked[i][v];
-  if o = OUTPUTS then return OUTPUTS; end;
-  if WITHDRAW & conditional[i][v] & wavefront_result[i].valid then
-    if wavefront_result[i].vc = v then return OUTPUTS; end;
-  end;
-  return o;
-end;
-
--- lowest free VC with a credit of an output, after this cycle's update
-function offer(o: output_id): vc_or_none;
-begin
-  for w: vc_id do
-    if isundefined(owner[o][w].input) & credits[o][w] > 0 then return w; end;
-  end;
-  return VCS;
-end;
-
-function free_count(o: output_id): 0..VCS;
-var n: 0..VCS;
-begin
-  n := 0;
-  for w: vc_id do
-    if isundefined(owner[o][w].input) & credits[o][w] > 0 then n := n + 1; end;
-  end;
-  return n;
-end;
-
--- The request of a pending VC for its oldest flit is wrong if the pending
--- grant comes.
-function spoilt(i: input_id; v: vc_id; o: output_id): boolean;
-var f: flit;
-    a: assignment;
-    w: vc_or_none;
-begin
-  f := ungranted[i][v].entry[0];
-  if HOLD_LAST_FLIT & ungranted[i][v].count = 1 then return true; end;
-  if HOLD_TAIL & f.tail then return true; end;
-  if HOLD_HEAD & f.head then
-    w := offer(o);
-    if w = VCS then return true; end;
-    if credits[o][w] < 2 then return true; end;
-  end;
-  if HOLD_LAST_CREDIT & !f.head then
-    a := current[i][v];
-    if credits[a.output][a.vc] < 2 then return true; end;
-  end;
-  return false;
-end;
-
--- Cycle t: the wavefront on the requests made in t-1, less those that the
--- grants of t-1 spoilt, with one VC picked per input and output; the update
--- for the wavefront's grants of t-1; then requests for t+1 from the updated
--- records. A head granted in the update takes the offer registered at the
--- end of t-1, before this cycle's credits count. The update's grants leave on
--- the grant registers at the end of the cycle, as the single-cycle loop's do
--- one cycle after it.
-procedure allocate_two_cycle();
-var wave: array [input_id] of array [vc_id] of output_or_none;
-    fresh: array [input_id] of array [vc_id] of output_or_none;
-    next_conditional: array [input_id] of array [vc_id] of boolean;
-    next_result: array [input_id] of wavefront_grant;
-    registered_offer: array [output_id] of vc_or_none;
-    head_pending: array [output_id] of boolean;
-    row_taken: array [input_id] of boolean;
-    column_taken: array [output_id] of boolean;
-    diagonal: output_id;
-    o: output_id;
-begin
-  -- wavefront
-  for i: input_id do
-    row_taken[i] := false;
-    next_result[i].valid := false;
-    undefine next_result[i].vc;
-    undefine next_result[i].output;
-    for w: vc_id do
-      wave[i][w] := in_wavefront(i, w);
-      next_conditional[i][w] := false;
-    end;
-  end;
-  for k: output_id do
-    column_taken[k] := false;
-    head_pending[k] := head_asks(k);
-  end;
-  for step := 0 to OUTPUTS - 1 do
-    diagonal := (priority + step) % OUTPUTS;
-    for i: input_id do
-      o := (i + diagonal) % OUTPUTS;
-      if !row_taken[i] & !column_taken[o] &
-         exists w: vc_id do wave[i][w] = o end then
-        row_taken[i] := true;
-        column_taken[o] := true;
-        next_result[i].valid := true;
-        next_result[i].vc := first_vc(wave[i], o);
-        next_result[i].output := o;
-      end;
-    end;
-  end;
-
-  -- this cycle's credits count after the offers were registered
-  for k: output_id do registered_offer[k] := offer(k); end;
-  for k: output_id do
-    for w: vc_id do
-      if credit_spine[k][w] then
-        if credits[k][w] = VC_DEPTH then
-          error "credit above the VC's depth";
-        end;
-        credits[k][w] := credits[k][w] + 1;
-      end;
-    end;
-  end;
-
-  -- update for last cycle's grants
-  for i: input_id do clear_grant(loop_grant[i]); end;
-  for k: output_id do clear_select(loop_select[k]); end;
-  for i: input_id do
-    if wavefront_result[i].valid then
-      grant_flit(i, wavefront_result[i].vc, wavefront_result[i].output,
-                 registered_offer[wavefront_result[i].output]);
-    end;
-  end;
-
-  -- requests from the updated records
-  for i: input_id do
-    for w: vc_id do
-      fresh[i][w] := eligible(i, w);
-      if fresh[i][w] != OUTPUTS & wave[i][w] != OUTPUTS then
-        if spoilt(i, w, fresh[i][w]) then
-          if WITHDRAW then
-            next_conditional[i][w] := true;
-          else
-            fresh[i][w] := OUTPUTS;
-          end;
-        end;
-      end;
-      if fresh[i][w] != OUTPUTS & HOLD_LAST_VC then
-        o := fresh[i][w];
-        if ungranted[i][w].entry[0].head & head_pending[o] & free_count(o) < 2 then
-          fresh[i][w] := OUTPUTS;
-        end;
-      end;
-    end;
-  end;
-
-  -- grant within WAIT_LIMIT cycles of being eligible
-  for i: input_id do
-    for w: vc_id do
-      if !CHECK_WAIT | eligible(i, w) = OUTPUTS | (loop_grant[i].valid & loop_grant[i].vc = w) then
-        waiting[i][w] := 0;
-      else
-        if waiting[i][w] = WAIT_LIMIT - 1 then
-          error "eligible flit not granted within the wait limit";
-        end;
-        waiting[i][w] := waiting[i][w] + 1;
-      end;
-    end;
-  end;
-
-  asked := fresh;
-  conditional := next_conditional;
-  wavefront_result := next_result;
-  priority := (priority + 1) % OUTPUTS;
-  vc_turn := (vc_turn + 1) % (VCS + 1);
-end;
-
--- Downstream link layer
-
-procedure receive(o: output_id; t: transmit_register);
-var f: flit;
-    w: vc_id;
-begin
-  f := t.flit;
-  w := t.vc;
-  if downstream_held[o][w] = VC_DEPTH then
+  if downstream[o][w].count = CREDIT_MAX then
     error "output VC received more flits than its credits";
   end;
-  downstream_held[o][w] := downstream_held[o][w] + 1;
-
   if f.head then
     if !isundefined(downstream_open[o][w].input) then
       error "head on a downstream VC that a packet still owns";
     end;
-    downstream_open[o][w].input := t.input;
-    downstream_open[o][w].vc := f.vc;
+    downstream_open[o][w].input := i;
+    downstream_open[o][w].vc := v;
   else
     if isundefined(downstream_open[o][w].input) then
       error "body flit on a downstream VC that no packet owns";
     end;
-    if downstream_open[o][w].input != t.input | downstream_open[o][w].vc != f.vc then
+    if downstream_open[o][w].input != i | downstream_open[o][w].vc != v then
       error "flits of two packets interleaved on one downstream VC";
     end;
   end;
   if f.tail then undefine downstream_open[o][w]; end;
+  downstream[o][w].tail[downstream[o][w].count] := f.tail;
+  downstream[o][w].count := downstream[o][w].count + 1;
+end;
+
+procedure release_flit(var q: tail_queue);
+begin
+  for k := 0 to CREDIT_MAX - 1 do
+    if k + 1 < q.count then q.tail[k] := q.tail[k + 1]; end;
+  end;
+  undefine q.tail[q.count - 1];
+  q.count := q.count - 1;
+end;
+
+-- Array rows
+
+-- The rows move down one array row per cycle, and the array grants from a
+-- fixed priority diagonal.
+function input_at(r: input_id): input_id;
+begin
+  return (r + INPUTS - phase) % INPUTS;
+end;
+
+-- Output side
+
+-- The column knows an owner by its row alone.
+function owned_vc(o: output_id; i: input_id): vc_or_none;
+begin
+  for w: vc_id do
+    if !isundefined(owner[o][w].input) then
+      if owner[o][w].input = i then return w; end;
+    end;
+  end;
+  return VCS;
+end;
+
+function owned_vcs(o: output_id; i: input_id): 0..VCS;
+var n: 0..VCS;
+begin
+  n := 0;
+  for w: vc_id do
+    if !isundefined(owner[o][w].input) then
+      if owner[o][w].input = i then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- VC allocation reads the credit count before this cycle's credit.
+function lowest_available(o: output_id): vc_or_none;
+begin
+  for w: vc_id do
+    if isundefined(owner[o][w].input) & credits[o][w] > 0 then return w; end;
+  end;
+  return VCS;
+end;
+
+-- Row side
+
+procedure clear_packet(var p: packet_record);
+begin
+  undefine p;
+  p.valid := false;
+  p.owned := false;
+  p.count := 0;
+  p.tail := false;
+end;
+
+procedure new_packet(var p: packet_record; o: output_id);
+begin
+  p.valid := true;
+  p.owned := false;
+  p.count := 0;
+  p.tail := false;
+  p.route := o;
+end;
+
+procedure count_arrival(i: input_id);
+var v: vc_id;
+begin
+  v := arriving[i].vc;
+  if arriving[i].to_next then
+    if !next[i][v].valid then error "arrival counted without a packet"; end;
+    next[i][v].count := next[i][v].count + 1;
+    if arriving[i].tail then next[i][v].tail := true; end;
+  else
+    if !front[i][v].valid then error "arrival counted without a packet"; end;
+    front[i][v].count := front[i][v].count + 1;
+    if arriving[i].tail then front[i][v].tail := true; end;
+  end;
+  undefine arriving[i];
+  arriving[i].valid := false;
+end;
+
+procedure enter_arrival(i: input_id; v: vc_id; head: boolean; tail: boolean; o: output_id);
+begin
+  arriving[i].valid := true;
+  arriving[i].vc := v;
+  arriving[i].tail := tail;
+  arriving[i].to_next := false;
+  if head then
+    if !front[i][v].valid then
+      new_packet(front[i][v], o);
+    elsif !next[i][v].valid then
+      new_packet(next[i][v], o);
+      arriving[i].to_next := true;
+    else
+      error "third packet in a VC";
+    end;
+  else
+    if !front[i][v].valid then error "body flit without a packet in its VC"; end;
+    arriving[i].to_next := next[i][v].valid;
+  end;
+end;
+
+function eligible(i: input_id; v: vc_id): boolean;
+begin
+  return vc_used(i, v) & front[i][v].valid & front[i][v].owned & front[i][v].count > 0;
+end;
+
+-- Pair rule: another requester of the input owns a VC of the output, or is
+-- in VC allocation for it now. The latter keeps this cycle's VC allocation
+-- grant out of the pick.
+function pair_blocked(i: input_id; v: vc_id): boolean;
+begin
+  return exists u: vc_id do
+    u != v & vc_used(i, u) & front[i][u].valid & front[i][u].route = front[i][v].route &
+    (front[i][u].owned | va_select[i] = u)
+  end;
+end;
+
+-- The head in VC allocation now is judged by its record before this
+-- cycle's grant (granted), so that the grant stays out of the pick. A
+-- granted head that is picked again is masked in the next cycle.
+function va_candidate(i: input_id; v: vc_id; granted: boolean): boolean;
+begin
+  if !vc_used(i, v) | !front[i][v].valid then return false; end;
+  if front[i][v].owned & !(granted & va_select[i] = v) then return false; end;
+  return !PAIR_RULE | !pair_blocked(i, v);
+end;
+
+-- another head first, counting from the VC turn, else the same head again
+function pick_va(i: input_id; turn: 0..TURN_PLACES-1; granted: boolean): vc_or_none;
+var u: 0..TURN_PLACES-1;
+begin
+  for k := 0 to TURN_PLACES - 1 do
+    u := (turn + k) % TURN_PLACES;
+    if u < VCS then
+      if u != va_select[i] & va_candidate(i, u, granted) then return u; end;
+    end;
+  end;
+  if VA_ASK_AGAIN & va_select[i] != VCS then
+    if va_candidate(i, va_select[i], granted) then return va_select[i]; end;
+  end;
+  return VCS;
+end;
+
+-- the row's VA request, va_valid of the RTL
+function va_asks(i: input_id): boolean;
+begin
+  if va_select[i] = VCS then return false; end;
+  return !front[i][va_select[i]].owned;
 end;
 
 -- Bookkeeping for the invariants
 
-function requests_in_flight(i: input_id; v: vc_id): 0..4;
-var n: 0..4;
+function recorded(i: input_id; v: vc_id): 0..2*VC_DEPTH+1;
+var n: 0..2*VC_DEPTH+1;
 begin
   n := 0;
-  if tile_request[i].valid then
-    if tile_request[i].flit.vc = v then n := n + 1; end;
-  end;
-  if spine_request[i].valid then
-    if spine_request[i].flit.vc = v then n := n + 1; end;
+  if front[i][v].valid then n := front[i][v].count; end;
+  if next[i][v].valid then n := n + next[i][v].count; end;
+  if arriving[i].valid then
+    if arriving[i].vc = v then n := n + 1; end;
   end;
   return n;
 end;
 
-function grants_in_flight(i: input_id; v: vc_id): 0..4;
-var n: 0..4;
+function packets_held(i: input_id; v: vc_id): packet_count;
+var n: packet_count;
 begin
   n := 0;
-  if loop_grant[i].valid then if loop_grant[i].vc = v then n := n + 1; end; end;
-  if grant[i].valid then if grant[i].vc = v then n := n + 1; end; end;
-  if tile_grant[i].valid then if tile_grant[i].vc = v then n := n + 1; end; end;
+  if front[i][v].valid then n := n + 1; end;
+  if next[i][v].valid then n := n + 1; end;
   return n;
 end;
 
-function selected(s: output_select; w: vc_id): 0..1;
+function credits_out(o: output_id; w: vc_id): 0..CREDIT_MAX+1;
+var n: 0..CREDIT_MAX+1;
 begin
-  if s.valid then if s.vc = w then return 1; end; end;
-  return 0;
-end;
-
--- credits taken by grants and not yet back in the counter
-function credits_out(o: output_id; w: vc_id): 0..8;
-var n: 0..8;
-begin
-  n := selected(loop_select[o], w) + selected(select[o], w) +
-       selected(tile_select[o], w) + selected(tile_select_late[o], w) +
-       downstream_held[o][w];
-  if transmit[o].valid then if transmit[o].vc = w then n := n + 1; end; end;
-  if credit_edge[o][w] then n := n + 1; end;
-  if credit_spine[o][w] then n := n + 1; end;
+  n := downstream[o][w].count;
+  if credit_register[o][w] then n := n + 1; end;
   return n;
 end;
 
+-- every owned output VC belongs to an owned front packet routed there, and
+-- every owned front packet has exactly one output VC
 function ownership_matches(): boolean;
-var a: assignment;
-    owned: input_vc;
+var n: 0..OUTPUTS*VCS;
 begin
-  for i: input_id do
-    for v: vc_id do
-      if !isundefined(current[i][v].output) then
-        a := current[i][v];
-        if isundefined(owner[a.output][a.vc].input) then return false; end;
-        owned := owner[a.output][a.vc];
-        if owned.input != i | owned.vc != v then return false; end;
-      end;
-    end;
-  end;
   for o: output_id do
     for w: vc_id do
       if !isundefined(owner[o][w].input) then
-        owned := owner[o][w];
-        if isundefined(current[owned.input][owned.vc].output) then return false; end;
-        a := current[owned.input][owned.vc];
-        if a.output != o | a.vc != w then return false; end;
+        if !front[owner[o][w].input][owner[o][w].vc].valid then return false; end;
+        if !front[owner[o][w].input][owner[o][w].vc].owned then return false; end;
+        if front[owner[o][w].input][owner[o][w].vc].route != o then return false; end;
       end;
+    end;
+  end;
+  for i: input_id do
+    for v: vc_id do
+      n := 0;
+      for o: output_id do
+        for w: vc_id do
+          if !isundefined(owner[o][w].input) then
+            if owner[o][w].input = i & owner[o][w].vc = v then n := n + 1; end;
+          end;
+        end;
+      end;
+      if front[i][v].owned & n != 1 then return false; end;
+      if !front[i][v].owned & n != 0 then return false; end;
     end;
   end;
   return true;
@@ -668,227 +492,370 @@ end;
 startstate
 begin
   undefine buffer;
-  undefine ungranted;
-  undefine current;
   undefine owner;
-  undefine eligible_register;
-  undefine transmit;
+  undefine downstream;
   undefine downstream_open;
+  undefine arriving;
+  undefine grant;
 
   for i: input_id do
-    clear_flit(tile_request[i]);
-    clear_flit(spine_request[i]);
-    clear_flit(bus[i]);
-    clear_grant(loop_grant[i]);
-    clear_grant(grant[i]);
-    clear_grant(tile_grant[i]);
-    wavefront_result[i].valid := false;
-    undefine wavefront_result[i].vc;
-    undefine wavefront_result[i].output;
+    arriving[i].valid := false;
+    va_select[i] := VCS;
     for v: vc_id do
-      asked[i][v] := OUTPUTS;
-      conditional[i][v] := false;
-    end;
-    for v: vc_id do
-      upstream_credits[i][v] := VC_DEPTH;
-      upstream_open[i][v] := false;
-      upstream_sent[i][v] := 0;
       buffer[i][v].count := 0;
-      ungranted[i][v].count := 0;
-      waiting[i][v] := 0;
-      if ELIGIBILITY_REGISTERED then eligible_register[i][v] := OUTPUTS; end;
+      open[i][v] := false;
+      announced[i][v] := 0;
+      clear_packet(front[i][v]);
+      clear_packet(next[i][v]);
+      asked[i][v] := false;
+      applied[i][v] := false;
+    end;
+    for o: output_id do
+      request[i][o] := false;
+      conditional[i][o] := false;
+      waiting[i][o] := 0;
+      passed[i][o] := 0;
     end;
   end;
 
   for o: output_id do
-    transmit[o].valid := false;
-    clear_select(loop_select[o]);
-    clear_select(select[o]);
-    clear_select(tile_select[o]);
-    clear_select(tile_select_late[o]);
+    va_pointer[o] := 0;
     for w: vc_id do
-      credits[o][w] := VC_DEPTH;
-      credit_edge[o][w] := false;
-      credit_spine[o][w] := false;
-      downstream_held[o][w] := 0;
+      credits[o][w] := CREDIT_MAX;
+      credit_register[o][w] := false;
+      downstream[o][w].count := 0;
     end;
   end;
-  priority := 0;
+  phase := 0;
   vc_turn := 0;
 end;
 
--- One clk cycle. Stages are updated from the far end of the pipeline back,
--- so that each one reads its predecessor before that is overwritten.
---
--- The upstream choice is the flit in the tile's edge register. The model
--- thus lets the upstream link layer send one cycle sooner after a credit
--- than it can, which only adds behaviour.
+-- One clk cycle. The announcement stands for the request in the
+-- allocator's input register, so it enters its record in the cycle it is
+-- chosen. A flit leaves the input buffer and enters the downstream VC when
+-- its grant is applied, and the downstream releases it as the stall choice
+-- says. Every other register of the tile is left out, and the free choice of
+-- announcement and release covers the later arrivals and credits.
 
-ruleset send0: send_code; send1: send_code do
+ruleset send0: send_code; send1: send_code; release: release_set do
   rule "cycle"
-    send_valid(0, send0) & send_valid(1, send1)
+    send_valid(0, send0) & send_valid(1, send1) & release_valid(release)
   ==>
   var send: array [input_id] of send_code;
-      release: credit_bits;
-      arrived: 0..2;
+      -- last wavefront's grant as rows and columns take it
+      taken: array [input_id] of vc_or_none;
+      taken_tail: array [input_id] of boolean;
+      used: array [output_id] of vc_or_none;
+      -- VC allocation
+      va_grant: array [input_id] of boolean;
+      va_chosen: array [output_id] of vc_or_none;
+      va_winner: array [output_id] of input_or_none;
+      -- running wavefront
+      wave: array [input_id] of array [output_id] of boolean;
+      wave_grant: array [output_id] of input_or_none;
+      row_taken: array [input_id] of boolean;
+      -- next wavefront
+      ready: array [input_id] of array [output_id] of boolean;
+      column_mark: array [input_id] of array [output_id] of boolean;
+      row_request: array [input_id] of array [output_id] of boolean;
+      row_mark: array [input_id] of array [output_id] of boolean;
+      asked_next: array [input_id] of array [vc_id] of boolean;
+      credit_in: array [output_id] of array [vc_id] of boolean;
+      hold: credit_count;
+      matches: 0..VCS;
+      i: input_id;
       v: vc_id;
-      f: flit;
+      o: output_id;
+      w: vc_or_none;
+      m: mark;
   begin
     send[0] := send0;
     send[1] := send1;
 
-    -- cycle 9: downstream takes tx_*. A flit held since an earlier cycle
-    -- leaves and its credit goes out on tx_credit in this cycle.
-    for o: output_id do
-      for w: vc_id do
-        release[o][w] := downstream_held[o][w] > 0;
+    -- credit registered at the spine, and downstream releases
+    for k: output_id do
+      for d: vc_id do
+        credit_in[k][d] := credit_register[k][d];
+        credit_register[k][d] := releases(release, k, d);
+        if credit_register[k][d] then release_flit(downstream[k][d]); end;
       end;
-      if transmit[o].valid then
-        receive(o, transmit[o]);
+    end;
+
+    -- running wavefront, on the registered requests less the conditional
+    -- ones that the last grant spoils
+    for j: input_id do
+      for k: output_id do
+        wave[j][k] := request[j][k];
+        if WITHDRAW & conditional[j][k] & !isundefined(grant[k]) then
+          if grant[k] = j then wave[j][k] := false; end;
+        end;
       end;
-      for w: vc_id do
-        if release[o][w] then
-          downstream_held[o][w] := downstream_held[o][w] - 1;
+      row_taken[j] := false;
+    end;
+    for k: output_id do
+      wave_grant[k] := INPUTS;
+    end;
+    for step := 0 to OUTPUTS - 1 do
+      for r: input_id do
+        i := input_at(r);
+        o := (r + step) % OUTPUTS;
+        if !row_taken[i] & wave_grant[o] = INPUTS & wave[i][o] then
+          row_taken[i] := true;
+          wave_grant[o] := i;
         end;
       end;
     end;
 
-    -- cycle 8: output mux into the transmit register
-    for o: output_id do
-      if tile_select_late[o].valid then
-        if !bus[tile_select_late[o].input].valid then
-          error "select names a bus that carries no flit";
+    -- wait bound
+    for j: input_id do
+      for k: output_id do
+        if !wave[j][k] | wave_grant[k] = j then
+          waiting[j][k] := 0;
+        elsif waiting[j][k] = WAIT_LIMIT - 1 then
+          error "request in the wavefront not granted within the wait limit";
+        else
+          waiting[j][k] := waiting[j][k] + 1;
         end;
-        transmit[o].valid := true;
-        transmit[o].flit := bus[tile_select_late[o].input].flit;
-        transmit[o].input := tile_select_late[o].input;
-        transmit[o].vc := tile_select_late[o].vc;
-      else
-        undefine transmit[o];
-        transmit[o].valid := false;
       end;
     end;
 
-    -- cycle 7: buffer read onto the bus, rx_credit upstream
-    for i: input_id do
-      if tile_grant[i].valid then
-        v := tile_grant[i].vc;
-        if buffer[i][v].count = 0 then
-          error "buffer read from an empty VC";
-        end;
-        if buffer[i][v].entry[0] != tile_grant[i].flit then
-          error "buffer read a flit other than the one granted";
-        end;
-        bus[i].valid := true;
-        bus[i].flit := buffer[i][v].entry[0];
-        pop(buffer[i][v]);
-        upstream_credits[i][v] := upstream_credits[i][v] + 1;
-      else
-        clear_flit(bus[i]);
-      end;
+    -- arrivals of the last cycle count
+    for j: input_id do
+      if arriving[j].valid then count_arrival(j); end;
     end;
 
-    -- cycles 6 and 7: grant and select registered in the tile
-    tile_select_late := tile_select;
-    tile_select := select;
-    tile_grant := grant;
-
-    if TWO_CYCLE then
-      -- cycles 4 and 5: wavefront, and the update whose grants load the
-      -- grant and select registers
-      allocate_two_cycle();
-      grant := loop_grant;
-      select := loop_select;
-      for i: input_id do clear_grant(loop_grant[i]); end;
-      for o: output_id do clear_select(loop_select[o]); end;
-    else
-      -- cycle 5: grant and select registers
-      grant := loop_grant;
-      select := loop_select;
-
-      -- cycle 4: the loop
-      allocate();
-    end;
-
-    -- credit counters take the spine register, then the registers shift.
-    -- The two-cycle allocator counts them inside its cycle.
-    for o: output_id do
-      for w: vc_id do
-        if credit_spine[o][w] & !TWO_CYCLE then
-          if credits[o][w] = VC_DEPTH then
-            error "credit above the VC's depth";
+    -- rows take the last wavefront's grant
+    for j: input_id do
+      taken[j] := VCS;
+      taken_tail[j] := false;
+      matches := 0;
+      for u: vc_id do
+        if vc_used(j, u) & front[j][u].valid & (applied[j][u] | !ROW_PENDING) then
+          if !isundefined(grant[front[j][u].route]) then
+            if grant[front[j][u].route] = j then
+              matches := matches + 1;
+              taken[j] := u;
+            end;
           end;
-          credits[o][w] := credits[o][w] + 1;
         end;
-        credit_spine[o][w] := credit_edge[o][w];
-        credit_edge[o][w] := release[o][w];
+      end;
+      if matches > 1 then error "one grant taken by two VCs of an input"; end;
+    end;
+    for k: output_id do
+      if !isundefined(grant[k]) then
+        if taken[grant[k]] = VCS then error "grant that no requester of its row takes"; end;
       end;
     end;
 
-    -- cycle 3: request entered in the VC's record
-    for i: input_id do
-      if spine_request[i].valid then
-        f := spine_request[i].flit;
-        if ungranted[i][f.vc].count = VC_DEPTH then
-          error "more requests recorded than the VC holds";
+    -- the tile reads the flit, which goes downstream on the VC that the
+    -- column finds by the row
+    for k: output_id do
+      used[k] := VCS;
+      if !isundefined(grant[k]) then
+        i := grant[k];
+        v := taken[i];
+        if !front[i][v].owned then error "flit on a VC that its packet does not own"; end;
+        if front[i][v].count = 0 then error "input VC granted more flits than it holds"; end;
+        taken_tail[i] := front[i][v].tail & front[i][v].count = 1;
+        w := owned_vc(k, i);
+        if w = VCS then error "flit on a VC that its packet does not own"; end;
+        if owner[k][w].vc != v then error "flit on a VC that its packet does not own"; end;
+        used[k] := w;
+
+        m := buffer[i][v].entry[0];
+        if m.tail != taken_tail[i] then error "tail mark of a grant differs from the flit read"; end;
+        for s := 0 to VC_DEPTH - 1 do
+          if s + 1 < buffer[i][v].count then buffer[i][v].entry[s] := buffer[i][v].entry[s + 1]; end;
         end;
-        push(ungranted[i][f.vc], f);
+        undefine buffer[i][v].entry[buffer[i][v].count - 1];
+        buffer[i][v].count := buffer[i][v].count - 1;
+        if m.tail then announced[i][v] := announced[i][v] - 1; end;
+        receive(k, w, i, v, m);
       end;
     end;
 
-    -- cycle 2: request registered at the allocator
-    spine_request := tile_request;
+    -- VC allocation offers the lowest free VC with a credit before this
+    -- cycle's credit and grant. A VC that a tail grant frees is offered from
+    -- the next cycle on.
+    for k: output_id do
+      va_chosen[k] := lowest_available(k);
+      va_winner[k] := INPUTS;
+    end;
 
-    -- cycle 1: buffer write and request register
-    for i: input_id do
-      if send[i] = 0 then
-        clear_flit(tile_request[i]);
+    -- columns: credit in, grant out
+    for k: output_id do
+      for d: vc_id do
+        hold := credits[k][d];
+        if credit_in[k][d] then
+          if hold = CREDIT_MAX then error "credit above the VC's depth"; end;
+          hold := hold + 1;
+        end;
+        if used[k] = d then
+          if hold = 0 then error "output VC granted more flits than its credits"; end;
+          hold := hold - 1;
+        end;
+        credits[k][d] := hold;
+      end;
+    end;
+
+    -- VC allocation on last cycle's picks, round robin over the inputs
+    for j: input_id do
+      va_grant[j] := false;
+    end;
+    for k: output_id do
+      if va_chosen[k] != VCS then
+        for step := 0 to INPUTS - 1 do
+          i := (va_pointer[k] + step) % INPUTS;
+          if va_winner[k] = INPUTS & va_asks(i) then
+            if front[i][va_select[i]].route = k then
+              va_winner[k] := i;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- heads passed over at their output
+    if VA_PASS_LIMIT > 0 then
+      for j: input_id do
+        for k: output_id do
+          if exists u: vc_id do
+            vc_used(j, u) & front[j][u].valid & !front[j][u].owned & front[j][u].route = k &
+            owned_vcs(k, j) = 0
+          end then
+            if va_winner[k] != INPUTS & va_winner[k] != j then
+              if passed[j][k] = VA_PASS_LIMIT then
+                error "head passed over in VC allocation more often than the limit";
+              end;
+              passed[j][k] := passed[j][k] + 1;
+            end;
+          else
+            passed[j][k] := 0;
+          end;
+        end;
+      end;
+    end;
+
+    -- release after the tail, then the VC allocation takes effect
+    for k: output_id do
+      if used[k] != VCS then
+        if taken_tail[grant[k]] then undefine owner[k][used[k]]; end;
+      end;
+      if va_winner[k] != INPUTS then
+        i := va_winner[k];
+        owner[k][va_chosen[k]].input := i;
+        owner[k][va_chosen[k]].vc := va_select[i];
+        va_grant[i] := true;
+        va_pointer[k] := (i + 1) % INPUTS;
+      end;
+    end;
+
+    -- records: grant, VC allocation, then this cycle's arrival
+    for j: input_id do
+      if taken[j] != VCS then
+        v := taken[j];
+        front[j][v].count := front[j][v].count - 1;
+        if taken_tail[j] then
+          front[j][v] := next[j][v];
+          front[j][v].owned := false;
+          clear_packet(next[j][v]);
+        end;
+      end;
+      if va_grant[j] then
+        front[j][va_select[j]].owned := true;
+      end;
+      if send[j] != 0 then
+        v := send_vc(send[j]);
+        m.head := !open[j][v];
+        m.tail := open[j][v] | send_short(send[j]);
+        open[j][v] := !m.tail;
+        if buffer[j][v].count = VC_DEPTH then error "flit on an input VC without a credit"; end;
+        buffer[j][v].entry[buffer[j][v].count] := m;
+        buffer[j][v].count := buffer[j][v].count + 1;
+        enter_arrival(j, v, m.head, m.tail, send_output(send[j]));
+        if m.head then announced[j][v] := announced[j][v] + 1; end;
+      end;
+    end;
+
+    -- Output side of the next wavefront: the VC that the row owns has a
+    -- credit, and exactly one while the row's request for it is in this
+    -- wavefront is conditional.
+    for j: input_id do
+      for k: output_id do
+        w := owned_vc(k, j);
+        ready[j][k] := false;
+        column_mark[j][k] := false;
+        if w != VCS then
+          ready[j][k] := credits[k][w] > 0;
+          column_mark[j][k] := COLUMN_CONDITIONAL & wave[j][k] & credits[k][w] <= 1 &
+                               !(va_winner[k] = j);
+        end;
+      end;
+    end;
+
+    -- Row side: requests from the updated records, conditional with fewer
+    -- than two flits left while the requester is in this wavefront.
+    for j: input_id do
+      for k: output_id do
+        row_request[j][k] := false;
+        row_mark[j][k] := false;
+      end;
+      for u: vc_id do
+        asked_next[j][u] := eligible(j, u);
+        if asked_next[j][u] then
+          o := front[j][u].route;
+          row_request[j][o] := true;
+          if ROW_PENDING & asked[j][u] & front[j][u].count < 2 then
+            row_mark[j][o] := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- registered for the next cycle
+    for j: input_id do
+      for k: output_id do
+        request[j][k] := row_request[j][k] & ready[j][k];
+        conditional[j][k] := row_mark[j][k] | column_mark[j][k];
+      end;
+      for u: vc_id do
+        applied[j][u] := asked[j][u] & !(taken[j] = u & taken_tail[j]);
+        asked[j][u] := asked_next[j][u];
+      end;
+    end;
+    for k: output_id do
+      if wave_grant[k] = INPUTS then
+        undefine grant[k];
       else
-        v := send_vc(send[i]);
-        f.vc := v;
-        if upstream_open[i][v] then
-          f.head := false;
-          f.tail := upstream_sent[i][v] = PACKET_LENGTH - 1;
-          undefine f.route;
-        else
-          f.head := true;
-          f.tail := PACKET_LENGTH = 1;
-          f.route := (send[i] - 1) % 2;
-        end;
-        upstream_open[i][v] := !f.tail;
-        if f.tail then
-          upstream_sent[i][v] := 0;
-        else
-          upstream_sent[i][v] := upstream_sent[i][v] + 1;
-        end;
-        upstream_credits[i][v] := upstream_credits[i][v] - 1;
-
-        if buffer[i][v].count = VC_DEPTH then
-          error "flit on an input VC without a credit";
-        end;
-        push(buffer[i][v], f);
-        tile_request[i].valid := true;
-        tile_request[i].flit := f;
+        grant[k] := wave_grant[k];
       end;
     end;
+
+    -- next VA picks, with this cycle's pick counted as an owner
+    for j: input_id do
+      w := pick_va(j, vc_turn, va_grant[j]);
+      va_select[j] := w;
+    end;
+
+    phase := (phase + 1) % INPUTS;
+    vc_turn := (vc_turn + 1) % TURN_PLACES;
   end;
 end;
 
-invariant "upstream credits and buffered flits fill each input VC"
+invariant "every buffered flit is recorded"
   forall i: input_id do forall v: vc_id do
-    upstream_credits[i][v] + buffer[i][v].count = VC_DEPTH
+    buffer[i][v].count = recorded(i, v)
   end end;
 
-invariant "every buffered flit is requested, recorded or granted"
+invariant "the input unit counts the packets of each record"
   forall i: input_id do forall v: vc_id do
-    buffer[i][v].count =
-      requests_in_flight(i, v) + ungranted[i][v].count + grants_in_flight(i, v)
+    announced[i][v] = packets_held(i, v)
   end end;
 
 invariant "credits are conserved on every output VC"
   forall o: output_id do forall w: vc_id do
-    credits[o][w] + credits_out(o, w) = VC_DEPTH
+    credits[o][w] + credits_out(o, w) = CREDIT_MAX
   end end;
 
-invariant "owner and assignment tables agree"
+invariant "owner table and records agree"
   ownership_matches();

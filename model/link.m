@@ -19,6 +19,10 @@ const
   -- Set true to let a detour hop take any VC, which must deadlock.
   DETOUR_ANY_VC: false;
 
+  -- Set 0 to make every packet take entry FIRST_ENTRY, so that three
+  -- packets share the links of one path.
+  ENTRY_STEP: 1;
+
   ROUTERS: 5;
   NETWORK_LINKS: 9;
   LINKS: 15;
@@ -59,9 +63,11 @@ type
     vcs: vc_set;
   end;
 
+  -- VC of the next link that the front packet of an input VC owns
   output_vc: record
     link: link_id;
     vc: vc_id;
+    packet: packet_id;
   end;
 
 var
@@ -185,7 +191,7 @@ end;
 
 function entry(p: packet_id): entry_id;
 begin
-  return (p + FIRST_ENTRY) % ENTRIES;
+  return (p * ENTRY_STEP + FIRST_ENTRY) % ENTRIES;
 end;
 
 function source(p: packet_id): router_id;
@@ -310,8 +316,6 @@ begin
   end;
 end;
 
--- A head may take any VC that its hop allows (any VC off the network) that
--- no packet owns and that holds a credit.
 function vc_allowed(v: vc_id; s: vc_set): boolean;
 begin
   switch s
@@ -321,10 +325,13 @@ begin
   end;
 end;
 
-function vc_free(l: link_id; v: vc_id; s: vc_set): boolean;
+-- A new packet may take a VC that its hop allows (any VC off the network),
+-- that no packet owns and that holds a credit. The receiver may still hold
+-- flits of any number of earlier packets on it.
+function vc_available(l: link_id; w: vc_id; s: vc_set): boolean;
 begin
-  return isundefined(owner[l][v]) & credits[l][v] > 0 &
-         (!is_network(l) | vc_allowed(v, s));
+  if !isundefined(owner[l][w]) | credits[l][w] = 0 then return false; end;
+  return !is_network(l) | vc_allowed(w, s);
 end;
 
 -- Arrival at the far end
@@ -414,7 +421,12 @@ end;
 
 procedure send(l: link_id; v: vc_id; f: flit; take_detour: boolean);
 begin
-  if is_head(f) then owner[l][v] := f.packet; end;
+  if isundefined(owner[l][v]) then
+    error "flit on a VC that no packet owns";
+  end;
+  if owner[l][v] != f.packet then
+    error "flit on a VC that another packet owns";
+  end;
   if is_tail(f) then undefine owner[l][v]; end;
 
   check_ownership(l, v, f);
@@ -436,6 +448,7 @@ begin
   return PACKETS;
 end;
 
+-- The terminal takes the VC for a packet as it sends the head.
 function can_inject(r: router_id; v: vc_id; take_detour: boolean): boolean;
 var p: packet_or_none;
     l: link_id;
@@ -444,31 +457,52 @@ begin
   if p = PACKETS then return false; end;
   l := injection_link(r);
   if injected[p] = 0 then
-    return vc_free(l, v, ANY_VC) & (!take_detour | may_detour(r, p));
+    return vc_available(l, v, ANY_VC) & (!take_detour | may_detour(r, p));
   end;
   if take_detour | isundefined(owner[l][v]) then return false; end;
   return owner[l][v] = p & credits[l][v] > 0;
 end;
 
+-- VC allocation
+
+-- The front packet of an input VC, whose head is the oldest flit, takes a
+-- VC of its next link before its head leaves. Pair rule: no other VC of the
+-- same input owns a VC of that link.
+function can_allocate(l: link_id; v: vc_id; w: vc_id): boolean;
+var p: packet_id;
+    target: link_id;
+begin
+  if is_ejection(l) | buffer[l][v].count = 0 then return false; end;
+  if !isundefined(forwarding[l][v].link) then return false; end;
+  if !is_head(buffer[l][v].entry[0]) then error "oldest flit of an idle VC is not a head"; end;
+  p := buffer[l][v].entry[0].packet;
+  if isundefined(route[p].link) then error "front packet without a route"; end;
+  target := route[p].link;
+  for u: vc_id do
+    if u != v & !isundefined(forwarding[l][u].link) then
+      if forwarding[l][u].link = target then return false; end;
+    end;
+  end;
+  return vc_available(target, w, route[p].vcs);
+end;
+
 -- Forwarding
 
-function can_forward(l: link_id; v: vc_id; w: vc_id; take_detour: boolean): boolean;
+function can_forward(l: link_id; v: vc_id; take_detour: boolean): boolean;
 var f: flit;
     out: output_vc;
 begin
   if is_ejection(l) | buffer[l][v].count = 0 then return false; end;
+  if isundefined(forwarding[l][v].link) then return false; end;
   f := buffer[l][v].entry[0];
-  if is_head(f) then
-    out.link := route[f.packet].link;
-    if take_detour then
-      if is_ejection(out.link) | !may_detour(link_to(out.link), f.packet) then
-        return false;
-      end;
-    end;
-    return vc_free(out.link, w, route[f.packet].vcs);
-  end;
+  if f.packet != forwarding[l][v].packet then error "oldest flit outside the front packet"; end;
   out := forwarding[l][v];
-  return !take_detour & out.vc = w & credits[out.link][w] > 0;
+  if credits[out.link][out.vc] = 0 then return false; end;
+  if take_detour then
+    if !is_head(f) | is_ejection(out.link) then return false; end;
+    return may_detour(link_to(out.link), f.packet);
+  end;
+  return true;
 end;
 
 function all_delivered(): boolean;
@@ -476,15 +510,7 @@ begin
   return forall p: packet_id do delivered[p] = PACKET_FLITS end;
 end;
 
--- The packet that an input VC is passing on: the oldest flit in its
--- buffer, or the packet whose tail has not arrived yet.
-function current_packet(l: link_id; v: vc_id): packet_id;
-begin
-  if buffer[l][v].count > 0 then return buffer[l][v].entry[0].packet; end;
-  return expected[l][v].packet;
-end;
-
--- Every input VC that passes a packet on points at a VC owned by that
+-- Every input VC that has allocated a VC points at a VC owned by its front
 -- packet, and every owned VC off the terminals has one such input VC.
 function ownership_matches(): boolean;
 var owned: 0..LINKS * NUM_VCS;
@@ -501,7 +527,7 @@ begin
       if !isundefined(forwarding[l][v].link) then
         out := forwarding[l][v];
         if isundefined(owner[out.link][out.vc]) then return false; end;
-        if owner[out.link][out.vc] != current_packet(l, v) then return false; end;
+        if owner[out.link][out.vc] != out.packet then return false; end;
         feeding := feeding + 1;
       end;
     end;
@@ -534,12 +560,13 @@ begin
   end;
 end;
 
--- Each step sends one flit and delivers it to the far end, where the
--- receiving router routes a head at once. A flit or credit in flight
--- touches nothing but its own VC, so we deliver it in the same step, and a
--- head's free choice of VC covers a credit that comes back late. The
--- detour choice stands for the congestion flag, which the model leaves
--- free.
+-- Each step either sends one flit and delivers it to the far end, where the
+-- receiving router routes a head at once, or gives a front packet its VC of
+-- the next link. A flit or credit in flight touches nothing but its own VC,
+-- so we deliver it in the same step. A credit that comes back late only
+-- delays the sender, and the free choice of VC at allocation covers the
+-- rest. The detour choice stands for the congestion flag, which the model
+-- leaves free.
 
 ruleset r: router_id; v: vc_id; take_detour: boolean do
   rule "inject"
@@ -550,30 +577,39 @@ ruleset r: router_id; v: vc_id; take_detour: boolean do
     f.packet := next_packet(r);
     f.index := injected[f.packet];
     injected[f.packet] := injected[f.packet] + 1;
+    if is_head(f) then owner[injection_link(r)][v] := f.packet; end;
     send(injection_link(r), v, f, take_detour);
   end;
 end;
 
-ruleset l: link_id; v: vc_id; w: vc_id; take_detour: boolean do
+ruleset l: link_id; v: vc_id; w: vc_id do
+  rule "allocate"
+    can_allocate(l, v, w)
+  ==>
+  var out: output_vc;
+  begin
+    out.packet := buffer[l][v].entry[0].packet;
+    out.link := route[out.packet].link;
+    out.vc := w;
+    owner[out.link][w] := out.packet;
+    forwarding[l][v] := out;
+  end;
+end;
+
+ruleset l: link_id; v: vc_id; take_detour: boolean do
   rule "forward"
-    buffer[l][v].count > 0 & can_forward(l, v, w, take_detour)
+    can_forward(l, v, take_detour)
   ==>
   var f: flit;
       out: output_vc;
   begin
     f := buffer[l][v].entry[0];
+    out := forwarding[l][v];
     pop(buffer[l][v]);
     return_credit(l, v);
 
-    if is_head(f) then
-      out.link := route[f.packet].link;
-      out.vc := w;
-      undefine route[f.packet];
-      if !is_tail(f) then forwarding[l][v] := out; end;
-    else
-      out := forwarding[l][v];
-      if is_tail(f) then undefine forwarding[l][v]; end;
-    end;
+    if is_head(f) then undefine route[f.packet]; end;
+    if is_tail(f) then undefine forwarding[l][v]; end;
 
     send(out.link, out.vc, f, take_detour);
   end;
@@ -593,5 +629,6 @@ invariant "every owned VC is fed by exactly one input VC"
 invariant "a drained network holds every credit and no owner"
   !all_delivered() |
   forall l: link_id do forall v: vc_id do
-    isundefined(owner[l][v]) & credits[l][v] = VC_DEPTH
+    isundefined(owner[l][v]) & credits[l][v] = VC_DEPTH & buffer[l][v].count = 0 &
+    isundefined(forwarding[l][v].link)
   end end;

@@ -5,31 +5,46 @@ MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CHECK := MODEL_THREADS=$(MODEL_THREADS) MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) model/check.sh
 
-# the two-cycle allocator without the wait counters, and its deeper case
-TWO_CYCLE := TWO_CYCLE=true CHECK_WAIT=false
-DEPTH2 := INPUT0_VCS=1 VC_DEPTH=2 PACKET_LENGTH=3 INPUT1_OUTPUTS=1
+# three packets on one path, so that a receiver's VC holds parts of three
+BURST := ENTRY_STEP=0 VC_DEPTH=4
+
+# one-flit packets and three slots per input VC, where the limit of two
+# announced packets matters
+SHORT := SHORT_PACKETS=true VC_DEPTH=3 INPUT0_VCS=1
+
+# one VC per port and a downstream that may hold its flits
+STALL := VCS=1 INPUT0_VCS=1 INPUT1_OUTPUTS=2 DOWNSTREAM_STALL=true RELEASE_SETS=4 TURN_PLACES=2
 
 # The variants must fail with the error named, and every run counts.
+# allocator_va_wait checks that a head alone in its row loses VC allocation
+# at most once to the other input, and allocator_va_alternate shows that
+# the earlier pick breaks it.
 model:
 	@status=0; \
 	$(MODEL_CHECK) link model/link.m $(MODEL_DIR) pass || status=1; \
 	$(MODEL_CHECK) link_column model/link.m $(MODEL_DIR) pass FIRST_ENTRY=0 || status=1; \
 	$(MODEL_CHECK) link_depth2 model/link.m $(MODEL_DIR) pass VC_DEPTH=2 || status=1; \
 	$(MODEL_CHECK) link_column_depth2 model/link.m $(MODEL_DIR) pass VC_DEPTH=2 FIRST_ENTRY=0 || status=1; \
+	$(MODEL_CHECK) link_burst model/link.m $(MODEL_DIR) pass $(BURST) || status=1; \
+	$(MODEL_CHECK) link_burst_column model/link.m $(MODEL_DIR) pass $(BURST) FIRST_ENTRY=0 || status=1; \
 	$(MODEL_CHECK) link_one_class model/link.m $(MODEL_DIR) deadlock VC_CLASSES=false || status=1; \
 	$(MODEL_CHECK) link_detour_any model/link.m $(MODEL_DIR) deadlock DETOUR_ANY_VC=true || status=1; \
 	$(MODEL_CHECK) allocator model/allocator.m $(MODEL_DIR) pass || status=1; \
-	$(MODEL_CHECK) allocator_registered model/allocator.m $(MODEL_DIR) \
-	  "input VC granted more flits than it holds" ELIGIBILITY_REGISTERED=true || status=1; \
-	$(MODEL_CHECK) two_cycle model/allocator.m $(MODEL_DIR) pass $(TWO_CYCLE) INPUT1_OUTPUTS=1 || status=1; \
-	$(MODEL_CHECK) two_cycle_depth2 model/allocator.m $(MODEL_DIR) pass $(TWO_CYCLE) $(DEPTH2) || status=1; \
-	$(MODEL_CHECK) two_cycle_held_back model/allocator.m $(MODEL_DIR) pass $(TWO_CYCLE) INPUT0_VCS=1 WITHDRAW=false || status=1; \
-	$(MODEL_CHECK) two_cycle_last_flit model/allocator.m $(MODEL_DIR) \
-	  "input VC granted more flits than it holds" $(TWO_CYCLE) $(DEPTH2) HOLD_LAST_FLIT=false || status=1; \
-	$(MODEL_CHECK) two_cycle_tail model/allocator.m $(MODEL_DIR) \
-	  "head granted to another output" $(TWO_CYCLE) $(DEPTH2) HOLD_TAIL=false || status=1; \
-	$(MODEL_CHECK) two_cycle_head model/allocator.m $(MODEL_DIR) \
-	  "output VC granted more flits than its credits" $(TWO_CYCLE) $(DEPTH2) HOLD_HEAD=false || status=1; \
-	$(MODEL_CHECK) two_cycle_last_vc model/allocator.m $(MODEL_DIR) \
-	  "head granted without a free VC" $(TWO_CYCLE) HOLD_LAST_VC=false || status=1; \
+	$(MODEL_CHECK) allocator_short model/allocator.m $(MODEL_DIR) pass $(SHORT) || status=1; \
+	$(MODEL_CHECK) allocator_stall model/allocator.m $(MODEL_DIR) pass $(STALL) SHORT_PACKETS=true || status=1; \
+	$(MODEL_CHECK) allocator_wait model/allocator.m $(MODEL_DIR) \
+	  "request in the wavefront not granted within the wait limit" WAIT_LIMIT=1 || status=1; \
+	$(MODEL_CHECK) allocator_pair model/allocator.m $(MODEL_DIR) \
+	  "flit on a VC that its packet does not own" PAIR_RULE=false || status=1; \
+	$(MODEL_CHECK) allocator_withdraw model/allocator.m $(MODEL_DIR) \
+	  "input VC granted more flits than it holds" WITHDRAW=false || status=1; \
+	$(MODEL_CHECK) allocator_last_credit model/allocator.m $(MODEL_DIR) \
+	  "output VC granted more flits than its credits" COLUMN_CONDITIONAL=false CREDIT_MAX=1 || status=1; \
+	$(MODEL_CHECK) allocator_pending model/allocator.m $(MODEL_DIR) \
+	  "one grant taken by two VCs of an input" ROW_PENDING=false || status=1; \
+	$(MODEL_CHECK) allocator_third_packet model/allocator.m $(MODEL_DIR) \
+	  "third packet in a VC" $(SHORT) ANNOUNCE_LIMIT=false || status=1; \
+	$(MODEL_CHECK) allocator_va_wait model/allocator.m $(MODEL_DIR) pass $(STALL) VA_PASS_LIMIT=1 || status=1; \
+	$(MODEL_CHECK) allocator_va_alternate model/allocator.m $(MODEL_DIR) \
+	  "head passed over in VC allocation more often than the limit" $(STALL) VA_PASS_LIMIT=1 VA_ASK_AGAIN=false || status=1; \
 	exit $$status

@@ -14,7 +14,7 @@ module bus_stage
 
   logic granted;
 
-  // grant of cycle 5, seen in cycle 7
+  // grant of cycle 6, seen in cycle 8
   always_ff @(posedge clk) begin
     granted <= grant_valid;
   end

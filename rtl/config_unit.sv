@@ -1,7 +1,7 @@
 // Configuration unit: in-band requests from inputs 14 and 15, the register
 // file, and read responses.
 //
-// A flit granted to the unit is on bus 14 or 15 in cycle 8, and we take it off
+// A flit granted to the unit is on bus 14 or 15 in cycle 9, and we take it off
 // the bus register there. Heads are requests and run in order of grant, straight
 // off the bus when nothing waits, else from a two-entry queue. A read puts its
 // answer in a two-entry response queue, which the allocator drains through row
@@ -107,7 +107,7 @@ module config_unit
   assign sink_valid = sink_valid_stage[1];
   assign sink_port = sink_port_stage[1];
 
-  // flit off bus 14 or 15 in cycle 8
+  // flit off bus 14 or 15 in cycle 9
   assign sink_word = sink_port ? sink_bus[BUS_WIDTH +: BUS_WIDTH] : sink_bus[0 +: BUS_WIDTH];
 
   assign incoming.head = sink_word[FLIT_WIDTH];
@@ -183,7 +183,7 @@ module config_unit
     endcase
   end
 
-  // response queue, drained in cycle 7 of a response grant
+  // response queue, drained in cycle 8 of a response grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_pop <= 1'b0;

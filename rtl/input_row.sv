@@ -1,439 +1,443 @@
 // One row of the switch allocator. It holds the records of the four VCs of the
-// input that sits in this row for the current cycle, applies the grant that
-// the input received from the last wavefront, and turns the oldest flit of
-// each VC of the updated records into a request for the next wavefront. A
-// request made while an earlier one of the same VC is still in the wavefront
-// is conditional where that grant would make it wrong, and it is withdrawn if
-// the grant came. Records and requests move to the row below every cycle,
-// because the inputs move down by one row.
+// input that sits in this row for the current cycle, each with a front packet
+// and the packet behind it. Every cycle the row takes in the grant of the last
+// wavefront, enters arrivals, picks a head for VC allocation, and makes the
+// requests for the next wavefront from the updated records. Those requests
+// cannot know the grant of the wavefront that runs in this cycle, so a request
+// that this grant would make wrong is marked, and the array withdraws it if the
+// grant came. The records move to the row below every cycle, because the
+// inputs move down by one row.
 module input_row
   import altay_pkg::*;
 #(
   parameter int DEPTH = VC_DEPTH,
-  localparam int SLOTS = DEPTH - 1,
-  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1,
-  localparam int VC_WIDTH = DEPTH + 13 + 7*SLOTS + 2*SLOT_BITS + NUM_VCS,
-  localparam int ROW_WIDTH = NUM_VCS * VC_WIDTH,
-  localparam int COLUMNS = NUM_PORTS + 1,
-  localparam int REQUESTERS = NUM_VCS + 1
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int PACKET_WIDTH = COUNT_BITS + 14,
+  localparam int REQUESTERS = NUM_VCS + 1,
+  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 3 * REQUESTERS,
+  localparam int COLUMNS = NUM_PORTS + 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          test_mode,
 
-  // records of the row above, which this row takes over at the clock edge
+  // state of the row above, which this row takes over at the clock edge
   input  logic [ROW_WIDTH-1:0]          state_in,
   output logic [ROW_WIDTH-1:0]          state_out,
-
-  // requests of the row above for the wavefront, and its picks for the update
-  input  logic [REQUESTERS-1:0]         asked_in,
-  input  logic [REQUESTERS-1:0]         conditional_in,
-  input  logic [REQUESTERS-1:0]         picked_in,
-  output logic [REQUESTERS-1:0]         asked_out,
-  output logic [REQUESTERS-1:0]         conditional_out,
-  output logic [REQUESTERS-1:0]         picked_out,
 
   // arrival for the input of this row
   input  logic                          push_valid,
   input  logic [1:0]                    push_vc,
   input  logic [6:0]                    push_code,
 
-  // output state after this cycle's update, by column
-  input  logic [COLUMNS-1:0]            ready_class0,
-  input  logic [COLUMNS-1:0]            ready_class1,
-  input  logic [NUM_PORTS*NUM_VCS-1:0]  credit_nonzero,
-  input  logic [NUM_PORTS*NUM_VCS-1:0]  credit_two,
-  input  logic [COLUMNS-1:0]            successor_lowest,
-  input  logic [COLUMNS-1:0]            successor_class1,
-  input  logic [COLUMNS-1:0]            ready2_class0,
-  input  logic [COLUMNS-1:0]            ready2_class1,
-  input  logic [COLUMNS-1:0]            ready2_any,
-
-  // a head's request for the column is in this cycle's wavefront
-  input  logic [COLUMNS-1:0]            head_pending,
-
-  // offers for a head granted in this cycle's update
-  input  logic [COLUMNS*NUM_VCS-1:0]    choice_lowest,
-  input  logic [COLUMNS*NUM_VCS-1:0]    choice_class1,
-
   // VC order for this cycle, priority[u*REQUESTERS+v]: u goes before v
   input  logic [REQUESTERS*REQUESTERS-1:0] priority_order,
 
-  // queued configuration response, only in the row of input 14
+  // configuration response at the head of its queue, in the row of input 14
+  input  logic                          response_here,
   input  logic                          response_valid,
   input  logic                          response_port,
-
-  // requests of this input in this cycle's wavefront, and which are heads
-  output logic [COLUMNS-1:0]            request,
-  output logic [COLUMNS-1:0]            request_head,
 
   // grant of the last wavefront to this input
   input  logic [COLUMNS-1:0]            grant,
 
-  // what the grant in each column does to that output
-  output logic [NUM_PORTS-1:0]          column_lowest,
-  output logic [NUM_PORTS-1:0]          column_class1,
-  output logic [NUM_PORTS-1:0]          column_tail,
-  output logic [NUM_PORTS*NUM_VCS-1:0]  column_body_vc,
+  // requests for the next wavefront, and those that this cycle's grant spoils
+  output logic [COLUMNS-1:0]            request_next,
+  output logic [COLUMNS-1:0]            conditional_next,
 
-  // the flit granted in this cycle's update, for the grant outputs
+  // VC allocation
+  output logic                          va_valid,
+  output logic [3:0]                    va_low,
+  output logic [3:0]                    va_high,
+  output logic                          va_class0,
+  output logic                          va_class1,
+  input  logic                          va_grant,
+
+  // the grant taken in this cycle
   output logic                          granted,
   output logic [1:0]                    granted_vc,
   output logic                          granted_response,
+  output logic                          granted_tail,
   output logic                          empty
 );
 
-  // record of one input VC. The front is the oldest ungranted flit, decoded.
-  // Its route stays in place after the front empties, because a body flit
-  // that arrives later belongs to the same packet. A head that may take any
-  // VC wants both classes. wants_class0 also marks every flit to the
-  // configuration unit, which has no VCs.
+  // A packet's route is one-hot in two parts, column c = 4*high + low, and
+  // column 16 is the configuration unit, which takes no downstream VC.
   typedef struct packed {
-    logic [NUM_VCS-1:0]          owned_vc;
-    logic [SLOT_BITS-1:0]        write_slot;
-    logic [SLOT_BITS-1:0]        read_slot;
-    logic [SLOTS-1:0][6:0]       slots;
-    logic                        owned_body;
-    logic                        wants_class1;
-    logic                        wants_class0;
-    logic                        tail;
-    logic [4:0]                  route_high;
-    logic [3:0]                  route_low;
-    logic [DEPTH-1:0]            count;
+    logic                  valid;
+    logic                  owned;
+    logic [COUNT_BITS-1:0] count;
+    logic                  tail;
+    logic                  class0;
+    logic                  class1;
+    logic [4:0]            route_high;
+    logic [3:0]            route_low;
+  } packet_t;
+
+  typedef struct packed {
+    packet_t front;
+    packet_t next;
   } record_t;
 
+  // arrival waiting one cycle before it counts
   typedef struct packed {
-    logic                        owned_body;
-    logic                        wants_class1;
-    logic                        wants_class0;
-    logic                        tail;
-    logic [4:0]                  route_high;
-    logic [3:0]                  route_low;
-  } front_t;
+    logic       valid;
+    logic [1:0] vc;
+    logic       to_next;
+    logic       tail;
+  } arrival_t;
 
-  record_t [NUM_VCS-1:0] record_q;
-  record_t [NUM_VCS-1:0] record_next;
+  // asked: requesters in the wavefront of this cycle; applied: those of the
+  // last wavefront, whose grant arrives in this cycle
+  typedef struct packed {
+    record_t [NUM_VCS-1:0]  records;
+    logic                   response_owned;
+    arrival_t               arrival;
+    logic [REQUESTERS-1:0]  va_select;
+    logic [REQUESTERS-1:0]  asked;
+    logic [REQUESTERS-1:0]  applied;
+  } row_t;
 
-  // Only the count, the front flags and the slot pointers are reset. Routes,
-  // slot contents and the owned VC are never read while the count is zero.
+  row_t state_q;
+  row_t state_next;
+
+  // Packet contents are never read while valid is low, so only the flags and
+  // counts are reset.
   always_ff @(posedge clk) begin
-    record_q <= state_in;
+    state_q <= state_in;
     if (!rst_n) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        record_q[v].count <= '0;
-        record_q[v].wants_class0 <= 1'b0;
-        record_q[v].wants_class1 <= 1'b0;
-        record_q[v].owned_body <= 1'b0;
-        record_q[v].read_slot <= '0;
-        record_q[v].write_slot <= '0;
+        state_q.records[v].front.valid <= 1'b0;
+        state_q.records[v].front.owned <= 1'b0;
+        state_q.records[v].front.count <= '0;
+        state_q.records[v].front.tail <= 1'b0;
+        state_q.records[v].next.valid <= 1'b0;
+        state_q.records[v].next.owned <= 1'b0;
+        state_q.records[v].next.count <= '0;
+        state_q.records[v].next.tail <= 1'b0;
+      end
+      state_q.response_owned <= 1'b0;
+      state_q.arrival.valid <= 1'b0;
+      state_q.va_select <= '0;
+      state_q.asked <= '0;
+      state_q.applied <= '0;
+    end
+  end
+
+  assign state_out = state_next;
+
+  // routes in two parts as they stand, the response on output 14 or 15
+  logic [REQUESTERS-1:0][3:0] route_low;
+  logic [REQUESTERS-1:0][4:0] route_high;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      route_low[v] = state_q.records[v].front.route_low;
+      route_high[v] = state_q.records[v].front.route_high;
+    end
+    route_low[NUM_VCS] = response_port ? 4'b1000 : 4'b0100;
+    route_high[NUM_VCS] = 5'b01000;
+  end
+
+  // arrival of the last cycle counts
+  record_t [NUM_VCS-1:0] counted;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      counted[v] = state_q.records[v];
+      if (state_q.arrival.valid && state_q.arrival.vc == 2'(v)) begin
+        if (state_q.arrival.to_next) begin
+          counted[v].next.count = counted[v].next.count + 1'b1;
+          counted[v].next.tail = counted[v].next.tail | state_q.arrival.tail;
+        end else begin
+          counted[v].front.count = counted[v].front.count + 1'b1;
+          counted[v].front.tail = counted[v].front.tail | state_q.arrival.tail;
+        end
       end
     end
   end
 
-  assign state_out = record_next;
+  // Grant of the last wavefront. It is one-hot, so its column matches a route
+  // when both parts match. Only a requester of that wavefront can hold it.
+  logic [3:0]            grant_low;
+  logic [4:0]            grant_high;
+  logic [REQUESTERS-1:0] taken;
+  logic [REQUESTERS-1:0] taken_tail;
 
-  // asked_wave: the VCs whose requests go to this cycle's wavefront.
-  // picked_update: the VCs that the grant input answers.
-  logic [REQUESTERS-1:0] asked_wave;
-  logic [REQUESTERS-1:0] conditional_wave;
-  logic [REQUESTERS-1:0] picked_update;
-  logic [REQUESTERS-1:0] wave_vc;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      asked_wave <= '0;
-      picked_update <= '0;
-    end else begin
-      asked_wave <= asked_in;
-      picked_update <= picked_in;
+  always_comb begin
+    grant_low = '0;
+    grant_high = '0;
+    for (int c = 0; c < NUM_PORTS; c++) begin
+      grant_low[c % 4] |= grant[c];
+      grant_high[c / 4] |= grant[c];
     end
-    conditional_wave <= conditional_in;
+  end
+
+  for (genvar v = 0; v < REQUESTERS; v++) begin : g_taken
+    if (v < NUM_VCS) begin : g_vc
+      assign taken[v] = state_q.applied[v]
+                      & ((|(grant_low & route_low[v])) & (|(grant_high & route_high[v]))
+                         | (grant[CONFIG_ROUTE] & route_high[v][4]));
+      assign taken_tail[v] = counted[v].front.tail & (counted[v].front.count == COUNT_BITS'(1));
+    end else begin : g_response
+      assign taken[v] = state_q.applied[v] & (|(grant_low & route_low[v])) & grant_high[3];
+      assign taken_tail[v] = 1'b1;
+    end
   end
 
   // Flit code: {tail, kind}. Kind 63 is a body flit, 48 a head to the
   // configuration unit, and otherwise bits 3:0 are the output of a head and
   // bits 5:4 its VCs: 0 any, 1 class 0 only, 2 class 1 only.
-  function automatic front_t decode(input logic [6:0] code, input front_t current);
-    front_t front;
-    logic body;
-    logic sink;
-    body = code[5:0] == 6'd63;
-    sink = code[5:0] == 6'd48;
-    front = current;
-    front.tail = code[6];
-    if (body) begin
-      front.wants_class0 = current.route_high[4];
-      front.wants_class1 = 1'b0;
-      front.owned_body = ~current.route_high[4];
-    end else begin
-      front.wants_class0 = ~code[5] | sink;
-      front.wants_class1 = ~code[4] & ~sink;
-      front.owned_body = 1'b0;
-      front.route_low = sink ? 4'b0001 : 4'b0001 << code[1:0];
-      front.route_high = sink ? 5'b10000 : 5'b00001 << code[3:2];
-    end
-    return front;
-  endfunction
+  logic push_head;
+  logic push_sink;
+  packet_t pushed_packet;
 
-  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
-  // routes of the records as they stand, which the grant answers
-  logic [REQUESTERS-1:0][COLUMNS-1:0] route;
-
-  for (genvar v = 0; v < NUM_VCS; v++) begin : g_route
-    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-      assign route[v][c] = record_q[v].route_low[c % 4] & record_q[v].route_high[c / 4];
-    end
-  end
-
-  // the response is a one-flit packet of either class on output 14 or 15
-  always_comb begin
-    route[NUM_VCS] = '0;
-    route[NUM_VCS][NUM_PORTS-2] = response_valid & ~response_port;
-    route[NUM_VCS][NUM_PORTS-1] = response_valid & response_port;
-  end
-
-  // grant per VC
-  logic [REQUESTERS-1:0] vc_grant;
-
-  for (genvar v = 0; v < REQUESTERS; v++) begin : g_grant
-    assign vc_grant[v] = picked_update[v] & (|(grant & route[v]));
-  end
-
-  // requests to the wavefront, less the conditional ones that a grant spoilt
-  logic [REQUESTERS-1:0] head_like_q;
-
-  for (genvar v = 0; v < NUM_VCS; v++) begin : g_head_like
-    assign head_like_q[v] = record_q[v].wants_class0 | record_q[v].wants_class1;
-  end
-
-  assign head_like_q[NUM_VCS] = 1'b1;
-  assign wave_vc = asked_wave & ~(conditional_wave & vc_grant);
+  assign push_head = push_code[5:0] != 6'd63;
+  assign push_sink = push_code[5:0] == 6'd48;
 
   always_comb begin
-    request = '0;
-    request_head = '0;
-    for (int v = 0; v < REQUESTERS; v++) begin
-      request |= {COLUMNS{wave_vc[v]}} & route[v];
-      request_head |= {COLUMNS{asked_wave[v] & head_like_q[v]}} & route[v];
-    end
+    pushed_packet.valid = 1'b1;
+    pushed_packet.owned = 1'b0;
+    pushed_packet.count = '0;
+    pushed_packet.tail = 1'b0;
+    pushed_packet.class0 = ~push_code[5] & ~push_sink;
+    pushed_packet.class1 = ~push_code[4] & ~push_sink;
+    pushed_packet.route_low = push_sink ? 4'b0001 : 4'b0001 << push_code[1:0];
+    pushed_packet.route_high = push_sink ? 5'b10000 : 5'b00001 << push_code[3:2];
   end
 
-  // one VC per output, by the rotating order, beside the wavefront
-  logic [REQUESTERS-1:0][REQUESTERS-1:0] same_route;
-  logic [REQUESTERS-1:0]                pick;
-
-  for (genvar u = 0; u < REQUESTERS; u++) begin : g_same
-    for (genvar v = 0; v < REQUESTERS; v++) begin : g_pair
-      if (u == v) begin : g_self
-        assign same_route[u][v] = 1'b0;
-      end else if (u < NUM_VCS && v < NUM_VCS) begin : g_records
-        assign same_route[u][v] = (|(record_q[u].route_low & record_q[v].route_low))
-                                & (|(record_q[u].route_high & record_q[v].route_high));
-      end else begin : g_response
-        assign same_route[u][v] = |(route[u] & route[v]);
-      end
-    end
-  end
+  // record update: the grant, the VC allocation, then this cycle's arrival
+  record_t [NUM_VCS-1:0] updated;
+  arrival_t               arrival_next;
+  logic [NUM_VCS-1:0]     third_packet;
 
   always_comb begin
-    for (int v = 0; v < REQUESTERS; v++) begin
-      pick[v] = wave_vc[v];
-      for (int u = 0; u < REQUESTERS; u++) begin
-        if (wave_vc[u] && same_route[u][v] && priority_order[u*REQUESTERS + v]) begin
-          pick[v] = 1'b0;
-        end
-      end
-    end
-  end
+    arrival_next = '0;
+    third_packet = '0;
 
-  assign picked_out = pick;
-
-  // downstream VC that a granted head takes
-  logic [NUM_VCS-1:0] row_choice_lowest;
-  logic [NUM_VCS-1:0] row_choice_class1;
-
-  always_comb begin
-    row_choice_lowest = '0;
-    row_choice_class1 = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      row_choice_lowest |= {NUM_VCS{grant[c]}} & choice_lowest[c*NUM_VCS +: NUM_VCS];
-      row_choice_class1 |= {NUM_VCS{grant[c]}} & choice_class1[c*NUM_VCS +: NUM_VCS];
-    end
-  end
-
-  // record update
-  for (genvar v = 0; v < NUM_VCS; v++) begin : g_update
-    record_t current;
-    front_t  front;
-    front_t  front_slot;
-    front_t  front_push;
-    front_t  front_empty;
-    front_t  front_granted;
-    front_t  front_waiting;
-    logic    push_here;
-    logic [DEPTH-1:0] count_granted;
-    logic [DEPTH-1:0] count_waiting;
-    logic    write_granted;
-    logic    write_waiting;
-
-    assign current = record_q[v];
-    assign front = '{owned_body: current.owned_body, wants_class1: current.wants_class1,
-                     wants_class0: current.wants_class0, tail: current.tail,
-                     route_high: current.route_high, route_low: current.route_low};
-    assign push_here = push_valid & (push_vc == 2'(v));
-
-    assign front_slot = decode(current.slots[current.read_slot], front);
-    assign front_push = decode(push_code, front);
-
-    always_comb begin
-      front_empty = front;
-      front_empty.wants_class0 = 1'b0;
-      front_empty.wants_class1 = 1'b0;
-      front_empty.owned_body = 1'b0;
-    end
-
-    // prepared both ways, the grant selects
-    assign front_granted = current.count[1] ? front_slot : push_here ? front_push : front_empty;
-    assign front_waiting = (!current.count[0] && push_here) ? front_push : front;
-    assign count_granted = push_here ? current.count : {1'b0, current.count[DEPTH-1:1]};
-    assign count_waiting = push_here ? {current.count[DEPTH-2:0], 1'b1} : current.count;
-    assign write_granted = push_here & current.count[1];
-    assign write_waiting = push_here & current.count[0];
-
-    always_comb begin
-      record_next[v] = current;
-
-      if (vc_grant[v]) begin
-        record_next[v].count = count_granted;
-        {record_next[v].owned_body, record_next[v].wants_class1, record_next[v].wants_class0,
-         record_next[v].tail, record_next[v].route_high, record_next[v].route_low} = front_granted;
-        if (current.count[1]) begin
-          record_next[v].read_slot = next_slot(current.read_slot);
-        end
-        if (write_granted) begin
-          record_next[v].write_slot = next_slot(current.write_slot);
-        end
-        if (current.wants_class0) begin
-          record_next[v].owned_vc = row_choice_lowest;
-        end else if (current.wants_class1) begin
-          record_next[v].owned_vc = row_choice_class1;
-        end
-      end else begin
-        record_next[v].count = count_waiting;
-        {record_next[v].owned_body, record_next[v].wants_class1, record_next[v].wants_class0,
-         record_next[v].tail, record_next[v].route_high, record_next[v].route_low} = front_waiting;
-        if (write_waiting) begin
-          record_next[v].write_slot = next_slot(current.write_slot);
-        end
-      end
-
-      // when the grant empties the front the pushed flit goes there, and this slot copy is never read
-      if (write_waiting) begin
-        record_next[v].slots[current.write_slot] = push_code;
-      end
-    end
-
-    // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
-    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !vc_grant[v] || current.count[0]);
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-      !(push_here && current.count[DEPTH-1]) || vc_grant[v]);
-  end
-
-  // Attributes of the VC picked for each column, taken from the flit that the
-  // grant reaches. The allocator selects them by the grant, so the per-row
-  // grant decode stays off the output update. A head that may take class 0
-  // takes the lowest offer, which is in class 0 whenever it was eligible by
-  // class 0 alone.
-  always_comb begin
-    for (int c = 0; c < NUM_PORTS; c++) begin
-      column_lowest[c] = picked_update[NUM_VCS] & route[NUM_VCS][c];
-      column_class1[c] = 1'b0;
-      column_tail[c] = picked_update[NUM_VCS] & route[NUM_VCS][c];
-      column_body_vc[c*NUM_VCS +: NUM_VCS] = '0;
-      for (int v = 0; v < NUM_VCS; v++) begin
-        column_lowest[c] |= picked_update[v] & route[v][c] & record_q[v].wants_class0;
-        column_class1[c] |= picked_update[v] & route[v][c] & record_q[v].wants_class1 & ~record_q[v].wants_class0;
-        column_tail[c] |= picked_update[v] & route[v][c] & record_q[v].tail;
-        column_body_vc[c*NUM_VCS +: NUM_VCS] |= {NUM_VCS{picked_update[v] & route[v][c] & record_q[v].owned_body}} & record_q[v].owned_vc;
-      end
-    end
-  end
-
-  // requests from the updated records
-  // A pending VC is one whose request is in this cycle's wavefront. Its new
-  // request stands for both outcomes only if the flit behind belongs to the
-  // same packet and its output VC keeps a credit after the pending grant, and
-  // is conditional otherwise. A head asks for an output with a pending head
-  // only if two VCs are free, since that head may take one.
-  logic [REQUESTERS-1:0][COLUMNS-1:0] next_route;
-  logic [REQUESTERS-1:0][COLUMNS-1:0] vc_request;
-  logic [NUM_VCS-1:0][COLUMNS-1:0]    owned_credit;
-  logic [COLUMNS-1:0]                 head_any_ok;
-  logic [COLUMNS-1:0]                 head_class0_ok;
-  logic [COLUMNS-1:0]                 head_class1_ok;
-  logic [REQUESTERS-1:0]              conditional;
-  logic [NUM_VCS-1:0][COLUMNS-1:0]    successor_ok;
-  logic [REQUESTERS-1:0]              head_like;
-
-  assign head_any_ok = head_pending & ready2_any | ~head_pending & (ready_class0 | ready_class1);
-  assign head_class0_ok = head_pending & ready2_class0 | ~head_pending & ready_class0;
-  assign head_class1_ok = head_pending & ready2_class1 | ~head_pending & ready_class1;
-
-  for (genvar v = 0; v < NUM_VCS; v++) begin : g_request
-    record_t updated;
-    assign updated = record_next[v];
-    assign head_like[v] = updated.wants_class0 | updated.wants_class1;
-    assign conditional[v] = wave_vc[v] & (~updated.count[1] | updated.tail | (|(next_route[v] & ~successor_ok[v])));
-
-    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-      assign next_route[v][c] = updated.route_low[c % 4] & updated.route_high[c / 4];
-      if (c < NUM_PORTS) begin : g_output
-        assign owned_credit[v][c] = |(updated.owned_vc & credit_nonzero[c*NUM_VCS +: NUM_VCS]);
-        assign successor_ok[v][c] = head_like[v] ? (updated.wants_class0 ? successor_lowest[c] : successor_class1[c])
-                                                 : |(updated.owned_vc & credit_two[c*NUM_VCS +: NUM_VCS]);
-      end else begin : g_sink
-        assign owned_credit[v][c] = 1'b0;
-        assign successor_ok[v][c] = 1'b1;
-      end
-      assign vc_request[v][c] = next_route[v][c]
-                              & ((updated.wants_class0 & updated.wants_class1 & head_any_ok[c])
-                               | (updated.wants_class0 & ~updated.wants_class1 & head_class0_ok[c])
-                               | (~updated.wants_class0 & updated.wants_class1 & head_class1_ok[c])
-                               | (updated.owned_body & owned_credit[v][c]));
-    end
-  end
-
-  // A response waits in the cycle of its grant's update, since the queue moves
-  // on only at the end of it. Every response is a whole packet.
-  assign head_like[NUM_VCS] = 1'b1;
-  assign conditional[NUM_VCS] = wave_vc[NUM_VCS];
-  assign next_route[NUM_VCS] = route[NUM_VCS];
-  assign vc_request[NUM_VCS] = {COLUMNS{~vc_grant[NUM_VCS]}} & route[NUM_VCS] & head_class0_ok;
-
-  always_comb begin
-    for (int v = 0; v < REQUESTERS; v++) begin
-      asked_out[v] = |vc_request[v];
-    end
-  end
-
-  assign conditional_out = conditional;
-
-  assign granted = |vc_grant[NUM_VCS-1:0];
-  assign granted_vc = {vc_grant[3] | vc_grant[2], vc_grant[3] | vc_grant[1]};
-  assign granted_response = vc_grant[NUM_VCS];
-
-  always_comb begin
-    empty = 1'b1;
     for (int v = 0; v < NUM_VCS; v++) begin
-      empty &= ~record_q[v].count[0];
+      updated[v] = counted[v];
+      if (taken[v]) begin
+        updated[v].front.count = counted[v].front.count - 1'b1;
+        if (taken_tail[v]) begin
+          updated[v].front = counted[v].next;
+          updated[v].next.valid = 1'b0;
+          updated[v].next.count = '0;
+          updated[v].next.tail = 1'b0;
+        end
+      end
+      if (state_q.va_select[v] && va_grant) begin
+        updated[v].front.owned = 1'b1;
+      end
+
+      if (push_valid && push_vc == 2'(v)) begin
+        arrival_next.valid = 1'b1;
+        arrival_next.vc = push_vc;
+        arrival_next.tail = push_code[6];
+        if (push_head && !updated[v].front.valid) begin
+          updated[v].front = pushed_packet;
+        end else if (push_head) begin
+          third_packet[v] = updated[v].next.valid;
+          updated[v].next = pushed_packet;
+          arrival_next.to_next = 1'b1;
+        end else begin
+          arrival_next.to_next = updated[v].next.valid;
+        end
+      end
     end
   end
 
-  one_per_input: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (vc_grant & (vc_grant - 1'b1)) == '0);
+  // response ownership, which moves with the row of input 14
+  logic response_owned_next;
+
+  assign response_owned_next = (state_q.response_owned & ~taken[NUM_VCS])
+                             | (state_q.va_select[NUM_VCS] & va_grant);
+
+  // routes of the updated records
+  logic [REQUESTERS-1:0][3:0]         low_next;
+  logic [REQUESTERS-1:0][4:0]         high_next;
+  logic [REQUESTERS-1:0][COLUMNS-1:0] route_next;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      low_next[v] = updated[v].front.route_low;
+      high_next[v] = updated[v].front.route_high;
+    end
+    low_next[NUM_VCS] = route_low[NUM_VCS];
+    high_next[NUM_VCS] = 5'b01000;
+    for (int v = 0; v < REQUESTERS; v++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        route_next[v][c] = low_next[v][c % 4] & high_next[v][c / 4];
+      end
+    end
+  end
+
+  // Requests for the next wavefront. A requester asked in this cycle's
+  // wavefront may lose its last flit there, or the flit there may be its
+  // tail, so with fewer than two flits left its new request is conditional.
+  logic [REQUESTERS-1:0] eligible;
+  logic [REQUESTERS-1:0] conditional;
+  logic [NUM_VCS-1:0]    to_sink;
+  logic [NUM_VCS-1:0]    sink_ask;
+  logic [NUM_VCS-1:0]    sink_pick;
+  logic [REQUESTERS-1:0] asked_next;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      to_sink[v] = updated[v].front.route_high[4];
+      eligible[v] = updated[v].front.valid & (updated[v].front.owned | to_sink[v]) & (updated[v].front.count != '0);
+      conditional[v] = state_q.asked[v] & (updated[v].front.count < COUNT_BITS'(2));
+    end
+    eligible[NUM_VCS] = response_here & response_valid & response_owned_next;
+    conditional[NUM_VCS] = state_q.asked[NUM_VCS];
+
+    // several VCs may ask for the configuration unit, which has no VCs of its
+    // own to keep them apart, so one is picked by the rotating order
+    sink_ask = eligible[NUM_VCS-1:0] & to_sink;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      sink_pick[v] = sink_ask[v];
+      for (int u = 0; u < NUM_VCS; u++) begin
+        if (u != v && sink_ask[u] && priority_order[u*REQUESTERS + v]) begin
+          sink_pick[v] = 1'b0;
+        end
+      end
+    end
+
+    asked_next = {eligible[NUM_VCS], (eligible[NUM_VCS-1:0] & ~to_sink) | sink_pick};
+
+    request_next = '0;
+    conditional_next = '0;
+    for (int v = 0; v < REQUESTERS; v++) begin
+      if (v == NUM_VCS || !to_sink[v]) begin
+        request_next[NUM_PORTS-1:0] |= {NUM_PORTS{eligible[v]}} & route_next[v][NUM_PORTS-1:0];
+        conditional_next[NUM_PORTS-1:0] |= {NUM_PORTS{eligible[v] & conditional[v]}} & route_next[v][NUM_PORTS-1:0];
+      end
+    end
+    request_next[CONFIG_ROUTE] = |sink_pick;
+    conditional_next[CONFIG_ROUTE] = |(sink_pick & conditional[NUM_VCS-1:0]);
+  end
+
+  // VC allocation request of this cycle, registered by the row above
+  always_comb begin
+    va_valid = state_q.va_select[NUM_VCS] & ~state_q.response_owned;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      va_valid |= state_q.va_select[v] & ~state_q.records[v].front.owned;
+    end
+    va_low = '0;
+    va_high = '0;
+    va_class0 = state_q.va_select[NUM_VCS];
+    va_class1 = state_q.va_select[NUM_VCS];
+    for (int v = 0; v < REQUESTERS; v++) begin
+      va_low |= {4{state_q.va_select[v]}} & route_low[v];
+      va_high |= {4{state_q.va_select[v]}} & route_high[v][3:0];
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      va_class0 |= state_q.va_select[v] & state_q.records[v].front.class0;
+      va_class1 |= state_q.va_select[v] & state_q.records[v].front.class1;
+    end
+  end
+
+  // Next VC allocation request. A front packet may ask only when no other
+  // packet of its input owns a VC of the same output, so that an output holds
+  // at most one VC for each input and needs one bit per row to say whether it
+  // has a credit for it. The pick does not wait for this cycle's VC
+  // allocation grant: the request now in VC allocation counts as an owner for
+  // the others, another head is picked when there is one, and otherwise the
+  // same head asks again. A request that was granted is masked in the next
+  // cycle, when its record shows it owned.
+  logic [REQUESTERS-1:0] va_candidate;
+  logic [REQUESTERS-1:0] va_other;
+  logic [REQUESTERS-1:0] owner_next;
+  logic [REQUESTERS-1:0] va_select_next;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      owner_next[v] = updated[v].front.valid & updated[v].front.owned;
+      va_candidate[v] = updated[v].front.valid & ~updated[v].front.owned & ~updated[v].front.route_high[4];
+    end
+    owner_next[NUM_VCS] = response_owned_next;
+    va_candidate[NUM_VCS] = response_here & response_valid & ~state_q.response_owned;
+
+    for (int v = 0; v < REQUESTERS; v++) begin
+      for (int u = 0; u < v; u++) begin
+        if ((|(low_next[u] & low_next[v])) && (|(high_next[u] & high_next[v]))) begin
+          if (owner_next[u] || state_q.va_select[u]) begin
+            va_candidate[v] = 1'b0;
+          end
+          if (owner_next[v] || state_q.va_select[v]) begin
+            va_candidate[u] = 1'b0;
+          end
+        end
+      end
+    end
+
+    va_other = va_candidate & ~state_q.va_select;
+    for (int v = 0; v < REQUESTERS; v++) begin
+      va_select_next[v] = va_other[v];
+      for (int u = 0; u < REQUESTERS; u++) begin
+        if (u != v && va_other[u] && priority_order[u*REQUESTERS + v]) begin
+          va_select_next[v] = 1'b0;
+        end
+      end
+    end
+    if (va_other == '0) begin
+      va_select_next = va_candidate & state_q.va_select;
+    end
+  end
+
+  always_comb begin
+    state_next.records = updated;
+    state_next.response_owned = response_owned_next;
+    state_next.arrival = arrival_next;
+    state_next.va_select = va_select_next;
+    state_next.asked = asked_next;
+    // a requester whose tail is taken now asked in this wavefront for that
+    // packet, conditionally, so the array withdraws it
+    state_next.applied = state_q.asked & ~(taken & taken_tail);
+  end
+
+  assign granted = |taken[NUM_VCS-1:0];
+  assign granted_vc = {taken[3] | taken[2], taken[3] | taken[1]};
+  assign granted_response = taken[NUM_VCS];
+  assign granted_tail = |(taken & taken_tail);
+
+  always_comb begin
+    empty = ~state_q.arrival.valid;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      empty &= (state_q.records[v].front.count == '0) & (state_q.records[v].next.count == '0);
+    end
+  end
+
+  // checks
+  // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
+    logic [COUNT_BITS:0] held;
+    assign held = (COUNT_BITS+1)'(state_q.records[v].front.count) + (COUNT_BITS+1)'(state_q.records[v].next.count)
+                + (COUNT_BITS+1)'(state_q.arrival.valid && state_q.arrival.vc == 2'(v));
+
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) held <= (COUNT_BITS+1)'(DEPTH));
+    no_underflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !taken[v] || (counted[v].front.valid && counted[v].front.count != '0));
+    two_packets: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !third_packet[v]);
+    body_without_packet: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !(push_valid && push_vc == 2'(v) && !push_head) || updated[v].front.valid);
+  end
+
+  logic pair_clash;
+
+  always_comb begin
+    pair_clash = 1'b0;
+    for (int v = 0; v < REQUESTERS; v++) begin
+      for (int u = 0; u < v; u++) begin
+        pair_clash |= owner_next[u] & owner_next[v] & (|(low_next[u] & low_next[v])) & (|(high_next[u] & high_next[v]))
+                    & ~high_next[u][4];
+      end
+    end
+  end
+
+  one_per_input: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (taken & (taken - 1'b1)) == '0);
   one_grant: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (grant & (grant - 1'b1)) == '0);
-  grant_applied: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(|grant) || (|vc_grant));
+  grant_applied: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(|grant) || (|taken));
+  one_owner_per_output: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !pair_clash);
 
 endmodule

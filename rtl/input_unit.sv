@@ -1,8 +1,12 @@
 // The input unit captures the link every cycle, writes accepted flits into
 // four VC queues of VC_DEPTH flops each and, for a head, computes the route
-// and the next-link class in the same cycle as the request register. A
-// registered grant selects the oldest flit of its VC onto bus_out in the next
-// cycle and returns that VC's credit.
+// and the next-link class in the same cycle. Each flit is announced to the
+// allocator once on req_*, in order per VC, but the flits of at most two
+// packets per VC are announced at a time, because the allocator keeps two
+// packets per VC. A flit behind that limit waits in the queue, and waiting
+// flits are announced ahead of new arrivals. A registered grant selects the
+// oldest flit of its VC onto bus_out in the next cycle and returns that VC's
+// credit.
 module input_unit
   import altay_pkg::*;
 #(
@@ -72,6 +76,15 @@ module input_unit
 
   assign port_number = {tile_id, 1'(LOCAL_PORT)};
 
+  // announcement, below the VC queues
+  logic [1:0]         turn;
+  logic [NUM_VCS-1:0] pick;
+  logic               pick_any;
+  logic [1:0]         pick_vc;
+  logic               arrival_direct;
+  logic               arrival_waits;
+  logic [NUM_VCS-1:0] announce;
+
   route_compute u_route (
     .header      (rx_data_c1[9:0]),
     .node_x      (node_x),
@@ -90,25 +103,6 @@ module input_unit
       detour_index <= '0;
     end else if (accept_c1 && rx_head_c1 && (detour_x || detour_y)) begin
       detour_index <= (detour_index == 3'(DETOUR_LAST)) ? 3'd0 : detour_index + 3'd1;
-    end
-  end
-
-  // request register
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else begin
-      req_valid <= accept_c1;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (accept_c1) begin
-      req_vc <= rx_vc_c1;
-      req_head <= rx_head_c1;
-      req_tail <= rx_tail_c1;
-      req_route <= route;
-      req_class <= route_class;
     end
   end
 
@@ -185,7 +179,131 @@ module input_unit
         if (load[v][s]) begin
           slot[v][s] <= take_write[v][s] ? write_word : shifted[v][s];
         end
+
       end
+    end
+  end
+
+  // Announcement. announced is a thermometer beside occupied that marks the
+  // queue slots whose flits the allocator has been told of, and packets
+  // counts the announced packets whose tail has not been read yet.
+  logic [VC_DEPTH-1:0]     announced [NUM_VCS];
+  logic [1:0]              packets [NUM_VCS];
+  logic [VC_DEPTH-1:0]     first_waiting [NUM_VCS];
+  logic [NUM_VCS-1:0]      waiting;
+  logic [NUM_VCS-1:0]      waiting_head;
+  logic [NUM_VCS-1:0]      waiting_tail;
+  logic [NUM_VCS-1:0]      waiting_ready;
+  logic [NUM_VCS-1:0]      read_tail;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      first_waiting[v] = occupied[v] & ~announced[v] & {announced[v][VC_DEPTH-2:0], 1'b1};
+      waiting[v] = |first_waiting[v];
+      waiting_head[v] = 1'b0;
+      waiting_tail[v] = 1'b0;
+      for (int s = 0; s < VC_DEPTH; s++) begin
+        waiting_head[v] |= first_waiting[v][s] & slot[v][s][BUS_WIDTH-2];
+        waiting_tail[v] |= first_waiting[v][s] & slot[v][s][BUS_WIDTH-1];
+      end
+      waiting_ready[v] = waiting[v] & (~waiting_head[v] | ~packets[v][1]);
+      read_tail[v] = grant_c7[v] & slot[v][0][BUS_WIDTH-1];
+    end
+  end
+
+  // routes of waiting heads, in order per VC
+  localparam int QUEUE_BITS = $clog2(VC_DEPTH);
+
+  logic [ROUTE_WIDTH:0]  route_queue [NUM_VCS][VC_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write [NUM_VCS];
+  logic [QUEUE_BITS-1:0] queue_read [NUM_VCS];
+
+  function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] index);
+    return (index == QUEUE_BITS'(VC_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // One waiting flit is announced per cycle, from the VCs in turn. An arrival
+  // goes straight out when its VC has nothing waiting, its packet is within
+  // the limit and no waiting flit is ready.
+
+  always_comb begin
+    pick = '0;
+    for (int k = NUM_VCS - 1; k >= 0; k--) begin
+      int v;
+      v = (int'(turn) + k) % NUM_VCS;
+      if (waiting_ready[v]) begin
+        pick = '0;
+        pick[v] = 1'b1;
+      end
+    end
+    pick_any = |pick;
+    pick_vc = {pick[3] | pick[2], pick[3] | pick[1]};
+    arrival_direct = accept_c1 & ~pick_any & ~waiting[rx_vc_c1] & (~rx_head_c1 | ~packets[rx_vc_c1][1]);
+    arrival_waits = accept_c1 & ~arrival_direct;
+    announce = pick | ({NUM_VCS{arrival_direct}} & write_vc);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (pick_any) begin
+      turn <= pick_vc + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (!rst_n) begin
+        announced[v] <= '0;
+        packets[v] <= '0;
+        queue_write[v] <= '0;
+        queue_read[v] <= '0;
+      end else begin
+        if (announce[v] && !grant_c7[v]) begin
+          announced[v] <= {announced[v][VC_DEPTH-2:0], 1'b1};
+        end else if (grant_c7[v] && !announce[v]) begin
+          announced[v] <= {1'b0, announced[v][VC_DEPTH-1:1]};
+        end
+        packets[v] <= packets[v] + {1'b0, announce[v] & (pick[v] ? waiting_head[v] : rx_head_c1)} - {1'b0, read_tail[v]};
+        if (arrival_waits && write_vc[v] && rx_head_c1) begin
+          queue_write[v] <= queue_next(queue_write[v]);
+        end
+        if (pick[v] && waiting_head[v]) begin
+          queue_read[v] <= queue_next(queue_read[v]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (arrival_waits && write_vc[v] && rx_head_c1) begin
+        route_queue[v][queue_write[v]] <= {route_class, route};
+      end
+    end
+  end
+
+  // request register
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= pick_any | arrival_direct;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pick_any) begin
+      req_vc <= pick_vc;
+      req_head <= waiting_head[pick_vc];
+      req_tail <= waiting_tail[pick_vc];
+      {req_class, req_route} <= route_queue[pick_vc][queue_read[pick_vc]];
+    end else if (arrival_direct) begin
+      req_vc <= rx_vc_c1;
+      req_head <= rx_head_c1;
+      req_tail <= rx_tail_c1;
+      req_route <= route;
+      req_class <= route_class;
     end
   end
 
@@ -223,7 +341,7 @@ module input_unit
     end
   end
 
-  assign wake = accept_c1 | req_valid | (|grant_c7);
+  assign wake = accept_c1 | req_valid | (|grant_c7) | (|waiting_ready);
   assign quiet = (&empty_vc) & ~wake & ~(|rx_credit) & (initial_credits == '0);
 
   // Off in shift, since without chains the RTL shifts its functional state at staggered edges
@@ -234,5 +352,13 @@ module input_unit
 
   grant_to_empty: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (grant_c7 & empty_vc) == '0);
+
+  // a flit is read only after it was announced
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
+    read_announced: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      !grant_c7[v] || announced[v][0]);
+    packet_limit: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      packets[v] != 2'd3);
+  end
 
 endmodule

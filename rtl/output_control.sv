@@ -1,16 +1,17 @@
 // Control of one output, beside the allocator. It counts the credits of the
-// four downstream VCs, keeps which of them a packet owns, and offers the next
-// head the lowest free VC with a credit, of all four and of class 1. A head
-// that may take class 0 or any VC takes the first offer, which lies in class 0
-// whenever class 0 has a free VC. The grant events of the allocator's update
-// select between prepared next states, and the allocator's requests for the
-// next wavefront are made from those next states, with flags for two free VCs
-// and two credits for requests that a pending grant could otherwise spoil.
+// four downstream VCs, gives a free VC to one waiting head per cycle (VC
+// allocation), and keeps for each owned VC the row of the input that owns it,
+// which moves down one row per cycle with the inputs. The grant of the last
+// wavefront takes a credit from the VC that the granted row owns and frees the
+// VC after the packet's tail. For the next wavefront it gives one bit per row,
+// the VC that this row's input owns here has a credit, and marks the bit
+// conditional where the wavefront of this cycle may take the last credit.
 module output_control
   import altay_pkg::*;
 #(
   // ejection ports 14 and 15 take a packet of either class on any VC
-  parameter bit ANY_CLASS = 1'b0
+  parameter bit ANY_CLASS = 1'b0,
+  localparam int ROWS = NUM_PORTS + 1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -22,26 +23,19 @@ module output_control
   input  logic                         adaptive,
   input  logic [4:0]                   threshold,
 
-  // grant at this output, from the wavefront
-  input  logic                         head_lowest,
-  input  logic                         head_class1,
-  input  logic                         tail,
-  input  logic [NUM_VCS-1:0]           body_vc,
+  // VC allocation: one request per row, with the classes that its head may take
+  input  logic [ROWS-1:0]              va_request,
+  input  logic [ROWS-1:0]              va_class0,
+  input  logic [ROWS-1:0]              va_class1,
+  output logic [ROWS-1:0]              va_grant,
 
-  // state after this cycle's events, for the requests
-  output logic                         ready_class0,
-  output logic                         ready_class1,
-  output logic                         ready2_class0,
-  output logic                         ready2_class1,
-  output logic                         ready2_any,
-  output logic [NUM_VCS-1:0]           nonzero,
-  output logic [NUM_VCS-1:0]           two_or_more_next,
-  output logic                         successor_lowest,
-  output logic                         successor_class1,
-
-  // offers to the head granted in this cycle's update
-  output logic [NUM_VCS-1:0]           choice_lowest,
-  output logic [NUM_VCS-1:0]           choice_class1,
+  // switch allocation: the last wavefront's grants here by row, the rows whose
+  // granted flit is a tail, and this cycle's wavefront requests here
+  input  logic [ROWS-1:0]              grant,
+  input  logic [ROWS-1:0]              grant_tail,
+  input  logic [ROWS-1:0]              request_wave,
+  output logic [ROWS-1:0]              ready_next,
+  output logic [ROWS-1:0]              conditional_next,
   output logic [NUM_VCS-1:0]           used,
 
   output logic                         congested,
@@ -50,24 +44,10 @@ module output_control
 );
 
   logic [NUM_VCS-1:0][CREDIT_WIDTH-1:0] count;
+  logic [NUM_VCS-1:0][ROWS-1:0]          owner;
   logic [NUM_VCS-1:0]                   free;
-  logic [NUM_VCS-1:0]                   available;
   logic [NUM_VCS-1:0]                   credit_q;
   logic                                 enable_q;
-
-  logic [NUM_VCS-1:0][CREDIT_WIDTH-1:0] count_hold;
-  logic [NUM_VCS-1:0][CREDIT_WIDTH-1:0] count_down;
-  logic [NUM_VCS-1:0]                   at_limit;
-  logic [NUM_VCS-1:0]                   one_or_more;
-  logic [NUM_VCS-1:0]                   two_or_more;
-  logic [NUM_VCS-1:0]                   take;
-  logic [NUM_VCS-1:0]                   release_vc;
-  logic [NUM_VCS-1:0]                   at_max;
-  logic [NUM_VCS-1:0]                   three_or_more;
-  logic [NUM_VCS-1:0]                   nonzero_next;
-  logic [NUM_VCS-1:0]                   available_next;
-  logic [2:0]                           available_sum;
-  logic [NUM_VCS-1:0]                   offer_lowest_next;
 
   // credits registered at the spine
   always_ff @(posedge clk) begin
@@ -81,77 +61,157 @@ module output_control
   end
 
   // counts after this cycle's credits, ahead of the grant
+  logic [NUM_VCS-1:0][CREDIT_WIDTH-1:0] count_hold;
+  logic [NUM_VCS-1:0]                   at_limit;
+  logic [NUM_VCS-1:0]                   at_max;
+  logic [NUM_VCS-1:0]                   returned;
+  logic [NUM_VCS-1:0]                   one_or_more;
+  logic [NUM_VCS-1:0]                   two_or_more;
+  logic [NUM_VCS-1:0]                   three_or_more;
+
   for (genvar d = 0; d < NUM_VCS; d++) begin : g_count
     assign at_limit[d] = count[d] >= credit_max;
-    assign count_hold[d] = count[d] + {{(CREDIT_WIDTH-1){1'b0}}, credit_q[d] & ~at_limit[d]};
-    assign count_down[d] = count_hold[d] - 1'b1;
+    assign at_max[d] = count[d] == credit_max;
+    assign returned[d] = credit_q[d] & ~at_limit[d];
+    assign count_hold[d] = count[d] + {{(CREDIT_WIDTH-1){1'b0}}, returned[d]};
     assign one_or_more[d] = count_hold[d] != '0;
     assign two_or_more[d] = count_hold[d] > 1;
     assign three_or_more[d] = count_hold[d] > 2;
-    assign at_max[d] = count[d] == credit_max;
   end
 
-  // lowest free VC with a credit, of all four and of class 1
-  assign choice_lowest = {available[3] & ~(|available[2:0]),
-                          available[2] & ~(|available[1:0]),
-                          available[1] & ~available[0],
-                          available[0]};
+  // VC allocation
+  logic [NUM_VCS-1:0] available;
+  logic               class0_ready;
+  logic               class1_ready;
+  logic [ROWS-1:0]    acceptable;
+  logic [NUM_VCS-1:0] offer_lowest;
+  logic [NUM_VCS-1:0] offer_class1;
+  logic [NUM_VCS-1:0] take;
+  logic               winner_class0;
 
-  // grant events select the prepared states
-  assign take = ({NUM_VCS{head_lowest}} & choice_lowest) | ({NUM_VCS{head_class1}} & choice_class1);
-  assign used = take | body_vc;
-  assign release_vc = {NUM_VCS{tail}} & used;
-
-  for (genvar d = 0; d < NUM_VCS; d++) begin : g_next
-    assign nonzero_next[d] = used[d] ? two_or_more[d] : one_or_more[d];
-    assign two_or_more_next[d] = used[d] ? three_or_more[d] : two_or_more[d];
-    assign available_next[d] = used[d] ? release_vc[d] & two_or_more[d] : free[d] & one_or_more[d];
+  for (genvar d = 0; d < NUM_VCS; d++) begin : g_available
+    assign available[d] = enable_q & free[d] & (count[d] != '0);
   end
 
-  // A head granted in the next update takes one of these offers, and the body
-  // flit behind it may ask at once only if that VC then keeps a credit.
-  assign offer_lowest_next = {available_next[3] & ~(|available_next[2:0]),
-                              available_next[2] & ~(|available_next[1:0]),
-                              available_next[1] & ~available_next[0],
-                              available_next[0]};
-  assign successor_lowest = |(offer_lowest_next & two_or_more_next);
-
-  assign available_sum = 3'(available_next[0]) + 3'(available_next[1]) + 3'(available_next[2]) + 3'(available_next[3]);
-  assign ready2_any = enable_q & (available_sum > 3'd1);
+  assign offer_lowest = {available[3] & ~(|available[2:0]),
+                         available[2] & ~(|available[1:0]),
+                         available[1] & ~available[0],
+                         available[0]};
 
   if (ANY_CLASS) begin : g_any
-    assign choice_class1 = choice_lowest;
-    assign ready_class0 = enable_q & (|available_next);
-    assign ready_class1 = ready_class0;
-    assign ready2_class0 = ready2_any;
-    assign ready2_class1 = ready2_any;
-    assign successor_class1 = successor_lowest;
+    assign class0_ready = |available;
+    assign class1_ready = |available;
+    assign offer_class1 = offer_lowest;
   end else begin : g_classes
-    logic [NUM_VCS-1:0] offer_class1_next;
-
-    assign choice_class1 = {available[3] & ~available[2], available[2], 2'b00};
-    assign ready_class0 = enable_q & (available_next[0] | available_next[1]);
-    assign ready_class1 = enable_q & (available_next[2] | available_next[3]);
-    assign ready2_class0 = enable_q & available_next[0] & available_next[1];
-    assign ready2_class1 = enable_q & available_next[2] & available_next[3];
-    assign offer_class1_next = {available_next[3] & ~available_next[2], available_next[2], 2'b00};
-    assign successor_class1 = |(offer_class1_next & two_or_more_next);
+    assign class0_ready = available[0] | available[1];
+    assign class1_ready = available[2] | available[3];
+    assign offer_class1 = {available[3] & ~available[2], available[2], 2'b00};
   end
 
-  assign nonzero = nonzero_next;
+  assign acceptable = va_request & ((va_class0 & {ROWS{class0_ready}}) | (va_class1 & {ROWS{class1_ready}}));
+
+  // Round robin over the inputs: the search starts at the row after the last
+  // winner, kept as a mask of the rows from there up. The mask moves down
+  // with the rows.
+  logic [ROWS-1:0] va_from_first;
+  logic [ROWS-1:0] va_from_first_next;
+  logic [ROWS-1:0] masked;
+  logic [ROWS-1:0] masked_before;
+  logic [ROWS-1:0] acceptable_before;
+  logic [ROWS-1:0] granted_up_to;
+
+  assign masked = acceptable & va_from_first;
+
+  always_comb begin
+    masked_before[0] = 1'b0;
+    acceptable_before[0] = 1'b0;
+    for (int r = 1; r < ROWS; r++) begin
+      masked_before[r] = masked_before[r-1] | masked[r-1];
+      acceptable_before[r] = acceptable_before[r-1] | acceptable[r-1];
+    end
+  end
+
+  assign va_grant = (|masked) ? (masked & ~masked_before) : (acceptable & ~acceptable_before);
+
+  always_comb begin
+    granted_up_to[0] = va_grant[0];
+    for (int r = 1; r < ROWS; r++) begin
+      granted_up_to[r] = granted_up_to[r-1] | va_grant[r];
+    end
+  end
+
+  always_comb begin
+    if (|va_grant) begin
+      va_from_first_next = granted_up_to;
+    end else begin
+      for (int r = 0; r < ROWS - 1; r++) begin
+        va_from_first_next[r] = va_from_first[r+1] & ~va_from_first[0];
+      end
+      va_from_first_next[ROWS-1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      va_from_first <= '1;
+    end else begin
+      va_from_first <= va_from_first_next;
+    end
+  end
+
+  // A head that may take class 0 takes the lowest offer, which lies in class
+  // 0 whenever class 0 alone made its request acceptable.
+  assign winner_class0 = |(va_grant & va_class0);
+  assign take = (|va_grant) ? (winner_class0 ? offer_lowest : offer_class1) : '0;
+
+  // switch grant: the VC owned by the granted row
+  logic                         tail;
+  logic [NUM_VCS-1:0]           release_vc;
+
+  for (genvar d = 0; d < NUM_VCS; d++) begin : g_used
+    assign used[d] = ~free[d] & (|(grant & owner[d]));
+  end
+
+  assign tail = |(grant & grant_tail);
+  assign release_vc = {NUM_VCS{tail}} & used;
+
+  // next state; an owner's row moves down one row per cycle
+  logic [NUM_VCS-1:0][CREDIT_WIDTH-1:0] count_next;
+  logic [NUM_VCS-1:0][ROWS-1:0]         owner_next;
+  logic [NUM_VCS-1:0]                   free_next;
+  logic [NUM_VCS-1:0]                   credit_left;
+  logic [NUM_VCS-1:0]                   last_credit;
+  logic [NUM_VCS-1:0]                   asked;
+
+  for (genvar d = 0; d < NUM_VCS; d++) begin : g_next
+    logic [ROWS-1:0] owner_source;
+    assign owner_source = take[d] ? va_grant : owner[d];
+    assign owner_next[d] = {owner_source[0], owner_source[ROWS-1:1]};
+    assign count_next[d] = used[d] ? count_hold[d] - 1'b1 : count_hold[d];
+    assign credit_left[d] = used[d] ? two_or_more[d] : one_or_more[d];
+    assign last_credit[d] = used[d] ? ~three_or_more[d] : ~two_or_more[d];
+    assign asked[d] = ~free[d] & (|(request_wave & owner[d]));
+    assign free_next[d] = take[d] ? 1'b0 : (free[d] | release_vc[d]);
+  end
+
+  always_comb begin
+    ready_next = '0;
+    conditional_next = '0;
+    for (int d = 0; d < NUM_VCS; d++) begin
+      ready_next |= {ROWS{~free_next[d] & credit_left[d]}} & owner_next[d];
+      conditional_next |= {ROWS{~free_next[d] & asked[d] & last_credit[d]}} & owner_next[d];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       free <= '1;
-      available <= '0;
     end else begin
-      for (int d = 0; d < NUM_VCS; d++) begin
-        count[d] <= used[d] ? count_down[d] : count_hold[d];
-        free[d] <= used[d] ? release_vc[d] : free[d];
-        available[d] <= available_next[d];
-      end
+      count <= count_next;
+      free <= free_next;
     end
+    owner <= owner_next;
   end
 
   // flags to the tiles and the configuration unit
@@ -170,14 +230,11 @@ module output_control
   // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
   for (genvar d = 0; d < NUM_VCS; d++) begin : g_check
     no_underflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !used[d] || one_or_more[d]);
-    take_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !take[d] || available[d]);
-    body_owned: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !body_vc[d] || !free[d]);
+    take_available: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !take[d] || available[d]);
   end
 
-  head_offered: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-    !(head_lowest && choice_lowest == '0) && !(head_class1 && choice_class1 == '0));
-
-  one_event: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-    (({head_lowest, head_class1, body_vc}) & ({head_lowest, head_class1, body_vc} - 1'b1)) == '0);
+  one_vc_used: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (used & (used - 1'b1)) == '0);
+  grant_owned: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(|grant) || (|used));
+  one_va_grant: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(|va_grant) || (|take));
 
 endmodule

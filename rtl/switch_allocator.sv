@@ -1,14 +1,14 @@
 // Switch allocator of the router. The tiles' requests are registered at the end
-// of cycle 2. In cycle 3 they enter per-VC records, and the rows make requests
-// for the wavefront from the records and the downstream VC state and register
-// them. Cycle 4 runs the 17 x 17 wavefront on the registered requests and
-// registers its grants. In cycle 5 the grants update the records and the
-// downstream VC state and load the grant and select registers, and the rows
-// make the next requests from the updated state. The loop thus spans two
-// cycles, and input_row marks the requests that a grant still in the
-// wavefront could make wrong. The inputs move down one row of the array every
-// cycle, so the fixed wavefront gives every input and output the first
-// diagonal once in 17 cycles.
+// of cycle 2 and enter the rows' per-VC records in cycle 3. A head's packet
+// takes a downstream VC in cycle 4 (VC allocation, by the output controls),
+// and the rows and output controls register the requests for the wavefront at
+// the end of that cycle. In cycle 5 the 17 x 17 wavefront grants the flits
+// whose packets own a VC with a credit, and registers its grants. In cycle 6
+// the records and output controls take the grants and the grant and select
+// registers load. The loop thus spans two cycles, and a request that the
+// grant still in the wavefront could make wrong is withdrawn if that grant
+// came. The inputs move down one row of the array every cycle, so the fixed
+// wavefront gives every input and output the first diagonal once in 17 cycles.
 module switch_allocator
   import altay_pkg::*;
 (
@@ -51,9 +51,7 @@ module switch_allocator
   localparam int ROWS = NUM_PORTS + 1;
   localparam int COLUMNS = NUM_PORTS + 1;
   localparam int REQUESTERS = NUM_VCS + 1;
-  localparam int SLOTS = VC_DEPTH - 1;
-  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
-  localparam int ROW_WIDTH = NUM_VCS * (VC_DEPTH + 13 + 7*SLOTS + 2*SLOT_BITS + NUM_VCS);
+  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 3 * REQUESTERS;
   localparam int PUSH_WIDTH = 10;
 
   // request register, end of cycle 2
@@ -153,9 +151,31 @@ module switch_allocator
   // configuration responses waiting for row 14
   logic [1:0] response_count;
   logic [1:0] response_port;
+  logic [1:0] response_count_next;
+  logic [1:0] response_port_next;
   logic       response_push_q;
   logic       response_port_q;
   logic       response_granted;
+
+  always_comb begin
+    response_count_next = response_count;
+    response_port_next = response_port;
+    if (response_granted) begin
+      response_count_next = response_push_q ? response_count : {1'b0, response_count[1]};
+      response_port_next[0] = response_count[1] ? response_port[1] : response_port_q;
+      if (response_push_q && response_count[1]) begin
+        response_port_next[1] = response_port_q;
+      end
+    end else begin
+      response_count_next = response_push_q ? {response_count[0], 1'b1} : response_count;
+      if (response_push_q && !response_count[0]) begin
+        response_port_next[0] = response_port_q;
+      end
+      if (response_push_q && response_count[0]) begin
+        response_port_next[1] = response_port_q;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,21 +186,8 @@ module switch_allocator
     end else begin
       response_push_q <= cfg_resp_push;
       response_port_q <= cfg_resp_port;
-      if (response_granted) begin
-        response_count <= response_push_q ? response_count : {1'b0, response_count[1]};
-        response_port[0] <= response_count[1] ? response_port[1] : response_port_q;
-        if (response_push_q && response_count[1]) begin
-          response_port[1] <= response_port_q;
-        end
-      end else begin
-        response_count <= response_push_q ? {response_count[0], 1'b1} : response_count;
-        if (response_push_q && !response_count[0]) begin
-          response_port[0] <= response_port_q;
-        end
-        if (response_push_q && response_count[0]) begin
-          response_port[1] <= response_port_q;
-        end
-      end
+      response_count <= response_count_next;
+      response_port <= response_port_next;
     end
   end
 
@@ -208,38 +215,27 @@ module switch_allocator
     end
   end
 
-  // output state offered to the rows
-  logic [COLUMNS-1:0]              ready_class0;
-  logic [COLUMNS-1:0]              ready_class1;
-  logic [COLUMNS-1:0]              ready2_class0;
-  logic [COLUMNS-1:0]              ready2_class1;
-  logic [COLUMNS-1:0]              ready2_any;
-  logic [NUM_PORTS*NUM_VCS-1:0]    credit_nonzero;
-  logic [NUM_PORTS*NUM_VCS-1:0]    credit_two;
-  logic [COLUMNS-1:0]              successor_lowest;
-  logic [COLUMNS-1:0]              successor_class1;
-  logic [COLUMNS*NUM_VCS-1:0]      choice_lowest;
-  logic [COLUMNS*NUM_VCS-1:0]      choice_class1;
-
-  // rows and wavefront
+  // rows
   logic [ROWS-1:0][ROW_WIDTH-1:0]  row_state;
-  logic [ROWS-1:0][REQUESTERS-1:0] row_asked;
-  logic [ROWS-1:0][REQUESTERS-1:0] row_conditional;
-  logic [ROWS-1:0][REQUESTERS-1:0] row_picked;
-  logic [ROWS*COLUMNS-1:0]         request;
-  logic [ROWS*COLUMNS-1:0]         request_head;
-  logic [COLUMNS-1:0]              head_pending;
-  logic [ROWS*COLUMNS-1:0]         grant;
-  logic [ROWS*COLUMNS-1:0]         wave_grant;
-  logic [ROWS*COLUMNS-1:0]         update_grant;
-  logic [ROWS-1:0][NUM_PORTS-1:0]          cell_lowest;
-  logic [ROWS-1:0][NUM_PORTS-1:0]          cell_class1;
-  logic [ROWS-1:0][NUM_PORTS-1:0]          cell_tail;
-  logic [ROWS-1:0][NUM_PORTS*NUM_VCS-1:0]  cell_body_vc;
+  logic [ROWS-1:0][COLUMNS-1:0]    row_request_next;
+  logic [ROWS-1:0][COLUMNS-1:0]    row_conditional_next;
+  logic [ROWS-1:0]                 row_tail;
+  logic [ROWS-1:0]                 row_va_valid;
+  logic [ROWS-1:0][3:0]            row_va_low;
+  logic [ROWS-1:0][3:0]            row_va_high;
+  logic [ROWS-1:0]                 row_va_class0;
+  logic [ROWS-1:0]                 row_va_class1;
+  logic [ROWS-1:0]                 row_va_grant;
+  logic [ROWS-1:0][COLUMNS-1:0]    row_grant;
   logic [ROWS-1:0]                 row_granted;
   logic [ROWS-1:0][1:0]            row_granted_vc;
   logic [ROWS-1:0]                 row_response;
   logic [ROWS-1:0]                 row_empty;
+
+  // wavefront registers, in the rows of the cycle that uses them
+  logic [ROWS-1:0][COLUMNS-1:0]    request_q;
+  logic [ROWS-1:0][COLUMNS-1:0]    conditional_q;
+  logic [ROWS-1:0][COLUMNS-1:0]    grant_q;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     localparam int ROW_OF_14 = (NUM_PORTS - 2 - r + ROWS) % ROWS;
@@ -248,62 +244,58 @@ module switch_allocator
 
     assign push = push_by_row[r*PUSH_WIDTH +: PUSH_WIDTH];
 
+    // the grant of the last wavefront belongs to the input that was one row up
+    assign row_grant[r] = grant_q[ROW_ABOVE];
+
     input_row u_row (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .test_mode        (test_mode),
-      .state_in         (row_state[ROW_ABOVE]),
-      .state_out        (row_state[r]),
-      .asked_in         (row_asked[ROW_ABOVE]),
-      .conditional_in   (row_conditional[ROW_ABOVE]),
-      .picked_in        (row_picked[ROW_ABOVE]),
-      .asked_out        (row_asked[r]),
-      .conditional_out  (row_conditional[r]),
-      .picked_out       (row_picked[r]),
-      .push_valid       (push[9]),
-      .push_vc          (push[8:7]),
-      .push_code        (push[6:0]),
-      .ready_class0     (ready_class0),
-      .ready_class1     (ready_class1),
-      .credit_nonzero   (credit_nonzero),
-      .credit_two       (credit_two),
-      .successor_lowest (successor_lowest),
-      .successor_class1 (successor_class1),
-      .ready2_class0    (ready2_class0),
-      .ready2_class1    (ready2_class1),
-      .ready2_any       (ready2_any),
-      .head_pending     (head_pending),
-      .choice_lowest    (choice_lowest),
-      .choice_class1    (choice_class1),
-      .priority_order   (priority_order),
-      .response_valid   (rotation_onehot[ROW_OF_14] & response_count[0]),
-      .response_port    (response_port[0]),
-      .request          (request[r*COLUMNS +: COLUMNS]),
-      .request_head     (request_head[r*COLUMNS +: COLUMNS]),
-      .grant            (update_grant[r*COLUMNS +: COLUMNS]),
-      .column_lowest    (cell_lowest[r]),
-      .column_class1    (cell_class1[r]),
-      .column_tail      (cell_tail[r]),
-      .column_body_vc   (cell_body_vc[r]),
-      .granted          (row_granted[r]),
-      .granted_vc       (row_granted_vc[r]),
-      .granted_response (row_response[r]),
-      .empty            (row_empty[r])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .state_in           (row_state[ROW_ABOVE]),
+      .state_out          (row_state[r]),
+      .push_valid         (push[9]),
+      .push_vc            (push[8:7]),
+      .push_code          (push[6:0]),
+      .priority_order     (priority_order),
+      .response_here      (rotation_onehot[ROW_OF_14]),
+      .response_valid     (response_count[0]),
+      .response_port      (response_port[0]),
+      .grant              (row_grant[r]),
+      .request_next       (row_request_next[r]),
+      .conditional_next   (row_conditional_next[r]),
+      .va_valid           (row_va_valid[r]),
+      .va_low             (row_va_low[r]),
+      .va_high            (row_va_high[r]),
+      .va_class0          (row_va_class0[r]),
+      .va_class1          (row_va_class1[r]),
+      .va_grant           (row_va_grant[r]),
+      .granted            (row_granted[r]),
+      .granted_vc         (row_granted_vc[r]),
+      .granted_response   (row_response[r]),
+      .granted_tail       (row_tail[r]),
+      .empty              (row_empty[r])
     );
   end
 
-  // The grants are registered and reach the row below, where their input sits
-  // in the next cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wave_grant <= '0;
-    end else begin
-      wave_grant <= grant;
-    end
-  end
+  // Wavefront. A conditional request is withdrawn when the last wavefront
+  // granted its row in that column, since that grant took the flit or the
+  // credit that the request counted on. The configuration unit's slots are
+  // shared by all rows, so there a grant to any row withdraws it.
+  logic [ROWS*COLUMNS-1:0] request;
+  logic [ROWS*COLUMNS-1:0] grant;
+  logic                    sink_granted_q;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_update_grant
-    assign update_grant[r*COLUMNS +: COLUMNS] = wave_grant[((r + 1) % ROWS)*COLUMNS +: COLUMNS];
+  always_comb begin
+    sink_granted_q = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      sink_granted_q |= grant_q[r][CONFIG_ROUTE];
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        request[r*COLUMNS + c] = request_q[r][c] & ~(conditional_q[r][c] & grant_q[(r + 1) % ROWS][c]);
+      end
+      request[r*COLUMNS + CONFIG_ROUTE] = request_q[r][CONFIG_ROUTE] & ~(conditional_q[r][CONFIG_ROUTE] & sink_granted_q);
+    end
   end
 
   wavefront_array #(
@@ -313,43 +305,49 @@ module switch_allocator
     .grant  (grant)
   );
 
-  // outputs that a head may take in this cycle's wavefront
-  always_comb begin
-    head_pending = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      head_pending |= request_head[r*COLUMNS +: COLUMNS];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        grant_q[r] <= grant[r*COLUMNS +: COLUMNS];
+      end
     end
   end
 
   assign response_granted = |row_response;
 
-  // grant events by column
+  // columns: the last wavefront's grants in the rows of this cycle, the tails
+  // among them, this wavefront's requests and the VC allocation requests
   logic [COLUMNS-1:0]              column_granted;
   logic [COLUMNS-1:0][4:0]         column_row;
-  logic [NUM_PORTS-1:0]            column_lowest;
-  logic [NUM_PORTS-1:0]            column_class1;
-  logic [NUM_PORTS-1:0]            column_tail;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0] column_body_vc;
+  logic [COLUMNS-1:0][ROWS-1:0]    column_grant;
+  logic [COLUMNS-1:0][ROWS-1:0]    column_request;
+  logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_request;
+  logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_grant;
+  logic [COLUMNS-1:0][ROWS-1:0]    column_ready_next;
+  logic [COLUMNS-1:0][ROWS-1:0]    column_conditional_next;
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       column_granted[c] = 1'b0;
       column_row[c] = '0;
       for (int r = 0; r < ROWS; r++) begin
-        column_granted[c] |= update_grant[r*COLUMNS + c];
-        column_row[c] |= {5{update_grant[r*COLUMNS + c]}} & 5'(r);
+        column_grant[c][r] = row_grant[r][c];
+        column_request[c][r] = request[r*COLUMNS + c];
+        column_granted[c] |= row_grant[r][c];
+        column_row[c] |= {5{row_grant[r][c]}} & 5'(r);
       end
     end
     for (int c = 0; c < NUM_PORTS; c++) begin
-      column_lowest[c] = 1'b0;
-      column_class1[c] = 1'b0;
-      column_tail[c] = 1'b0;
-      column_body_vc[c] = '0;
       for (int r = 0; r < ROWS; r++) begin
-        column_lowest[c] |= update_grant[r*COLUMNS + c] & cell_lowest[r][c];
-        column_class1[c] |= update_grant[r*COLUMNS + c] & cell_class1[r][c];
-        column_tail[c] |= update_grant[r*COLUMNS + c] & cell_tail[r][c];
-        column_body_vc[c] |= {NUM_VCS{update_grant[r*COLUMNS + c]}} & cell_body_vc[r][c*NUM_VCS +: NUM_VCS];
+        column_va_request[c][r] = row_va_valid[r] & row_va_low[r][c % 4] & row_va_high[r][c / 4];
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      row_va_grant[r] = 1'b0;
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        row_va_grant[r] |= column_va_grant[c][r];
       end
     end
   end
@@ -361,62 +359,69 @@ module switch_allocator
     output_control #(
       .ANY_CLASS(o >= NUM_PORTS - 2)
     ) u_output_control (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .test_mode    (test_mode),
-      .credit       (credit_in[o*NUM_VCS +: NUM_VCS]),
-      .credit_max   (credit_max[o*CREDIT_WIDTH +: CREDIT_WIDTH]),
-      .enable       (port_enable[o]),
-      .adaptive     (adaptive),
-      .threshold    (threshold),
-      .head_lowest  (column_lowest[o]),
-      .head_class1  (column_class1[o]),
-      .tail         (column_tail[o]),
-      .body_vc      (column_body_vc[o]),
-      .ready_class0 (ready_class0[o]),
-      .ready_class1 (ready_class1[o]),
-      .ready2_class0(ready2_class0[o]),
-      .ready2_class1(ready2_class1[o]),
-      .ready2_any   (ready2_any[o]),
-      .nonzero      (credit_nonzero[o*NUM_VCS +: NUM_VCS]),
-      .two_or_more_next(credit_two[o*NUM_VCS +: NUM_VCS]),
-      .successor_lowest(successor_lowest[o]),
-      .successor_class1(successor_class1[o]),
-      .choice_lowest(choice_lowest[o*NUM_VCS +: NUM_VCS]),
-      .choice_class1(choice_class1[o*NUM_VCS +: NUM_VCS]),
-      .used         (used_vc[o]),
-      .congested    (congested[o]),
-      .credit_error (credit_error[o]),
-      .quiet        (output_quiet[o])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_mode       (test_mode),
+      .credit          (credit_in[o*NUM_VCS +: NUM_VCS]),
+      .credit_max      (credit_max[o*CREDIT_WIDTH +: CREDIT_WIDTH]),
+      .enable          (port_enable[o]),
+      .adaptive        (adaptive),
+      .threshold       (threshold),
+      .va_request      (column_va_request[o]),
+      .va_class0       (row_va_class0),
+      .va_class1       (row_va_class1),
+      .va_grant        (column_va_grant[o]),
+      .grant           (column_grant[o]),
+      .grant_tail      (row_tail),
+      .request_wave    (column_request[o]),
+      .ready_next      (column_ready_next[o]),
+      .conditional_next(column_conditional_next[o]),
+      .used            (used_vc[o]),
+      .congested       (congested[o]),
+      .credit_error    (credit_error[o]),
+      .quiet           (output_quiet[o])
     );
   end
 
-  // configuration column
-  assign ready_class0[CONFIG_ROUTE] = sink_credit_next[0];
-  assign ready_class1[CONFIG_ROUTE] = sink_credit_next[0];
-  assign ready2_class0[CONFIG_ROUTE] = sink_credit_next[1];
-  assign ready2_class1[CONFIG_ROUTE] = sink_credit_next[1];
-  assign ready2_any[CONFIG_ROUTE] = sink_credit_next[1];
-  assign successor_lowest[CONFIG_ROUTE] = 1'b1;
-  assign successor_class1[CONFIG_ROUTE] = 1'b1;
-  assign choice_lowest[CONFIG_ROUTE*NUM_VCS +: NUM_VCS] = '0;
-  assign choice_class1[CONFIG_ROUTE*NUM_VCS +: NUM_VCS] = '0;
+  // configuration column, the same for every row: a slot left after the last
+  // grant, and the last slot conditional while a request for it is in the
+  // wavefront
+  logic sink_asked;
+
   assign sink_used = column_granted[CONFIG_ROUTE];
+  assign sink_asked = |column_request[CONFIG_ROUTE];
+  assign column_ready_next[CONFIG_ROUTE] = {ROWS{sink_credit_next[0]}};
+  assign column_conditional_next[CONFIG_ROUTE] = {ROWS{sink_asked & ~sink_credit_next[1]}};
+
+  // requests for the next wavefront, each in the row where its input will be
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      conditional_q <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          request_q[r][c] <= row_request_next[(r + 1) % ROWS][c] & column_ready_next[c][r];
+          conditional_q[r][c] <= row_conditional_next[(r + 1) % ROWS][c] | column_conditional_next[c][r];
+        end
+      end
+    end
+  end
 
   // back to port order
-  logic [ROWS*3-1:0] row_grant;
+  logic [ROWS*3-1:0] row_grant_code;
   logic [ROWS*3-1:0] grant_by_input;
   logic [ROWS-1:0]   empty_by_input;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row_grant
-    assign row_grant[r*3 +: 3] = {row_granted[r], row_granted_vc[r]};
+    assign row_grant_code[r*3 +: 3] = {row_granted[r], row_granted_vc[r]};
   end
 
   row_rotator #(
     .WIDTH(3),
     .ROWS (ROWS)
   ) u_grant_rotator (
-    .data_in (row_grant),
+    .data_in (row_grant_code),
     .amount  (unrotation),
     .data_out(grant_by_input)
   );
@@ -440,7 +445,7 @@ module switch_allocator
     end
   end
 
-  // grant and select registers, end of cycle 5
+  // grant and select registers, end of cycle 6
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= '0;
@@ -483,6 +488,7 @@ module switch_allocator
   end
 
   grant_requested: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (grant & ~request) == '0);
+  sink_not_over: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !sink_used || sink_credit[0]);
 
   response_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(response_push_q && response_count[1]) || response_granted);

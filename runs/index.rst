@@ -262,3 +262,43 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - -
      - top_clock_root_enables.rst
+   * - top-12
+     - top
+     - placement, allocator with VC allocation and a single-cycle switch loop (scratch copy, tile abstract of route-5)
+     - -1,796.2
+     - -4,949,110
+     - not checked
+     - not run
+     - not run
+     - 73,836 cells
+     - top_allocator_va.rst
+   * - top-13
+     - top
+     - placement, the same allocator with a two-cycle switch loop
+     - -317.2
+     - -268,158
+     - not checked
+     - not run
+     - not run
+     - 75,588 cells
+     - top_allocator_va.rst
+   * - top-14
+     - top
+     - placement and global route, two-cycle loop, VC allocation pick without the same cycle's grant
+     - -227.7
+     - -141,793
+     - not checked
+     - 138,200
+     - not run
+     - 78,670 cells
+     - top_allocator_va.rst
+   * - top-15
+     - top
+     - placement and global route as top-14 with the allocator region at a density of 0.35 (171 x 94 um)
+     - -389.8
+     - -340,909
+     - not checked
+     - 159,448
+     - not run
+     - 81,196 cells
+     - top_allocator_va.rst

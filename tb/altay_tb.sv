@@ -12,10 +12,23 @@ package altay_bench_pkg;
   localparam int V = NUM_VCS;
   localparam int W = FLIT_WIDTH;
   localparam int NEVER = 1 << 30;
-  localparam int ZERO_LOAD_LATENCY = 9;
-  localparam int ZERO_LOAD_CREDIT = 7;
+
+  // pipeline without contention, in cycles after the flit is on rx
+  localparam int ZERO_LOAD_LATENCY = 10;
+  localparam int ZERO_LOAD_CREDIT = 8;
+  localparam int ALLOCATION_CYCLE = 4;
+  localparam int WAVEFRONT_CYCLE = 5;
+  localparam int WAVEFRONT_TO_TX = ZERO_LOAD_LATENCY - WAVEFRONT_CYCLE;
+
+  // A tail granted in the wavefront of cycle t frees its output VC in t + 1, and the next
+  // packet of its input VC, or of its input to that output, meets the wavefront in t + 3
+  // at the earliest. A head on the freed VC takes its VC allocation in t + 2 at the
+  // earliest. Either way the next head is on tx TAIL_GAP cycles after the tail or later.
+  localparam int TAIL_GAP = 3;
+
+  // upper bound on the cycles from tx_credit to the router's credit count
   localparam int CREDIT_LAG = 8;
-  localparam int HISTORY = 64;
+  localparam int HISTORY = 256;
   localparam int ERROR_LIMIT = 20;
   localparam int MARK_LSB = CONFIG_BIT + 1;
 
@@ -25,6 +38,7 @@ package altay_bench_pkg;
     bit must_detour = 1'b0;
     bit to_config = 1'b0;
     bit alternating = 1'b0;
+    int tag = -1;
   endclass
 
   typedef struct {
@@ -46,6 +60,7 @@ package altay_bench_pkg;
     logic [31:0] value;
     logic [31:0] other;
     bit either;
+    int request_tick;
   } expected_response_t;
 
   class router_bench;
@@ -110,6 +125,9 @@ package altay_bench_pkg;
     sent_flit_t inflight[P][V][$];
     int head_serial[P];
     int bound_source[P][V];
+    int last_tail_tick[P][V];
+    int vc_tail_tick[P][V];
+    int pair_tail_tick[P][P];
     int detour_log[P][$];
     int departed_tick[P];
     int last_tx_vc[P];
@@ -119,9 +137,11 @@ package altay_bench_pkg;
     bit lowest_vc_exact = 1'b0;
     bit vc_choice_check = 1'b1;
     int latency_max = 0;
+    int head_gap_max = 0;
     int hop_vc_count[4][V];
     int interleave_events = 0;
     int tx_count[P];
+    int tx_log[P][$];
     int sent_flits = 0;
     int window_start = NEVER;
     int window_end = NEVER;
@@ -246,6 +266,8 @@ package altay_bench_pkg;
           inflight[port][vc].delete();
           credit_expect[port][vc].delete();
           bound_source[port][vc] = -1;
+          last_tail_tick[port][vc] = -NEVER;
+          vc_tail_tick[port][vc] = -NEVER;
           down_held[port][vc] = 0;
           down_pending[port][vc] = VC_DEPTH;
           down_pending_next[port][vc] = 0;
@@ -256,6 +278,8 @@ package altay_bench_pkg;
           for (int slot = 0; slot < HISTORY; slot++)
             returned_history[port][vc][slot] = 0;
         end
+        for (int output_port = 0; output_port < P; output_port++)
+          pair_tail_tick[port][output_port] = -NEVER;
         detour_log[port].delete();
         head_serial[port] = 0;
         departed_tick[port] = -1;
@@ -450,6 +474,8 @@ package altay_bench_pkg;
       expected.value = register_model[address];
       expected.other = register_model[address];
       expected.either = 1'b0;
+      expected.request_tick = NEVER;
+      item.tag = expected.tag;
       item.flits.push_back(config_request(1'b0, address, random32(), expected.tag,
                                           random_flit()));
       for (int index = 1; index < length; index++)
@@ -478,8 +504,12 @@ package altay_bench_pkg;
                               packet item, int tick);
       sent_flit_t record;
       if (item.to_config) begin
-        if (credit_timing_check)
-          credit_expect[input_port][vc].push_back(tick + ZERO_LOAD_CREDIT);
+        credit_expect[input_port][vc].push_back(tick + ZERO_LOAD_CREDIT);
+        if (head && item.tag >= 0)
+          foreach (response_expect[index])
+            if (response_expect[index].tag == item.tag &&
+                response_expect[index].port == input_port)
+              response_expect[index].request_tick = tick;
         return;
       end
       if (!port_enabled(input_port)) begin
@@ -499,8 +529,7 @@ package altay_bench_pkg;
       record.must_detour = item.must_detour;
       record.adaptive = adaptive_on();
       inflight[input_port][vc].push_back(record);
-      if (credit_timing_check)
-        credit_expect[input_port][vc].push_back(tick + ZERO_LOAD_CREDIT);
+      credit_expect[input_port][vc].push_back(tick + ZERO_LOAD_CREDIT);
     endfunction
 
     // whether a waiting head may leave on this output with this data; index -1 is minimal
@@ -525,21 +554,121 @@ package altay_bench_pkg;
       return data == detoured_head(record.data, node_x_position, node_y_position);
     endfunction
 
-    // Credits that the router must hold for an output VC when it granted a head that is
-    // transmitted now. The grant lies five cycles back, and a returned credit may take
-    // CREDIT_LAG cycles to reach the counter.
-    function int certain_credits(int output_port, int vc, int tick);
-      int then;
-      then = tick - 5 - CREDIT_LAG;
-      if (then < 0)
-        return 0;
-      return returned_history[output_port][vc][then % HISTORY] - received_total[output_port][vc];
+    // credits returned on an output VC up to a tick, or -1 when the history no longer holds it
+    function int returned_by(int output_port, int vc, int tick, int now);
+      if (tick < 0 || now - tick >= HISTORY)
+        return -1;
+      return returned_history[output_port][vc][tick % HISTORY];
     endfunction
 
-    // the VC must be one that the hop allows, and the lowest of them that was free with a
-    // credit
-    function void check_vc_choice(int output_port, int vc, hop_t hop, int tick);
+    // whether a waiting head can leave on this output and take this VC there
+    function bit head_may_take(sent_flit_t record, int output_port, int vc);
+      int minimal;
       logic [V-1:0] allowed;
+      if (!record.head)
+        return 1'b0;
+      if (record.exact_port >= 0 && output_port != record.exact_port)
+        return 1'b0;
+      minimal = minimal_port(record.data, node_x_position, node_y_position);
+      if (output_port == minimal && record.must_detour)
+        return 1'b0;
+      if (output_port != minimal) begin
+        if (!(record.adaptive || record.exact_port >= 0 || record.must_detour))
+          return 1'b0;
+        if (!detour_possible(record.data, node_x_position, node_y_position))
+          return 1'b0;
+        if (candidate_index(record.data, node_x_position, node_y_position, output_port) < 0)
+          return 1'b0;
+      end
+      allowed = hop_vcs(hop_kind(output_port, record.data, node_x_position, node_y_position));
+      return allowed[vc];
+    endfunction
+
+    function bit packet_open_from(int input_port, int output_port);
+      for (int vc = 0; vc < V; vc++)
+        if (bound_source[output_port][vc] >= 0 && bound_source[output_port][vc] / V == input_port)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // VC allocation that follows a tail on tx in cycle tail_tick, or -NEVER
+    function int after_tail(int tail_tick);
+      if (tail_tick < 0)
+        return -NEVER;
+      return tail_tick - WAVEFRONT_TO_TX + TAIL_GAP - 1;
+    endfunction
+
+    // First cycle in which a packet can have been given its output VC. It needs its head in
+    // the allocator, the packet ahead on its input VC switch-granted up to its tail, and,
+    // by the pair rule, the last packet of its input to the same output as well.
+    function int earliest_allocation(int input_port, int vc, int rx_tick, int output_port);
+      int earliest;
+      earliest = rx_tick + ALLOCATION_CYCLE;
+      if (after_tail(vc_tail_tick[input_port][vc]) > earliest)
+        earliest = after_tail(vc_tail_tick[input_port][vc]);
+      if (after_tail(pair_tail_tick[input_port][output_port]) > earliest)
+        earliest = after_tail(pair_tail_tick[input_port][output_port]);
+      return earliest;
+    endfunction
+
+    // A response can have its VC once the grant of its request has been taken in, and, as a
+    // packet of input 14 under the pair rule, after the last packet of that input to the
+    // same output.
+    function int response_allocation(int request_tick, int output_port);
+      int earliest;
+      earliest = request_tick + WAVEFRONT_CYCLE + 1;
+      if (after_tail(pair_tail_tick[EJECT_PORT][output_port]) > earliest)
+        earliest = after_tail(pair_tail_tick[EJECT_PORT][output_port]);
+      return earliest;
+    endfunction
+
+    // Whether a packet can have owned an output VC at some cycle from first to last. A packet
+    // owns its VC from its VC allocation until the output takes the switch grant of its
+    // tail, one cycle after the wavefront. A waiting head can own the VC before we see it,
+    // from its earliest allocation on, and so can a pending configuration response.
+    function bit possibly_owned(int output_port, int vc, int first, int last);
+      sent_flit_t record;
+      if (bound_source[output_port][vc] >= 0)
+        return 1'b1;
+      if (last_tail_tick[output_port][vc] - WAVEFRONT_TO_TX + 1 >= first)
+        return 1'b1;
+      for (int port = 0; port < P; port++)
+        for (int channel = 0; channel < V; channel++) begin
+          if (inflight[port][channel].size() == 0)
+            continue;
+          record = inflight[port][channel][0];
+          if (!head_may_take(record, output_port, vc) || packet_open_from(port, output_port))
+            continue;
+          if (earliest_allocation(port, channel, record.rx_tick, output_port) <= last)
+            return 1'b1;
+        end
+      if (packet_open_from(EJECT_PORT, output_port))
+        return 1'b0;
+      foreach (response_expect[index])
+        if (response_expect[index].port == output_port &&
+            response_expect[index].request_tick != NEVER &&
+            response_allocation(response_expect[index].request_tick, output_port) <= last)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Whether an output VC surely had a credit in every cycle from first on. A returned
+    // credit may take CREDIT_LAG cycles to reach the router, and every flit seen on tx so
+    // far may already have been granted.
+    function bit surely_credited(int output_port, int vc, int first, int tick);
+      return returned_by(output_port, vc, first - CREDIT_LAG, tick) -
+             received_total[output_port][vc] >= 1;
+    endfunction
+
+    // The VC must be one that the hop allows, and the lowest of them that was available at
+    // the head's VC allocation. That lies between cycle first and the cycle before the head's
+    // wavefront. At zero load (lowest_vc_exact) the two are the same cycle and credits are
+    // all home, so every unowned lower VC is an error. Under load a lower VC is an error only
+    // when it was surely free and had a credit over the whole interval, since the allocation
+    // may have been at any cycle in it.
+    function void check_vc_choice(int output_port, int vc, hop_t hop, int tick, int first);
+      logic [V-1:0] allowed;
+      int last;
       allowed = hop_vcs(hop);
       hop_vc_count[hop][vc]++;
       if (!allowed[vc]) begin
@@ -547,13 +676,49 @@ package altay_bench_pkg;
                        allowed));
         return;
       end
+      last = tick - WAVEFRONT_TO_TX - 1;
+      if (first > last)
+        first = last;
       for (int lower = 0; lower < vc; lower++) begin
-        if (!allowed[lower] || bound_source[output_port][lower] >= 0)
+        if (!allowed[lower] || possibly_owned(output_port, lower, first, last))
           continue;
-        if (lowest_vc_exact || (vc_choice_check && certain_credits(output_port, lower, tick) > 0))
-          fail($sformatf("output %0d: %s took VC %0d while VC %0d was free with credits",
-                         output_port, hop_name(hop), vc, lower));
+        if (!lowest_vc_exact &&
+            !(vc_choice_check && surely_credited(output_port, lower, first, tick)))
+          continue;
+        fail($sformatf("output %0d: %s took VC %0d while VC %0d was free with credits (VC allocation in cycles %0d to %0d)",
+                       output_port, hop_name(hop), vc, lower, first, last));
       end
+    endfunction
+
+    // Pair rule: one packet at a time from an input to an output, with the head at least
+    // TAIL_GAP cycles after the tail of the one before. Responses count as packets of input
+    // 14.
+    function void check_pair(int output_port, int vc, int input_port, int tick);
+      for (int other = 0; other < V; other++)
+        if (other != vc && bound_source[output_port][other] >= 0 &&
+            bound_source[output_port][other] / V == input_port)
+          fail($sformatf("output %0d: input %0d has packets in progress on VCs %0d and %0d",
+                         output_port, input_port, other, vc));
+      if (tick - pair_tail_tick[input_port][output_port] < TAIL_GAP)
+        fail($sformatf("output %0d: head of input %0d on VC %0d %0d cycles after the tail of its previous packet",
+                       output_port, input_port, vc,
+                       tick - pair_tail_tick[input_port][output_port]));
+    endfunction
+
+    // the next packet of an input VC follows its tail by TAIL_GAP cycles at least
+    function void check_vc_gap(int output_port, int input_port, int input_vc, int tick);
+      if (tick - vc_tail_tick[input_port][input_vc] < TAIL_GAP)
+        fail($sformatf("output %0d: head of input %0d VC %0d %0d cycles after the tail of the VC's previous packet",
+                       output_port, input_port, input_vc,
+                       tick - vc_tail_tick[input_port][input_vc]));
+    endfunction
+
+    // a packet's tail is on tx; input VC -1 for a configuration response
+    function void note_tail(int output_port, int vc, int input_port, int input_vc, int tick);
+      last_tail_tick[output_port][vc] = tick;
+      pair_tail_tick[input_port][output_port] = tick;
+      if (input_vc >= 0)
+        vc_tail_tick[input_port][input_vc] = tick;
     endfunction
 
     function void report_hops();
@@ -563,9 +728,11 @@ package altay_bench_pkg;
                  hop_vc_count[hop][3]);
     endfunction
 
-    function bit match_response(int output_port, flit_t data, bit head, bit tail);
+    function bit match_response(int output_port, flit_t data, bit head, bit tail,
+                                output int request_tick);
       flit_t expected;
       logic [31:0] value;
+      request_tick = NEVER;
       for (int index = 0; index < response_expect.size(); index++) begin
         if (response_expect[index].port != output_port)
           continue;
@@ -586,6 +753,7 @@ package altay_bench_pkg;
         if (!(head && tail))
           fail($sformatf("output %0d: configuration response is not a one-flit packet",
                          output_port));
+        request_tick = response_expect[index].request_tick;
         response_expect.delete(index);
         responses_seen++;
         return 1'b1;
@@ -605,6 +773,12 @@ package altay_bench_pkg;
             sent = inflight[port][vc][index].data;
             sent[DETOUR_X_BIT] = 1'b0;
             sent[DETOUR_Y_BIT] = 1'b0;
+            if (sent == plain && index == 0 && inflight[port][vc][0].must_detour &&
+                output_port == minimal_port(sent, node_x_position, node_y_position)) begin
+              fail($sformatf("output %0d: head of input %0d VC %0d left on its minimal port, but must take a detour",
+                             output_port, port, vc));
+              return;
+            end
             if (sent == plain) begin
               fail($sformatf("output %0d: flit of input %0d VC %0d left out of order or on the wrong port (minimal port %0d, %0d older flits waiting, sent %h, seen %h)",
                              output_port, port, vc,
@@ -617,22 +791,42 @@ package altay_bench_pkg;
       fail($sformatf("output %0d: unexpected head %h", output_port, data));
     endfunction
 
-    function void note_departure(int input_port, sent_flit_t record, int output_port, int tick);
+    function void note_departure(int input_port, sent_flit_t record, int output_port, int vc,
+                                 int tick);
       int latency;
+      int start;
       if (departed_tick[input_port] == tick)
         fail($sformatf("input %0d: two flits granted in one cycle", input_port));
       departed_tick[input_port] = tick;
       latency = tick - record.rx_tick;
       if (latency > latency_max)
         latency_max = latency;
-      if (latency_exact_check && latency != ZERO_LOAD_LATENCY)
-        fail($sformatf("input %0d to output %0d: zero-load latency %0d cycles", input_port,
-                       output_port, latency));
-      if (output_port == gap_output && tick >= gap_from) begin
-        if (gap_last[input_port] != NEVER && tick - gap_last[input_port] > gap_max)
-          gap_max = tick - gap_last[input_port];
-        gap_last[input_port] = tick;
+      if (latency < ZERO_LOAD_LATENCY ||
+          (latency_exact_check && latency != ZERO_LOAD_LATENCY))
+        fail($sformatf("input %0d to output %0d: latency %0d cycles, expected %0d%s",
+                       input_port, output_port, latency, ZERO_LOAD_LATENCY,
+                       latency_exact_check ? "" : " or more"));
+
+      // Wait of a flit for the allocator, in cycles on tx. A body or tail flit can first ask
+      // in the wavefront after the one that granted the flit ahead, or in its own
+      // WAVEFRONT_CYCLE. Here start is the tx cycle of the wavefront before that, and the
+      // request is made at its end, so the VC's credit must be in the count by then. The
+      // flit is held to the bound only while its output VC surely has a credit. A head first
+      // waits for its VC allocation, which has no bound, so its wait is only reported.
+      if (output_port != gap_output || tick < gap_from)
+        return;
+      if (gap_last[input_port] != NEVER) begin
+        start = record.rx_tick + ZERO_LOAD_LATENCY - 1;
+        if (gap_last[input_port] > start)
+          start = gap_last[input_port];
+        if (record.head && tick - gap_last[input_port] > head_gap_max)
+          head_gap_max = tick - gap_last[input_port];
+        if (!record.head && tick - start > gap_max &&
+            returned_by(output_port, vc, start - WAVEFRONT_TO_TX - CREDIT_LAG, tick) -
+            received_total[output_port][vc] + 1 >= 1)
+          gap_max = tick - start;
       end
+      gap_last[input_port] = tick;
     endfunction
 
     function void observe_head(int output_port, int vc, flit_t data, bit tail, int tick);
@@ -640,6 +834,8 @@ package altay_bench_pkg;
       int source_vc;
       int index;
       int found_index;
+      int request_tick;
+      int first;
       sent_flit_t record;
       source_port = -1;
       source_vc = -1;
@@ -655,8 +851,13 @@ package altay_bench_pkg;
 
       if (source_port < 0) begin
         if (output_port >= EJECT_PORT && data[CONFIG_BIT] &&
-            match_response(output_port, data, 1'b1, tail)) begin
-          check_vc_choice(output_port, vc, HOP_EJECTION, tick);
+            match_response(output_port, data, 1'b1, tail, request_tick)) begin
+          check_pair(output_port, vc, EJECT_PORT, tick);
+          first = request_tick == NEVER ? tick - WAVEFRONT_TO_TX - 1
+                                        : response_allocation(request_tick, output_port);
+          check_vc_choice(output_port, vc, HOP_EJECTION, tick, first);
+          if (tail)
+            note_tail(output_port, vc, EJECT_PORT, -1, tick);
           return;
         end
         explain_unmatched(output_port, data);
@@ -664,15 +865,21 @@ package altay_bench_pkg;
       end
 
       record = inflight[source_port][source_vc].pop_front();
+      check_pair(output_port, vc, source_port, tick);
+      check_vc_gap(output_port, source_port, source_vc, tick);
+      first = earliest_allocation(source_port, source_vc, record.rx_tick, output_port);
       check_vc_choice(output_port, vc,
-                      hop_kind(output_port, record.data, node_x_position, node_y_position), tick);
+                      hop_kind(output_port, record.data, node_x_position, node_y_position), tick,
+                      first);
       if (record.tail != tail)
         fail($sformatf("output %0d: tail flag %0d, sent as %0d", output_port, tail,
                        record.tail));
       if (found_index >= 0)
         detour_log[source_port].push_back(record.serial * 8 + found_index);
-      note_departure(source_port, record, output_port, tick);
-      if (!tail)
+      note_departure(source_port, record, output_port, vc, tick);
+      if (tail)
+        note_tail(output_port, vc, source_port, source_vc, tick);
+      else
         bound_source[output_port][vc] = source_port * V + source_vc;
     endfunction
 
@@ -707,9 +914,11 @@ package altay_bench_pkg;
       if (record.tail != tail)
         fail($sformatf("output %0d: tail flag %0d, sent as %0d", output_port, tail,
                        record.tail));
-      note_departure(source_port, record, output_port, tick);
-      if (record.tail)
+      note_departure(source_port, record, output_port, vc, tick);
+      if (record.tail) begin
         bound_source[output_port][vc] = -1;
+        note_tail(output_port, vc, source_port, source_vc, tick);
+      end
     endfunction
 
     function void observe_transmit(int tick);
@@ -721,6 +930,9 @@ package altay_bench_pkg;
         vc = int'(tx_vc[2*output_port +: 2]);
         data = tx_data[W*output_port +: W];
         tx_count[output_port]++;
+        tx_log[output_port].push_back(tick);
+        if (tx_log[output_port].size() > 8)
+          void'(tx_log[output_port].pop_front());
         if (down_held[output_port][vc] - int'(down_last_drive[output_port][vc]) < 1)
           fail($sformatf("output %0d: flit on VC %0d without a credit", output_port, vc));
         down_held[output_port][vc]--;
@@ -738,6 +950,9 @@ package altay_bench_pkg;
                            output_port, vc, bound_source[output_port][vc] / V));
             bound_source[output_port][vc] = -1;
           end
+          if (tick - last_tail_tick[output_port][vc] < TAIL_GAP)
+            fail($sformatf("output %0d VC %0d: head %0d cycles after the previous tail",
+                           output_port, vc, tick - last_tail_tick[output_port][vc]));
           observe_head(output_port, vc, data, tx_tail[output_port], tick);
         end else begin
           observe_body(output_port, vc, data, tx_tail[output_port], tick);
@@ -751,16 +966,22 @@ package altay_bench_pkg;
           if (!rx_credit[V*port + vc])
             continue;
           up_arriving[port][vc]++;
-          if (credit_timing_check && tick >= reset_high_edge + 5 + VC_DEPTH) begin
-            if (credit_expect[port][vc].size() == 0)
+          if (tick < reset_high_edge + 5 + VC_DEPTH)
+            continue;
+
+          // Credits come back in the order of the flits of their VC, so each one belongs to
+          // the oldest flit without a credit. It is never early, and at zero load it is exact.
+          if (credit_expect[port][vc].size() == 0) begin
+            if (credit_timing_check)
               fail($sformatf("input %0d VC %0d: credit with no flit to return", port, vc));
-            else if (credit_expect[port][vc][0] != tick)
-              fail($sformatf("input %0d VC %0d: credit %0d cycles after the flit, expected %0d",
-                             port, vc, tick - credit_expect[port][vc][0] + ZERO_LOAD_CREDIT,
-                             ZERO_LOAD_CREDIT));
-            if (credit_expect[port][vc].size() > 0)
-              void'(credit_expect[port][vc].pop_front());
+            continue;
           end
+          if (tick < credit_expect[port][vc][0] ||
+              (credit_timing_check && tick != credit_expect[port][vc][0]))
+            fail($sformatf("input %0d VC %0d: credit %0d cycles after the flit, expected %0d%s",
+                           port, vc, tick - credit_expect[port][vc][0] + ZERO_LOAD_CREDIT,
+                           ZERO_LOAD_CREDIT, credit_timing_check ? "" : " or more"));
+          void'(credit_expect[port][vc].pop_front());
         end
     endfunction
 
@@ -1128,7 +1349,7 @@ module altay_tb;
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam int ALLOCATOR_BOUND = 18;
+  localparam int ALLOCATOR_BOUND = 17;
   localparam int WATCHDOG_CYCLES = 16000;
 
   // DUT ports
@@ -1496,6 +1717,7 @@ module altay_tb;
   task automatic run_latency();
     packet item;
     int longest_wait;
+    int longest_head_wait;
     power_up();
 
     // one-credit output VC: only one credit of output 9 is returned after reset
@@ -1544,8 +1766,11 @@ module altay_tb;
     // above any credit sum makes every X and Y output congested, so each head takes a
     // detour hop. Inputs 14 and 15 also send configuration writes to an unused address.
     // Each packet starts one cycle later in the rotation of the 17 rows than the one
-    // before, so the first requests of every input are made in every row.
+    // before, so the first requests of every input are made in every row. The settings go
+    // one at a time, because two packets of one input for the configuration unit in
+    // consecutive cycles contend there and the second may leave a cycle or two later.
     bench.config_write(14, 0, REG_MODE, 1);
+    config_settle();
     bench.config_write(14, 1, REG_THRESHOLD, 31);
     config_settle();
     for (int port = 0; port < P; port++)
@@ -1566,6 +1791,7 @@ module altay_tb;
         wait_ticks(12);
       end
     bench.config_write(14, 0, REG_MODE, 0);
+    config_settle();
     bench.config_write(14, 1, REG_THRESHOLD, 0);
     config_settle();
     drain(200);
@@ -1575,12 +1801,15 @@ module altay_tb;
     bench.lowest_vc_exact = 1'b0;
 
     // Allocator bound on every output. The other inputs stream one-flit packets to it,
-    // and one input sends long packets, whose body flits wait only for the allocator.
+    // and one input sends long packets, whose body flits wait only for the allocator. These
+    // are longer than VC_DEPTH, so a third packet never reaches the input VC while the first
+    // is still buffered, and the tile never holds their flits back.
     bench.gen_length_min = 1;
     bench.gen_length_max = 1;
     bench.gen_random_detour = 1'b0;
     bench.gen_fixed_vc = 0;
     longest_wait = 0;
+    longest_head_wait = 0;
     for (int output_port = 0; output_port < P; output_port++) begin
       int long_input;
       long_input = (output_port + 3) % P;
@@ -1590,6 +1819,7 @@ module altay_tb;
       for (int port = 0; port < P; port++)
         bench.gap_last[port] = NEVER;
       bench.gap_max = 0;
+      bench.head_gap_max = 0;
       bench.gap_output = output_port;
       bench.gap_from = bench.edge_count + 40;
       bench.gen_outputs = '0;
@@ -1598,13 +1828,16 @@ module altay_tb;
       wait_ticks(160);
       bench.gap_output = -1;
       if (bench.gap_max > ALLOCATOR_BOUND)
-        bench.fail($sformatf("an input waited %0d cycles for output %0d", bench.gap_max,
+        bench.fail($sformatf("a body flit waited %0d cycles for output %0d", bench.gap_max,
                              output_port));
       if (bench.gap_max > longest_wait)
         longest_wait = bench.gap_max;
+      if (bench.head_gap_max > longest_head_wait)
+        longest_head_wait = bench.head_gap_max;
       drain();
     end
-    $display("longest wait between grants of one input %0d cycles", longest_wait);
+    $display("longest wait between grants of one input %0d cycles, %0d before a head",
+             longest_wait, longest_head_wait);
     bench.audit();
   endtask
 
@@ -1717,6 +1950,89 @@ module altay_tb;
     drain();
   endtask
 
+  // Short packets queued on one input VC behind a packet that cannot leave. The tile
+  // announces at most two packets of a VC to the allocator and holds back the flits behind
+  // them. Output 4 first spends all its credits while its downstream holds them, then input
+  // 1 queues a full VC of short packets on VC 2, the first for output 4. Nothing of that VC
+  // may leave until the credits come back, another VC of the input must still reach output
+  // 6, and afterwards every packet must leave intact and in order. The first round sends
+  // one-flit packets to output 4 only, the second mixes lengths and outputs.
+  task automatic queued_behind_case();
+    int lengths[$];
+    int targets[$];
+    int sent_before;
+    int departures;
+    for (int round = 0; round < 2; round++) begin
+      lengths = round == 0 ? '{1, 1, 1, 1, 1, 1} : '{1, 2, 1, 1, 1};
+      targets = round == 0 ? '{4, 4, 4, 4, 4, 4} : '{4, 6, 4, 8, 4};
+      bench.down_hold[4] = 1'b1;
+      sent_before = bench.tx_count[4];
+      for (int vc = 0; vc < V; vc++)
+        bench.queue_packet(0, vc, bench.make_packet(0, 4, VC_DEPTH, 1'b0, 1'b0));
+      wait_ticks(80);
+      if (bench.tx_count[4] - sent_before != V * VC_DEPTH)
+        bench.fail($sformatf("output 4 sent %0d flits on %0d credits",
+                             bench.tx_count[4] - sent_before, V * VC_DEPTH));
+
+      departures = bench.tx_count[4] + bench.tx_count[6] + bench.tx_count[8];
+      foreach (lengths[index])
+        bench.queue_packet(1, 2, bench.make_packet(1, targets[index], lengths[index], 1'b0,
+                                                   1'b0));
+      wait_ticks(60);
+      if (bench.tx_count[4] + bench.tx_count[6] + bench.tx_count[8] != departures)
+        bench.fail("a flit of input 1 VC 2 left while the first packet of the VC was blocked");
+      single_packet(1, 0, head_for_output(6, 6, 1, bench.random_flit(), 1'b0, 1'b0), 6);
+      drain();
+    end
+  endtask
+
+  // Two VCs of one input with waiting flits at once. One-flit packets A and B and the
+  // two-flit packet C arrive on VC 0 in cycles 0 to 3, all for output X, so C waits behind
+  // two announced packets until A is read in cycle 8. C's head is announced in cycle 9, and
+  // the one-flit packet E for output Y, on VC 1 in cycle 8, waits because of it. In cycle
+  // 10 both VCs have a waiting flit that may go, and VC 1 goes first, since it comes after
+  // VC 0, the last VC to announce a waiting flit. Each flit then leaves 9 cycles after its
+  // announcement: A, B, C on X in cycles 10, 13, 18 and 20, and E on Y in cycle 19.
+  function automatic string cycle_list(int cycles[$]);
+    string text;
+    text = "";
+    foreach (cycles[index])
+      text = {text, index == 0 ? "" : " ", $sformatf("%0d", cycles[index])};
+    return text;
+  endfunction
+
+  task automatic waiting_turn_case();
+    int output_x;
+    int output_y;
+    int start;
+    int expected[$];
+    int seen[$];
+    for (int port = 0; port < P; port++) begin
+      output_x = (port + 3) % EJECT_PORT;
+      output_y = (port + 7) % EJECT_PORT;
+      bench.tx_log[output_x].delete();
+      bench.tx_log[output_y].delete();
+      bench.queue_packet(port, 0, bench.make_packet(port, output_x, 1, 1'b0, 1'b0));
+      bench.queue_packet(port, 0, bench.make_packet(port, output_x, 1, 1'b0, 1'b0));
+      bench.queue_packet(port, 0, bench.make_packet(port, output_x, 2, 1'b0, 1'b0));
+      @(tick_done);
+      start = bench.edge_count;
+      while (bench.edge_count < start + 7)
+        @(tick_done);
+      bench.queue_packet(port, 1, bench.make_packet(port, output_y, 1, 1'b0, 1'b0));
+      drain(200);
+      expected = '{10, 13, 18, 20, 19};
+      seen = bench.tx_log[output_x];
+      foreach (bench.tx_log[output_y][index])
+        seen.push_back(bench.tx_log[output_y][index]);
+      foreach (seen[index])
+        seen[index] -= start;
+      if (seen != expected)
+        bench.fail($sformatf("input %0d: A, B, C on output %0d and E on output %0d left in cycles %s, expected %s",
+                             port, output_x, output_y, cycle_list(seen), cycle_list(expected)));
+    end
+  endtask
+
   task automatic run_routing();
     packet item;
     flit_t head;
@@ -1727,6 +2043,8 @@ module altay_tb;
     node_y = 3'd1;
     power_up();
     hop_vc_case();
+    queued_behind_case();
+    waiting_turn_case();
 
     // every input to every output, and every destination from input 15
     for (int port = 0; port < P; port++)
@@ -1745,7 +2063,8 @@ module altay_tb;
     end
     drain();
 
-    // interleaved packets from input 3 to ejection output 15 and to X output 2
+    // packets of input 3 on every VC to ejection output 15 and to X output 2, which the
+    // pair rule sends one after another
     bench.interleave_events = 0;
     for (int vc = 0; vc < V; vc++)
       bench.queue_packet(3, vc, bench.make_packet(3, 15, 6, vc >= 2, 1'b0));
@@ -1757,8 +2076,6 @@ module altay_tb;
       bench.queue_packet(3, count % V, bench.make_packet(3, 15, 5, 1'b1, 1'b0));
     drain();
     $display("interleaved output cycles %0d", bench.interleave_events);
-    if (bench.interleave_events == 0)
-      $display("note: the router sent the packets of one input one after another");
 
     // detours at the threshold, X then Y, with the credits of the minimal output held
     bench.config_write(14, 0, REG_MODE, 1);
@@ -1811,13 +2128,28 @@ module altay_tb;
     bench.config_write(14, 0, REG_THRESHOLD, 2);
     config_settle();
     for (int congested = 0; congested < EJECT_PORT; congested++) begin
+      int sent_before;
       bench.down_hold[congested] = 1'b1;
+      sent_before = bench.tx_count[congested];
       for (int count = 0; count < 2 * VC_DEPTH - 1; count++) begin
         item = bench.make_packet(14, congested, 1, 1'b0, 1'b0);
         item.exact_port = congested;
         bench.queue_packet(14, 0, item);
       end
-      wait_ticks(4 * VC_DEPTH + 20);
+
+      // The packets of one input to one output leave one at a time, and the two packets
+      // that the tile announces per VC slow them further, so we wait for the last one
+      // rather than for a fixed time, and then for the congestion flag to follow.
+      for (int waited = 0; waited < 300; waited++) begin
+        if (bench.tx_count[congested] - sent_before >= 2 * VC_DEPTH - 1)
+          break;
+        @(tick_done);
+      end
+      if (bench.tx_count[congested] - sent_before != 2 * VC_DEPTH - 1)
+        bench.fail($sformatf("output %0d sent %0d of %0d packets toward congestion",
+                             congested, bench.tx_count[congested] - sent_before,
+                             2 * VC_DEPTH - 1));
+      wait_ticks(10);
       for (int port = 0; port < P; port++) begin
         int other;
         item = bench.make_packet(port, congested, 1, 1'b0, 1'b0);
@@ -1910,6 +2242,25 @@ module altay_tb;
         config_settle();
       end
 
+    // Requests for the configuration unit and body flits for output 0 from one input, both
+    // waiting at the allocator while the input moves through all 17 rows. A one-flit packet
+    // that asks again after its grant is withdrawn, so the packets here are long, and inputs
+    // 5 and 9 share output 0 so that the body flits pile up. The input must win at most one
+    // of the two in a cycle, or a request and a flit get mixed up and a credit of the input
+    // goes missing. The writes go to an unused address.
+    for (int port = EJECT_PORT; port < P; port++) begin
+      for (int count = 0; count < 16; count++) begin
+        bench.queue_packet(port, 1, bench.make_packet(port, 0, 8, 1'b0, 1'b0));
+        bench.queue_packet(5, 2, bench.make_packet(5, 0, 8, 1'b0, 1'b0));
+        bench.queue_packet(9, 3, bench.make_packet(9, 0, 8, 1'b0, 1'b0));
+      end
+      for (int count = 0; count < 80; count++)
+        bench.config_write(port, 0, 'h08, bench.random32());
+      bench.config_read(port, 0, REG_ID);
+      config_settle();
+      drain();
+    end
+
     // reads under full traffic to outputs 14 and 15
     bench.gen_outputs = '0;
     bench.gen_outputs[14] = 1'b1;
@@ -1990,9 +2341,14 @@ module altay_tb;
 
     // A drop or a credit error in the cycle of the write that clears it is kept. We cannot
     // see that cycle at the ports, so we sweep the event across the write and require that
-    // the value read afterwards never goes from kept back to cleared.
+    // the value read afterwards never goes from kept back to cleared. The two writes go a
+    // cycle apart. Sent together they contend for the configuration unit, and the loser's
+    // next request, conditional because its only flit was in the wavefront, is withdrawn
+    // after the winner's grant. Which write loses two cycles then depends on the rotation
+    // of the rows, so the sweep would not be monotonic.
     for (int offset = 0; offset < 12; offset++) begin
       bench.config_write(14, 0, REG_DROP_COUNT, 0);
+      @(tick_done);
       bench.config_write(15, 0, REG_CREDIT_ERROR, 32'hFFFF);
       wait_ticks(offset);
       bench.queue_packet(0, offset % V, bench.make_packet(0, 5, 1, 1'b1, 1'b0));

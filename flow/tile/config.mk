@@ -20,7 +20,7 @@ export TEST_ENABLE_NET = scan_en
 
 # floorplan
 export TILE_WIDTH = 147.744
-export TILE_HEIGHT = 43.2
+export TILE_HEIGHT = 51.84
 export TILE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) \

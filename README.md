@@ -9,31 +9,39 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top: eight tiles around the spine, the allocator's scan flops highlighted in its region at the centre, 632.4 x 190.6 um](runs/pictures/top_placed.png)
+![Placed top of run top-14: eight tiles around the spine, the allocator's scan flops in its region at the centre](runs/pictures/top14_placed.png)
 
-The picture shows the placed top of run top-10 (two-cycle allocator). The
-allocator is held in a 163 x 94 um region at the spine centre; only scan
-flops are drawn at this scale. The routed tile is described in
-`runs/tile_route5.rst`.
+The picture shows the placed top of run top-14, with the allocator that
+allocates a head's downstream VC ahead of switch allocation (run record
+Allocator with VC allocation ahead of switch allocation). The allocator is
+held in a 120 x 94 um region at the spine centre; only scan flops are drawn
+at this scale. That run used the tile abstract of the 43.2 um tile; the
+tile is now 51.84 um tall (see below).
 
-**The design is not signed off and the RTL is not frozen.** The tile is
-routed to GDS and passes its whole sign-off (tile route-5, `SIGNOFF PASS`).
-The top has been placed, routed globally and taken through its clock tree;
-it cannot be routed until the allocator's architecture changes.
-The misses below stand with their figures in `signoff/pending`.
+**The design is not signed off and the RTL is not frozen.** The allocator
+was reorganised in this revision: its records keep two packets per input
+VC instead of every flit, VC allocation comes ahead of a two-cycle switch
+allocation loop, and the tile's input unit announces at most two packets
+per VC. The top synthesizes to 53,422 cells instead of 82,572, and its
+global route overflows by 138,200 instead of 983,965, but it still misses
+its cell ceiling, its placed timing and a clean global route, and it has
+not been routed. The tile's input unit grew by about 14%, so the tile's
+outline grew from 147.744 x 43.2 to 147.744 x 51.84 um, where it places at
+40.9% (target 40.7 to 43.9% placed). The misses below stand with their
+figures in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7463 (0.742 over five seeds), miss | signoff bench, `+test=uniform`, VC_DEPTH 6, two-cycle allocator |
-| Port-to-port latency without contention | at most 13 cycles | 9 | signoff bench, `+test=latency` |
-| Allocator, registered request to registered grant | at most 4 cycles | 3 | signoff bench, `+test=latency` |
+| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7243 (0.729 over seeds 1 to 5), miss | bench `+test=uniform`, VC_DEPTH 6, allocator with VC allocation ahead of a two-cycle switch loop |
+| Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
+| Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 20,891 routed (535 taps) | tile route-5 |
-| Top cells | about 12,000 (synthesized at most 36,000) | 82,572 synthesized, 10,472 of them synthesis buffers, most of the rest the allocator (miss) | top-10 synthesis |
+| Top cells | about 12,000 (synthesized at most 36,000) | 53,422 synthesized, 78,670 placed (miss); 82,572 synthesized with the per-flit allocator | top-14, top-10 |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +15.3 ps | tile route-5, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +10.0 ps at SS, +4.7 ps at FF | tile route-5, sign-off |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -629.4 ps (miss, allocator column terms); -587.2 ps after the clock tree | top-10, ideal clocks; top-cts-2 |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -227.7 ps (miss, allocator between the array and its rows and output controls); -1,796 ps with a single-cycle loop | top-14, top-12, ideal clocks |
 | Tile utilization | 52% routed | 54.0% | tile route-5, `check_utilization.py` |
 | Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
 | SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
@@ -42,11 +50,14 @@ The misses below stand with their figures in `signoff/pending`.
 | Shift static IR drop | 3% at one group's current | 1.89% VDD, 1.97% VSS, of which the top 1.73% and 1.78% against its 2.0% share (estimate; the old grid misses at 3.96% and 3.69%) | `shift_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
 | Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
-| Spine global route | no overflow | 983,965 overflow placed, 1,322,437 after the clock tree (miss) | top-10 global route, top-11 |
+| Spine global route | no overflow | 138,200 overflow placed, inside the allocator region (miss); 983,965 with the per-flit allocator | top-14, top-10 |
 | Skew across the hierarchy | at most 100 ps | not measured; the top's registers spread about 105 ps after the tree | top-cts-1 |
 
-Figures come from the runs recorded in `runs/` (table in `runs/index.rst`),
-on the commit that holds this table. Throughput and latency are printed by
+Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
+The top's figures of runs top-12 to top-15 come from scratch copies with the
+43.2 um tile's abstract; the tile's rows, IR, SLVT, idle power and skew
+come from tile route-5 and top-10, before this revision's allocator and
+tile outline, and have not been measured again. Throughput and latency are printed by
 the bench and read by `signoff run signoff/altay_rtr.toml --only bench`. The
 placed estimates use placement parasitics and no clock tree.
 
@@ -102,17 +113,37 @@ not exist.
 
 ## Known weaknesses
 
-- The two-cycle allocator is in the RTL (throughput 0.7463). Placed in the
-  top it misses by 686 ps on column terms that cross the region, and global
-  routing overflows by 930,423 (run record Top with the two-cycle
-  allocator). A taller spine with a region 1.7 times larger made both worse
-  (-1,567 ps, 967,116; run record Top with a taller spine). The rows of the
-  allocator make nearly all of its size (run record Allocator size), and
-  the top cannot route until the allocator's architecture changes. Cutting
-  the row's record, its withdrawal terms and its per-column grant
-  attributes on scratch copies still left a top near 48,000 cells, so the
-  change has to be one of organisation (review case A4), and it is not
-  made.
+- The allocator's switch loop spans two cycles, because the single-cycle
+  loop missed placed timing by 1.8 ns (run top-12). After each tail the next
+  packet of that input VC, or of that input to that output, meets the
+  wavefront 3 cycles later at the earliest, so one input streams L-flit
+  packets to one output at L flits in L + 2 cycles, and the power virus
+  (8-flit packets, one output per input) runs below full rate. A VC with one
+  buffered flit, or an output VC with one credit, asks every other cycle.
+  Throughput on `test=uniform` is about 0.73 against 0.8.
+- The top still misses its cell ceiling (53,422 synthesized against
+  24,000), placed timing (-227.7 ps) and a clean global route (overflow
+  138,200, inside the allocator's region). A region 1.4 times wider made
+  both worse (run top-15). Neither the clock tree nor detailed routing has
+  run with this allocator, and the picture above and the top runs used the
+  43.2 um tile's abstract.
+- The bench's check of the VC choice under load fires only where a lower VC
+  was surely free over the whole window in which the head's VC allocation
+  can lie, and it rests on the bench's own credit lag of 8 cycles. The round
+  robin bound of VC allocation is not checked by the bench, only by the
+  allocator model, and the latency of a flit that the input unit holds back
+  behind two packets of its VC has no stated bound.
+- Top mutant 109 (`internal_scan_enable` stuck at 1 in `clock_root`)
+  survives the sign-off tool's mutation run. In the RTL it only opens the
+  tile activity gates, which changes no port, and the design's own
+  assertion stops every bench run on it, but the tool's mutant builds run
+  without assertions. Only a scan shift simulation of the final netlist
+  would show it, and that has not run on the new top.
+- Three bench patches of `tests/cases` were written for the per-flit
+  allocator (`bench_column_lowest`, `bench_row0_class0_head`,
+  `bench_row15_body`) and were removed with it; the other thirteen were
+  applied to the present RTL and each of their tests failed (run record
+  Allocator with VC allocation ahead of switch allocation).
 - The check after global routing took the first path group's worst path
   instead of the worst of all groups until run top-11, and reported setup
   +839.8 ps where the top had -1,095.2 ps. On the tile's route-5 database
@@ -136,9 +167,6 @@ not exist.
   reset, which is not true of the top gate or in test mode, and it does not
   say that `rst_n` must stay low until the test reset has acted at
   power-up.
-- Tile mutant 94 (`accept_c1` stuck at 1 as the load condition of
-  `req_route`) survives. It changes `req_route` only while `req_valid` is
-  low, which nothing reads, so no port can show it.
 - The tile's RTL assertions fire before reset has reached the tile when the
   bench starts from random register values, because their `disable iff`
   uses a reset that is not yet low. Runs from zero, as sign-off runs the RTL
