@@ -49,8 +49,10 @@ is between 47.52 and 51.84 um. At 47.52 um the placed tile sits above the
 range and would route at about 55%. We take 51.84 um, which places at the
 bottom of the range and should route at about 50%. The width stays
 147.744 um. The placed figures in the last two rows are computed from the
-area of the placement run, and the run record of the new outline will give
-its placed and routed figures.
+area of the placement run. In the new outline the tile placed at 40.9% and
+routed at 49.7% (23,669 cells and taps of 3,574 um2), 0.3 points below the
+range, because routing added 21% instead of 23% (run record Tile route-6).
+A width two or four sites narrower would land inside the range.
 
 The die width is a multiple of 0.432 um, which is the common pitch of the
 site (54 nm) and the vertical M1, M3 and M5 tracks. The height is a multiple

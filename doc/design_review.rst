@@ -538,9 +538,25 @@ place of the link rule, and a switch loop over two cycles.
        returns in cycle 8. A VC with one flit, or an output VC with one
        credit, asks only in every other cycle. Status: in the RTL. Its size
        and placed timing are measured by the integration runs.
-     - Not yet run. Placed timing of the top with this allocator, recorded
-       in the run records. ``+test=latency`` for the 10 cycles, which the
-       bench does not yet expect.
+     - Placed runs top-12 (one cycle, -1,796 ps), top-13, top-14 and top-16
+       (two cycles, -317, -228 and -844 ps; run record Allocator with VC
+       allocation ahead of switch allocation). ``+test=latency`` checks the
+       10 cycles and passes.
+   * - B8
+     - high
+     - Found by the allocator model (run ``allocator_va_wait``). To keep this
+       cycle's VC allocation grant out of the row's next pick, the pick left
+       out the head now in VC allocation. A head that was its row's only
+       candidate was then asked for only in every other cycle, and lost every
+       time to another input whose packets released the output's VC in the
+       cycles in which it did not ask.
+     - Fixed in the RTL: another head is picked when there is one, otherwise
+       the same head asks again, and a request that was granted is dropped
+       in the next cycle, when its record shows it owned. Ownership for the
+       pick is taken without this cycle's grant.
+     - Allocator model: ``allocator_va_wait`` passes with the fixed pick, and
+       ``allocator_va_alternate`` (the old pick) stops with the pass-limit
+       error (Protocol models). The bench does not check this bound.
 
 The review also worked through these and found them sound: the 9-cycle
 zero-load latency, the 3 allocator cycles and the credit in cycle 7 with VA

@@ -15,7 +15,7 @@ passes only when the verifier stops with the error it is meant to show. A run
 that times out or cannot be built fails. The logs, with every counterexample
 trace, are in ``$(BUILD)/model``.
 
-.. list-table:: Results of ``make model BUILD=/var/cache/altay-model2 MODEL_THREADS=4``
+.. list-table:: Results of ``make model BUILD=/var/cache/altay-model3 MODEL_THREADS=4``
    :header-rows: 1
 
    * - Run
@@ -28,25 +28,25 @@ trace, are in ``$(BUILD)/model``.
      - as in ``model/link.m`` (traffic entries 3, 0 and 1)
      - 3,233,248
      - 15,060,784
-     - 114 s
+     - 107 s
      - no error
    * - ``link_column``
      - ``FIRST_ENTRY`` 0 (entries 0, 1 and 2)
      - 1,542,122
      - 6,494,561
-     - 50 s
+     - 53 s
      - no error
    * - ``link_depth2``
      - ``VC_DEPTH`` 2
      - 5,503,439
      - 28,615,458
-     - 213 s
+     - 203 s
      - no error
    * - ``link_column_depth2``
      - ``VC_DEPTH`` 2, ``FIRST_ENTRY`` 0
      - 4,335,500
      - 20,633,470
-     - 163 s
+     - 147 s
      - no error
    * - ``link_burst``
      - ``ENTRY_STEP`` 0 (three packets of entry 3), ``VC_DEPTH`` 4
@@ -58,86 +58,96 @@ trace, are in ``$(BUILD)/model``.
      - as ``link_burst`` with ``FIRST_ENTRY`` 0 (three packets of entry 0)
      - 3,636,876
      - 15,152,096
-     - 122 s
+     - 118 s
      - no error
    * - ``link_one_class``
      - ``VC_CLASSES`` false
-     - 54,104
-     - 175,865
+     - 62,476
+     - 204,124
      - 1 s
      - deadlock after 12 steps, as it must
    * - ``link_detour_any``
      - ``DETOUR_ANY_VC`` true
-     - 372,855
-     - 1,251,854
+     - 421,064
+     - 1,400,076
      - 9 s
      - deadlock after 12 steps, as it must
    * - ``allocator``
      - as in ``model/allocator.m``
-     - 2,269,497
-     - 11,142,692
-     - 166 s
+     - 2,049,285
+     - 10,251,886
+     - 151 s
      - no error
    * - ``allocator_short``
      - ``SHORT_PACKETS`` true, ``VC_DEPTH`` 3, input 0 on one VC
-     - 946,536
-     - 5,176,116
-     - 74 s
+     - 826,614
+     - 4,678,884
+     - 68 s
      - no error
    * - ``allocator_stall``
      - one VC per port, heads from both inputs to both outputs, ``DOWNSTREAM_STALL`` true, ``SHORT_PACKETS`` true
-     - 1,688,608
-     - 12,567,140
-     - 127 s
+     - 773,792
+     - 6,533,796
+     - 65 s
      - no error
    * - ``allocator_wait``
      - ``WAIT_LIMIT`` 1
-     - 759
-     - 858
+     - 325
+     - 363
      - 0 s
-     - request not granted within the wait limit after 5 cycles, as it must
+     - request in the wavefront not granted within the wait limit after 4 cycles, as it must
    * - ``allocator_pair``
      - ``PAIR_RULE`` false
-     - 4,862
-     - 5,519
+     - 8,742
+     - 10,046
      - 0 s
      - flit on a VC that its packet does not own after 6 cycles, as it must
    * - ``allocator_withdraw``
      - ``WITHDRAW`` false
-     - 530
-     - 642
+     - 862
+     - 1,040
      - 0 s
      - input VC granted more flits than it holds after 5 cycles, as it must
    * - ``allocator_last_credit``
      - ``COLUMN_CONDITIONAL`` false, ``CREDIT_MAX`` 1
-     - 1,399
-     - 1,600
+     - 1,218
+     - 1,391
      - 0 s
      - output VC granted more flits than its credits after 5 cycles, as it must
    * - ``allocator_pending``
      - ``ROW_PENDING`` false
-     - 279
-     - 278
-     - 0 s
+     - 1,260
+     - 1,436
+     - 1 s
      - one grant taken by two VCs of an input after 4 cycles, as it must
    * - ``allocator_third_packet``
      - as ``allocator_short``, ``ANNOUNCE_LIMIT`` false
-     - 208
-     - 207
+     - 158
+     - 157
      - 0 s
      - third packet in a VC after 3 cycles, as it must
    * - ``allocator_va_wait``
-     - as ``allocator_stall`` with two-flit packets, ``VA_PASS_LIMIT`` 3
-     - 383,876
-     - 2,202,079
-     - 24 s
-     - head passed over in VC allocation a fourth time after 23 cycles (the design as built)
+     - as ``allocator_stall`` with two-flit packets, ``VA_PASS_LIMIT`` 1
+     - 143,784
+     - 967,044
+     - 10 s
+     - no error
+   * - ``allocator_va_alternate``
+     - as ``allocator_va_wait``, ``VA_ASK_AGAIN`` false
+     - 2,342
+     - 2,786
+     - 0 s
+     - head passed over in VC allocation more often than the limit after 7 cycles, as it must
 
-The whole of ``make model`` took 19 minutes and 29 seconds. The state counts
-of the failing runs vary a little from run to run, because the threads stop
-at the first error they meet. ``link_depth2`` is the run closest to its
-limit, so on a loaded machine it may time out and must then be run again
-alone.
+The whole of ``make model`` took 17 minutes and 19 seconds. The state counts
+and trace lengths of the failing runs vary from run to run, because the
+threads stop at the first error they meet, so a trace in the log can be
+longer than the one described below. ``allocator_pending`` runs on one
+thread, which searches breadth first. With ``ROW_PENDING`` false a double
+grant as in ``allocator_withdraw`` is reachable one cycle after the run's
+own error, and with four threads the verifier sometimes met that one first.
+``link_depth2`` is the run closest to its limit, so on a loaded machine it
+may time out and must then be run again alone.
 
 Link protocol
 -------------
@@ -385,8 +395,13 @@ running wavefront and has fewer than two flits left, or when the VC that the
 row owns has exactly one credit left and the row's request for that column
 is in the running wavefront. The request is ANDed with the column's bit that
 the row's VC has a credit. Last, each row picks its next VA requester from
-the front packets that are valid, not owned and not in VA now, where a
-requester in VA now counts as an owner for the pair rule.
+the front packets that are valid and not owned, where a requester in VA now
+counts as an owner for the pair rule. The pick takes another head than the
+one in VA now when there is one, first from the VC turn on, and otherwise
+the same head again. It judges the head in VA now by its record before this
+cycle's VA grant, so a granted head can be picked again. The row's VA
+request (``va_valid``) is the picked requester unless its record shows it
+owned, which masks such a head in the next cycle.
 
 The model stops with an error when an input VC is granted more flits than
 its record holds, an output VC more flits than its credits, a grant reaches
@@ -399,7 +414,11 @@ in the wavefront stays ungranted for ``WAIT_LIMIT`` cycles. With two rows
 every cell is on the priority diagonal every other cycle, so the limit is 2.
 With ``VA_PASS_LIMIT`` above 0 it also stops when a head that waits for VA
 at an output, with no other packet of its input owning a VC there, sees more
-than that many VAs of the output to other inputs. Four invariants hold the
+than that many VAs of the output to other inputs. With two inputs, a limit
+of 1 is the bound of the interface document (VC allocation): a head that its
+row asks for in every cycle is allocated before the other input is
+allocated a second VC of its output. The model has one VC class, so a VC
+that the output allocates is always one that the head may take. Four invariants hold the
 books: every buffered flit is counted in its record or waits to be, the
 input unit's count of announced packets matches the record, every output
 credit is in the counter or on its way back, and the owner table agrees with
@@ -412,10 +431,11 @@ Decisions
   made it. The pair rule is not enough to find the requester by its route
   alone, because a head that waits for VA may be routed to the same output
   as the packet that owns the row's VC there (``allocator_pending``).
-* The row's VA pick leaves out the requester in VA now and counts it as an
-  owner for the pair rule, so the pick does not depend on this cycle's VA
-  grant. A head that loses VA is therefore asked for at most every other
-  cycle (below).
+* The row's VA pick does not depend on this cycle's VA grant. The requester
+  in VA now counts as an owner for the pair rule, another head is picked
+  when there is one, and a head alone in its row is asked for in every
+  cycle. A granted head is dropped from VA by its owned bit in the next
+  cycle.
 * VA reads the output VCs as they stand at the start of the cycle. A VC that
   a tail grant releases is offered from the next cycle on, and a credit
   counted in this cycle is offered from the next cycle on.
@@ -528,31 +548,32 @@ one-flit packets on one VC to a blocked output and then release it.
 
 ``allocator_wait`` (``WAIT_LIMIT`` 1) is the wait check's own bad input.
 Inputs 0 and 1 send heads for output 0 in cycle 0 and input 0 its tail in
-cycle 2. Input 0 gets VC 0 in cycle 4, and input 1, which lost that VA, gets
-VC 1 in cycle 6. In the wavefront of cycle 7 both rows ask column 0, and one
-of them waits one cycle.
+cycle 1. Input 0 gets VC 0 in cycle 4, and input 1, which lost that VA and
+asks again, gets VC 1 in cycle 5. In the wavefront of cycle 6 both rows ask
+column 0, and one of them waits one cycle.
 
-``allocator_va_wait`` is not a variant but the design as built, with one VC
-per port and a downstream that holds flits. Input 0 sends two-flit packets
-for output 1 one after the other, and input 1 sends one head H for output 1
-in cycle 4. Output 1 allocates its VC to input 0 in cycles 8, 13, 19 and 25,
-each time in the cycle after the previous packet's tail grant released it.
-H loses the first of these to input 0 by the round robin. A row does not
-ask for the head that is in VA now, so H, which waits alone in its row, is
-then asked for in the even cycles 10, 12, 14 and so on, and never in a cycle
-in which the VC is available. The next packet of input 0 is
-picked in the cycle of the release and asks in the first cycle in which the
-VC is offered. Whenever input 0's packets follow each other at an even
-period, H waits as long as input 0 keeps sending. The round robin does not
-help, because it only orders the requests of one cycle. This contradicts the
-bound in the interface document (VC allocation) that a head alone in its
-input is allocated before another input gets a second VC of its output, and
-the statement of the specification that a row asks for the same head in
-every cycle. The bench case: output 1 with one VC that has credits (the
-bench's downstream holds the others at zero), input 0 sending two-flit
-packets for output 1 back to back, which gives them a period of four
-cycles, and input 1 one head for output 1, in one run in an even and in
-another in an odd cycle. Input 1's head must leave within a bound that the
-specification has yet to give.
-A run of ``allocator`` with ``VA_PASS_LIMIT`` 1, outside the run list, found
-no such case without stalls (2,300,001 states in 180 s).
+``allocator_va_wait`` checks the VA bound with one VC per port and a
+downstream that holds flits, and it finds no head passed over twice. An
+earlier form of this run, with ``VA_PASS_LIMIT`` 3, found that a head alone
+in its row could wait for as long as another input kept sending, because
+the pick left the head in VA out of the next cycle also when it was the
+only one. That finding led to the present pick in the RTL.
+``allocator_va_alternate`` restores the earlier pick (``VA_ASK_AGAIN``
+false) and shows the failure with the bound of 1. Inputs 0 and 1 send heads
+A and H for output 0, which has one VC, in cycle 0, and input 0 sends A's
+tail in cycle 2. In cycle 4 output 0 allocates its VC to A by the round
+robin, and H is passed over once. H is left out of the pick for cycle 5,
+asks in cycle 6 while A owns the VC, and is left out again for cycle 7. In
+cycle 8 A's tail grant releases the VC and input 0's next head B enters its
+record, while H asks for a VC that is offered only from cycle 9. In cycle 9
+H is left out once more, so B asks alone and is allocated the VC, the
+second VC of output 0 for input 0 while H waits. With the present pick H
+asks in every cycle from 5 on and wins in cycle 9, since the round robin
+starts after input 0.
+
+The bench case: output 1 with one VC that has credits (the bench's
+downstream holds the others at zero), input 0 sending two-flit packets for
+output 1 back to back, and input 1 one head for output 1, in one run in an
+even and in another in an odd cycle. At most one packet of input 0 that had
+no VC when input 1's head arrived may leave on ``tx_*`` ahead of that
+head.

@@ -5,6 +5,11 @@ MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CHECK := MODEL_THREADS=$(MODEL_THREADS) MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) model/check.sh
 
+# ROW_PENDING false also drops the row's conditional mark, so a double grant
+# (as in allocator_withdraw) is reachable one cycle after the error that the
+# run must show. One thread searches breadth first and meets that one first.
+MODEL_CHECK_ONE := MODEL_THREADS=1 MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) model/check.sh
+
 # three packets on one path, so that a receiver's VC holds parts of three
 BURST := ENTRY_STEP=0 VC_DEPTH=4
 
@@ -40,7 +45,7 @@ model:
 	  "input VC granted more flits than it holds" WITHDRAW=false || status=1; \
 	$(MODEL_CHECK) allocator_last_credit model/allocator.m $(MODEL_DIR) \
 	  "output VC granted more flits than its credits" COLUMN_CONDITIONAL=false CREDIT_MAX=1 || status=1; \
-	$(MODEL_CHECK) allocator_pending model/allocator.m $(MODEL_DIR) \
+	$(MODEL_CHECK_ONE) allocator_pending model/allocator.m $(MODEL_DIR) \
 	  "one grant taken by two VCs of an input" ROW_PENDING=false || status=1; \
 	$(MODEL_CHECK) allocator_third_packet model/allocator.m $(MODEL_DIR) \
 	  "third packet in a VC" $(SHORT) ANNOUNCE_LIMIT=false || status=1; \

@@ -348,23 +348,27 @@ module input_row
   logic [REQUESTERS-1:0] va_candidate;
   logic [REQUESTERS-1:0] va_other;
   logic [REQUESTERS-1:0] owner_next;
+  logic [REQUESTERS-1:0] owned_before;
   logic [REQUESTERS-1:0] va_select_next;
 
+  // ownership without this cycle's VC allocation grant
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       owner_next[v] = updated[v].front.valid & updated[v].front.owned;
-      va_candidate[v] = updated[v].front.valid & ~updated[v].front.owned & ~updated[v].front.route_high[4];
+      owned_before[v] = updated[v].front.valid & ~(taken[v] & taken_tail[v]) & counted[v].front.owned;
+      va_candidate[v] = updated[v].front.valid & ~owned_before[v] & ~updated[v].front.route_high[4];
     end
     owner_next[NUM_VCS] = response_owned_next;
+    owned_before[NUM_VCS] = state_q.response_owned & ~taken[NUM_VCS];
     va_candidate[NUM_VCS] = response_here & response_valid & ~state_q.response_owned;
 
     for (int v = 0; v < REQUESTERS; v++) begin
       for (int u = 0; u < v; u++) begin
         if ((|(low_next[u] & low_next[v])) && (|(high_next[u] & high_next[v]))) begin
-          if (owner_next[u] || state_q.va_select[u]) begin
+          if (owned_before[u] || state_q.va_select[u]) begin
             va_candidate[v] = 1'b0;
           end
-          if (owner_next[v] || state_q.va_select[v]) begin
+          if (owned_before[v] || state_q.va_select[v]) begin
             va_candidate[u] = 1'b0;
           end
         end

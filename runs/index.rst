@@ -302,3 +302,23 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 81,196 cells
      - top_allocator_va.rst
+   * - tile route-6
+     - tile
+     - routed, views and sign-off, input unit with the announcement limit, 147.744 x 51.84 um
+     - +28.2
+     - 0
+     - +2.1 at FF
+     - not checked
+     - 0 (sign-off)
+     - 3,574 (49.7%)
+     - tile_route6.rst
+   * - top-16
+     - top
+     - placement and global route of the committed design with tile route-6 views
+     - -843.5
+     - -1,285,639
+     - not checked
+     - 1,159,541
+     - not run
+     - 81,334 cells
+     - top_allocator_va.rst

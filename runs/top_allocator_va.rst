@@ -120,6 +120,48 @@ the narrow one, so the overflow comes from the allocator's own wiring
 ready bits) and from the repair buffers, not from the region's density. The
 density stays at 0.5.
 
+The committed design (top-16)
+-----------------------------
+
+Top-16 took the committed RTL (before the last change to the rows' VC
+allocation pick, which gives the same requests) through synthesis,
+placement and global routing in the project's own build, with the views of
+tile route-6 (51.84 um tall), 6 threads. It is markedly worse than top-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile views
+     - Synthesized cells
+     - Placed cells (buffers)
+     - WNS (ps)
+     - TNS (ps)
+     - Overflow
+   * - top-14
+     - route-5, 43.2 um
+     - 53,422
+     - 78,670 (29,288)
+     - -227.7
+     - -141,793
+     - 138,200
+   * - top-16
+     - route-6, 51.84 um
+     - 55,240
+     - 81,334 (30,203)
+     - -843.5
+     - -1,285,639
+     - 1,159,541
+
+The worst path of top-16 runs from a row's VC allocation request through
+an output control's VC allocation and back into the rows' conditional
+requests (20 cells and 8 wire buffers). Overflow is on M2 (484,965), M4
+(281,885), M3 (191,886) and M6 (122,647), in the allocator region, along
+the spine and in the middle channel (``runs/pictures/top16_congestion.png``).
+The cause of the difference was not found: the tile views, the die height
+and the synthesis (55,240 against 53,422 cells) all changed between the two
+runs, and no run separates them.
+
 Function
 --------
 

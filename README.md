@@ -9,26 +9,26 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top of run top-14: eight tiles around the spine, the allocator's scan flops in its region at the centre](runs/pictures/top14_placed.png)
+![Placed top of run top-16: eight tiles around the spine, the allocator's scan flops in its region at the centre](runs/pictures/top16_placed.png)
 
-The picture shows the placed top of run top-14, with the allocator that
-allocates a head's downstream VC ahead of switch allocation (run record
-Allocator with VC allocation ahead of switch allocation). The allocator is
-held in a 120 x 94 um region at the spine centre; only scan flops are drawn
-at this scale. That run used the tile abstract of the 43.2 um tile; the
-tile is now 51.84 um tall (see below).
+The picture shows the placed top of run top-16, the committed design with
+the allocator that allocates a head's downstream VC ahead of switch
+allocation (run record Allocator with VC allocation ahead of switch
+allocation) and the views of tile route-6. The allocator is held in a
+124 x 94 um region at the spine centre; only scan flops are drawn at this
+scale.
 
 **The design is not signed off and the RTL is not frozen.** The allocator
 was reorganised in this revision: its records keep two packets per input
 VC instead of every flit, VC allocation comes ahead of a two-cycle switch
 allocation loop, and the tile's input unit announces at most two packets
-per VC. The top synthesizes to 53,422 cells instead of 82,572, and its
-global route overflows by 138,200 instead of 983,965, but it still misses
-its cell ceiling, its placed timing and a clean global route, and it has
-not been routed. The tile's input unit grew by about 14%, so the tile's
-outline grew from 147.744 x 43.2 to 147.744 x 51.84 um, where it places at
-40.9% (target 40.7 to 43.9% placed). The misses below stand with their
-figures in `signoff/pending`.
+per VC. The top synthesizes to 53,000 to 55,000 cells instead of 82,572,
+but it still misses its cell ceiling, its placed timing and a clean global
+route, and it has not been routed. The tile's input unit grew by about 14%,
+so the tile's outline grew from 147.744 x 43.2 to 147.744 x 51.84 um; the
+new tile is routed and passes its whole sign-off (tile route-6,
+`SIGNOFF PASS`), but misses its utilization window by 0.3 points. The
+misses below stand with their figures in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,12 +37,12 @@ figures in `signoff/pending`.
 | Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7243 (0.729 over seeds 1 to 5), miss | bench `+test=uniform`, VC_DEPTH 6, allocator with VC allocation ahead of a two-cycle switch loop |
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
-| Tile cells | about 23,000 | 20,891 routed (535 taps) | tile route-5 |
-| Top cells | about 12,000 (synthesized at most 36,000) | 53,422 synthesized, 78,670 placed (miss); 82,572 synthesized with the per-flit allocator | top-14, top-10 |
-| Setup WNS at SS, tile (every mode) | 0 after routing | +15.3 ps | tile route-5, sign-off |
-| Hold WNS, tile (every mode) | 0 at SS and FF | +10.0 ps at SS, +4.7 ps at FF | tile route-5, sign-off |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -227.7 ps (miss, allocator between the array and its rows and output controls); -1,796 ps with a single-cycle loop | top-14, top-12, ideal clocks |
-| Tile utilization | 52% routed | 54.0% | tile route-5, `check_utilization.py` |
+| Tile cells | about 23,000 | 23,669 routed (647 taps) | tile route-6 |
+| Top cells | about 12,000 (synthesized at most 36,000) | 55,240 synthesized, 81,334 placed (miss); 53,422 on the 43.2 um tile; 82,572 synthesized with the per-flit allocator | top-16, top-14, top-10 |
+| Setup WNS at SS, tile (every mode) | 0 after routing | +28.2 ps | tile route-6, sign-off |
+| Hold WNS, tile (every mode) | 0 at SS and FF | +2.1 ps (sign-off); the flow's report gives +13.0 ps at SS and +2.1 ps at FF | tile route-6 |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -843.5 ps (miss, VC allocation into the next requests); -227.7 ps on the 43.2 um tile; -1,796 ps with a single-cycle loop | top-16, top-14, top-12, ideal clocks |
+| Tile utilization | 52% routed (50 to 54%) | 49.7% (miss by 0.3 points) | tile route-6, routed cell report |
 | Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
 | SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
 | Idle power | at most 15% of full load | 7.2% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
@@ -50,14 +50,14 @@ figures in `signoff/pending`.
 | Shift static IR drop | 3% at one group's current | 1.89% VDD, 1.97% VSS, of which the top 1.73% and 1.78% against its 2.0% share (estimate; the old grid misses at 3.96% and 3.69%) | `shift_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
 | Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
-| Spine global route | no overflow | 138,200 overflow placed, inside the allocator region (miss); 983,965 with the per-flit allocator | top-14, top-10 |
+| Spine global route | no overflow | 1,159,541 (miss); 138,200 on the 43.2 um tile; 983,965 with the per-flit allocator | top-16, top-14, top-10 |
 | Skew across the hierarchy | at most 100 ps | not measured; the top's registers spread about 105 ps after the tree | top-cts-1 |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-The top's figures of runs top-12 to top-15 come from scratch copies with the
-43.2 um tile's abstract; the tile's rows, IR, SLVT, idle power and skew
-come from tile route-5 and top-10, before this revision's allocator and
-tile outline, and have not been measured again. Throughput and latency are printed by
+Runs top-12 to top-15 were scratch copies with the 43.2 um tile's views.
+The IR, SLVT, idle power, tile static drop and skew rows come from tile
+route-5 and top-10, before this revision's allocator and tile outline, and
+have not been measured again. Throughput and latency are printed by
 the bench and read by `signoff run signoff/altay_rtr.toml --only bench`. The
 placed estimates use placement parasitics and no clock tree.
 
@@ -80,7 +80,7 @@ project's sign-off and is not part of this repository.
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
 | `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing |
 | `make bench` | the testbench's ten runs in Verilator |
-| `make model` | the Murphi models (about 8 minutes) |
+| `make model` | the Murphi models (about 18 minutes) |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the tile through placement with a check of legality, supplies
@@ -121,12 +121,14 @@ not exist.
   (8-flit packets, one output per input) runs below full rate. A VC with one
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
-- The top still misses its cell ceiling (53,422 synthesized against
-  24,000), placed timing (-227.7 ps) and a clean global route (overflow
-  138,200, inside the allocator's region). A region 1.4 times wider made
-  both worse (run top-15). Neither the clock tree nor detailed routing has
-  run with this allocator, and the picture above and the top runs used the
-  43.2 um tile's abstract.
+- The top still misses its cell ceiling (55,240 synthesized against
+  24,000), placed timing and a clean global route. On the 43.2 um tile
+  (top-14) it placed at -227.7 ps with an overflow of 138,200; with the
+  routed 51.84 um tile (top-16) at -843.5 ps with 1,159,541, and the cause
+  of the difference was not found. The worst path of top-16 runs through
+  VC allocation into the next wavefront's requests. A region 1.4 times
+  wider made top-14 worse (run top-15). Neither the clock tree nor detailed
+  routing has run with this allocator.
 - The bench's check of the VC choice under load fires only where a lower VC
   was surely free over the whole window in which the head's VC allocation
   can lie, and it rests on the bench's own credit lag of 8 cycles. The round
