@@ -454,7 +454,15 @@ available VC of all four, and otherwise the lowest available of VCs 2 and 3.
 At the end of the cycle the output VC becomes owned, with the array row of
 the input as its owner, and the requester's owned bit is set. The requests
 for the wavefront that are registered at the end of the same cycle already
-include the packet. At zero load a head therefore enters its record in
+include the packet. The row does not wait for the grant to make that
+request: a head in VC allocation requests as if it were granted, and the
+output sets the ready bit of the head's row for the next wavefront only
+with the grant, at the last OR of its ready bits. The pair rule leaves no
+other requester of the row that owns or asks for a VC of that output, so
+the registered request is exactly the one that the grant would have made.
+This keeps the path from a row's VC allocation request to the request
+register at one trip from the row to its output control and on to the
+register, instead of going back through the row. At zero load a head therefore enters its record in
 cycle 3, is allocated in cycle 4 and meets the wavefront in cycle 5. Under
 load the VC allocation can come many cycles before the head's switch grant,
 and the packet keeps its VC even when a lower one becomes available in
@@ -529,8 +537,13 @@ state.
        next cycle
 
 On the row side a requester is eligible when its front packet is valid, owns
-its VC or is routed to the configuration unit, and has a count of at least
-1. Row r requests column c when one of its requesters is eligible and routed
+its VC, is in VC allocation in this cycle (see above) or is routed to the
+configuration unit, and has a count of at least 1. A request of a head in VC
+allocation that the output turns down still marks the requester as asked in
+the running wavefront. That can only make a later request of the same
+packet conditional, and a conditional request is withdrawn only by a grant
+of the last wavefront to its row in its column, which the pair rule rules
+out here. Row r requests column c when one of its requesters is eligible and routed
 to c. For columns 0 to 15 the pair rule leaves at most one such requester in
 a row. For column 16 several VCs of input 14 or 15 may be eligible, and one
 of them is picked in the rotating VC order. On the output side the ready bit

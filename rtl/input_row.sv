@@ -210,6 +210,7 @@ module input_row
   record_t [NUM_VCS-1:0] updated;
   arrival_t               arrival_next;
   logic [NUM_VCS-1:0]     third_packet;
+  logic [NUM_VCS-1:0]     owned_or_asking;
 
   always_comb begin
     arrival_next = '0;
@@ -226,6 +227,9 @@ module input_row
           updated[v].next.tail = 1'b0;
         end
       end
+      // ownership for the next requests, without this cycle's VC allocation
+      // grant (see the requests below)
+      owned_or_asking[v] = updated[v].front.owned | state_q.va_select[v];
       if (state_q.va_select[v] && va_grant) begin
         updated[v].front.owned = 1'b1;
       end
@@ -275,6 +279,14 @@ module input_row
   // Requests for the next wavefront. A requester asked in this cycle's
   // wavefront may lose its last flit there, or the flit there may be its
   // tail, so with fewer than two flits left its new request is conditional.
+  // A head in VC allocation in this cycle requests as if it were granted:
+  // the output gives its row a ready bit only with the grant, and no other
+  // requester of the row owns or asks for a VC of that output (the pair
+  // rule), so the registered request is the one the grant would have made,
+  // without waiting for the grant. Such a request that the output turns
+  // down still counts as asked, which can only mark a later request of the
+  // same packet conditional; its withdrawal needs a grant of the last
+  // wavefront to this row in that column, which the pair rule rules out.
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] conditional;
   logic [NUM_VCS-1:0]    to_sink;
@@ -285,10 +297,11 @@ module input_row
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       to_sink[v] = updated[v].front.route_high[4];
-      eligible[v] = updated[v].front.valid & (updated[v].front.owned | to_sink[v]) & (updated[v].front.count != '0);
+      eligible[v] = updated[v].front.valid & (owned_or_asking[v] | to_sink[v]) & (updated[v].front.count != '0);
       conditional[v] = state_q.asked[v] & (updated[v].front.count < COUNT_BITS'(2));
     end
-    eligible[NUM_VCS] = response_here & response_valid & response_owned_next;
+    eligible[NUM_VCS] = response_here & response_valid
+                      & ((state_q.response_owned & ~taken[NUM_VCS]) | state_q.va_select[NUM_VCS]);
     conditional[NUM_VCS] = state_q.asked[NUM_VCS];
 
     // several VCs may ask for the configuration unit, which has no VCs of its

@@ -194,12 +194,22 @@ module output_control
     assign free_next[d] = take[d] ? 1'b0 : (free[d] | release_vc[d]);
   end
 
+  // Ready and conditional bits for the next wavefront. A VC taken in this
+  // cycle was free, so it was not asked and has a credit (it was available):
+  // its new owner's row is ready and not conditional. The other VCs keep
+  // their owners. The VC allocation grant thus enters only at the last OR.
+  logic [ROWS-1:0] granted_row_next;
+
+  assign granted_row_next = {va_grant[0], va_grant[ROWS-1:1]};
+
   always_comb begin
-    ready_next = '0;
+    ready_next = granted_row_next;
     conditional_next = '0;
     for (int d = 0; d < NUM_VCS; d++) begin
-      ready_next |= {ROWS{~free_next[d] & credit_left[d]}} & owner_next[d];
-      conditional_next |= {ROWS{~free_next[d] & asked[d] & last_credit[d]}} & owner_next[d];
+      logic [ROWS-1:0] kept_owner_next;
+      kept_owner_next = {owner[d][0], owner[d][ROWS-1:1]};
+      ready_next |= {ROWS{~free[d] & ~release_vc[d] & credit_left[d]}} & kept_owner_next;
+      conditional_next |= {ROWS{~free[d] & ~release_vc[d] & asked[d] & last_credit[d]}} & kept_owner_next;
     end
   end
 
