@@ -574,7 +574,12 @@ it moves its next packet to the front. The column takes one credit from the
 VC that row r owns and releases that VC in the same update if the flit is
 the tail. The grant and select registers load at the end of that cycle:
 ``grant_vc`` is the input VC, ``sel_input`` the input of row r and
-``sel_vc`` the output VC.
+``sel_vc`` the output VC. The input grants are registered in row order,
+together with the rotation that maps rows back to inputs, and a rotator
+behind the register puts them in port order on the way to the tiles in
+cycle 7. The tiles thus see each grant in the same cycle as from a register
+in port order, while the rotator stays off the path from the array's grant
+registers through the rows, which is the longest of cycle 6.
 
 For example, input 3 holds a single flit on VC 0 for output 5, whose VC has
 credits. The row registers the request at the end of cycle t, and the

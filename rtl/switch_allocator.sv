@@ -409,7 +409,15 @@ module switch_allocator
   end
 
   // back to port order
+  // The input grants are registered in row order at the end of cycle 6,
+  // with the rotation that maps them back to the inputs, and turned into
+  // port order behind the register, on the way to the tiles in cycle 7.
+  // The tiles see the same grant in the same cycle as with a register in
+  // port order, and the rotator leaves the path from the grant registers
+  // of the array through the rows.
   logic [ROWS*3-1:0] row_grant_code;
+  logic [ROWS*3-1:0] row_grant_code_q;
+  logic [4:0]        grant_unrotation_q;
   logic [ROWS*3-1:0] grant_by_input;
   logic [ROWS-1:0]   empty_by_input;
 
@@ -417,14 +425,29 @@ module switch_allocator
     assign row_grant_code[r*3 +: 3] = {row_granted[r], row_granted_vc[r]};
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_grant_code_q <= '0;
+      grant_unrotation_q <= '0;
+    end else begin
+      row_grant_code_q <= row_grant_code;
+      grant_unrotation_q <= unrotation;
+    end
+  end
+
   row_rotator #(
     .WIDTH(3),
     .ROWS (ROWS)
   ) u_grant_rotator (
-    .data_in (row_grant_code),
-    .amount  (unrotation),
+    .data_in (row_grant_code_q),
+    .amount  (grant_unrotation_q),
     .data_out(grant_by_input)
   );
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : g_input_grant
+    assign grant_valid[i] = grant_by_input[i*3 + 2];
+    assign grant_vc[2*i +: 2] = grant_by_input[i*3 +: 2];
+  end
 
   row_rotator #(
     .WIDTH(1),
@@ -445,11 +468,9 @@ module switch_allocator
     end
   end
 
-  // grant and select registers, end of cycle 6
+  // select registers, end of cycle 6
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= '0;
-      grant_vc <= '0;
       sel_valid <= '0;
       sel_input <= '0;
       sel_vc <= '0;
@@ -459,8 +480,6 @@ module switch_allocator
       input_empty <= '1;
     end else begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        grant_valid[i] <= grant_by_input[i*3 + 2];
-        grant_vc[2*i +: 2] <= grant_by_input[i*3 +: 2];
         sel_valid[i] <= column_granted[i];
         sel_input[4*i +: 4] <= column_input[i];
         sel_vc[2*i +: 2] <= {used_vc[i][3] | used_vc[i][2], used_vc[i][3] | used_vc[i][1]};
