@@ -452,7 +452,11 @@ is the one of VC classes and deadlock: with the class 0 flag the lowest
 available VC of all four, and otherwise the lowest available of VCs 2 and 3.
 
 At the end of the cycle the output VC becomes owned, with the array row of
-the input as its owner, and the requester's owned bit is set. The requests
+the input as its owner, and the requester's owned bit is set. The row
+registers the grant as it arrives, beside the records, and the record reads
+the packet as owned from the next cycle on, so the grant's path ends at that
+register and does not pass through the record update; every reader of the
+owned bit in the next cycle sees it set, as from the record itself. The requests
 for the wavefront that are registered at the end of the same cycle already
 include the packet. The row does not wait for the grant to make that
 request: a head in VC allocation requests as if it were granted, and the
@@ -579,7 +583,11 @@ together with the rotation that maps rows back to inputs, and a rotator
 behind the register puts them in port order on the way to the tiles in
 cycle 7. The tiles thus see each grant in the same cycle as from a register
 in port order, while the rotator stays off the path from the array's grant
-registers through the rows, which is the longest of cycle 6.
+registers through the rows, which is the longest of cycle 6. The select's
+input number is formed the same way: the granted row of each output column
+is registered with the rotation, and the adder that turns the row into an
+input number sits behind the register. The configuration unit's select is
+still formed ahead of its register.
 
 For example, input 3 holds a single flit on VC 0 for output 5, whose VC has
 credits. The row registers the request at the end of cycle t, and the

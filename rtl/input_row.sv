@@ -14,7 +14,7 @@ module input_row
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
   localparam int PACKET_WIDTH = COUNT_BITS + 14,
   localparam int REQUESTERS = NUM_VCS + 1,
-  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 3 * REQUESTERS,
+  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 4 * REQUESTERS,
   localparam int COLUMNS = NUM_PORTS + 1
 ) (
   input  logic                          clk,
@@ -88,12 +88,16 @@ module input_row
   } arrival_t;
 
   // asked: requesters in the wavefront of this cycle; applied: those of the
-  // last wavefront, whose grant arrives in this cycle
+  // last wavefront, whose grant arrives in this cycle; va_granted: the
+  // requester whose VC allocation request the last cycle granted, which the
+  // record counts as owned from this cycle on (the grant is registered raw,
+  // so that it does not pass through the record update)
   typedef struct packed {
     record_t [NUM_VCS-1:0]  records;
     logic                   response_owned;
     arrival_t               arrival;
     logic [REQUESTERS-1:0]  va_select;
+    logic [REQUESTERS-1:0]  va_granted;
     logic [REQUESTERS-1:0]  asked;
     logic [REQUESTERS-1:0]  applied;
   } row_t;
@@ -119,6 +123,7 @@ module input_row
       state_q.response_owned <= 1'b0;
       state_q.arrival.valid <= 1'b0;
       state_q.va_select <= '0;
+      state_q.va_granted <= '0;
       state_q.asked <= '0;
       state_q.applied <= '0;
     end
@@ -139,12 +144,16 @@ module input_row
     route_high[NUM_VCS] = 5'b01000;
   end
 
-  // arrival of the last cycle counts
+  // arrival and VC allocation grant of the last cycle count
   record_t [NUM_VCS-1:0] counted;
+  logic                  response_owned;
+
+  assign response_owned = state_q.response_owned | state_q.va_granted[NUM_VCS];
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       counted[v] = state_q.records[v];
+      counted[v].front.owned = state_q.records[v].front.owned | state_q.va_granted[v];
       if (state_q.arrival.valid && state_q.arrival.vc == 2'(v)) begin
         if (state_q.arrival.to_next) begin
           counted[v].next.count = counted[v].next.count + 1'b1;
@@ -228,11 +237,8 @@ module input_row
         end
       end
       // ownership for the next requests, without this cycle's VC allocation
-      // grant (see the requests below)
+      // grant (see the requests below), which the record takes next cycle
       owned_or_asking[v] = updated[v].front.owned | state_q.va_select[v];
-      if (state_q.va_select[v] && va_grant) begin
-        updated[v].front.owned = 1'b1;
-      end
 
       if (push_valid && push_vc == 2'(v)) begin
         arrival_next.valid = 1'b1;
@@ -254,8 +260,7 @@ module input_row
   // response ownership, which moves with the row of input 14
   logic response_owned_next;
 
-  assign response_owned_next = (state_q.response_owned & ~taken[NUM_VCS])
-                             | (state_q.va_select[NUM_VCS] & va_grant);
+  assign response_owned_next = response_owned & ~taken[NUM_VCS];
 
   // routes of the updated records
   logic [REQUESTERS-1:0][3:0]         low_next;
@@ -301,7 +306,7 @@ module input_row
       conditional[v] = state_q.asked[v] & (updated[v].front.count < COUNT_BITS'(2));
     end
     eligible[NUM_VCS] = response_here & response_valid
-                      & ((state_q.response_owned & ~taken[NUM_VCS]) | state_q.va_select[NUM_VCS]);
+                      & ((response_owned & ~taken[NUM_VCS]) | state_q.va_select[NUM_VCS]);
     conditional[NUM_VCS] = state_q.asked[NUM_VCS];
 
     // several VCs may ask for the configuration unit, which has no VCs of its
@@ -332,9 +337,9 @@ module input_row
 
   // VC allocation request of this cycle, registered by the row above
   always_comb begin
-    va_valid = state_q.va_select[NUM_VCS] & ~state_q.response_owned;
+    va_valid = state_q.va_select[NUM_VCS] & ~response_owned;
     for (int v = 0; v < NUM_VCS; v++) begin
-      va_valid |= state_q.va_select[v] & ~state_q.records[v].front.owned;
+      va_valid |= state_q.va_select[v] & ~counted[v].front.owned;
     end
     va_low = '0;
     va_high = '0;
@@ -372,8 +377,8 @@ module input_row
       va_candidate[v] = updated[v].front.valid & ~owned_before[v] & ~updated[v].front.route_high[4];
     end
     owner_next[NUM_VCS] = response_owned_next;
-    owned_before[NUM_VCS] = state_q.response_owned & ~taken[NUM_VCS];
-    va_candidate[NUM_VCS] = response_here & response_valid & ~state_q.response_owned;
+    owned_before[NUM_VCS] = response_owned & ~taken[NUM_VCS];
+    va_candidate[NUM_VCS] = response_here & response_valid & ~response_owned;
 
     for (int v = 0; v < REQUESTERS; v++) begin
       for (int u = 0; u < v; u++) begin
@@ -407,6 +412,7 @@ module input_row
     state_next.response_owned = response_owned_next;
     state_next.arrival = arrival_next;
     state_next.va_select = va_select_next;
+    state_next.va_granted = state_q.va_select & {REQUESTERS{va_grant}};
     state_next.asked = asked_next;
     // a requester whose tail is taken now asked in this wavefront for that
     // packet, conditionally, so the array withdraws it

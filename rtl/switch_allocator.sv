@@ -51,7 +51,7 @@ module switch_allocator
   localparam int ROWS = NUM_PORTS + 1;
   localparam int COLUMNS = NUM_PORTS + 1;
   localparam int REQUESTERS = NUM_VCS + 1;
-  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 3 * REQUESTERS;
+  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 4 * REQUESTERS;
   localparam int PUSH_WIDTH = 10;
 
   // request register, end of cycle 2
@@ -458,13 +458,38 @@ module switch_allocator
     .data_out(empty_by_input)
   );
 
-  logic [COLUMNS-1:0][3:0] column_input;
+  // The granted row of each output column is registered with the rotation
+  // at the end of cycle 6, and the input number is formed behind the
+  // register on the way to the tiles, like the input grants. The
+  // configuration unit's select is formed ahead of its register.
+  logic [COLUMNS-1:0][3:0]   column_input;
+  logic [NUM_PORTS-1:0][4:0] select_row_q;
+  logic [4:0]                select_rotation_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_row_q <= '0;
+      select_rotation_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        select_row_q[c] <= column_row[c];
+      end
+      select_rotation_q <= rotation;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
       logic [5:0] sum;
-      sum = {1'b0, column_row[c]} + {1'b0, rotation};
+      if (c < NUM_PORTS) begin
+        sum = {1'b0, select_row_q[c]} + {1'b0, select_rotation_q};
+      end else begin
+        sum = {1'b0, column_row[c]} + {1'b0, rotation};
+      end
       column_input[c] = (sum >= 6'(ROWS)) ? 4'(sum - 6'(ROWS)) : sum[3:0];
+    end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      sel_input[4*i +: 4] = column_input[i];
     end
   end
 
@@ -472,7 +497,6 @@ module switch_allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_valid <= '0;
-      sel_input <= '0;
       sel_vc <= '0;
       sink_grant_valid <= 1'b0;
       sink_grant_input <= 1'b0;
@@ -481,7 +505,6 @@ module switch_allocator
     end else begin
       for (int i = 0; i < NUM_PORTS; i++) begin
         sel_valid[i] <= column_granted[i];
-        sel_input[4*i +: 4] <= column_input[i];
         sel_vc[2*i +: 2] <= {used_vc[i][3] | used_vc[i][2], used_vc[i][3] | used_vc[i][1]};
         input_empty[i] <= empty_by_input[i] & ~request_valid_q[i];
       end
