@@ -4,9 +4,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# coarse synthesis, flat
+# Coarse synthesis, flat except for the modules named in SYNTH_KEEP_MODULES
+# (name patterns), which keep their own cells, so that every cell of one of
+# their instances carries the instance's path into the floorplan.
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+foreach pattern [env_var_or_empty SYNTH_KEEP_MODULES] {
+  setattr -mod -set keep_hierarchy 1 $pattern
+}
 synth -flatten -run :fine {*}$synth_args
 
 json -o $::env(RESULTS_DIR)/mem.json

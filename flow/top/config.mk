@@ -18,6 +18,10 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 export TEST_ENABLE_NET = internal_scan_enable
 export CLOCK_GATE_ROOTS = u_clock_root.g_gate*.u_icg u_clock_root.u_top_gate.u_icg
+# The allocator's rows, output controls and wavefront array keep their cells
+# apart in synthesis, so that each cell carries its instance's path (run
+# top-19: global route overflow 25,691 against 195,517 flat).
+export SYNTH_KEEP_MODULES = input_row* output_control* wavefront_array*
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB)
 

@@ -61,7 +61,7 @@ $(TOP_STAMPS)/environment: FORCE
 	@$(call orfs_environment,$(TOP_CONFIG),$(TOP_WORK),TOP_RTL='$(TOP_RTL)' TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB),$(abspath $@))
 
 $(TOP_STAMPS)/synth.sha: $(TOP_STAMPS)/environment $(TILE_LEF) FORCE
-	@$(call stage_stamp,$@,synth,$<,SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TEST_ENABLE_NET CLOCK_GATE_ROOTS,\
+	@$(call stage_stamp,$@,synth,$<,SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TEST_ENABLE_NET CLOCK_GATE_ROOTS SYNTH_KEEP_MODULES,\
 		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl,)
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/synth.sha FORCE
@@ -203,3 +203,10 @@ top-signoff: $(TOP_STAMPS)/final.done
 	@test "$(realpath $(BUILD))" = "$(realpath $(PROJECT)/build)" || \
 		{ echo "top-signoff: BUILD must be $(PROJECT)/build, which signoff/altay_rtr.toml reads"; exit 1; }
 	cd $(PROJECT) && signoff run signoff/altay_rtr.toml $(SIGNOFF_ARGS)
+
+# where the placer put the allocator's rows, output controls and array, and
+# the wire demand inside its region
+.PHONY: top-allocator-layout
+top-allocator-layout: $(TOP_STAMPS)/place.done
+	$(call top_run,$(TOP_HOOK_DIR)/allocator_layout.tcl,3_9_allocator_layout,PLACED_DB=$(TOP_RESULTS)/3_place.odb \
+		REGION_FILE=$(TOP_RESULTS)/allocator_region.txt LAYOUT_REPORT=$(TOP_WORK)/allocator_layout.rpt)
