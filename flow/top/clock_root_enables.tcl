@@ -1,5 +1,9 @@
 # Enable logic and registers of the root clock gates, after the tree
 
+# The flow sources this inside a procedure, and the procedures below read
+# these four tables, so they are global.
+global gate_of_pin registers starts leaves
+
 set block [ord::get_db_block]
 set micron [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
