@@ -43,16 +43,26 @@ placed range. The outline is sized again from that area:
      - 6,604 um2 (44.6% placed)
    * - die 147.744 x 51.84 um, core 145.584 x 49.68 um
      - 7,233 um2 (40.7% placed)
+   * - die 140.4 x 51.84 um, core 138.24 x 49.68 um
+     - 6,868 um2 (43.1% placed, 52.5% routed; tile route-7)
 
 The die height must stay a multiple of 4.32 um (see below), so the choice
 is between 47.52 and 51.84 um. At 47.52 um the placed tile sits above the
 range and would route at about 55%. We take 51.84 um, which places at the
-bottom of the range and should route at about 50%. The width stays
-147.744 um. The placed figures in the last two rows are computed from the
-area of the placement run. In the new outline the tile placed at 40.9% and
-routed at 49.7% (23,669 cells and taps of 3,574 um2), 0.3 points below the
-range, because routing added 21% instead of 23% (run record Tile route-6).
-A width two or four sites narrower would land inside the range.
+bottom of the range and should route at about 50%. The placed figures in
+the last two rows are computed from the area of the placement run. In that
+outline the tile placed at 40.9% and routed at 49.7% (23,669 cells and taps
+of 3,574 um2), 0.3 points below the range, because routing added 21%
+instead of 23% (run record Tile route-6).
+
+The width was then sized from that routed area for 52%: 3,574 / 0.52 =
+6,873 um2 of core, or a core width of 138.3 um at the core height of
+49.68 um. On the 0.432 um grid the die is 140.4 um wide (325 steps), a
+core of 138.24 x 49.68 um = 6,868 um2. The height stays 51.84 um, since
+the spine-edge pins set no height and the next row pitch down (47.52 um)
+would route at about 57%. The tile in the 140.4 x 51.84 um outline placed
+at 43.1% (2,942 um2) and routed at 52.5% (23,916 cells and taps of
+3,589 um2), inside the range (run record Tile route-7).
 
 The die width is a multiple of 0.432 um, which is the common pitch of the
 site (54 nm) and the vertical M1, M3 and M5 tracks. The height is a multiple
@@ -158,7 +168,8 @@ about 0.6 ps per um, which is the figure used below. A register's clock to
 output is 65 ps (``SDFHx1`` at SS, as measured in the placed tile). With
 tiles 147.7 um wide and 10 um apart, the farthest point that a bus reaches
 from its source is three tile pitches along the spine (473 um) plus the
-96 um spine, about 570 um.
+96 um spine, about 570 um. The budgets below keep that figure; with the
+140.4 um tile (pitch 150.768 um) the reach is about 548 um.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
 Altay-RTR integration notes
 ===========================
 
-Altay-RTR is a hard block of 632.448 x 207.9 um that routes one plane of the
+Altay-RTR is a hard block of 603.072 x 207.9 um that routes one plane of the
 chip's 8x8 flattened butterfly. The size follows from the tile outline of
-147.744 x 51.84 um (specification, Floorplan, Die). Its 16 link ports
+140.4 x 51.84 um (specification, Floorplan, Die). Its 16 link ports
 connect to the link layers and PCS beside it, its supply comes from bumps over the whole
 block, and it has a full-scan test interface on a separate test clock. The
 Altay-RTR interface document specifies all ports and registers, and these
@@ -188,8 +188,8 @@ Power connection
 The block's power pins are the straps of its M8 and M9 mesh, which carries
 power only. The signal routing stops at M7. The IR budgets hold for bumps on a
 50 um grid over the whole block in a VDD and VSS checkerboard, each bump
-landing on the M9 straps under a 20 um pad. That is about 52 bumps, 26 of
-each rail, on the 632.448 x 207.9 um block. The block's IR figures start at the bumps
+landing on the M9 straps under a 20 um pad. That is 48 bumps, 24 of
+each rail, on the 603.072 x 207.9 um block. The block's IR figures start at the bumps
 and leave out the package and the bumps themselves.
 
 Hand-off views

@@ -881,8 +881,8 @@ the request and fold the threshold into ``congested``, which saves about 135.
 The tracks come from the platform's technology LEF (asap7_tech_1x_201209)
 and its make_tracks.tcl. M3 and M5 are vertical, with pitches of 36 nm and
 48 nm (M5 is 24 nm wide), and make_tracks.tcl lays them from offsets of 9 nm
-and 12 nm. The tile's 147.744 um edge therefore crosses 4,104 M3 tracks and
-3,078 M5 tracks.
+and 12 nm. The tile's 140.4 um edge therefore crosses 3,900 M3 tracks and
+2,925 M5 tracks.
 
 The pins are ordered bit-major. Bit b of all sixteen ``bus_in`` buses and
 bit b of both ``bus_out`` buses form one group of 18 pins, centred on bus
@@ -1148,7 +1148,7 @@ Floorplan
     north die edge: links of ports 0 to 7, scan ports of tiles 0 to 3
       port-buffer strip, 4.05 um
     +--------+  +--------+  +--------+  +--------+
-    | tile 0 |  | tile 1 |  | tile 2 |  | tile 3 |   R0, 147.744 x 51.84 um
+    | tile 0 |  | tile 1 |  | tile 2 |  | tile 3 |   R0, 140.4 x 51.84 um
     +--------+  +--------+  +--------+  +--------+
     | cell rows  +-----------------+            |   spine, 96.12 um of rows
     |            | allocator region|            |   with a 1.08 um halo:
@@ -1159,7 +1159,7 @@ Floorplan
       port-buffer strip, 4.05 um
     south die edge: links of ports 8 to 15, scan ports of tiles 4 to 7
 
-    die 632.448 x 207.9 um, channels 10.368 um, end margins 5.184 um
+    die 603.072 x 207.9 um, channels 10.368 um, end margins 5.184 um
 
 Each tile's long edge faces the spine and carries the buses, requests,
 grants and selects. The links leave on the outer edge. The clock port enters
@@ -1171,7 +1171,7 @@ The configuration unit sits at the east end, beside tile 7, which holds ports
 Tile
 ~~~~
 
-The tile outline is 147.744 x 51.84 um, a core of 145.584 x 49.68 um (184
+The tile outline is 140.4 x 51.84 um, a core of 138.24 x 49.68 um (184
 rows) with a 1.08 um margin on every side. It is sized from the placed tile
 so that the routed tile lands at 52% utilization, with 23% allowed for the
 clock tree, the hold buffers of the short scan paths and further repair.
@@ -1179,7 +1179,9 @@ The tile budgets document (Outline) gives the derivation. The outline was
 147.744 x 43.2 um until the input unit grew with the limit of two announced
 packets per VC. A placement run of the new tile in that outline reached
 49.6%, well above the placed target, so the outline went up two row pitches
-of 4.32 um.
+of 4.32 um, to 147.744 x 51.84 um, where the tile routed at 49.7% (tile
+route-6). The width then came down to 140.4 um, sized from that routed
+area for 52%; the tile routed at 52.5% in it (tile route-7).
 
 The die width is a multiple of 0.432 um, the common pitch of the site
 (54 nm) and the vertical M1, M3 and M5 tracks, and the height a multiple of
@@ -1242,20 +1244,24 @@ fit, which led to the present organisation (Switch allocator).
 Die
 ~~~
 
-The die is 632.448 x 207.9 um. The top's flow takes the tile's size from
+The die is 603.072 x 207.9 um (125,379 um2). The top's flow takes the tile's size from
 its abstract and derives the die from it. Tile origins sit on the 0.432 um
 grid and rows on the 0.27 um grid, so the planned figures are rounded up:
 
-* Width: the tile pitch is 147.744 um + 10 um rounded up to 0.432 um, or
-  158.112 um, which leaves channels of 10.368 um (12 allowed). The 5 um end
+* Width: the tile pitch is 140.4 um + 10 um rounded up to 0.432 um, or
+  150.768 um, which leaves channels of 10.368 um (12 allowed). The 5 um end
   margins for the spine's end ports and boundary cells round up to
-  5.184 um. 2 x 5.184 + 3 x 158.112 + 147.744 = 632.448 um.
+  5.184 um. 2 x 5.184 + 3 x 150.768 + 140.4 = 603.072 um.
 * Height: the 4 um port-buffer strips round up to 4.05 um and the 96 um
   spine to 96.12 um. 4.05 + 51.84 + 96.12 + 51.84 + 4.05 = 207.9 um.
 
 The plan's die was about 680 x 190 um. It became narrower with the tile and,
-with the taller tile, about 18 um taller. The top runs so far (run records)
-used the 43.2 um tile and a die of 632.448 x 190.62 um.
+with the taller tile, about 18 um taller. Top runs up to top-15 used the
+43.2 um tile (die 632.448 x 190.62 um), top-16 to top-20 the 147.744 x
+51.84 um tile (die 632.448 x 207.9 um), and top-21 on the 140.4 x 51.84 um
+tile. This die, 603.072 x 207.9 um, is derived from the tile outline at its
+routed 52.5%, the 10 um channels and the 96 um spine; it will move only if
+the tile or the spine does.
 
 Power grid and IR drop
 ----------------------
@@ -1264,8 +1270,8 @@ Tiles have M1 and M2 rails, M5 and M6 straps, and their supply pins on M6.
 The top has M7 straps onto the tiles' M6 pins and a power-only mesh on M8 and
 M9. Supply enters from bumps on a 50 um grid over the whole die, in a VDD and
 VSS checkerboard. Each bump is modelled as source points on the M9 straps
-under a 20 um pad and no more. On the 632.448 x 207.9 um die (131,486 um2)
-that is about 52 bumps, 26 per rail, or one bump of each rail per 5,000 um2. M8 and
+under a 20 um pad and no more. On the 603.072 x 207.9 um die (125,379 um2)
+that is 48 bumps (12 x 4), 24 per rail, or one bump of each rail per 5,200 um2. M8 and
 M9 need the platform's ``set_layer_rc`` values from the flow notes, since the
 platform's RC script stops at M7, and via arrays need the cut pitches that
 the ASAP7 rule deck asks for.
@@ -1292,7 +1298,7 @@ share the 2.4% out:
      - 2.0%
 
 The tile is fed at its M6 pins and needs about 0.2%. The top carries the
-spine's bus power (about 70 mW in 632 x 96 um) and the whole block's current
+spine's bus power (about 70 mW in 603 x 96 um) and the whole block's current
 down to the tiles, with one bump of each rail per 5,000 um2, so its M8 and M9
 straps are made at the kit's widest, 2 um at a 6 um pitch. Most of the top's
 drop lies along the M1 and M2 rails under the rows of bus drivers at the

@@ -19,7 +19,7 @@ export CLOCK_GATE_MIN_FLOPS = 8
 export TEST_ENABLE_NET = scan_en
 
 # floorplan
-export TILE_WIDTH = 147.744
+export TILE_WIDTH = 140.4
 export TILE_HEIGHT = 51.84
 export TILE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
