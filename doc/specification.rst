@@ -139,8 +139,7 @@ allocator.
      -
    * - 2
      -
-     - request coded, put in row order and registered at the allocator
-       input
+     - request registered at the allocator input
    * - 3
      -
      - arrival entered in its input VC's record, the row's VC allocation
@@ -170,10 +169,7 @@ allocator.
      -
 
 The allocator takes cycles 3 to 6, from the request register at the end of
-cycle 2 to the grant register at the end of cycle 6. The request register
-holds the arrivals already in row order: their coding and the rotation that
-maps inputs to the rows of cycle 3 come ahead of it, in the wires from the
-tiles, so cycle 3 starts at the rows. The credit for an input
+cycle 2 to the grant register at the end of cycle 6. The credit for an input
 buffer slot goes upstream on ``rx_credit`` in cycle 8, set from the grant
 rather than from the read. That is safe because the slot is read in cycle 8,
 and a flit sent on that credit is on ``rx_*`` in cycle 9 at the earliest and

@@ -116,15 +116,9 @@ module switch_allocator
     end
   end
 
-  // Arrivals coded and moved into the rows, input 16 never requests. The
-  // coding and the rotation into row order come ahead of the request
-  // register, with the rotation that the rows have in the next cycle, so
-  // that cycle 3 starts from a register in row order. The rows see each
-  // arrival in the same cycle and row as from a register in port order.
+  // arrivals coded and moved into the rows, input 16 never requests
   logic [ROWS*PUSH_WIDTH-1:0] push_by_input;
-  logic [ROWS*PUSH_WIDTH-1:0] push_by_row_next;
   logic [ROWS*PUSH_WIDTH-1:0] push_by_row;
-  logic [4:0]                 rotation_ahead;
 
   always_comb begin
     push_by_input = '0;
@@ -132,16 +126,16 @@ module switch_allocator
       logic [5:0] kind;
       logic       sink;
       logic       restricted;
-      sink = req_route[5*i +: 5] == 5'(CONFIG_ROUTE) && !req_class[i];
-      restricted = req_class[i] && req_route[5*i +: 4] < 4'(NUM_PORTS - 2);
-      if (!req_head[i]) begin
+      sink = request_route_q[i] == 5'(CONFIG_ROUTE) && !request_class_q[i];
+      restricted = request_class_q[i] && request_route_q[i][3:0] < 4'(NUM_PORTS - 2);
+      if (!request_head_q[i]) begin
         kind = 6'd63;
       end else if (sink) begin
         kind = 6'd48;
       end else begin
-        kind = {restricted & ~req_route[5*i + 4], restricted & req_route[5*i + 4], req_route[5*i +: 4]};
+        kind = {restricted & ~request_route_q[i][4], restricted & request_route_q[i][4], request_route_q[i][3:0]};
       end
-      push_by_input[i*PUSH_WIDTH +: PUSH_WIDTH] = {req_valid[i], req_vc[2*i +: 2], req_tail[i], kind};
+      push_by_input[i*PUSH_WIDTH +: PUSH_WIDTH] = {request_valid_q[i], request_vc_q[i], request_tail_q[i], kind};
     end
   end
 
@@ -150,20 +144,9 @@ module switch_allocator
     .ROWS (ROWS)
   ) u_push_rotator (
     .data_in (push_by_input),
-    .amount  (rotation_ahead),
-    .data_out(push_by_row_next)
+    .amount  (rotation),
+    .data_out(push_by_row)
   );
-
-  // rotation_ahead is always the rotation of the next cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotation_ahead <= 5'd1;
-      push_by_row <= '0;
-    end else begin
-      rotation_ahead <= (rotation_ahead == 5'(ROWS - 1)) ? '0 : rotation_ahead + 1'b1;
-      push_by_row <= push_by_row_next;
-    end
-  end
 
   // configuration responses waiting for row 14
   logic [1:0] response_count;
