@@ -322,3 +322,83 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 81,334 cells
      - top_allocator_va.rst
+   * - top-17
+     - top
+     - placement and global route of the committed allocator (e4d8517), tile route-6 views
+     - -398.6
+     - -314,176
+     - +15.1 (ideal clocks)
+     - 283,032
+     - not run
+     - 84,105 cells
+     - top_allocator_paths.rst
+   * - top-18
+     - top
+     - as top-17 with a head in VC allocation requesting as if granted (fec1f07)
+     - -272.6
+     - -232,977
+     - +18.1 (ideal clocks)
+     - 195,517
+     - not run
+     - 78,930 cells
+     - top_allocator_paths.rst
+   * - top-19
+     - top
+     - as top-18 with the allocator's rows, output controls and wavefront kept as modules in synthesis (scratch copy)
+     - -282.9
+     - -357,320
+     - +11.9 (ideal clocks)
+     - 25,691
+     - not run
+     - 77,026 cells
+     - top_allocator_paths.rst
+   * - top-20
+     - top
+     - as top-18 with the input grants registered in row order (7496eee), flat synthesis (scratch copy)
+     - -235.9
+     - -182,578
+     - +15.4 (ideal clocks)
+     - 80,915
+     - not run
+     - 76,243 cells
+     - top_allocator_paths.rst
+   * - tile route-7
+     - tile
+     - routed, views and sign-off, 140.4 x 51.84 um
+     - +16.5
+     - 0
+     - +3.6 at FF
+     - not checked
+     - see record
+     - 3,589 (52.5%)
+     - tile_route7.rst
+   * - top-21
+     - top
+     - placement and global route, kept modules, VC allocation grant and select retimed (66cd9d8), tile route-7 placed abstract; clock tree stopped on a script error
+     - -305.3
+     - -249,273
+     - +14.6 (ideal clocks)
+     - 3,980
+     - not run
+     - 78,023 cells
+     - top_allocator_paths.rst
+   * - top-22
+     - top
+     - as top-21 with the arrivals rotated ahead of the request register (4d7bea3, reverted), tile route-7 routed views; clock tree stage run
+     - -1,236.5 (placed); -858.5 after the tree
+     - -2,341,127 (placed)
+     - +1.4 (ideal clocks); 952 repaired after the tree
+     - 506,834
+     - not run
+     - 73,420 cells placed, 75,689 after the tree
+     - top_allocator_paths.rst
+   * - top-23
+     - top
+     - as top-22 without the arrival retiming (the committed design, 2553665), scratch copy, build taken over
+     - -291.7
+     - -269,111
+     - +15.2 (ideal clocks)
+     - 3,631
+     - not run
+     - 78,429 cells
+     - top_allocator_paths.rst

@@ -9,26 +9,28 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top of run top-16: eight tiles around the spine, the allocator's scan flops in its region at the centre](runs/pictures/top16_placed.png)
+![Placed top of run top-23: eight tiles around the spine, the allocator's scan flops at the centre](runs/pictures/top23_placed.png)
 
-The picture shows the placed top of run top-16, the committed design with
-the allocator that allocates a head's downstream VC ahead of switch
-allocation (run record Allocator with VC allocation ahead of switch
-allocation) and the views of tile route-6. The allocator is held in a
-124 x 94 um region at the spine centre; only scan flops are drawn at this
-scale.
+The picture shows the placed top of run top-23, the committed design on the
+views of tile route-7 (run record Allocator paths and layout at the placed
+top). The allocator's rows, output controls and wavefront array are kept as
+modules through synthesis and held in a 133 x 94 um region at the spine
+centre; only scan flops are drawn at this scale.
 
-**The design is not signed off and the RTL is not frozen.** The allocator
-was reorganised in this revision: its records keep two packets per input
-VC instead of every flit, VC allocation comes ahead of a two-cycle switch
-allocation loop, and the tile's input unit announces at most two packets
-per VC. The top synthesizes to 53,000 to 55,000 cells instead of 82,572,
-but it still misses its cell ceiling, its placed timing and a clean global
-route, and it has not been routed. The tile's input unit grew by about 14%,
-so the tile's outline grew from 147.744 x 43.2 to 147.744 x 51.84 um; the
-new tile is routed and passes its whole sign-off (tile route-6,
-`SIGNOFF PASS`), but misses its utilization window by 0.3 points. The
-misses below stand with their figures in `signoff/pending`.
+**The design is not signed off and the RTL is not frozen.** The tile is
+routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
+passes its whole sign-off (tile route-7, `SIGNOFF PASS`). The top is
+placed and globally routed with an overflow of 3,631 (the spine was at
+283,032 to 1,159,541 in the runs before this revision's changes), but it
+misses its cell ceiling by more than a factor of two and its placed
+timing (-291.7 ps against -47 ps), and it has no routed database. This
+revision took the allocator's longest paths off the cycle where the
+reports showed them, with the allocator's outputs unchanged cycle for cycle
+in the bench's runs, and kept
+the allocator's modules through synthesis. The misses below stand with
+their figures in `signoff/pending`. The die is 603.072 x 207.9 um
+(125,379 um2), derived from the tile outline at its routed 52.5%, the
+10 um channels and the 96 um spine (specification, Die).
 
 ## Targets and results
 
@@ -37,29 +39,31 @@ misses below stand with their figures in `signoff/pending`.
 | Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7243 (0.729 over seeds 1 to 5), miss | bench `+test=uniform`, VC_DEPTH 6, allocator with VC allocation ahead of a two-cycle switch loop |
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
-| Tile cells | about 23,000 | 23,669 routed (647 taps) | tile route-6 |
-| Top cells | about 12,000 (synthesized at most 36,000) | 55,240 synthesized, 81,334 placed (miss); 53,422 on the 43.2 um tile; 82,572 synthesized with the per-flit allocator | top-16, top-14, top-10 |
-| Setup WNS at SS, tile (every mode) | 0 after routing | +28.2 ps | tile route-6, sign-off |
-| Hold WNS, tile (every mode) | 0 at SS and FF | +2.1 ps (sign-off); the flow's report gives +13.0 ps at SS and +2.1 ps at FF | tile route-6 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -843.5 ps (miss, VC allocation into the next requests); -227.7 ps on the 43.2 um tile; -1,796 ps with a single-cycle loop | top-16, top-14, top-12, ideal clocks |
-| Tile utilization | 52% routed (50 to 54%) | 49.7% (miss by 0.3 points) | tile route-6, routed cell report |
-| Channels between tiles | at most 12 um | 10.4 um | floorplan check, top-6 |
-| SLVT share | at most 32% | 9.2% of the block (routed tile, placed top) | `slvt_share.sh`, tile route-5 and top-10 |
-| Idle power | at most 15% of full load | 7.2% of the power virus (routed tile, placed top estimate) | `idle_power.sh`, tile route-5 and top-10 |
-| Functional static IR drop | 3% at 1.25 times the power virus | 1.89% VDD, 2.22% VSS, of which the top 1.68% and 1.94% against its 2.5% share (estimate; the old grid misses at 3.76% and 4.31% for the top) | `functional_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
-| Shift static IR drop | 3% at one group's current | 1.89% VDD, 1.97% VSS, of which the top 1.73% and 1.78% against its 2.0% share (estimate; the old grid misses at 3.96% and 3.69%) | `shift_ir.sh`, tile route-5 and top-10 placed with the new grid rebuilt on it |
-| Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.20% VSS | tile route-5, sign-off |
-| Tile port register skew | 47 ps | 21 ps at SS | tile route-5, sign-off |
-| Spine global route | no overflow | 1,159,541 (miss); 138,200 on the 43.2 um tile; 983,965 with the per-flit allocator | top-16, top-14, top-10 |
-| Skew across the hierarchy | at most 100 ps | not measured; the top's registers spread about 105 ps after the tree | top-cts-1 |
+| Tile cells | about 23,000 | 23,916 routed (647 taps) | tile route-7 |
+| Top cells | about 12,000 (synthesized at most 24,000) | 58,624 synthesized, 78,429 placed (miss) | top-23 |
+| Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
+| Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -291.7 ps (miss); -305.3 ps in top-21 | top-23, top-21, ideal clocks |
+| Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
+| Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
+| SLVT share | at most 32% | 10.0% of the block (tile 6.0%, top 20.4%) | `slvt_share.sh`, tile route-7 and top-22 placed |
+| Idle power | at most 15% of full load | 7.7% of the power virus (10.41 of 135.03 mW at TT) | `idle_power.sh`, tile route-7 and top-22 placed, estimated parasitics |
+| Functional static IR drop | 3% at 1.25 times the power virus | 1.14% VDD (tile 0.21%, top 0.93%), 1.04% VSS (tile 0.19%, top 0.86%); sign-off's tile drop 0.163% at 1x | `functional_ir.sh`, tile route-7 and top-22 placed |
+| Shift static IR drop | 3% at one group's current | 2.00% VDD (tile 0.23%, top 1.77%), 1.92% VSS (tile 0.19%, top 1.73%) | `shift_ir.sh`, tile route-7 and top-22 placed, estimated parasitics |
+| Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
+| Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
+| Spine global route | no overflow | 3,631 (M2 1,514, M4 1,275, M6 734); 506,834 with the arrival retiming, reverted | top-23, top-22 |
+| Skew across the hierarchy | at most 100 ps | after the top's tree on top-22: tiles' flops 29 to 47 ps before the top's registers at SS, 18 to 39 ps at FF (flow's estimate, placement parasitics) | top-22 clock tree stage |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Runs top-12 to top-15 were scratch copies with the 43.2 um tile's views.
-The IR, SLVT, idle power, tile static drop and skew rows come from tile
-route-5 and top-10, before this revision's allocator and tile outline, and
-have not been measured again. Throughput and latency are printed by
-the bench and read by `signoff run signoff/altay_rtr.toml --only bench`. The
-placed estimates use placement parasitics and no clock tree.
+Runs top-19, top-20 and top-23 ran on scratch copies of the repository,
+top-17, top-18, top-21 and top-22 in the project's build folder; top-21
+read the placed abstract of tile route-7, top-22 and top-23 its routed
+views. The SLVT, idle power and IR rows take the routed tile and the placed
+top-22 (the design of top-23 with the arrival retiming that was then
+reverted), with placement-estimated parasitics and no clock tree at the
+top. Throughput and latency are printed by the bench and read by
+`signoff run signoff/altay_rtr.toml --only bench`.
 
 ## Building
 
@@ -75,6 +79,8 @@ project's sign-off and is not part of this repository.
 | `make tile` | tile synthesis, scan, floorplan, grid and placement, placed timing per mode, the placed abstract |
 | `make tile-views` | the tile's clock tree, routing, hold ECO, fill, GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make top` | top synthesis, floorplan, placement, global route, drop estimate, floorplan check |
+| `make top-allocator-layout` | where the placed allocator's rows, output controls and array lie, and the wire demand in its region |
+| `make top-cts` | the top's clock tree with setup and hold repair (settings of `flow/top/route.mk`) |
 | `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
 | `make handoff` | the hand-off views (the top's are not built yet, so this fails at the top) |
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
@@ -91,13 +97,13 @@ chain checks. It ends with a line `ci: N passed, N failed`.
 The top's stages after the clock tree (`make top-grt`, `top-detail-route`,
 `top-final`) are written. `TOP_ROUTE_CONGESTED=1` (the default in
 `flow/top/route.mk`) takes a congested top on with its overflow and a
-single detailed routing pass. In run top-11 global routing after the tree
-ran through (overflow 1,322,437, setup -1,095.2 ps at SS on global-route
-parasitics), but the first detailed routing pass reached 10% in an hour at
-33 GB and was stopped (run record Top through global routing after the
-tree). Fill, GDS and sign-off of the top have not run. The project's own
-checks take the final databases by default and fail while the top's does
-not exist.
+single detailed routing pass. The clock tree stage ran on top-22 (run
+record Allocator paths and layout at the placed top); global routing after
+the tree, detailed routing, fill, GDS and sign-off of the top have not run
+with this allocator. In run top-11 (the allocator before this one) the first
+detailed routing pass reached 10% in an hour at 33 GB and was stopped. The
+project's own checks take the final databases by default and fail while
+the top's does not exist.
 
 ## Documents
 
@@ -121,14 +127,17 @@ not exist.
   (8-flit packets, one output per input) runs below full rate. A VC with one
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
-- The top still misses its cell ceiling (55,240 synthesized against
-  24,000), placed timing and a clean global route. On the 43.2 um tile
-  (top-14) it placed at -227.7 ps with an overflow of 138,200; with the
-  routed 51.84 um tile (top-16) at -843.5 ps with 1,159,541, and the cause
-  of the difference was not found. The worst path of top-16 runs through
-  VC allocation into the next wavefront's requests. A region 1.4 times
-  wider made top-14 worse (run top-15). Neither the clock tree nor detailed
-  routing has run with this allocator.
+- The top still misses its cell ceiling (58,624 synthesized against
+  24,000) and its placed timing (-291.7 ps in top-23). Its global route
+  overflow fell to 3,631 once the allocator's modules were kept through
+  synthesis, but the placer's results for this allocator move a lot from
+  run to run: top-16 and top-17, one RTL revision apart, overflowed by
+  1,159,541 and 283,032, and top-22 by 506,834 against top-23's 3,631 for a
+  change that moved only where the arrivals are rotated. The allocator's
+  region has no inner floorplan yet; `make top-allocator-layout` shows where
+  the placer put its parts (run record Allocator paths and layout at the
+  placed top). After the clock tree of top-22 the top missed by 858.5 ps
+  with propagated clocks, on that run's poor placement.
 - The bench's check of the VC choice under load fires only where a lower VC
   was surely free over the whole window in which the head's VC allocation
   can lie, and it rests on the bench's own credit lag of 8 cycles. The round
@@ -152,12 +161,12 @@ not exist.
   both forms give the same figures; earlier tile runs were not checked
   again (run record Top through global routing
   after the tree).
-- Two of the clock root's group gates missed setup on their enables after
-  the top's clock tree (-551 and -354 ps), because the tree step moves the
-  gates away from their enable logic. The tree stage now moves that logic
-  and six enable registers beside the gates; on a copy of top-cts-2 this
-  gave +12.8 and +102.3 ps, but no flow run has used it yet (run record
-  Clock root gate enables after the tree).
+- The clock root's enable script (run record Clock root gate enables after
+  the tree) had only run standalone; its first run inside the flow stopped
+  because the flow sources it inside a procedure and its tables were not
+  global. With that fixed it ran in top-22's tree stage and moved the
+  enable logic and six registers beside the gates; the gates' enable slack
+  after that stage has not been read out on its own.
 - The tile's hold ECO routes the whole tile again after adding its
   buffers, because the router could not keep the untouched wires (run
   record Tile route-5). It costs as much as the routing stage and about
@@ -177,8 +186,13 @@ not exist.
   counted every cycle after. The configuration unit now takes a drop only
   after an edge that reached the tile, but no bench case drops a flit in
   exactly that cycle yet.
-- The own IR and power figures take the routed tile but the placed top,
-  with estimated parasitics and no clock tree. The IR figures with the new
-  top grid come from that grid rebuilt on the placed top-10, not from a
-  flow run, and the IR script counted M8 and M9 at almost no resistance
-  until this grid's study (run record Top power grid).
+- The own IR and power figures take the routed tile but the placed top
+  (top-22, whose arrival retiming was then reverted), with estimated
+  parasitics and no clock tree at the top.
+- The allocator's retimings in this revision (VC allocation grant into the
+  requests and into the records, row-order input grants and selects) were
+  checked by comparing the allocator's outputs cycle for cycle on the
+  bench's 50 runs before and after each change, and by the bench, its
+  patches and the sign-off tool's mutants; only `output_control`'s rewrite
+  was proven equivalent formally. The comparison tracer is not part of the
+  repository.
