@@ -402,3 +402,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 78,429 cells
      - top_allocator_paths.rst
+   * - top-23 tree
+     - top
+     - clock tree, setup and hold repair, global route after the tree of top-23
+     - -248.3 after the tree; -439.5 at global route
+     - -338,948 after the tree
+     - +6.0 after the tree (both corners); -88.4 at FF at global route (both corners loaded)
+     - 83,253 (late-stage layer adjustments)
+     - not run
+     - 80,365 cells
+     - top_allocator_paths.rst

@@ -239,6 +239,54 @@ output controls' 48,151 and 31,086 um, other logic 164,954 and 55,759 um,
 and the tiles' ``bus_in`` nets 95,622 and 113,033 um. The spine's drop
 estimate (``make top``) reads 0.70% at the planned 70 mW.
 
+Clock tree of top-23
+--------------------
+
+``make top-cts`` on top-23, in the project's build folder, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - tiles' flops against the top's registers, SS
+     - 19.1 to 36.8 ps earlier
+   * - the same at FF
+     - 5.2 to 24.0 ps earlier
+   * - insertion delay of the top's gated registers, SS and FF
+     - 708.8 ps and 431.2 ps
+   * - clock root registers after the balance, SS and FF
+     - 460.0 ps and 308.8 ps (target 451.3 and 278.9 ps)
+   * - clock root enables moved
+     - 5 gates, 32 cells of enable logic, 6 of 12 enable registers
+   * - setup after repair, SS, propagated clocks, placement parasitics
+     - WNS -248.3 ps, TNS -338,948 ps (4,305 endpoints before repair)
+   * - hold after repair, both corners
+     - +6.0 ps (1,003 endpoints, 948 buffers)
+   * - cells after the stage
+     - 80,365 (25,510 buffers)
+
+The tree stage's setup repair gained about 80 ps on the worst endpoint
+(-328.8 to -248.3 ps; violating endpoints 4,305 to 3,324); the worst endpoints stay in the
+rows' state. The tiles' flops land within 37 ps of the top's registers at
+both corners, inside the 100 ps of the specification, as the flow
+estimates it with placement parasitics; sign-off has not measured it.
+
+``make top-grt`` then routed top-23 globally after the tree, with the
+layer adjustments of the late stages (M2 0.6, M3 0.45, M4 0.25, M5 to M7
+0.15, where the placement stage's route uses the platform's 0.25 on every
+layer, so the two overflows do not compare). Its check reads::
+
+   MISS global route overflow 83253 (M1 0, M2 28748, M3 4246, M4 28121, M5 1652, M6 20383, M7 103)
+   slow corner: setup WNS -439.5 ps, hold WNS -28.5 ps
+   fast corner: setup WNS -77.6 ps, hold WNS -88.4 ps
+   MISS setup WNS -439.5 ps at the slow corner, below -20 ps
+
+These are global-route parasitics with both corners loaded in one session,
+which the flow notes say can mix the corners' clock latencies, so the hold
+figures are not sign-off's. Detailed routing was not started: with this
+overflow and setup it would not converge.
+
 Own checks on the placed top
 ----------------------------
 
@@ -262,8 +310,7 @@ The allocator's region was not given an inner floorplan (rows, output
 controls and the array in fixed places); the layout report is written so
 that one can be judged. The spread of the placer's results (top-16 against
 top-17, top-22 against top-23) means that a single run does not settle a
-small change; the arrival retiming was reverted on one run each. Global
-routing after the clock tree, detailed routing, GDS and sign-off of the
-top did not run. The top still misses its cell ceiling by more than
+small change; the arrival retiming was reverted on one run each.
+Detailed routing, GDS and sign-off of the top did not run. The top still misses its cell ceiling by more than
 a factor of two, so the allocator's organisation, not only its placement,
 is still open.

@@ -52,8 +52,9 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Shift static IR drop | 3% at one group's current | 2.00% VDD (tile 0.23%, top 1.77%), 1.92% VSS (tile 0.19%, top 1.73%) | `shift_ir.sh`, tile route-7 and top-22 placed, estimated parasitics |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
-| Spine global route | no overflow | 3,631 (M2 1,514, M4 1,275, M6 734); 506,834 with the arrival retiming, reverted | top-23, top-22 |
-| Skew across the hierarchy | at most 100 ps | after the top's tree on top-22: tiles' flops 29 to 47 ps before the top's registers at SS, 18 to 39 ps at FF (flow's estimate, placement parasitics) | top-22 clock tree stage |
+| Spine global route | no overflow | 3,631 at placement (M2 1,514, M4 1,275, M6 734; the platform's 0.25 adjustment); 83,253 after the tree with the late stages' adjustments (M2 28,748, M4 28,121, M6 20,383); 506,834 with the arrival retiming, reverted | top-23, top-22 |
+| Skew across the hierarchy | at most 100 ps | tiles' flops 19 to 37 ps before the top's registers at SS, 5 to 24 ps at FF (the flow's estimate after the top's tree, placement parasitics; not measured by sign-off) | top-23 clock tree stage |
+| Setup after the top's clock tree, SS | 0 after routing | -248.3 ps (TNS -338,948 ps), hold +6.0 ps at both corners after 948 buffers; -439.5 ps on global-route parasitics | top-23 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
 Runs top-19, top-20 and top-23 ran on scratch copies of the repository,
@@ -97,10 +98,10 @@ chain checks. It ends with a line `ci: N passed, N failed`.
 The top's stages after the clock tree (`make top-grt`, `top-detail-route`,
 `top-final`) are written. `TOP_ROUTE_CONGESTED=1` (the default in
 `flow/top/route.mk`) takes a congested top on with its overflow and a
-single detailed routing pass. The clock tree stage ran on top-22 (run
-record Allocator paths and layout at the placed top); global routing after
-the tree, detailed routing, fill, GDS and sign-off of the top have not run
-with this allocator. In run top-11 (the allocator before this one) the first
+single detailed routing pass. The clock tree stage ran on top-22 and on
+top-23 (run record Allocator paths and layout at the placed top) and global
+routing after the tree on top-23; detailed routing, fill, GDS and sign-off
+of the top have not run with this allocator. In run top-11 (the allocator before this one) the first
 detailed routing pass reached 10% in an hour at 33 GB and was stopped. The
 project's own checks take the final databases by default and fail while
 the top's does not exist.
@@ -136,8 +137,8 @@ the top's does not exist.
   change that moved only where the arrivals are rotated. The allocator's
   region has no inner floorplan yet; `make top-allocator-layout` shows where
   the placer put its parts (run record Allocator paths and layout at the
-  placed top). After the clock tree of top-22 the top missed by 858.5 ps
-  with propagated clocks, on that run's poor placement.
+  placed top). After its clock tree top-23 misses by 248.3 ps with
+  propagated clocks (top-22, a poorer placement, by 858.5 ps).
 - The bench's check of the VC choice under load fires only where a lower VC
   was surely free over the whole window in which the head's VC allocation
   can lie, and it rests on the bench's own credit lag of 8 cycles. The round
