@@ -1148,7 +1148,7 @@ Floorplan
     +--------+  +--------+  +--------+  +--------+
     | cell rows  +-----------------+            |   spine, 96.12 um of rows
     |            | allocator region|            |   with a 1.08 um halo:
-    |            | 141 x 94 um     |            |   bus stages, clock root,
+    |            | 133 x 94 um     |            |   bus stages, clock root,
     +--------+  +-----------------+  +--------+   config at the east end
     | tile 4 |  | tile 5 |  | tile 6 |  | tile 7 |   MX
     +--------+  +--------+  +--------+  +--------+
@@ -1237,6 +1237,17 @@ rows were about 68% full (run record Top, allocator region). So the spine's
 track arithmetic holds outside the allocator, and that allocator did not
 fit, which led to the present organisation (Switch allocator).
 
+The present allocator is synthesized with its rows, output controls and
+wavefront array kept as modules (``SYNTH_KEEP_MODULES`` in the top's
+configuration), and the rest of the top flat. Every cell of those modules
+then carries its instance path into the floorplan, where the region takes
+the allocator's cells as before. On the same RTL this lowered the global
+route overflow at placement from 195,517 to 25,691, and the committed top
+places with 3,631 in a region of 133.5 x 93.96 um (run record Allocator
+paths and layout at the placed top). The region has no inner floorplan:
+the placer chooses where the rows, output controls and array go, and
+``make top-allocator-layout`` reports what it chose.
+
 Die
 ~~~
 
@@ -1254,7 +1265,7 @@ grid and rows on the 0.27 um grid, so the planned figures are rounded up:
 The plan's die was about 680 x 190 um. It became narrower with the tile and,
 with the taller tile, about 18 um taller. Top runs up to top-15 used the
 43.2 um tile (die 632.448 x 190.62 um), top-16 to top-20 the 147.744 x
-51.84 um tile (die 632.448 x 207.9 um), and top-21 on the 140.4 x 51.84 um
+51.84 um tile (die 632.448 x 207.9 um), and top-21 to top-23 the 140.4 x 51.84 um
 tile. This die, 603.072 x 207.9 um, is derived from the tile outline at its
 routed 52.5%, the 10 um channels and the 96 um spine; it will move only if
 the tile or the spine does.
