@@ -20,14 +20,15 @@ centre; only scan flops are drawn at this scale.
 **The design is not signed off and the RTL is not frozen.** The tile is
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
 passes its whole sign-off (tile route-7, `SIGNOFF PASS`). The top is
-placed and globally routed with an overflow of 3,631 (the spine was at
-283,032 to 1,159,541 in the runs before this revision's changes), but it
-misses its cell ceiling by more than a factor of two and its placed
-timing (-291.7 ps against -47 ps), and it has no routed database. This
-revision took the allocator's longest paths off the cycle where the
-reports showed them, with the allocator's outputs unchanged cycle for cycle
-in the bench's runs, and kept
-the allocator's modules through synthesis. The misses below stand with
+placed with a global route overflow of 3,631 (the spine was at 283,032 to
+1,159,541 in the runs before this revision's changes) and has its clock
+tree (83,253 at the global route after the tree, with tighter layer
+settings), but it misses its cell ceiling by more than a factor of two and
+its timing (-291.7 ps placed, -248.3 ps after the tree, against -47 ps),
+and it has no routed database. This revision took the allocator's longest
+paths off the cycle where the reports showed them, with the allocator's
+outputs unchanged cycle for cycle in the bench's runs, and kept the
+allocator's modules through synthesis. The misses below stand with
 their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 (125,379 um2), derived from the tile outline at its routed 52.5%, the
 10 um channels and the 96 um spine (specification, Die).
@@ -57,8 +58,10 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Setup after the top's clock tree, SS | 0 after routing | -248.3 ps (TNS -338,948 ps), hold +6.0 ps at both corners after 948 buffers; -439.5 ps on global-route parasitics | top-23 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Runs top-19, top-20 and top-23 ran on scratch copies of the repository,
-top-17, top-18, top-21 and top-22 in the project's build folder; top-21
+Runs top-19, top-20 and top-23's placement ran on scratch copies of the
+repository (top-23's build was then taken over), top-17, top-18, top-21,
+top-22 and top-23's clock tree and global route in the project's build
+folder; top-21
 read the placed abstract of tile route-7, top-22 and top-23 its routed
 views. The SLVT, idle power and IR rows take the routed tile and the placed
 top-22 (the design of top-23 with the arrival retiming that was then
