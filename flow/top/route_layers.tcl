@@ -1,10 +1,12 @@
-# The placed top's first global route left M5 to M7 at 14 to 34% while M2 to
-# M4 overflowed, so the lower layers are reserved more heavily than the
-# stock 0.25 and the upper ones less, as in the tile.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+# M2 and M3 keep the platform's 0.25, since M2 carries the cells' pin
+# access. M4 to M7 hold no pins, and the grid's straps are already
+# blockages, so they keep only 0.05 for the detailed router's detours. With
+# the tile's heavier 0.6/0.45/0.25/0.15, the top after its tree overflowed by
+# 83,253 on the horizontal layers inside the allocator region (M2, M4, M6);
+# with these, by 34 on the same database (run record Top routed).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # clock nets on M5 to M7, away from the crowded spine layers
 set_routing_layers -clock M5-M7

@@ -1,0 +1,70 @@
+Top routed
+==========
+
+This record takes top-23 (the committed design on the views of tile
+route-7, run record Allocator paths and layout at the placed top) from its
+clock tree through global and detailed routing. The clock tree database is
+the one of that record; nothing before it was run again. 8 threads.
+
+Global route after the tree
+---------------------------
+
+The first global route after the tree used the tile's layer adjustments
+(0.6 on M2, 0.45 on M3, 0.25 on M4 and 0.15 on M5 to M7) and overflowed by
+83,253, all on the horizontal layers inside the allocator region (M2
+28,748, M4 28,121, M6 20,383). The layers' overall use was only 14 to 45%.
+The tile's values were chosen to shorten its detailed routing, where M2 and
+M3 carry most of the pin access. At the top, M4 to M7 hold no pins, and the
+power straps are already counted as blockages, so their reservation only
+took real tracks from the allocator region. Two settings were tried on the
+same tree database in scratch sessions (``global_route -allow_congestion``,
+5 rounds, 4 threads each), and the second went into
+``flow/top/route_layers.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment (M2, M3, M4 to M7)
+     - M2
+     - M4
+     - M6
+     - Total overflow
+   * - 0.6, 0.45, 0.25 and 0.15 (tile's, top-23 tree)
+     - 28,748
+     - 28,121
+     - 20,383
+     - 83,253
+   * - 0.4, 0.3, 0.1
+     - 793
+     - 858
+     - 1,019
+     - 2,770
+   * - 0.25, 0.25, 0.05 (committed)
+     - 2
+     - 11
+     - 20
+     - 34
+
+The flow's own global route stage with the committed setting then gave::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1843783        522750           28.35%             1 /  0 /  4
+   M3             2199205        724309           32.94%             0 /  0 /  0
+   M4             2205271        724392           32.85%             1 /  0 /  9
+   M5             2006944        632105           31.50%             0 /  0 /  0
+   M6             1580778        419672           26.55%             1 /  0 / 28
+   M7             1400500        111327            7.95%             0 /  0 /  0
+   Total         11236481       3134555           27.90%             3 /  0 / 41
+
+and the check after it::
+
+   MISS global route overflow 41 (M1 0, M2 4, M3 0, M4 9, M5 0, M6 28, M7 0)
+   slow corner: setup WNS -355.9 ps, hold WNS -29.6 ps
+   fast corner: setup WNS -60.8 ps, hold WNS -89.8 ps
+
+Setup on global-route parasitics improved from -439.5 to -355.9 ps with the
+shorter detours. Both corners were loaded in this session, so the fast
+corner's hold figure is not sign-off's (the slow corner's clock latency
+reaches the fast corner's generated clocks). Repair after global route is
+left out with ``TOP_ROUTE_CONGESTED``, because setup misses by far more
+than sizing can recover.
