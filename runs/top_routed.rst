@@ -68,3 +68,40 @@ corner's hold figure is not sign-off's (the slow corner's clock latency
 reaches the fast corner's generated clocks). Repair after global route is
 left out with ``TOP_ROUTE_CONGESTED``, because setup misses by far more
 than sizing can recover.
+
+Detailed route
+--------------
+
+Detailed routing ran with ``TOP_ROUTE_CONGESTED`` (the router's end
+iteration 1, which is two passes: iterations 0 and 1). A first start with
+end iteration 5 was stopped during its first pass once its pace was known
+(about 46 minutes a pass at 8 threads and 32 GB), since six passes would
+have left no time for the final stages and sign-off in this session. The
+two passes took 41 and 47 minutes::
+
+   [INFO DRT-0199]   Number of violations = 133055.
+   [INFO DRT-0199]   Number of violations = 86746.
+   [INFO DRT-0267] cpu time = 11:11:15, elapsed time = 01:28:35, memory = 28669.02 (MB), peak = 32799.71 (MB)
+
+Our count of the violations by type stopped the stage::
+
+   route_violations: 44134 violations in 5_route_drc.rpt, 86746 in the log's last pass
+
+The router's marker file holds at most 10,000 markers of each type
+(Short, Metal Spacing and EOL keep-out each had exactly 10,000), so it
+cannot be counted. ``flow/top/route_violations.tcl`` now reads the table
+that the router prints after its last pass, and fails when that table's
+sum differs from the pass's count or a row does not parse (both seen on an
+edited copy of this log). It then gave::
+
+   detailed route: 2 passes, violations after each: 133055, 86746
+   left: 86746
+      13377  eolKeepOut on M2
+      12104  eolKeepOut on M4
+      11838  Short on M3
+       7992  Short on M2
+       5884  eolKeepOut on M3
+       4136  Short on M4
+
+The stage's database was kept (the script reads only the log), and its
+stamp was renewed by hand after the script changed.

@@ -1,37 +1,63 @@
 # Violations left by the detailed router, by type and layer. They fail the
 # stage unless TOP_ROUTE_CONGESTED is 1.
+#
+# The counts come from the table that the router prints after its last
+# pass. Its marker file, 5_route_drc.rpt, holds at most 10,000 markers of
+# each type (top-23: 44,134 markers for 86,746 violations), so it cannot be
+# counted instead.
+
+set log [open $::env(LOG_DIR)/5_2_route.log]
+set lines [split [read $log] "\n"]
+close $log
 
 set passes {}
-set log [open $::env(LOG_DIR)/5_2_route.log]
-foreach line [split [read $log] "\n"] {
+set table_start ""
+set index 0
+foreach line $lines {
   if {[regexp {Number of violations = (\d+)} $line -> count]} {
     lappend passes $count
+    set table_start [expr {$index + 1}]
   }
+  incr index
 }
-close $log
 if {![llength $passes]} {
   puts "route_violations: no violation count in 5_2_route.log"
   exit 1
 }
 
+# last pass's table: a header of layers, then one row for each type
 set counts {}
-set kind ""
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  if {[regexp {^violation type:\s*(.*\S)} $line -> kind]} continue
-  if {[string match *bbox* $line]} {
-    if {$kind eq "" || ![regexp {on Layer (\S+)} $line -> layer]} {
-      puts "route_violations: unparsed line in 5_route_drc.rpt: $line"
+set total 0
+if {[lindex $passes end] > 0} {
+  set header [lindex $lines $table_start]
+  if {![string match "Viol/Layer*" $header]} {
+    puts "route_violations: no table after the last pass's count: $header"
+    exit 1
+  }
+  set layers [lrange $header 1 end]
+  foreach line [lrange $lines [expr {$table_start + 1}] end] {
+    if {[string match {\[INFO*} $line] || [string trim $line] eq ""} break
+    set fields [regexp -inline -all {\S+} $line]
+    set values [lrange $fields end-[expr {[llength $layers] - 1}] end]
+    set kind [join [lrange $fields 0 end-[llength $layers]] " "]
+    if {$kind eq "" || [llength $values] != [llength $layers]} {
+      puts "route_violations: unparsed line in the router's table: $line"
       exit 1
     }
-    dict incr counts "$kind on $layer"
-    set kind ""
+    foreach layer $layers value $values {
+      if {![string is integer -strict $value]} {
+        puts "route_violations: unparsed line in the router's table: $line"
+        exit 1
+      }
+      if {$value > 0} {
+        dict set counts "$kind on $layer" $value
+        incr total $value
+      }
+    }
   }
 }
-close $drc
-set total [tcl::mathop::+ 0 {*}[dict values $counts]]
 if {$total != [lindex $passes end]} {
-  puts "route_violations: $total violations in 5_route_drc.rpt, [lindex $passes end] in the log's last pass"
+  puts "route_violations: $total violations in the router's table, [lindex $passes end] in the log's last pass"
   exit 1
 }
 
