@@ -412,3 +412,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 80,365 cells
      - top_allocator_paths.rst
+   * - top-23 routed
+     - top
+     - global route after the tree with M4 to M7 at 0.05, two detailed routing passes, fill, GDS, every sign-off group
+     - -533.3 (sign-off)
+     - -1,114,357 (own report)
+     - -74.1 at SS, -67.1 at FF in func; -345.0 in shift (sign-off)
+     - 41
+     - 86,746 router violations; 77,607 in sign-off's check
+     - 80,365 cells, 9,975 um2 (sign-off; 58,227 um2 of tiles besides)
+     - top_routed.rst

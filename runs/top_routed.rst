@@ -105,3 +105,72 @@ edited copy of this log). It then gave::
 
 The stage's database was kept (the script reads only the log), and its
 stamp was renewed by hand after the script changed.
+
+Final stages
+------------
+
+Fill, the final database, extraction, the GDS with the tiles merged in, and
+the cell report ran in ``make top-final``. The routed timing reports then
+stopped twice in ``flow/top/report_routed.tcl``:
+
+* ``tee`` ran its command without substitution, so ``source`` got the
+  literal ``$::env(TOP_HOOKS)/clock_latency.tcl``. The command is now
+  passed in double quotes.
+* In shift mode no register runs on ``clk``, and the clock latency
+  report stopped on ``key "clk" not known in dictionary``. It now runs in
+  the functional and capture modes only.
+
+The six reports were then run alone and the stage's stamp renewed, since
+neither fix touches a database. Routed top-23::
+
+   stage 6_final
+   cells 80365 (taps 5196, fill and decap 209295 not counted)
+   cell area 68201.4 um2
+   core area 125378.7 um2, utilization 54.5% (cells and taps, fill and decap excluded)
+   scan_flops 7334
+   clock_gates 25
+   buffers 25510
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold endpoints failing
+   * - func, SS
+     - -533.3
+     - -1,114,357
+     - -74.1
+     - 66
+   * - func, FF
+     - +7.6
+     - 0
+     - -67.1
+     - 316
+   * - capture, SS
+     - -533.3
+     - -1,114,371
+     - -74.1
+     - 66
+   * - shift, SS
+     - -260.2
+     - -11,130
+     - -345.0
+     - 1,365
+   * - shift, FF
+     - +120.3
+     - 0
+     - -205.7
+     - 1,539
+
+These are our own reports, one corner a session, on the flow's extraction
+of a layout with 86,746 routing violations. Setup lost 285 ps against the
+tree stage's estimate (-248.3 ps), on the allocator's request paths
+(``request_head_q`` to ``request_q``) whose nets were routed around the
+crowded region. The clock latency report puts the tiles' flops 76.5 to
+116.5 ps before the top's registers at SS (39.7 to 71.2 ps at FF), where the
+tree stage's estimate gave 19 to 37 ps: the top's registers are reached at
+762.9 ps at SS, the tiles' clock pins at 274 to 314 ps with 372 ps inside
+the tile. Hold at the top was not repaired after routing.

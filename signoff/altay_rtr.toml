@@ -1,4 +1,4 @@
-include = "signoff/altay_rtr.limits.toml"
+include = ["signoff/altay_rtr.limits.toml", "signoff/altay_rtr_sources.toml"]
 design = "designs/altay_rtr.json"
 patience = 8
 
@@ -24,6 +24,11 @@ sdc = ["constraints/altay_rtr_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/altay_rtr_capture.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_control.g_sync[*].u_sync.d"]
+reason = "the test control register's outputs run on test_clk, asynchronous to clk, and enter the core through two-stage synchronizers (sync_cell)"
 
 [[inserted]]
 hold = { scan_en = 0 }

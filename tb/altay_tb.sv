@@ -1617,6 +1617,10 @@ module altay_tb;
     test_register_shift(control, previous);
     bench.checks_on = 1'b0;
     bench.resume_checks_on_reset = 1'b0;
+
+    // Random chain data reaches the registers of the final netlist, whose chains are
+    // stitched, so the design's assertions stay off until a core reset has cleared them.
+    $assertoff;
     scan_random = 1'b1;
     @(negedge test_clk);
     offset = ($realtime + 30.0 - last_rise_time) / period_ns;
@@ -2723,15 +2727,12 @@ module altay_tb;
     test_register_shift(7'b0111110, previous);
 
     // Leaving test mode without a core reset runs the core from whatever the chains hold,
-    // which the interface leaves undefined, so the design's assertions are off until test
-    // mode is back.
-    $assertoff;
+    // which the interface leaves undefined.
     test_register_update();
     expect_shift_stopped(12);
     test_register_shift(7'b0111111, previous);
     test_register_update();
     wait_ticks(12);
-    $asserton;
     expect_shift_running(40);
     measure_capture(double_delay);
     $display("shift resumes %0d cycles after scan_en falls, %0d with two capture pulses",
@@ -2743,7 +2744,6 @@ module altay_tb;
     // test reset in mid-shift with scan_en held: functional mode within a few cycles, from
     // an undefined core state, so the design's assertions wait for the core reset
     @(negedge test_clk);
-    $assertoff;
     test_rst_n = 1'b0;
     phase = next_test_edge();
     while (bench.edge_count < transfer_edge + 3)
@@ -2789,6 +2789,7 @@ module altay_tb;
       bench.checks_on = 1'b0;
       bench.resume_checks_on_reset = 1'b0;
       bench.reset_checks = 1'b0;
+      $assertoff;
       scan_random = 1'b1;
       test_register_shift(7'b0011111, previous);
       update_at_phase(cycle % 4, 1'b1, cycle, 1'b0);
@@ -2810,6 +2811,7 @@ module altay_tb;
         end
       join
       wait_ready();
+      $asserton;
       expect_shift_stopped(8);
       bench.random_traffic(80);
       wait_ticks(60);

@@ -34,9 +34,12 @@ foreach {check side} {setup max hold min} {
 }
 close $stream
 
-# tile flops against the top's registers on clk
-set ::tile_libraries [list $corner $tile_library]
-tee -file $report -append { source $::env(TOP_HOOKS)/clock_latency.tcl }
+# tile flops against the top's registers on clk, which clocks no register
+# in shift mode
+if {$mode ne "shift"} {
+  set ::tile_libraries [list $corner $tile_library]
+  tee -file $report -append "source $::env(TOP_HOOKS)/clock_latency.tcl"
+}
 
 report_clock_skew -setup >> $report
 report_clock_skew -hold >> $report

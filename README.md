@@ -20,15 +20,15 @@ centre; only scan flops are drawn at this scale.
 **The design is not signed off and the RTL is not frozen.** The tile is
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
 passes its whole sign-off (tile route-7, `SIGNOFF PASS`). The top is
-placed with a global route overflow of 3,631 (the spine was at 283,032 to
-1,159,541 in the runs before this revision's changes) and has its clock
-tree (83,253 at the global route after the tree, with tighter layer
-settings), but it misses its cell ceiling by more than a factor of two and
-its timing (-291.7 ps placed, -248.3 ps after the tree, against -47 ps),
-and it has no routed database. This revision took the allocator's longest
-paths off the cycle where the reports showed them, with the allocator's
-outputs unchanged cycle for cycle in the bench's runs, and kept the
-allocator's modules through synthesis. The misses below stand with
+routed with GDS (top-23 routed), but only as far as a first sign-off run
+can read it: two detailed routing passes left 86,746 violations, nearly
+all inside the allocator region, and the top misses its cell ceiling by
+more than a factor of two, its setup timing (-533.3 ps routed at SS) and
+its hold after routing, which has not been repaired at the top. Every
+sign-off check group ran on it (run record Top routed); equivalence, the
+RTL match, structure, crossings, placement, macros, grid, power and
+corners pass there, and the scan shift and four-state checks pass on its
+final netlist. The misses below stand with
 their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 (125,379 um2), derived from the tile outline at its routed 52.5%, the
 10 um channels and the 96 um spine (specification, Die).
@@ -41,32 +41,38 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,916 routed (647 taps) | tile route-7 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 58,624 synthesized, 78,429 placed (miss) | top-23 |
+| Top cells | about 12,000 (synthesized at most 24,000) | 58,624 synthesized (sign-off counts 54,759 without buffers and ties), 78,429 placed, 80,365 routed (miss) | top-23, top-23 routed |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -291.7 ps (miss); -305.3 ps in top-21 | top-23, top-21, ideal clocks |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | -533.3 ps in func and capture (6,666 endpoints), -260.2 ps in shift (miss) | top-23 routed, sign-off timing group and own reports |
+| Hold WNS, top routed | 0 at SS and FF | -74.1 ps at SS and -67.1 ps at FF in func; -345.0 ps at SS and -205.7 ps at FF in shift (miss, not repaired after routing) | top-23 routed, sign-off timing group |
+| Routing, top | no violation | 86,746 left by the router after two passes, 77,607 in sign-off's check, 1,999 shorts in the GDS trace (miss) | top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
-| SLVT share | at most 32% | 10.0% of the block (tile 6.0%, top 20.4%) | `slvt_share.sh`, tile route-7 and top-22 placed |
+| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,918 flops) | `make check-scan-shift`, tile route-7 and top-23 routed |
+| Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-23 routed |
+| SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
 | Idle power | at most 15% of full load | 7.7% of the power virus (10.41 of 135.03 mW at TT) | `idle_power.sh`, tile route-7 and top-22 placed, estimated parasitics |
 | Functional static IR drop | 3% at 1.25 times the power virus | 1.14% VDD (tile 0.21%, top 0.93%), 1.04% VSS (tile 0.19%, top 0.86%); sign-off's tile drop 0.163% at 1x | `functional_ir.sh`, tile route-7 and top-22 placed |
 | Shift static IR drop | 3% at one group's current | 2.00% VDD (tile 0.23%, top 1.77%), 1.92% VSS (tile 0.19%, top 1.73%) | `shift_ir.sh`, tile route-7 and top-22 placed, estimated parasitics |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
-| Spine global route | no overflow | 3,631 at placement (M2 1,514, M4 1,275, M6 734; the platform's 0.25 adjustment); 83,253 after the tree with the late stages' adjustments (M2 28,748, M4 28,121, M6 20,383); 506,834 with the arrival retiming, reverted | top-23, top-22 |
-| Skew across the hierarchy | at most 100 ps | tiles' flops 19 to 37 ps before the top's registers at SS, 5 to 24 ps at FF (the flow's estimate after the top's tree, placement parasitics; not measured by sign-off) | top-23 clock tree stage |
-| Setup after the top's clock tree, SS | 0 after routing | -248.3 ps (TNS -338,948 ps), hold +6.0 ps at both corners after 948 buffers; -439.5 ps on global-route parasitics | top-23 clock tree and global route stages |
+| Spine global route | no overflow | 41 after the tree (M2 4, M4 9, M6 28) with the committed layer adjustments; 83,253 with the tile's; 3,631 at placement | top-23 routed, top-23 |
+| Skew across the hierarchy | at most 100 ps | tiles' flops 76.5 to 116.5 ps before the top's registers at SS, 39.7 to 71.2 ps at FF (miss at SS; own report on the routed top's extraction, not flat timing); 19 to 37 ps in the tree stage's estimate | top-23 routed |
+| Setup after the top's clock tree, SS | (step before routing) | -248.3 ps (TNS -338,948 ps), hold +6.0 ps at both corners after 948 buffers; -439.5 ps on global-route parasitics | top-23 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Runs top-19, top-20 and top-23's placement ran on scratch copies of the
-repository (top-23's build was then taken over), top-17, top-18, top-21,
-top-22 and top-23's clock tree and global route in the project's build
-folder; top-21
-read the placed abstract of tile route-7, top-22 and top-23 its routed
-views. The SLVT, idle power and IR rows take the routed tile and the placed
-top-22 (the design of top-23 with the arrival retiming that was then
-reverted), with placement-estimated parasitics and no clock tree at the
-top. Throughput and latency are printed by the bench and read by
+Top-23 was placed on a scratch copy of the repository and its build taken
+over; its clock tree, routing, final stages and sign-off ran in the
+project's build folder, on the routed views of tile route-7. The top's
+sign-off ran as one `signoff run --only GROUP` per check group, side by
+side, so it has no single verdict line; those figures come from a layout
+that the router left with violations and are marked so. Idle power and
+the IR figures of the project's scripts take the routed tile and the
+placed top-22 (the design of top-23 with the arrival retiming that was
+then reverted), with placement-estimated parasitics and no clock tree at
+the top. Throughput and latency are printed by the bench and read by
 `signoff run signoff/altay_rtr.toml --only bench`.
 
 ## Building
@@ -86,7 +92,7 @@ project's sign-off and is not part of this repository.
 | `make top-allocator-layout` | where the placed allocator's rows, output controls and array lie, and the wire demand in its region |
 | `make top-cts` | the top's clock tree with setup and hold repair (settings of `flow/top/route.mk`) |
 | `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
-| `make handoff` | the hand-off views (the top's are not built yet, so this fails at the top) |
+| `make handoff` | the hand-off views of both levels (the top's from a layout that is not clean) |
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
 | `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing |
 | `make bench` | the testbench's ten runs in Verilator |
@@ -98,16 +104,13 @@ and constraints, `signoff run --early` on the placed tile and on the top's
 synthesized netlist, the top through placement, and the floorplan and scan
 chain checks. It ends with a line `ci: N passed, N failed`.
 
-The top's stages after the clock tree (`make top-grt`, `top-detail-route`,
-`top-final`) are written. `TOP_ROUTE_CONGESTED=1` (the default in
-`flow/top/route.mk`) takes a congested top on with its overflow and a
-single detailed routing pass. The clock tree stage ran on top-22 and on
-top-23 (run record Allocator paths and layout at the placed top) and global
-routing after the tree on top-23; detailed routing, fill, GDS and sign-off
-of the top have not run with this allocator. In run top-11 (the allocator before this one) the first
-detailed routing pass reached 10% in an hour at 33 GB and was stopped. The
-project's own checks take the final databases by default and fail while
-the top's does not exist.
+The top's stages after the clock tree are `make top-grt`,
+`top-detail-route` and `top-final`, and `make top-signoff` runs the
+sign-off of the top. `TOP_ROUTE_CONGESTED=1` (the default in
+`flow/top/route.mk`) takes the top on with its overflow and stops detailed
+routing after the router's end iteration 1, which is two passes; on top-23
+the passes took 41 and 47 minutes at 8 threads and 32 GB. The project's
+own checks take the final databases by default.
 
 ## Documents
 
@@ -132,16 +135,26 @@ the top's does not exist.
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
 - The top still misses its cell ceiling (58,624 synthesized against
-  24,000) and its placed timing (-291.7 ps in top-23). Its global route
-  overflow fell to 3,631 once the allocator's modules were kept through
-  synthesis, but the placer's results for this allocator move a lot from
-  run to run: top-16 and top-17, one RTL revision apart, overflowed by
-  1,159,541 and 283,032, and top-22 by 506,834 against top-23's 3,631 for a
-  change that moved only where the arrivals are rotated. The allocator's
-  region has no inner floorplan yet; `make top-allocator-layout` shows where
-  the placer put its parts (run record Allocator paths and layout at the
-  placed top). After its clock tree top-23 misses by 248.3 ps with
-  propagated clocks (top-22, a poorer placement, by 858.5 ps).
+  24,000) and its timing (-291.7 ps placed, -533.3 ps routed). The
+  allocator's region (133.5 x 94 um at a density of 0.5) holds 96% of the
+  detailed router's markers: two passes left 86,746 violations, shorts to
+  the supply rails among them, so the routed top's timing, slew and drop
+  figures rest on a layout that is not clean. The region has no inner
+  floorplan yet, and the placer's results for this allocator move a lot
+  from run to run (top-22 overflowed by 506,834 against top-23's 3,631 at
+  placement for a change that moved only where the arrivals are rotated).
+- Hold at the routed top misses by 74 ps in func at SS (the position
+  straps into `tile_settings`) and by 345 ps in shift (scan inputs into
+  the tiles and shift paths between groups), because the top has no hold
+  ECO after routing. The tiles' flops are clocked 76.5 to 116.5 ps before
+  the top's registers at SS after routing, against 19 to 37 ps in the tree
+  stage's estimate.
+- The bench's test-mode and crossing tests left the design's assertions on
+  while the chains held random data, which the RTL and the synthesized
+  netlist never load into the registers. The routed top's netlist did, and
+  a tile's `packet_limit` assertion stopped both tests in gate simulation.
+  The assertions are now off from the first random chain data to the next
+  core reset.
 - The bench's check of the VC choice under load fires only where a lower VC
   was surely free over the whole window in which the head's VC allocation
   can lie, and it rests on the bench's own credit lag of 8 cycles. The round
@@ -152,8 +165,9 @@ the top's does not exist.
   survives the sign-off tool's mutation run. In the RTL it only opens the
   tile activity gates, which changes no port, and the design's own
   assertion stops every bench run on it, but the tool's mutant builds run
-  without assertions. Only a scan shift simulation of the final netlist
-  would show it, and that has not run on the new top.
+  without assertions. Only a scan shift simulation of a netlist with the
+  mutant would show it; the simulation runs on the routed top's netlist
+  (it passes there) but was not run on the mutant.
 - Three bench patches of `tests/cases` were written for the per-flit
   allocator (`bench_column_lowest`, `bench_row0_class0_head`,
   `bench_row15_body`) and were removed with it; the other thirteen were
