@@ -174,3 +174,81 @@ crowded region. The clock latency report puts the tiles' flops 76.5 to
 tree stage's estimate gave 19 to 37 ps: the top's registers are reached at
 762.9 ps at SS, the tiles' clock pins at 274 to 314 ps with 372 ps inside
 the tile. Hold at the top was not repaired after routing.
+
+Sign-off
+--------
+
+The whole check list ran on routed top-23 as one ``signoff run --only
+GROUP`` per group (function, logic, timing, layout, decks), side by side
+with 2 to 4 cores each, so there is no single verdict line for the top.
+Passing items whose only miss was an out-of-date pending row are counted
+as passing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on routed top-23
+   * - design, bench, coverage, mutants
+     - pass (also in continuous integration)
+   * - gatesim
+     - pass after the bench fix below; before it, ``test_mode`` and
+       ``crossing`` failed on the final netlist
+   * - size
+     - 54,759 cells without buffers and ties against 36,000 (open)
+   * - equiv, rtl, structure
+     - pass (compared with ``scan_en`` low)
+   * - crossings
+     - six unlisted crossings from ``u_test_control.g_sync[*].u_sync.d``
+       in the first run; pass with a synchronizer entry in
+       ``signoff/altay_rtr.toml``
+   * - placement, macros, grid, power, antenna
+     - pass (power 131.3 mW at the power virus, the tiles at 8.2 mW each;
+       the kit has no antenna rules)
+   * - routing
+     - 77,607 rule violations in sign-off's own check (open)
+   * - ir
+     - 11.59% VDD, 11.12% VSS fed at the die's edge pins on M8 in the
+       first run; 1.34% VDD and 1.23% VSS against 2.0% with the bump feed
+       points (pass)
+   * - lvs
+     - 1,999 shorts in the trace of the GDS, VDD to VSS among them (open)
+   * - corners, parasitics
+     - pass
+   * - slack
+     - setup -533.3 ps (func, SS), hold -74.1 ps (func, SS), -67.1 ps
+       (func, FF), -345.0 ps (shift, SS) (open)
+   * - electrical
+     - slew over 0.32 ns at 676 pins at SS (open); capacitance passes
+
+The drop check feeds a net at its block pins unless the configuration
+names sources. The top's only supply pins are M8 shapes at the die's left
+and right edges, so the first run fed a 603 um wide die from its two ends
+(11.6%). ``flow/top/bumps.tcl`` already wrote the feed points of the bump
+model (a 50 um checkerboard of 20 um pads over the M9 straps) for the
+project's own drop script. They are now generated into
+``signoff/altay_rtr_sources.toml``, which the configuration includes.
+
+Gate simulation of the final netlist stopped ``test_mode`` and
+``crossing`` on a tile's ``packet_limit`` assertion. Both tests shift
+random data into the chains and run capture cycles from it, with the
+design's assertions on. The RTL and the synthesized netlist have no
+stitched chains, so their registers never see that data, but the routed
+top's do, and its allocator then granted from random state. The bench now
+turns the assertions off from the first random chain data to the next core
+reset (the interface leaves the core's behaviour undefined there), and
+``--only lock,design,bench,coverage,mutants,gatesim`` at the top and
+``--only lock,design,bench,coverage,mutants`` at the tile pass with it.
+
+Project checks on the final netlist: ``make check-scan-shift-top`` passes
+(35 chains through the top and its tiles, 42,918 flops, 0 misclocked or
+misplaced), ``make check-four-state-top`` passes, and ``make check-slvt``
+gives 11.5% SLVT for the block (tile 6.0%, top 24.7%).
+
+``make check-idle-power`` fails on the routed top: idle 27.27 mW is 17.9%
+of the power virus's 152.75 mW at TT, against 15%. The placed top-22
+without a clock tree gave 7.7%. Of the top's 20.19 mW idle, the
+allocator's cells take 8.84 mW and the clock buffers 8.30 mW (sorted by
+instance name from ``idle.instances.tsv``): the allocator's registers and
+the top's tree stay clocked while every link is idle, and the tiles
+(0.885 mW each idle) are not the cause.

@@ -53,10 +53,11 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,918 flops) | `make check-scan-shift`, tile route-7 and top-23 routed |
 | Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-23 routed |
 | SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
-| Idle power | at most 15% of full load | 7.7% of the power virus (10.41 of 135.03 mW at TT) | `idle_power.sh`, tile route-7 and top-22 placed, estimated parasitics |
+| Idle power | at most 15% of full load | 17.9% of the power virus (27.27 of 152.75 mW at TT; top 20.19 mW idle), miss; 7.7% on the placed top without its clock tree (top-22) | `make check-idle-power`, tile route-7 and top-23 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 1.14% VDD (tile 0.21%, top 0.93%), 1.04% VSS (tile 0.19%, top 0.86%); sign-off's tile drop 0.163% at 1x | `functional_ir.sh`, tile route-7 and top-22 placed |
 | Shift static IR drop | 3% at one group's current | 2.00% VDD (tile 0.23%, top 1.77%), 1.92% VSS (tile 0.19%, top 1.73%) | `shift_ir.sh`, tile route-7 and top-22 placed, estimated parasitics |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
+| Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
 | Spine global route | no overflow | 41 after the tree (M2 4, M4 9, M6 28) with the committed layer adjustments; 83,253 with the tile's; 3,631 at placement | top-23 routed, top-23 |
 | Skew across the hierarchy | at most 100 ps | tiles' flops 76.5 to 116.5 ps before the top's registers at SS, 39.7 to 71.2 ps at FF (miss at SS; own report on the routed top's extraction, not flat timing); 19 to 37 ps in the tree stage's estimate | top-23 routed |
