@@ -43,12 +43,14 @@ export TOP_ROUTE_SETUP_FLOOR = -20
 # sign-off can run on it: global route keeps its overflow (-allow_congestion),
 # the check after it reports its misses without stopping, repair after global
 # route and antenna repair after detailed route are left out, and detailed
-# route stops after TOP_ROUTE_ITERATIONS passes with the violations it has.
-# The layout is then not clean, and the reports say so. It is on while the
-# allocator region overflows; make ... TOP_ROUTE_CONGESTED=0 gives the normal
-# flow, which stops at the first overflow or unrouted net. One pass routes
-# every net, which is what a sign-off run on a layout that cannot be clean
-# needs; repair passes are left out to bound the run time.
+# route stops after its iteration TOP_ROUTE_ITERATIONS with the violations it
+# has. Iterations count from 0, so 1 gives two passes: the first routes every
+# net, which is what a sign-off run on a layout that cannot be clean needs,
+# and the second repairs part of its violations (top-23: 133,055 to 86,746,
+# 41 and 47 minutes at 8 threads). The layout is then not clean, and the
+# reports say so. It is on while the allocator region cannot route clean;
+# make ... TOP_ROUTE_CONGESTED=0 gives the normal flow, which stops at the
+# first overflow or unrouted net.
 TOP_ROUTE_CONGESTED ?= 1
 TOP_ROUTE_ITERATIONS ?= 1
 export TOP_ROUTE_CONGESTED
