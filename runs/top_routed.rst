@@ -252,3 +252,32 @@ allocator's cells take 8.84 mW and the clock buffers 8.30 mW (sorted by
 instance name from ``idle.instances.tsv``): the allocator's registers and
 the top's tree stay clocked while every link is idle, and the tiles
 (0.885 mW each idle) are not the cause.
+
+``make check-shift-ir`` fails by the levels' split: at group 0's current
+(the top shifts with group 0, 300.3 mA at the top) the block drops 2.10%
+on VDD (tile 0.23%, top 1.88%) and 2.25% on VSS (tile 0.19%, top 2.06%),
+within 3% but over the top's 2.0% share on VSS. ``make check-flat-timing``
+(both netlists, the tile's SPEF once per copy) fails::
+
+   flat: func SS setup WNS -533.3 ps TNS -1129136.7 ps failing 6023
+   flat: func SS hold WNS -151.3 ps TNS -27765.5 ps failing 810
+   flat: func SS skew clk 542.8 ps latency 408.9 to 951.7 ps
+   flat: shift SS hold WNS -345.0 ps TNS -180959.9 ps failing 1514
+   flat: shift SS skew shift_clk0 426.1 ps latency 839.5 to 1265.6 ps
+   flat: func FF hold WNS -107.7 ps TNS -36853.0 ps failing 1539
+   flat_timing: setup WNS -533.3 ps (capture SS), hold WNS -345.0 ps (shift SS), worst skew 542.8 ps (clk capture SS), limit 100 ps, 16902 unannotated drivers: FAIL
+
+The top's registers are clocked up to 951.7 ps after the root at SS, which
+is what the boundary's hold misses come from. Each run also reports 2,817
+drivers without parasitics, which have not been traced yet.
+
+``make check-functional-ir`` passes at 1.25 times the power virus (190.9
+mW): VDD 2.26% (tile 0.21%, top 2.05%) and VSS 2.11% (tile 0.19%, top
+1.92%) against 3%, beside sign-off's 1.34% for the top at 1x.
+
+The timing group's last checks took an hour: ``sdc``, ``constrained``
+and ``exceptions`` pass, and ``clocks`` is open on the port registers'
+skew (131.0 ps at SS against 47.05 ps, the reset synchronizer clocked at
+631.9 ps against the registers' mean of 762.9 ps) and on clock slew at TT
+(286.5 ps at ``scan_phase``'s clock pin, 99 of 7,401 clock pins over 60
+ps).

@@ -46,7 +46,7 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -291.7 ps (miss); -305.3 ps in top-21 | top-23, top-21, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | -533.3 ps in func and capture (6,666 endpoints), -260.2 ps in shift (miss) | top-23 routed, sign-off timing group and own reports |
-| Hold WNS, top routed | 0 at SS and FF | -74.1 ps at SS and -67.1 ps at FF in func; -345.0 ps at SS and -205.7 ps at FF in shift (miss, not repaired after routing) | top-23 routed, sign-off timing group |
+| Hold WNS, top routed | 0 at SS and FF | -74.1 ps at SS and -67.1 ps at FF in func; -345.0 ps at SS and -205.7 ps at FF in shift (miss, not repaired after routing); flat across both levels -151.3 ps at SS and -107.7 ps at FF in func | top-23 routed, sign-off timing group and `make check-flat-timing` |
 | Routing, top | no violation | 86,746 left by the router after two passes, 77,607 in sign-off's check, 1,999 shorts in the GDS trace (miss) | top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
@@ -54,13 +54,13 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-23 routed |
 | SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
 | Idle power | at most 15% of full load | 17.9% of the power virus (27.27 of 152.75 mW at TT; top 20.19 mW idle), miss; 7.7% on the placed top without its clock tree (top-22) | `make check-idle-power`, tile route-7 and top-23 routed |
-| Functional static IR drop | 3% at 1.25 times the power virus | 1.14% VDD (tile 0.21%, top 0.93%), 1.04% VSS (tile 0.19%, top 0.86%); sign-off's tile drop 0.163% at 1x | `functional_ir.sh`, tile route-7 and top-22 placed |
-| Shift static IR drop | 3% at one group's current | 2.00% VDD (tile 0.23%, top 1.77%), 1.92% VSS (tile 0.19%, top 1.73%) | `shift_ir.sh`, tile route-7 and top-22 placed, estimated parasitics |
+| Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
+| Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.10% VDD (tile 0.23%, top 1.88%), 2.25% VSS (tile 0.19%, top 2.06%, over the top's share), miss | `make check-shift-ir`, tile route-7 and top-23 routed, at the bumps |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
 | Spine global route | no overflow | 41 after the tree (M2 4, M4 9, M6 28) with the committed layer adjustments; 83,253 with the tile's; 3,631 at placement | top-23 routed, top-23 |
-| Skew across the hierarchy | at most 100 ps | tiles' flops 76.5 to 116.5 ps before the top's registers at SS, 39.7 to 71.2 ps at FF (miss at SS; own report on the routed top's extraction, not flat timing); 19 to 37 ps in the tree stage's estimate | top-23 routed |
+| Skew across the hierarchy | at most 100 ps | clk 542.8 ps at SS (register clock latency 408.9 to 951.7 ps), shift_clk0 426.1 ps, shift_clk1 to 3 182 to 189 ps (miss); the tree stage's estimate gave the tiles' flops 19 to 37 ps before the top's registers | `make check-flat-timing`, tile route-7 and top-23 routed |
 | Setup after the top's clock tree, SS | (step before routing) | -248.3 ps (TNS -338,948 ps), hold +6.0 ps at both corners after 948 buffers; -439.5 ps on global-route parasitics | top-23 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
@@ -69,11 +69,8 @@ over; its clock tree, routing, final stages and sign-off ran in the
 project's build folder, on the routed views of tile route-7. The top's
 sign-off ran as one `signoff run --only GROUP` per check group, side by
 side, so it has no single verdict line; those figures come from a layout
-that the router left with violations and are marked so. Idle power and
-the IR figures of the project's scripts take the routed tile and the
-placed top-22 (the design of top-23 with the arrival retiming that was
-then reverted), with placement-estimated parasitics and no clock tree at
-the top. Throughput and latency are printed by the bench and read by
+that the router left with violations and are marked so. The project's own checks ran on the final databases of tile route-7 and
+top-23 routed. Throughput and latency are printed by the bench and read by
 `signoff run signoff/altay_rtr.toml --only bench`.
 
 ## Building
