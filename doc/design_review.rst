@@ -131,9 +131,11 @@ Plan review
      - 0.4% for the tile, which needs about 0.2%, and 2.0% for the top, with
        the M8 and M9 straps close to their widest.
      - First figure: the drop estimate of the top on the first floorplan
-       gives 5.55% on VDD against the top's 2.0%, a miss. Planned: IR runs
-       of the top and the tile on the final floorplan, then sign-off IR at
-       both levels.
+       gives 5.55% on VDD against the top's 2.0%, a miss. Sign-off IR on
+       routed tile route-7 (0.16% VDD) and routed top-23 at the bump feed
+       points (1.34% VDD, 1.23% VSS) passes; the project's functional IR
+       script passes at 1.25 times the power virus (2.26%), and its shift
+       IR script misses the top's 2.0% share on VSS (2.06%).
    * - R9
      - medium
      - A 160 x 36 um tile was sized from synthesized area. Scan, the clock
@@ -155,8 +157,10 @@ Plan review
        allocator in a region at the spine centre.
      - Global route of the top: 334,912 overflow on the first floorplan,
        301,598 with the allocator region (run top-6), inside the region.
-       Planned: global route of the final floorplan, with its congestion
-       map.
+       On the present floorplan with the allocator's modules kept: 3,631
+       at placement (top-23) and 41 after the tree with M4 to M7 reserved
+       at 0.05 (top-23 routed). Detailed routing then leaves 86,746
+       violations inside the allocator region, so the case is open.
 
 The review also worked through these and found them sound: the 9-cycle
 zero-load latency and the 3-cycle allocator, the credit return at grant ahead
