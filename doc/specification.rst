@@ -1311,10 +1311,13 @@ straps are made at the kit's widest, 2 um at a 6 um pitch. Most of the top's
 drop lies along the M1 and M2 rails under the rows of bus drivers at the
 tile edges, on their way to the next via stack, so the M7 straps come every
 5.4 um per rail (0.288 um wide), which halves that distance. The tile's
-sign-off run (tile route-5, in the 43.2 um outline) gives 0.16% on VDD and
-0.20% on VSS at the power virus's power. The top has no routed database and
-no sign-off IR run yet, and its figures come from the project's scripts on
-the placed top with the 43.2 um tiles (run record Top power grid).
+sign-off run (tile route-7) gives 0.16% on VDD and 0.15% on VSS at the power
+virus's power. The top's sign-off run on routed top-23, fed at the bumps'
+points on the M9 straps, gives 1.34% on VDD and 1.23% on VSS (run record
+Top routed). Sign-off feeds a net at its block pins unless it is given
+sources, and the top's pins are only M8 shapes at the die's two ends, so
+the bump feed points are generated from the grid by ``flow/top/bumps.tcl``
+into the top's sign-off configuration.
 
 In shift mode one group draws the charge of a whole shift edge within one
 core cycle. The one-group current is that energy divided by 941 ps, which is
@@ -1374,9 +1377,7 @@ Budgets
      - project script
    * - tile utilization
      - 52 +/- 2% of the core at the routed stage, fill and decap excluded
-       (53.8% routed in the 43.2 um outline before the input unit grew.
-       The 51.84 um outline is expected at 40.7% placed, from a placement
-       run of the new tile, and has not been routed)
+       (52.5% routed in the 140.4 x 51.84 um outline, tile route-7)
      - project script
    * - channels
      - 10.368 um on the first floorplan, at most 12 um
