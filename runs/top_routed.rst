@@ -281,3 +281,25 @@ skew (131.0 ps at SS against 47.05 ps, the reset synchronizer clocked at
 631.9 ps against the registers' mean of 762.9 ps) and on clock slew at TT
 (286.5 ps at ``scan_phase``'s clock pin, 99 of 7,401 clock pins over 60
 ps).
+
+The decks group took 109 minutes at 2 cores. ``lvs`` traced 1,999 shorts
+in the GDS (VDD to VSS among them), and ``drc``, on 257 of the die's
+1,281 windows, found 20 rules broken that stock blocks keep, nearly all
+around the allocator region::
+
+   fail rule/M4.S.2: 4096 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/M6.S.1: 1426 of 'Min. vertical spacing between M6 : 32nm'
+   fail rule/M4.AUX.3: 1216 of 'M4 may not bend'
+   fail rule/M5.S.2: 1072 of 'Min. vertical spacing between M5 : 40nm'
+   fail rule/M4.S.1: 1032 of 'Min. vertical spacing between M4 : 24nm'
+
+Not done
+--------
+
+The router was stopped after two passes, so the layout is not clean and
+every timing, slew and drop figure above rests on wires with shorts. The
+top has no hold ECO after routing, and its tree was not balanced again
+against the routed tiles. No single whole ``signoff run`` of the top ran,
+so ``runs/signoff.csv`` still holds the tile's figures only. The allocator
+region's density (0.5) and inner arrangement, which decide whether it can
+route clean, were not changed in this run.

@@ -47,7 +47,7 @@ their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -291.7 ps (miss); -305.3 ps in top-21 | top-23, top-21, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | -533.3 ps in func and capture (6,666 endpoints), -260.2 ps in shift (miss) | top-23 routed, sign-off timing group and own reports |
 | Hold WNS, top routed | 0 at SS and FF | -74.1 ps at SS and -67.1 ps at FF in func; -345.0 ps at SS and -205.7 ps at FF in shift (miss, not repaired after routing); flat across both levels -151.3 ps at SS and -107.7 ps at FF in func | top-23 routed, sign-off timing group and `make check-flat-timing` |
-| Routing, top | no violation | 86,746 left by the router after two passes, 77,607 in sign-off's check, 1,999 shorts in the GDS trace (miss) | top-23 routed |
+| Routing, top | no violation | 86,746 left by the router after two passes, 77,607 in sign-off's check, 1,999 shorts in the GDS trace, 20 DRC rules broken that stock blocks keep (miss) | top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,918 flops) | `make check-scan-shift`, tile route-7 and top-23 routed |
