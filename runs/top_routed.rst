@@ -293,6 +293,12 @@ around the allocator region::
    fail rule/M5.S.2: 1072 of 'Min. vertical spacing between M5 : 40nm'
    fail rule/M4.S.1: 1032 of 'Min. vertical spacing between M4 : 24nm'
 
+.. figure:: pictures/top23_routed.png
+
+   Routed top-23 (``flow/scripts/picture.tcl`` on ``6_final.odb`` at 0.4 um
+   a pixel): the tiles' outlines and the top's scan flops; the allocator
+   region at the centre holds nearly all of the router's violations.
+
 Not done
 --------
 
