@@ -106,8 +106,9 @@ edited copy of this log). It then gave::
 The stage's database was kept (the script reads only the log), and its
 stamp was renewed by hand after the script changed.
 
-For the first start the pass count was passed to the late stages on
-make's command line, which put it into the global route stage's stamp too.
+For the first start the pass count was given to the late stages from
+``flow/top/top.mk`` (an edit that was not kept), which put it into the
+global route stage's stamp too.
 When it was taken off again, that stamp was renewed by hand, since global
 routing does not read it. The stamps of every stage from the tree on were
 renewed once more when only a comment in ``flow/top/route.mk`` changed.
