@@ -1,3 +1,10 @@
+# The root gates stay single after the tree (see clock_tree.tcl): the shift
+# SDC names each of them, so a copy of one would leave its registers on clk.
+set root_copies [get_cells -quiet [lmap pattern $::env(CLOCK_GATE_ROOTS) {string cat * $pattern}]]
+if {[llength $root_copies] != 5} {
+  error "clock_repair.tcl: [llength $root_copies] cells match the root gates after the tree, not 5: [lmap c $root_copies {get_full_name $c}]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TOP_HOOKS)/clock_latency.tcl
