@@ -1054,6 +1054,14 @@ reset) in functional mode. The gates below the root, the tile activity gate
 and the gates that synthesis adds, takes the internal scan enable as its test
 enable, so that all flops shift.
 
+In the layout each root gate stands at the mean position of the clock pins
+that it drives, which puts a group gate midway between its two tiles and the
+top gate near the middle of the spine's registers. The gates are fixed there
+before the clock tree is built. The tree builder would otherwise copy a gate
+whose loads form two distant clusters, and the copy would carry ``clk`` in
+shift mode, because the SDC defines each shift clock on the gate's own
+output pin.
+
 Modes
 ~~~~~
 

@@ -291,15 +291,15 @@ session:
 The tiles' flops come 52.4 to 62.1 ps before the top's registers at SS
 (top-23 76.5 to 116.5 ps).
 
-The shift figures are not the design's. Placement cloned the top's root
-gate (``clone_1_u_clock_root.u_top_gate.u_icg``, 837 sinks behind it,
-first seen in the tree stage's log), and the shift SDC defines
+The shift figures are not the design's. The tree builder cloned the top's
+root gate (``clone_1_u_clock_root.u_top_gate.u_icg``, 837 sinks behind it,
+first seen in the tree stage's log; an earlier version of this record said
+placement, but the placed database has no clone), and the shift SDC defines
 ``shift_clk0_top`` on the original gate's output only, so the registers
 behind the clone are timed on ``clk`` in shift mode; the worst path runs
 from such a register (``sel_vc[24]``) to ``scan_out[33]``. Top-23 had no
-such clone. The root gates carry the shift clocks' definitions and must be
-kept from every repair (dont-touch from the floorplan on); that was not
-done or run in this record, so routed top-27 stands with the clone.
+such clone. Routed top-27 stands with the clone; run record Root gates
+fixed before the tree gives the fix.
 
 Not done
 --------

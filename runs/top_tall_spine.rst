@@ -78,3 +78,45 @@ endpoints) on the same loop, shift mode meets setup by 87.0 ps, hold is
 M3 162,774; ``runs/pictures/top10_congestion.png``). The placed top has
 111,938 cells with 5,382 taps at 53.8% of the 120,557 um2 die, 39,945 of
 them buffers.
+
+A taller spine on the two-cycle allocator
+-----------------------------------------
+
+Routed top-27 left 121,841 router violations in the allocator region, and
+its placed global route at the platform's layer adjustment overflowed on
+the horizontal layers (M2 2,327, M4 2,034, M6 1,135 of 5,518). The region's
+pin bounding boxes ask for 35.7 um of horizontal wire per um2 against
+21.9 vertical (top-23), so we tried once more whether spine height alone
+buys horizontal tracks now that the allocator's loop spans two
+cycles. Top-28s raised the spine to 144 um (``TOP_SPINE_HEIGHT=144``) at the
+committed region density of 0.5, so the region became 90.3 x 142 um
+instead of 136.5 x 94 um. Everything else was commit 8b29420 (top-27's RTL
+and settings), 4 threads, on a scratch copy. A run at 128 um was stopped
+during its global route once the 144 um run had shown the trend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine (um)
+     - Func setup WNS / TNS (ps)
+     - Endpoints
+     - Placed global route overflow (M2 / M3 / M4 / M6)
+     - Placed HPWL (um)
+   * - top-27
+     - 96
+     - -207.8 / -141,908
+     - 1,822
+     - 5,518 (2,327 / 11 / 2,034 / 1,135)
+     - 1.54 million
+   * - top-28s
+     - 144
+     - -1,413.2 / -3,020,806
+     - 5,345
+     - 360,359 (179,904 / 38,117 / 96,911 / 39,681)
+     - 2.37 million
+
+The taller region let global placement spread each row's cells over its
+height, so wire length grew by half and the worst path became an output
+control's owner update (``u_allocator.g_output[7].u_output_control/owner[37]``,
+2,302 ps). The outcome is the same as top-9's, and the spine stays at 96 um.
