@@ -139,7 +139,8 @@ allocator.
      -
    * - 2
      -
-     - request registered at the allocator input
+     - request coded, put in row order and registered at the allocator
+       input
    * - 3
      -
      - arrival entered in its input VC's record, the row's VC allocation
@@ -425,6 +426,15 @@ to Q while Q is still the next packet, Q then becomes the front packet with
 a count of 2, and the tail, entered after the grant, joins Q as the front
 packet.
 
+Each row finds its arrival in a register of its own. The allocator codes
+each input's flit (valid, VC, tail, and for a head its output and class
+flags), puts the 16 codes in row order with the rotation that the rows will
+have in cycle 3, and registers them at the end of cycle 2. The coding and
+the 17-way rotator thus sit on the request wires from the tiles, which have
+time to spare in cycle 2, instead of in front of the row's record update
+and VC allocation pick. Only the valid bits of these registers are reset,
+because a row reads nothing else of an arrival that is not valid.
+
 VC allocation
 ~~~~~~~~~~~~~
 
@@ -695,6 +705,17 @@ pair rule. When the row of input 14 is granted to a response,
 ``bus_stage`` 14 loads the response word instead of the tile's bus in that
 cycle, and ``grant_valid[14]`` stays low.
 
+The queue of the unit's responses holds two of them beside the array, but
+its head (valid and output port) is read only by the row of input 14, which
+changes every cycle. A single register would have to reach all 17 rows at
+the start of the VC allocation path, so each row keeps a copy of the head.
+Every cycle each copy loads the head that follows: the allocator forms it
+from the queue's registers both for a grant of the present head and without
+one, and the row picks one of the two by the response's grant. The
+allocator decodes that grant from the grant registers and the rows' applied
+bits in the same way as a row does, so it does not wait for the rows'
+decode. The copies equal the queue's head in every cycle.
+
 Deadlock
 ~~~~~~~~
 
@@ -763,10 +784,10 @@ gates' enables, which are timed against the gates' earlier clock.
        longer follows its input, which is harmless only while its VC is
        free.
 
-The request input registers, the rotation and VC order, the response queue,
-the configuration slot credits, each output's credit, enable and round-robin
-registers and its congestion, credit error and quiet flags stay on the top
-clock. The round-robin pointers move with the rows in every cycle, and the
+The request input registers, the rotation and VC order, the response queue
+and the rows' copies of its head, the configuration slot credits, each
+output's credit, enable and round-robin registers and its congestion, credit
+error and quiet flags stay on the top clock. The round-robin pointers move with the rows in every cycle, and the
 flags follow configuration writes that can land while the allocator is idle.
 The select rotation and ``sink_grant_input`` also keep running, because the
 select's input number follows the rotation even without a grant.

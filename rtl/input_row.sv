@@ -43,10 +43,13 @@ module input_row
   // VC order for this cycle, priority[u*REQUESTERS+v]: u goes before v
   input  logic [REQUESTERS*REQUESTERS-1:0] priority_order,
 
-  // configuration response at the head of its queue, in the row of input 14
+  // configuration response at the head of its queue, in the row of input 14;
+  // the head after this cycle, {valid, port}, with and without its grant
   input  logic                          response_here,
-  input  logic                          response_valid,
-  input  logic                          response_port,
+  input  logic                          response_granted,
+  input  logic [1:0]                    response_head_taken,
+  input  logic [1:0]                    response_head_kept,
+  output logic                          response_applied,
 
   // grant of the last wavefront to this input
   input  logic [COLUMNS-1:0]            grant,
@@ -158,6 +161,19 @@ module input_row
   end
 
   assign state_out = state_next;
+
+  // own copy of the response queue's head
+  logic response_valid;
+  logic response_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_port <= 1'b0;
+    end else begin
+      {response_valid, response_port} <= response_granted ? response_head_taken : response_head_kept;
+    end
+  end
 
   // routes in two parts as they stand, the response on output 14 or 15
   logic [REQUESTERS-1:0][3:0] route_low;
@@ -460,6 +476,7 @@ module input_row
   assign granted = |taken[NUM_VCS-1:0];
   assign granted_vc = {taken[3] | taken[2], taken[3] | taken[1]};
   assign granted_response = taken[NUM_VCS];
+  assign response_applied = state_q.applied[NUM_VCS];
   assign granted_tail = |(taken & taken_tail);
 
   always_comb begin

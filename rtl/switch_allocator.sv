@@ -1,16 +1,17 @@
-// Switch allocator of the router. The tiles' requests are registered at the end
-// of cycle 2 and enter the rows' per-VC records in cycle 3. A head's packet
-// takes a downstream VC in cycle 4 (VC allocation, by the output controls),
-// and the rows and output controls register the requests for the wavefront at
-// the end of that cycle. In cycle 5 the 17 x 17 wavefront grants the flits
-// whose packets own a VC with a credit, and registers its grants. In cycle 6
-// the records and output controls take the grants and the grant and select
-// registers load. The loop thus spans two cycles, and a request that the
-// grant still in the wavefront could make wrong is withdrawn if that grant
-// came. The inputs move down one row of the array every cycle, so the fixed
-// wavefront gives every input and output the first diagonal once in 17 cycles.
-// While nothing is held or arriving, the rows and the registers behind them
-// stop loading, and synthesis turns their enable into clock gates.
+// Switch allocator of the router. The tiles' requests are coded, put in row
+// order and registered at the end of cycle 2, and enter the rows' per-VC
+// records in cycle 3. A head's packet takes a downstream VC in cycle 4 (VC
+// allocation, by the output controls), and the rows and output controls
+// register the requests for the wavefront at the end of that cycle. In cycle 5
+// the 17 x 17 wavefront grants the flits whose packets own a VC with a credit,
+// and registers its grants. In cycle 6 the records and output controls take
+// the grants and the grant and select registers load. The loop thus spans two
+// cycles, and a request that the grant still in the wavefront could make wrong
+// is withdrawn if that grant came. The inputs move down one row of the array
+// every cycle, so the fixed wavefront gives every input and output the first
+// diagonal once in 17 cycles. While nothing is held or arriving, the rows and
+// the registers behind them stop loading, and synthesis turns their enable
+// into clock gates.
 module switch_allocator
   import altay_pkg::*;
 (
@@ -57,37 +58,14 @@ module switch_allocator
   localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 4 * REQUESTERS;
   localparam int PUSH_WIDTH = 10;
 
-  // request register, end of cycle 2
-  logic [NUM_PORTS-1:0]             request_valid_q;
-  logic [NUM_PORTS-1:0][1:0]        request_vc_q;
-  logic [NUM_PORTS-1:0]             request_head_q;
-  logic [NUM_PORTS-1:0]             request_tail_q;
-  logic [NUM_PORTS-1:0][4:0]        request_route_q;
-  logic [NUM_PORTS-1:0]             request_class_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid_q <= '0;
-      request_vc_q <= '0;
-      request_head_q <= '0;
-      request_tail_q <= '0;
-      request_route_q <= '0;
-      request_class_q <= '0;
-    end else begin
-      request_valid_q <= req_valid;
-      request_vc_q <= req_vc;
-      request_head_q <= req_head;
-      request_tail_q <= req_tail;
-      request_route_q <= req_route;
-      request_class_q <= req_class;
-    end
-  end
-
   // rotation of the rows and of the VC order
   logic [4:0]          rotation;
+  logic [4:0]          rotation_next;
   logic [ROWS-1:0]     rotation_onehot;
   logic [4:0]          unrotation;
   logic [REQUESTERS-1:0] vc_turn;
+
+  assign rotation_next = (rotation == 5'(ROWS - 1)) ? '0 : rotation + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +73,7 @@ module switch_allocator
       rotation_onehot <= ROWS'(1);
       vc_turn <= REQUESTERS'(1);
     end else begin
-      rotation <= (rotation == 5'(ROWS - 1)) ? '0 : rotation + 1'b1;
+      rotation <= rotation_next;
       rotation_onehot <= {rotation_onehot[ROWS-2:0], rotation_onehot[ROWS-1]};
       vc_turn <= {vc_turn[REQUESTERS-2:0], vc_turn[REQUESTERS-1]};
     end
@@ -119,37 +97,63 @@ module switch_allocator
     end
   end
 
-  // arrivals coded and moved into the rows, input 16 never requests
+  // arrivals coded, input 16 never requests
   logic [ROWS*PUSH_WIDTH-1:0] push_by_input;
-  logic [ROWS*PUSH_WIDTH-1:0] push_by_row;
+  logic [ROWS*PUSH_WIDTH-1:0] push_rotated;
 
   always_comb begin
     push_by_input = '0;
     for (int i = 0; i < NUM_PORTS; i++) begin
+      logic [4:0] route;
       logic [5:0] kind;
       logic       sink;
       logic       restricted;
-      sink = request_route_q[i] == 5'(CONFIG_ROUTE) && !request_class_q[i];
-      restricted = request_class_q[i] && request_route_q[i][3:0] < 4'(NUM_PORTS - 2);
-      if (!request_head_q[i]) begin
+      route = req_route[ROUTE_WIDTH*i +: 5];
+      sink = route == 5'(CONFIG_ROUTE) && !req_class[i];
+      restricted = req_class[i] && route[3:0] < 4'(NUM_PORTS - 2);
+      if (!req_head[i]) begin
         kind = 6'd63;
       end else if (sink) begin
         kind = 6'd48;
       end else begin
-        kind = {restricted & ~request_route_q[i][4], restricted & request_route_q[i][4], request_route_q[i][3:0]};
+        kind = {restricted & ~route[4], restricted & route[4], route[3:0]};
       end
-      push_by_input[i*PUSH_WIDTH +: PUSH_WIDTH] = {request_valid_q[i], request_vc_q[i], request_tail_q[i], kind};
+      push_by_input[i*PUSH_WIDTH +: PUSH_WIDTH] = {req_valid[i], req_vc[2*i +: 2], req_tail[i], kind};
     end
   end
 
+  // Request register, end of cycle 2. The arrivals are put in row order ahead
+  // of it, with the rotation of the cycle that reads them, so that each row's
+  // arrival comes straight from a register.
   row_rotator #(
     .WIDTH(PUSH_WIDTH),
     .ROWS (ROWS)
   ) u_push_rotator (
     .data_in (push_by_input),
-    .amount  (rotation),
-    .data_out(push_by_row)
+    .amount  (rotation_next),
+    .data_out(push_rotated)
   );
+
+  logic [NUM_PORTS-1:0]       request_valid_q;
+  logic [ROWS*PUSH_WIDTH-1:0] push_by_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= '0;
+    end else begin
+      request_valid_q <= req_valid;
+    end
+  end
+
+  // only the valid bit of an arrival is read while it is low
+  always_ff @(posedge clk) begin
+    push_by_row <= push_rotated;
+    if (!rst_n) begin
+      for (int r = 0; r < ROWS; r++) begin
+        push_by_row[r*PUSH_WIDTH + PUSH_WIDTH - 1] <= 1'b0;
+      end
+    end
+  end
 
   // configuration responses waiting for row 14
   logic [1:0] response_count;
@@ -193,6 +197,18 @@ module switch_allocator
       response_port <= response_port_next;
     end
   end
+
+  // The rows keep their own copy of the queue's head, {valid, port}, because
+  // one register here would reach all 17 rows at the start of the VC
+  // allocation path. The copies load the head that follows this cycle, picked
+  // in each row by the late response grant.
+  logic [1:0] response_head_taken;
+  logic [1:0] response_head_kept;
+
+  assign response_head_taken = {response_push_q ? response_count[0] : response_count[1],
+                                response_count[1] ? response_port[1] : response_port_q};
+  assign response_head_kept = {response_push_q | response_count[0],
+                               (response_push_q && !response_count[0]) ? response_port_q : response_port[0]};
 
   // credits of the configuration unit's two request slots
   logic [1:0] sink_credit;
@@ -264,6 +280,7 @@ module switch_allocator
   logic [ROWS-1:0]                 row_granted;
   logic [ROWS-1:0][1:0]            row_granted_vc;
   logic [ROWS-1:0]                 row_response;
+  logic [ROWS-1:0]                 row_response_applied;
   logic [ROWS-1:0]                 row_empty;
 
   // wavefront registers, in the rows of the cycle that uses them
@@ -295,8 +312,10 @@ module switch_allocator
       .push_code          (push[6:0]),
       .priority_order     (priority_order),
       .response_here      (rotation_onehot[ROW_OF_14]),
-      .response_valid     (response_count[0]),
-      .response_port      (response_port[0]),
+      .response_granted   (response_granted),
+      .response_head_taken(response_head_taken),
+      .response_head_kept (response_head_kept),
+      .response_applied   (row_response_applied[r]),
       .grant              (row_grant[r]),
       .request_next       (row_request_next[r]),
       .conditional_next   (row_conditional_next[r]),
@@ -354,7 +373,24 @@ module switch_allocator
     end
   end
 
-  assign response_granted = |row_response;
+  // The response's grant is decoded here from the grant registers and the
+  // rows' applied bits, in the same way as each row decodes it, so that it
+  // does not wait for the rows' own decode before it reaches the queue and
+  // the rows' copies.
+  always_comb begin
+    response_granted = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      logic [3:0] grant_low;
+      logic       grant_high;
+      grant_low = '0;
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        grant_low[c % 4] |= grant_q[(r + 1) % ROWS][c];
+      end
+      grant_high = |grant_q[(r + 1) % ROWS][NUM_PORTS-1:NUM_PORTS-4];
+      response_granted |= row_response_applied[r] & grant_high
+                        & (response_port[0] ? grant_low[3] : grant_low[2]);
+    end
+  end
 
   // columns: the last wavefront's grants in the rows of this cycle, the tails
   // among them, this wavefront's requests and the VC allocation requests
@@ -599,7 +635,7 @@ module switch_allocator
   // Off in test mode, since without chains the RTL shifts its functional state at staggered edges
   for (genvar i = 0; i < NUM_PORTS - 2; i++) begin : g_route_check
     sink_from_injection: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
-      !(request_valid_q[i] && request_head_q[i] && !request_class_q[i]) || request_route_q[i] != 5'(CONFIG_ROUTE));
+      !(req_valid[i] && req_head[i] && !req_class[i]) || req_route[ROUTE_WIDTH*i +: 5] != 5'(CONFIG_ROUTE));
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
@@ -615,6 +651,8 @@ module switch_allocator
   rotation_range: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     rotation < 5'(ROWS) && unrotation < 5'(ROWS) && grant_unrotation_q < 5'(ROWS));
 
+  response_grant_rows: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    response_granted == |row_response);
   response_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(response_push_q && response_count[1]) || response_granted);
   sink_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)

@@ -472,3 +472,33 @@ The throughput study (throughput.rst) ran the testbench only.
      - 121,841 router violations
      - 84,398 cells
      - top_allocator_retiming.rst
+   * - top-28s
+     - top
+     - placement and global route with a 144 um spine (not committed)
+     - -1,413.2
+     - -3,020,806
+     - +16.8 (ideal clocks)
+     - 360,359 at placement
+     - not run
+     - not counted
+     - top_tall_spine.rst
+   * - top-28
+     - top
+     - top-27's placement; clock tree with the root gates fixed at the mean of their loads, global route, two detailed routing passes, fill, GDS, whole sign-off
+     - -523.8 (own report)
+     - -1,424,175 (own report)
+     - -49.8 at SS, -67.9 at FF in func; -302.5 at SS, -198.8 at FF in shift (own reports)
+     - 64 after the tree
+     - 118,319 router violations
+     - 85,809 cells
+     - top_root_gates.rst
+   * - top-29
+     - top
+     - placement and global route: arrivals registered in row order, the rows' copies of the response head
+     - -178.1
+     - -69,477
+     - +14.8 (ideal clocks)
+     - 2,000 at placement
+     - not run
+     - 75,330 cells
+     - top_allocator_arrival.rst
