@@ -485,9 +485,9 @@ The throughput study (throughput.rst) ran the testbench only.
    * - top-28
      - top
      - top-27's placement; clock tree with the root gates fixed at the mean of their loads, global route, two detailed routing passes, fill, GDS, whole sign-off
-     - -523.8 (own report)
-     - -1,424,175 (own report)
-     - -49.8 at SS, -67.9 at FF in func; -302.5 at SS, -198.8 at FF in shift (own reports)
+     - -523.8
+     - -1,424,175
+     - -49.8 at SS, -67.9 at FF in func; -302.5 at SS, -198.8 at FF in shift
      - 64 after the tree
      - 118,319 router violations
      - 85,809 cells

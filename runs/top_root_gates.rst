@@ -152,3 +152,65 @@ The stronger gate alone changed the builder's tree more than it saved, and
 one tree without the insertion-delay split let the tiles' flops trail the
 top's registers by up to 129 ps, which hold repair cannot absorb. Neither
 was kept.
+
+Routed top-28
+-------------
+
+``make top-final`` went on from the tree in the project's build folder with
+top-27's routing settings (two detailed routing passes, 8 threads, about 50
+minutes each)::
+
+   detailed route: 2 passes, violations after each: 163443, 118319
+
+The routed top holds 85,809 cells at 55.0% of the core. Sign-off's whole
+run (``signoff run signoff/altay_rtr.toml --record -j 4``, from a copy of
+commit a3cad93 on this build folder) gave the same setup and hold figures
+as the flow's own routed reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup endpoints failing
+     - Hold WNS (ps)
+     - Hold endpoints failing
+   * - func, SS
+     - -523.8 (top-27 -398.7, own report)
+     - 6,567
+     - -49.8
+     - 47
+   * - func, TT
+     - -220.8
+     - 1,714
+     - -53.3
+     - 158
+   * - func, FF
+     - -64.8
+     - 484
+     - -67.9
+     - 764
+   * - shift, SS
+     - -230.7
+     - 96
+     - -302.5
+     - 1,379
+   * - shift, FF
+     - +205.0 (own report)
+     - 0
+     - -198.8
+     - 2,000
+
+The worst setup path is top-28's tree-stage path, ``request_route_q`` into
+a row's state. The worst shift hold paths run from the ``scan_in`` ports
+into the tiles' scan inputs, as in top-23. The project's own checks on the
+final netlists: the scan shift simulation passes (35 chains, 42,922 flops),
+the four-state reset check passes, idle power is 9.4% of the power virus
+(14.99 of 159.98 mW at TT, the top 7.91 mW idle), and flat timing fails
+(setup -523.8 ps, hold -246.8 ps in shift at SS, skew for ``clk`` 498.5 ps
+at SS).
+
+The shift IR check fails on top-28 at group 0's current (311.5 mA at the
+top): VDD 2.35% (tile 0.23%, top 2.12%) and VSS 2.96% (tile 0.19%, top
+2.77%), over the top's 2.0% share, where top-23 gave 2.10% and 2.25%. SLVT
+share and the scaled functional IR were not run on top-28.

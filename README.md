@@ -20,26 +20,22 @@ centre; only scan flops are drawn at this scale.
 **The design is not signed off and the RTL is not frozen.** The tile is
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
 passes its whole sign-off (tile route-7, `SIGNOFF PASS`). The top is
-routed with GDS (top-23 routed), but only as far as a first sign-off run
-can read it: two detailed routing passes left 86,746 violations, nearly
-all inside the allocator region, and the top misses its cell ceiling by
-more than a factor of two, its setup timing (-533.3 ps routed at SS) and
-its hold after routing, which has not been repaired at the top. Every
-sign-off check group ran on it (run record Top routed); equivalence, the
-RTL match, structure, crossings, placement, macros, grid, power and
-corners pass there, and the scan shift and four-state checks pass on its
-final netlist; one whole `signoff run` of it is recorded in
-`runs/signoff.csv`. Since then the allocator's RTL has changed (run record
-Allocator retiming and idle gating at the placed top): the rows make their
-requests from the records before the arrival, the row rotator selects with
-the decoded rotation, and the allocator's registers load only while it is
-active, through 34 clock gates that synthesis infers. The placed top
-improved from -291.7 to -207.8 ps (top-27), and top-27 was routed as far
-as top-23 (own reports only; -398.7 ps at SS in func, 121,841 router
-violations left). Sign-off figures below are still those of top-23, whose
-RTL came before these changes. Placement of top-27 cloned the top's root
-gate, which the shift SDC does not name, so its routed shift timing is not
-the design's; the root gates still need to be kept from every repair. The misses
+routed with GDS (top-28), but only as far as a sign-off run can read it:
+two detailed routing passes left 118,319 violations, nearly all inside
+the allocator region, and the top misses its cell ceiling by more than a
+factor of two, its setup timing (-523.8 ps at SS in sign-off) and its hold
+after routing, which has not been repaired at the top. Top-28 is top-27's
+placement with its clock tree built again after the root gates were fixed
+at the mean of their loads (run record Root gates fixed before the tree):
+top-27's tree builder had cloned the top's root gate, whose copy lacked
+the shift clock, so top-27's routed shift figures are void. A whole `signoff run` ran on top-28 (run record Root gates fixed before the
+tree), and the scan shift and four-state checks pass on its final netlist. The allocator's RTL
+changed once more after top-28 (run record Allocator arrivals and response
+head at the placed top): the arrivals are registered in row order and each
+row keeps its own copy of the configuration response's head, proven
+equivalent to the allocator before. That placed at -178.1 ps (top-29,
+against -207.8 ps for top-27) and has not been routed; every routed and
+sign-off figure below is of the RTL before it (commit a3cad93). The misses
 below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 (125,379 um2), derived from the tile outline at its routed 52.5%, the
 10 um channels and the 96 um spine (specification, Die).
@@ -52,38 +48,38 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,916 routed (647 taps) | tile route-7 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 58,624 synthesized (sign-off counts 54,759 without buffers and ties), 78,429 placed, 80,365 routed (miss); 59,942 synthesized and 79,822 placed with the present allocator (miss) | top-23, top-23 routed, top-27 |
+| Top cells | about 12,000 (synthesized at most 24,000) | 59,942 synthesized (sign-off counts 55,674 without buffers and ties), 79,822 placed, 85,809 routed (miss); 59,853 synthesized and 75,330 placed with the arrivals registered in row order (miss) | top-27 and top-28 routed (sign-off), top-29 |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -207.8 ps, 1,822 endpoints (miss); -291.7 ps in top-23 | top-27, top-23, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | -533.3 ps in func and capture (6,666 endpoints), -260.2 ps in shift (miss); -398.7 ps in func on routed top-27 (own report; its shift figures are wrong, a clone of the top gate lacks the shift clock) | top-23 routed, sign-off timing group and own reports; top-27 routed, own reports |
-| Hold WNS, top routed | 0 at SS and FF | -74.1 ps at SS and -67.1 ps at FF in func; -345.0 ps at SS and -205.7 ps at FF in shift (miss, not repaired after routing); flat across both levels -151.3 ps at SS and -107.7 ps at FF in func; top-27 routed: -68.3 ps at SS and -52.6 ps at FF in func (own reports) | top-23 routed, sign-off timing group and `make check-flat-timing`, top-27 routed |
-| Routing, top | no violation | 86,746 left by the router after two passes, 77,607 in sign-off's check, 1,999 shorts in the GDS trace, 20 DRC rules broken that stock blocks keep (miss); 121,841 left on top-27 after two passes | top-23 routed, top-27 routed |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -178.1 ps, 1,525 endpoints (miss; worst `bus[1181]` to `scan_out[34]`, allocator -137.1 ps); -207.8 ps in top-27 | top-29, top-27, ideal clocks |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | -523.8 ps in func and capture (6,567 endpoints), -230.7 ps in shift; -220.8 ps at TT, -64.8 ps at FF (miss) | top-28 routed, sign-off |
+| Hold WNS, top routed | 0 at SS and FF | -49.8 ps at SS and -67.9 ps at FF in func; -302.5 ps at SS and -198.8 ps at FF in shift (miss, not repaired after routing); flat across both levels -79.0 ps at SS and -78.8 ps at FF in func, -246.8 ps at SS in shift | top-28 routed, sign-off and `make check-flat-timing` |
+| Routing, top | no violation | 118,319 left by the router after two passes, 88,523 in sign-off's check, 2,034 shorts in the GDS trace (miss); top-23 left 86,746 and broke 20 DRC rules that stock blocks keep | top-28 routed, sign-off; top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
-| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,918 flops) | `make check-scan-shift`, tile route-7 and top-23 routed |
-| Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-23 routed |
+| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops) | `make check-scan-shift`, tile route-7 and top-28 routed |
+| Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-28 routed |
 | SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
-| Idle power | at most 15% of full load | 9.7% of the power virus (14.51 of 149.91 mW at TT; top 7.43 mW idle) on the tree stage of top-27 with estimated parasitics, against 18.5% for top-23 at the same stage; 17.9% on routed top-23 (miss there) | `scripts/idle_power.sh` on the tree databases, `make check-idle-power` on tile route-7 and top-23 routed |
+| Idle power | at most 15% of full load | 9.4% of the power virus (14.99 of 159.98 mW at TT; tiles 0.885 mW each and top 7.91 mW idle) | `make check-idle-power`, tile route-7 and top-28 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
-| Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.10% VDD (tile 0.23%, top 1.88%), 2.25% VSS (tile 0.19%, top 2.06%, over the top's share), miss | `make check-shift-ir`, tile route-7 and top-23 routed, at the bumps |
+| Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.35% VDD (tile 0.23%, top 2.12%), 2.96% VSS (tile 0.19%, top 2.77%) at group 0's current, over the top's share (miss) | `make check-shift-ir`, tile route-7 and top-28 routed, at the bumps |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
-| Spine global route | no overflow | 38 after the tree (M2 5, M4 19, M6 14), 5,518 at placement (top-27); 41 after the tree with the committed layer adjustments, 83,253 with the tile's (top-23) | top-27, top-23 routed |
-| Skew across the hierarchy | at most 100 ps | clk 542.8 ps at SS (register clock latency 408.9 to 951.7 ps), shift_clk0 426.1 ps, shift_clk1 to 3 182 to 189 ps (miss); the tree stage's estimate gave the tiles' flops 19 to 37 ps before the top's registers | `make check-flat-timing`, tile route-7 and top-23 routed |
-| Setup after the top's clock tree, SS | (step before routing) | -235.3 ps (TNS -191,194 ps), hold +6.0 ps after 2,992 buffers; -282.0 ps on global-route parasitics (top-27); -248.3 ps and -355.9 ps (top-23) | top-27 and top-23 clock tree and global route stages |
+| Spine global route | no overflow | 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-29, top-28, top-23 routed |
+| Skew across the hierarchy | at most 100 ps | clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 and top-28 routed |
+| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29) | top-28, top-27 and top-29 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Top-23 was placed on a scratch copy of the repository and its build taken
-over; its clock tree, routing, final stages and sign-off ran in the
-project's build folder, on the routed views of tile route-7. The top's
-sign-off ran as one `signoff run --only GROUP` per check group, side by
-side, and then once as a whole (`SIGNOFF FAIL`, 20 groups passed); those
-figures come from a layout that the router left with violations and are
-marked so. Top-24 to top-27 ran on scratch copies of the repository with
-their own build folders. The project's own checks ran on the final databases of tile route-7 and
-top-23 routed. Throughput and latency are printed by the bench and read by
+Top-27 was placed on a scratch copy of the repository and its build taken
+over into the project's build folder; top-28 is that placement with its
+clock tree, routing and final stages run again there on commit e5f644a,
+on the routed views of tile route-7, and its whole sign-off ran from a
+copy of commit a3cad93 on that build folder. Those figures come from a
+layout that the router left with violations. Top-28s and top-29 ran on
+scratch copies with their own build folders. The project's own checks ran
+on the final databases of tile route-7 and top-28, except SLVT share
+and functional IR, whose figures are still those of top-23 routed. Throughput and latency are printed by the bench and read by
 `signoff run signoff/altay_rtr.toml --only bench`.
 
 ## Building
@@ -145,21 +141,20 @@ own checks take the final databases by default.
   (8-flit packets, one output per input) runs below full rate. A VC with one
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
-- The top still misses its cell ceiling (58,624 synthesized against
-  24,000) and its timing (-291.7 ps placed, -533.3 ps routed). The
-  allocator's region (133.5 x 94 um at a density of 0.5) holds 96% of the
-  detailed router's markers: two passes left 86,746 violations, shorts to
-  the supply rails among them, so the routed top's timing, slew and drop
-  figures rest on a layout that is not clean. The region has no inner
-  floorplan yet, and the placer's results for this allocator move a lot
-  from run to run (top-22 overflowed by 506,834 against top-23's 3,631 at
-  placement for a change that moved only where the arrivals are rotated).
-- Hold at the routed top misses by 74 ps in func at SS (the position
-  straps into `tile_settings`) and by 345 ps in shift (scan inputs into
-  the tiles and shift paths between groups), because the top has no hold
-  ECO after routing. The tiles' flops are clocked 76.5 to 116.5 ps before
-  the top's registers at SS after routing, against 19 to 37 ps in the tree
-  stage's estimate.
+- The top still misses its cell ceiling (59,853 synthesized against
+  24,000) and its timing (-178.1 ps placed on the present RTL, -523.8 ps
+  routed on the RTL before it). The allocator's region (133.5 x 94 um at a
+  density of 0.5) holds nearly all of the detailed router's markers: two
+  passes left 118,319 violations in top-28, shorts to the supply rails
+  among them, so the routed top's timing, slew and drop figures rest on a
+  layout that is not clean. The region has no inner floorplan yet, a taller
+  spine made it worse twice (top-9, top-28s), and the placer's results for
+  this allocator move a lot from run to run (top-22 overflowed by 506,834
+  against top-23's 3,631 at placement for a change that moved only where
+  the arrivals are rotated).
+- Hold at the routed top misses by 50 ps in func at SS and by 302 ps in
+  shift (the `scan_in` ports into the tiles' scan inputs), because the top
+  has no hold ECO after routing (top-28).
 - The bench's test-mode and crossing tests left the design's assertions on
   while the chains held random data, which the RTL and the synthesized
   netlist never load into the registers. The routed top's netlist did, and
@@ -172,12 +167,20 @@ own checks take the final databases by default.
   robin bound of VC allocation is not checked by the bench, only by the
   allocator model, and the latency of a flit that the input unit holds back
   behind two packets of its VC has no stated bound.
-- Placement of top-27 cloned the top's root gate
-  (`clone_1_u_clock_root.u_top_gate.u_icg`, 837 sinks). The shift SDC
-  defines `shift_clk0_top` on the original gate only, so the registers
-  behind the clone are timed on `clk` in shift mode, and routed top-27's
-  shift figures (-1,645.8 ps at SS) are not the design's. The root gates
-  are not yet kept from the flow's repairs; top-23 had no such clone.
+- The root gates are now fixed at the mean of their loads before the clock
+  tree, so the tree builder no longer clones the top's gate as it did in
+  top-27, whose routed shift figures are therefore void. Without the clone
+  the top gate's own registers arrive up to 100 ps later than the
+  registers behind the gates that synthesis inferred below it, through a
+  chain of the builder's delay buffers, and top-28's tree stage lost 43 ps
+  of setup and gained 1,435 hold buffers against top-27's (run record Root
+  gates fixed before the tree). That tree has not been balanced by hand.
+- The allocator's arrival registers (`push_by_row`) reset only their valid
+  bits. The four-state reset check has not run on a netlist of this RTL
+  (top-29 was not routed), so whether their unknown code bits reach a
+  control output in gate-level simulation is not known. Of the two wrong
+  variants kept for the allocator's equivalence proof, one fails it and the
+  other's proof did not finish in 75 minutes, so its verdict was not seen.
 - The sign-off tool's mutation run leaves a survivor in the rows' idle flag
   (`busy` in `input_row`, one term inverted): it only keeps the allocator's
   clock on, which changes power and no port, so no bench run can see it,
