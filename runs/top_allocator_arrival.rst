@@ -180,8 +180,8 @@ Not done
 --------
 
 Only one placement of the new RTL ran, so its spread from run to run is
-not known. The clock tree, routing and sign-off's timing did not run on
-top-29, and idle power was not measured. The arrival registers, the valid
+not known. Routing and sign-off's timing did not run on top-29, and idle
+power was not measured. The arrival registers, the valid
 bits of the request register and the rows' copies (220 flops) load in every
 cycle, like the request register that they replace (176 flops), so the
 idle clock load grows by 44 flops.
@@ -195,3 +195,20 @@ reset is not known yet.
 The placed figures above were read again from top-29's final placement,
 and the global route of that placement overflows by 2,000 (an earlier
 placement of the same RTL gave 2,017).
+
+Top-29's tree stage
+-------------------
+
+The clock tree was built on top-29's placement in its scratch build (commit
+a7929b2 of that copy, which is this RTL on top of the root gates' fix, 3
+threads, while other runs loaded the machine). The top gate went to
+(304.1, 101.8) um, the mean of its 893 loads. After the tree's setup
+repair the top misses by -118.8 ps (1,998 endpoints, EnTNS -89,824 ps),
+against -278.8 ps (4,415) for top-28 on top-27's placement, and the tiles'
+flops come 7.2 to 24.1 ps before the top's registers at SS::
+
+   final |       0 |    1845 |       32 |      0 |     8 |    +0.0% | -118.781 |   -55999.5 |   -89824.2 |   1998 | u_allocator.request_q\[81\]$_SDFF_PN0_/D
+
+Its hold repair found 2,098 endpoints (-185.6 ps) and had not finished
+when these records were closed, so the stage has no final figures and
+its global route did not run.
