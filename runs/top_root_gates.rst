@@ -214,3 +214,13 @@ The shift IR check fails on top-28 at group 0's current (311.5 mA at the
 top): VDD 2.35% (tile 0.23%, top 2.12%) and VSS 2.96% (tile 0.19%, top
 2.77%), over the top's 2.0% share, where top-23 gave 2.10% and 2.25%. SLVT
 share and the scaled functional IR were not run on top-28.
+
+The whole sign-off run took 127 minutes at 4 jobs and ended::
+
+   SIGNOFF FAIL altay_rtr (not signed off): 20 passed; failed: levels; open: size, routing, drc, lvs, slack, clocks, electrical, goals
+
+``levels`` failed only because its pending row had nothing left to cover
+(the tile's sign-off is current), and the row was removed. Sign-off's
+router check finds 88,523 violations, the deck 20 rules that stock blocks
+keep (M4.S.2 5,311 markers, M6.S.1 2,090), and the GDS trace 2,034
+shorts, all from the allocator region.

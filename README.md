@@ -28,8 +28,10 @@ after routing, which has not been repaired at the top. Top-28 is top-27's
 placement with its clock tree built again after the root gates were fixed
 at the mean of their loads (run record Root gates fixed before the tree):
 top-27's tree builder had cloned the top's root gate, whose copy lacked
-the shift clock, so top-27's routed shift figures are void. A whole `signoff run` ran on top-28 (run record Root gates fixed before the
-tree), and the scan shift and four-state checks pass on its final netlist. The allocator's RTL
+the shift clock, so top-27's routed shift figures are void. One whole `signoff run` of top-28 is recorded in `runs/signoff.csv`
+(`SIGNOFF FAIL`, 20 groups passed; open: size, routing, drc, lvs, slack,
+clocks, electrical, goals), and the scan shift and four-state checks pass
+on its final netlist. The allocator's RTL
 changed once more after top-28 (run record Allocator arrivals and response
 head at the placed top): the arrivals are registered in row order and each
 row keeps its own copy of the configuration response's head, proven
