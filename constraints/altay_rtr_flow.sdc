@@ -48,7 +48,17 @@ set_input_delay {*}$outside -min 0 $core_inputs
 
 # scan ports on clk
 set_input_delay {*}$outside -max 470.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports [list scan_en "scan_in\[32\]" "scan_in\[33\]" "scan_in\[34\]"]]
+# A tile's chain input shifts on its group's clock, whose registers lie inside
+# the tile, so in shift mode its earliest change counts from the group gate's
+# output and not from the mean of the top's registers (routed top-28: hold
+# -302.5 ps at SS on scan_in into the tiles, which the flow did not see while
+# it timed them from the top's registers). Chain c of tile t is bit 4t+c and
+# shifts with group t mod 4.
+for {set bit 0} {$bit < 32} {incr bit} {
+  set gate "u_clock_root.g_gate\[[expr {($bit / 4) % 4}]\].u_gate.u_icg/GCLK"
+  set_input_delay -clock clk -reference_pin [get_pins $gate] -min 0 [get_ports "scan_in\[$bit\]"]
+}
 set_output_delay {*}$outside -max 470.5 [get_ports {scan_out* scan_phase}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_phase}]
 
