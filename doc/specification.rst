@@ -1225,6 +1225,25 @@ complement on QN, which feeds the next flop's SI. Flop k of a chain (k from
 flops delivers it on ``scan_out`` inverted N times. The scan chain
 description gives the order of each chain.
 
+The chains are stitched by location after global placement. The last flop
+of a chain drives its ``scan_out`` bit directly, and functional mode times
+that port on ``clk``, so a chain must end near its port. The top's scan
+ports are on the west end of the spine, and each of the top's chains
+therefore starts and ends there. The top's flops are cut at their median y
+into a south and a north half, and each half into three ribbons of equal
+count by their y rank within 20 um columns. Outside the allocator region a
+ribbon follows a row of bus stage flops along the tiles, and inside it a
+ribbon takes a sixth of the spine's height. Counting ribbons from the south,
+the chain on bit 32+c runs east along ribbon 2c and back west along ribbon
+2c+1, walking each ribbon in x-bands about 2.5 um wide. The chain on bit 33
+crosses the spine once, at the east end.
+
+A hop adds load to the QN of its flop, which also drives functional logic.
+A top flop whose QN has negative slack after global placement is therefore
+given as successor the nearest flop of its chain that is not critical
+itself, does not follow a critical flop and is not a chain end, provided
+that flop is nearer than its own successor.
+
 Floorplan
 ---------
 
