@@ -502,3 +502,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 75,330 cells
      - top_allocator_arrival.rst
+   * - top-30
+     - top
+     - placement as top-29 with the top's chains stitched in ribbons out and back from the west end (scratch, 4 threads)
+     - -130.8
+     - -68,167
+     - +14.8 (ideal clocks)
+     - not read
+     - not run
+     - not counted
+     - top_scan_chain_ends.rst
