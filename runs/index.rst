@@ -512,3 +512,23 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - not counted
      - top_scan_chain_ends.rst
+   * - top-29 tree
+     - top
+     - top-29's placement repeated in the project's build (8 threads, same figures); clock tree with the tiles' chain inputs timed from the group gates; hold repair stopped after 2 h 25 min
+     - -118.8 after setup repair
+     - -56,000 after setup repair
+     - -209.7 (TNS -15.4 ns) when stopped; -338.3 at the start of hold repair
+     - not run
+     - not run
+     - not counted
+     - top_tree_hold_repair.rst
+   * - top-31
+     - top
+     - top-30's placement in the project's build (8 threads, same figures); clock tree with hold chains on the shift inputs; routing started
+     - -108.7 after the tree
+     - -93,360 after the tree
+     - +6.0 after the tree (both corners)
+     - not read
+     - not run
+     - 81,113 cells after the tree
+     - top_tree_hold_repair.rst

@@ -23,14 +23,14 @@ repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS)
 
 # Hold chains on the shift inputs
 # Shift inputs short of hold (the tiles' chain inputs and the flops' SI pins)
-# get a chain of hold buffers sized from their own slack. Hold repair adds only
-# one buffer per driver on a path in each pass over all failing endpoints, and
-# re-times the driver's fanout after each buffer, so on top-29 it needed four
-# passes for the tile inputs and up to 50 s for one buffer behind a grant
-# register. Each round sizes the rest of a chain from the hold gained and the
-# setup lost per buffer in its last round, so the chain follows the pin when
-# its worst corner moves from SS to FF, and it stops where more buffers would
-# take the pin's setup slack below the margin.
+# get a chain of hold buffers sized from their own slack. Hold repair adds
+# only one buffer per driver on a path in each pass over all failing
+# endpoints, and re-times the driver's fanout after each buffer. On top-29's
+# tree the tile inputs would need four passes, and one buffer behind a grant
+# register took up to 50 s at 3 threads. Each round sizes the rest of a chain
+# from the hold gained and the setup lost per buffer in its last round, so the
+# chain follows the pin when its worst corner moves from SS to FF, and it
+# stops where more buffers would take the pin's setup slack below the margin.
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -36,8 +36,18 @@ changed once more after top-28 (run record Allocator arrivals and response
 head at the placed top): the arrivals are registered in row order and each
 row keeps its own copy of the configuration response's head, proven
 equivalent to the allocator before. That placed at -178.1 ps (top-29,
-against -207.8 ps for top-27) and has not been routed; every routed and
-sign-off figure below is of the RTL before it (commit a3cad93). The misses
+against -207.8 ps for top-27), and at -130.8 ps once the top's own chains
+started and ended beside their ports (top-30, run record Top scan chains
+ending beside their ports). The flow now also times the tiles' chain
+inputs from the group gates, as sign-off does in shift mode, and so repairs
+their hold at the tree stage. On this RTL that repair had not finished
+after 2 h 25 min (top-29). Buffer chains are now put on the short shift
+inputs ahead of it, after which it took 231 s (run record Hold repair at
+the top's tree stage). With them, top-31 (top-30's placement, in the project's build)
+left the tree stage at -108.7 ps of setup with hold met at both corners;
+its routing had not finished when these records were written. Every routed
+and sign-off figure below is of the RTL before the allocator change (commit
+a3cad93). The misses
 below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 um
 (125,379 um2), derived from the tile outline at its routed 52.5%, the
 10 um channels and the 96 um spine (specification, Die).
@@ -53,14 +63,14 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Top cells | about 12,000 (synthesized at most 24,000) | 59,942 synthesized (sign-off counts 55,674 without buffers and ties), 79,822 placed, 85,809 routed (miss); 59,853 synthesized and 75,330 placed with the arrivals registered in row order (miss) | top-27 and top-28 routed (sign-off), top-29 |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -178.1 ps, 1,525 endpoints (miss; worst `bus[1181]` to `scan_out[34]`, allocator -137.1 ps); -207.8 ps in top-27 | top-29, top-27, ideal clocks |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | -523.8 ps in func and capture (6,567 endpoints), -230.7 ps in shift; -220.8 ps at TT, -64.8 ps at FF (miss) | top-28 routed, sign-off |
 | Hold WNS, top routed | 0 at SS and FF | -49.8 ps at SS and -67.9 ps at FF in func; -302.5 ps at SS and -198.8 ps at FF in shift (miss, not repaired after routing); flat across both levels -79.0 ps at SS and -78.8 ps at FF in func, -246.8 ps at SS in shift | top-28 routed, sign-off and `make check-flat-timing` |
 | Routing, top | no violation | 118,319 left by the router after two passes, 88,523 in sign-off's check, 2,034 shorts in the GDS trace (miss); top-23 left 86,746 and broke 20 DRC rules that stock blocks keep | top-28 routed, sign-off; top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops) | `make check-scan-shift`, tile route-7 and top-28 routed |
-| Control outputs after reset, four-state | none unknown | passes at both levels | `make check-four-state`, tile route-7 and top-28 routed |
+| Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed netlist of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-7 and top-28 routed; top-29 placed |
 | SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
 | Idle power | at most 15% of full load | 9.4% of the power virus (14.99 of 159.98 mW at TT; tiles 0.885 mW each and top 7.91 mW idle) | `make check-idle-power`, tile route-7 and top-28 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
@@ -70,7 +80,7 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
 | Spine global route | no overflow | 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-29, top-28, top-23 routed |
 | Skew across the hierarchy | at most 100 ps | clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 and top-28 routed |
-| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29) | top-28, top-27 and top-29 clock tree and global route stages |
+| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells) (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
 Top-27 was placed on a scratch copy of the repository and its build taken
@@ -155,8 +165,14 @@ own checks take the final databases by default.
   against top-23's 3,631 at placement for a change that moved only where
   the arrivals are rotated).
 - Hold at the routed top misses by 50 ps in func at SS and by 302 ps in
-  shift (the `scan_in` ports into the tiles' scan inputs), because the top
-  has no hold ECO after routing (top-28).
+  shift (the `scan_in` ports into the tiles' scan inputs) in top-28. The
+  flow did not see the second kind until commit c2117dd; it now repairs
+  them at the tree stage with buffer chains (top-31), which leave those
+  inputs only 27 to 58 ps of setup at SS in the flow's timing. The top has
+  no hold ECO after routing: moving short paths' cells to RVT without new
+  wires, tried on routed top-28, fixed 14 of 47 endpoints at SS and left
+  every hold WNS unchanged, since the worst misses there are clock skew
+  after routing (run record Hold repair at the top's tree stage).
 - The bench's test-mode and crossing tests left the design's assertions on
   while the chains held random data, which the RTL and the synthesized
   netlist never load into the registers. The routed top's netlist did, and
@@ -178,9 +194,9 @@ own checks take the final databases by default.
   of setup and gained 1,435 hold buffers against top-27's (run record Root
   gates fixed before the tree). That tree has not been balanced by hand.
 - The allocator's arrival registers (`push_by_row`) reset only their valid
-  bits. The four-state reset check has not run on a netlist of this RTL
-  (top-29 was not routed), so whether their unknown code bits reach a
-  control output in gate-level simulation is not known. Of the two wrong
+  bits. The four-state reset check passes on top-29's placed netlist (no
+  control output unknown after reset), but has not run on a routed netlist
+  of this RTL. Of the two wrong
   variants kept for the allocator's equivalence proof, one fails it and the
   other's proof did not finish in 75 minutes, so its verdict was not seen.
 - The sign-off tool's mutation run leaves a survivor in the rows' idle flag
@@ -233,9 +249,8 @@ own checks take the final databases by default.
   counted every cycle after. The configuration unit now takes a drop only
   after an edge that reached the tile, but no bench case drops a flit in
   exactly that cycle yet.
-- The own IR and power figures take the routed tile but the placed top
-  (top-22, whose arrival retiming was then reverted), with estimated
-  parasitics and no clock tree at the top.
+- The SLVT share and the functional IR figures are still those of routed
+  top-23; idle power and shift IR were run again on routed top-28.
 - The allocator's retimings in this revision (VC allocation grant into the
   requests and into the records, row-order input grants and selects) were
   checked by comparing the allocator's outputs cycle for cycle on the
