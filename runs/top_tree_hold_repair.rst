@@ -126,8 +126,16 @@ commit e33f74c, with the hold chains::
      - 81,113 (25,186 buffers)
 
 The whole clock repair script took 2,710 s. After legalization the flow
-reads -108.7 ps and TNS -93,360 ps at SS. Global and detailed routing of
-top-31 were still running when this record was written.
+reads -108.7 ps and TNS -93,360 ps at SS. Global route after the tree has
+no overflow with the committed layer adjustments (top-28: 64), and on its parasitics the check reads (both
+corners loaded)::
+
+   ok   global route overflow 0
+   slow corner: setup WNS -166.7 ps, hold WNS -14.1 ps
+   fast corner: setup WNS 184.1 ps, hold WNS -20.9 ps
+
+against -354.6 ps of setup for top-28 at the same step. Detailed routing
+of top-31 was still running when this record was written.
 
 What is left
 ------------

@@ -44,8 +44,9 @@ their hold at the tree stage. On this RTL that repair had not finished
 after 2 h 25 min (top-29). Buffer chains are now put on the short shift
 inputs ahead of it, after which it took 231 s (run record Hold repair at
 the top's tree stage). With them, top-31 (top-30's placement, in the project's build)
-left the tree stage at -108.7 ps of setup with hold met at both corners;
-its routing had not finished when these records were written. Every routed
+left the tree stage at -108.7 ps of setup with hold met at both corners
+and global route without overflow at -166.7 ps; its detailed routing
+had not finished when these records were written. Every routed
 and sign-off figure below is of the RTL before the allocator change (commit
 a3cad93). The misses
 below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 um
@@ -78,9 +79,9 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
-| Spine global route | no overflow | 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-29, top-28, top-23 routed |
+| Spine global route | no overflow | 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-31, top-29, top-28, top-23 routed |
 | Skew across the hierarchy | at most 100 ps | clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 and top-28 routed |
-| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells) (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
+| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
 Top-27 was placed on a scratch copy of the repository and its build taken
