@@ -9,13 +9,14 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top of run top-27: eight tiles around the spine, the allocator's scan flops at the centre](runs/pictures/top27_placed.png)
+![Placed top of run top-31: eight tiles around the spine, the allocator's scan flops at the centre](runs/pictures/top31_placed.png)
 
-The picture shows the placed top of run top-27, the committed design on the
-views of tile route-7 (run record Allocator retiming and idle gating at the
-placed top). The allocator's rows, output controls and wavefront array are kept as
-modules through synthesis and held in a 133 x 94 um region at the spine
-centre; only scan flops are drawn at this scale.
+The picture shows the placed top of run top-31, the present RTL on the
+views of tile route-7, made by `make top-picture` from the project's build
+(run record Hold repair at the top's tree stage). The allocator's rows,
+output controls and wavefront array are kept as modules through synthesis
+and held in a 133 x 94 um region at the spine centre; only scan flops are
+drawn at this scale.
 
 **The design is not signed off and the RTL is not frozen.** The tile is
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
