@@ -524,11 +524,11 @@ The throughput study (throughput.rst) ran the testbench only.
      - top_tree_hold_repair.rst
    * - top-31
      - top
-     - top-30's placement in the project's build (8 threads, same figures); clock tree with hold chains on the shift inputs; global route; detailed routing started
+     - top-30's placement in the project's build (8 threads, same figures); clock tree with hold chains on the shift inputs; global route; two detailed routing passes; final stage started
      - -108.7 after the tree; -166.7 at global route
      - -93,360 after the tree
      - +6.0 after the tree (both corners); -14.1 at SS, -20.9 at FF at global route (both corners loaded)
      - 0 after the tree
-     - not run
+     - 76,771 router violations
      - 81,113 cells after the tree
      - top_tree_hold_repair.rst

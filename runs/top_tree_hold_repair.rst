@@ -134,8 +134,19 @@ corners loaded)::
    slow corner: setup WNS -166.7 ps, hold WNS -14.1 ps
    fast corner: setup WNS 184.1 ps, hold WNS -20.9 ps
 
-against -354.6 ps of setup for top-28 at the same step. Detailed routing
-of top-31 was still running when this record was written.
+against -354.6 ps of setup for top-28 at the same step. Its two detailed
+routing passes left fewer violations than top-28's, in 38 and 42 minutes
+at 8 threads (32.4 GB peak)::
+
+   detailed route: 2 passes, violations after each: 123727, 76771
+      13482  eolKeepOut on M2
+      11226  Short on M3
+       9803  eolKeepOut on M4
+       7716  Short on M2
+
+Top-28 left 163,443 and 118,319. The fill, final database, GDS and routed
+timing of top-31 were still running when this record was written, and no
+sign-off has run on it.
 
 What is left
 ------------
