@@ -524,10 +524,10 @@ The throughput study (throughput.rst) ran the testbench only.
      - top_tree_hold_repair.rst
    * - top-31
      - top
-     - top-30's placement in the project's build (8 threads, same figures); clock tree with hold chains on the shift inputs; global route; two detailed routing passes; final stage started
-     - -108.7 after the tree; -166.7 at global route
+     - top-30's placement in the project's build (8 threads, same figures); clock tree with hold chains on the shift inputs; global route; two detailed routing passes; fill, GDS and the flow's routed timing; no sign-off
+     - -108.7 after the tree; -166.7 at global route; -487.0 routed (flow's report; -240.5 at registers)
      - -93,360 after the tree
-     - +6.0 after the tree (both corners); -14.1 at SS, -20.9 at FF at global route (both corners loaded)
+     - +6.0 after the tree (both corners); -14.1 at SS, -20.9 at FF at global route (both corners loaded); routed -43.9 at SS, -43.5 at FF in func, -154.3 at SS in shift (flow's reports)
      - 0 after the tree
      - 76,771 router violations
      - 81,113 cells after the tree

@@ -144,9 +144,64 @@ at 8 threads (32.4 GB peak)::
        9803  eolKeepOut on M4
        7716  Short on M2
 
-Top-28 left 163,443 and 118,319. The fill, final database, GDS and routed
-timing of top-31 were still running when this record was written, and no
-sign-off has run on it.
+Top-28 left 163,443 and 118,319. The final stage (fill, GDS and the flow's
+routed timing, one mode and corner a session, on the final SPEF) gave:
+
+.. list-table:: Routed top-31, the flow's own reports (``routed_timing_*.rpt``)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, failing endpoints
+     - Hold WNS, failing endpoints
+     - Top-28 (setup, hold)
+   * - func, SS
+     - -487.0 ps, 3,449
+     - -43.9 ps, 23
+     - -523.8 ps, -49.8 ps
+   * - func, FF
+     - -12.1 ps, 22
+     - -43.5 ps, 182
+     - -64.8 ps, -67.9 ps
+   * - shift, SS
+     - -178.8 ps, 82
+     - -154.3 ps, 1,326
+     - -230.7 ps, -302.5 ps
+   * - shift, FF
+     - +188.4 ps
+     - -112.8 ps, 1,478
+     - (not read), -198.8 ps
+
+Capture mode reads as func. The top-28 column is sign-off's.
+
+The chains traded one miss for another. In func mode the worst paths are
+now the tiles' chain inputs themselves::
+
+   g_tile[3].u_tile/scan_in[0] (altay_tile) 1365.91 1852.89 -486.97 (VIOLATED)
+   g_tile[7].u_tile/scan_in[0] (altay_tile) 1368.27 1853.77 -485.50 (VIOLATED)
+
+The functional SDCs give ``scan_in`` a maximum input delay of 470.5 ps
+from the mean of the top's registers (about 700 ps at SS), while its
+minimum now counts from the group gate's output (about 300 ps). The input
+may thus change anywhere in a window about 870 ps wide, of a 941 ps
+period, and the chains that meet hold at FF leave no room for setup at SS
+once routed. The tile's own Liberty holds the scan input 239 ps at SS,
+whichever mode the top is in. The budget of ``scan_in`` in func and
+capture mode, where the chains are not shifted, has to be set from the
+same reference as its minimum before the chains can be kept.
+
+The worst register endpoint in func at SS, timed on the final SPEF with
+the func SDC (``report_checks`` to the D pins of the top's scan flops), is
+the allocator at -240.5 ps (top-28: -523.8 ps at ``request_route_q`` into
+a row's state)::
+
+   Startpoint: u_allocator.g_row[13].u_row/state_q[15]$_SDFF_PN0_
+   Endpoint: u_allocator.g_output[7].u_output_control/owner[60]$_DFF_P_
+   ... 1551.67 1792.19 -240.52 (VIOLATED)
+
+In shift mode the hold misses are now the tiles' link inputs into a tile on
+its group's shift clock (``g_tile[0].u_tile/rx_head[1]`` -107.8 ps at
+SS), the position straps into ``tile_settings`` (-154.3 ps) and ``rst_n``
+into the reset synchronizer (-141.3 ps). No sign-off has run on top-31.
 
 What is left
 ------------

@@ -47,8 +47,10 @@ inputs ahead of it, after which it took 231 s (run record Hold repair at
 the top's tree stage). With them, top-31 (top-30's placement, in the project's build)
 left the tree stage at -108.7 ps of setup with hold met at both corners
 and global route without overflow at -166.7 ps, and two detailed routing
-passes left 76,771 violations (top-28: 118,319); its final stage and
-sign-off had not run when these records were written. Every routed
+passes left 76,771 violations (top-28: 118,319). The flow's routed reports
+of top-31 give -487.0 ps at SS in func, on the tiles' chain inputs, whose
+hold chains now break their functional budget, and -240.5 ps at the
+allocator's worst register; no sign-off has run on top-31. Every routed
 and sign-off figure below is of the RTL before the allocator change (commit
 a3cad93). The misses
 below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 um
@@ -67,8 +69,8 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | -523.8 ps in func and capture (6,567 endpoints), -230.7 ps in shift; -220.8 ps at TT, -64.8 ps at FF (miss) | top-28 routed, sign-off |
-| Hold WNS, top routed | 0 at SS and FF | -49.8 ps at SS and -67.9 ps at FF in func; -302.5 ps at SS and -198.8 ps at FF in shift (miss, not repaired after routing); flat across both levels -79.0 ps at SS and -78.8 ps at FF in func, -246.8 ps at SS in shift | top-28 routed, sign-off and `make check-flat-timing` |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 (flow's reports, present RTL): -487.0 ps in func and capture on the tiles' chain inputs, -240.5 ps at the worst register, -178.8 ps in shift, -12.1 ps at FF (miss); -523.8 ps in func and capture (6,567 endpoints), -230.7 ps in shift; -220.8 ps at TT, -64.8 ps at FF (miss) | top-31 routed (flow), top-28 routed, sign-off |
+| Hold WNS, top routed | 0 at SS and FF | top-31 (flow's reports): -43.9 ps at SS and -43.5 ps at FF in func, -154.3 ps at SS and -112.8 ps at FF in shift (tile link inputs on the shift clocks, position straps, reset synchronizer) (miss); -49.8 ps at SS and -67.9 ps at FF in func; -302.5 ps at SS and -198.8 ps at FF in shift (miss, not repaired after routing); flat across both levels -79.0 ps at SS and -78.8 ps at FF in func, -246.8 ps at SS in shift | top-28 routed, sign-off and `make check-flat-timing` |
 | Routing, top | no violation | 76,771 left by the router after two passes on the present RTL (top-31, not yet checked by sign-off); 118,319 left by the router after two passes, 88,523 in sign-off's check, 2,034 shorts in the GDS trace (miss); top-23 left 86,746 and broke 20 DRC rules that stock blocks keep | top-31, top-28 routed, sign-off; top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
