@@ -172,8 +172,10 @@ own checks take the final databases by default.
 - Hold at the routed top misses by 50 ps in func at SS and by 302 ps in
   shift (the `scan_in` ports into the tiles' scan inputs) in top-28. The
   flow did not see the second kind until commit c2117dd; it now repairs
-  them at the tree stage with buffer chains (top-31), which leave those
-  inputs only 27 to 58 ps of setup at SS in the flow's timing. The top has
+  them at the tree stage with buffer chains (top-31), which left those
+  inputs 27 to 58 ps of setup at SS after the tree and -487.0 ps after
+  routing, against a functional `scan_in` budget that counts from the
+  top's registers while its minimum counts from the group gate. The top has
   no hold ECO after routing: moving short paths' cells to RVT without new
   wires, tried on routed top-28, fixed 14 of 47 endpoints at SS and left
   every hold WNS unchanged, since the worst misses there are clock skew
