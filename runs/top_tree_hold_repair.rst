@@ -203,6 +203,11 @@ its group's shift clock (``g_tile[0].u_tile/rx_head[1]`` -107.8 ps at
 SS), the position straps into ``tile_settings`` (-154.3 ps) and ``rst_n``
 into the reset synchronizer (-141.3 ps). No sign-off has run on top-31.
 
+On top-31's final database the scan shift simulation passes (35 of 35
+chains flushed, 42,966 flops, no misclocked flop; ``make
+check-scan-shift-top``), and so does the four-state reset check (no
+control output unknown from the reset edge; ``make check-four-state-top``).
+
 What is left
 ------------
 

@@ -74,8 +74,8 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Routing, top | no violation | 76,771 left by the router after two passes on the present RTL (top-31, not yet checked by sign-off); 118,319 left by the router after two passes, 88,523 in sign-off's check, 2,034 shorts in the GDS trace (miss); top-23 left 86,746 and broke 20 DRC rules that stock blocks keep | top-31, top-28 routed, sign-off; top-23 routed |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
-| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops) | `make check-scan-shift`, tile route-7 and top-28 routed |
-| Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed netlist of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-7 and top-28 routed; top-29 placed |
+| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-7, top-28 and top-31 routed |
+| Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed and routed netlists of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-7, top-28 and top-31 routed, top-29 placed |
 | SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
 | Idle power | at most 15% of full load | 9.4% of the power virus (14.99 of 159.98 mW at TT; tiles 0.885 mW each and top 7.91 mW idle) | `make check-idle-power`, tile route-7 and top-28 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
@@ -201,9 +201,8 @@ own checks take the final databases by default.
   of setup and gained 1,435 hold buffers against top-27's (run record Root
   gates fixed before the tree). That tree has not been balanced by hand.
 - The allocator's arrival registers (`push_by_row`) reset only their valid
-  bits. The four-state reset check passes on top-29's placed netlist (no
-  control output unknown after reset), but has not run on a routed netlist
-  of this RTL. Of the two wrong
+  bits. The four-state reset check passes on top-29's placed and top-31's
+  routed netlists (no control output unknown after reset). Of the two wrong
   variants kept for the allocator's equivalence proof, one fails it and the
   other's proof did not finish in 75 minutes, so its verdict was not seen.
 - The sign-off tool's mutation run leaves a survivor in the rows' idle flag
