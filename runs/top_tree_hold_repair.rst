@@ -207,6 +207,14 @@ On top-31's final database the scan shift simulation passes (35 of 35
 chains flushed, 42,966 flops, no misclocked flop; ``make
 check-scan-shift-top``), and so does the four-state reset check (no
 control output unknown from the reset edge; ``make check-four-state-top``).
+Flat timing across both levels (``make check-flat-timing``, tile route-7
+and top-31, both netlists and SPEFs) fails::
+
+   flat_timing: setup WNS -486.0 ps (capture SS), hold WNS -154.3 ps (shift SS), worst skew 406.5 ps (clk capture SS), limit 100 ps, 0 unannotated drivers (18342 more drive no net): FAIL
+   flat: func SS skew clk 406.5 ps latency 427.0 to 833.5 ps
+   flat: shift SS skew shift_clk0 302.8 ps latency 801.0 to 1103.8 ps
+
+Top-28 gave clk 498.5 ps and shift_clk0 375.7 ps there.
 
 What is left
 ------------

@@ -84,7 +84,7 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
 | Spine global route | no overflow | 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-31, top-29, top-28, top-23 routed |
-| Skew across the hierarchy | at most 100 ps | clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 and top-28 routed |
+| Skew across the hierarchy | at most 100 ps | top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 with top-31 and with top-28 routed |
 | Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
