@@ -62,9 +62,19 @@ set_output_delay {*}$outside -max 380 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # reset and position straps
+# In this mode the core's registers shift on the shift clocks, and clk keeps
+# only the root's few registers (stagger ring, test control synchronizers,
+# reset synchronizer), whose mean arrival lies some 150 to 300 ps before
+# that of the registers that the functional budgets count from. The straps'
+# and the reset's maxima stay on clk, whose every edge may launch; their
+# minima count, as in functional mode, from the registers that they serve:
+# the top's group clock, which clocks tile_settings and the core registers
+# that the reset synchronizer releases. Counted from clk's registers, these
+# minima left routed top-31 with hold misses of -154.3 ps (node_x into
+# g_tile[0].u_settings) and -141.3 ps (rst_n into u_reset_sync) at SS.
 set core_inputs [get_ports {rst_n node_x* node_y*}]
 set_input_delay {*}$outside -max 380 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
+set_input_delay {*}[at_mean_arrival shift_clk0_top] -min 0 -add_delay $core_inputs
 
 # scan_en and scan_phase on clk
 set_input_delay {*}$outside -max 470.5 [get_ports scan_en]
