@@ -31,7 +31,7 @@ from = ["u_test_control.g_sync[*].u_sync.d"]
 reason = "the test control register's outputs run on test_clk, asynchronous to clk, and enter the core through two-stage synchronizers (sync_cell)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the flow after synthesis"
+reason = "scan flops are swapped in and chained by the flow after synthesis; their scan enable is the internal one (the AND of the sequencer's shift flag and the synchronized test_mode, both registers), which is low in functional mode, so the scan flops' SE pins are held low with the scan_en port"
