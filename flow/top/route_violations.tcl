@@ -6,7 +6,9 @@
 # each type (top-23: 44,134 markers for 86,746 violations), so it cannot be
 # counted instead.
 
-set log [open $::env(LOG_DIR)/5_2_route.log]
+# The log is the routing stage's, or ROUTE_LOG's (the hold ECO's route).
+set log_name [expr {[info exists ::env(ROUTE_LOG)] ? $::env(ROUTE_LOG) : "5_2_route.log"}]
+set log [open $::env(LOG_DIR)/$log_name]
 set lines [split [read $log] "\n"]
 close $log
 
@@ -21,7 +23,7 @@ foreach line $lines {
   incr index
 }
 if {![llength $passes]} {
-  puts "route_violations: no violation count in 5_2_route.log"
+  puts "route_violations: no violation count in $log_name"
   exit 1
 }
 

@@ -136,10 +136,11 @@ top_late_run = $(call top_late,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 TOP_CORNER_VARIABLES := CORNERS SLOW_LIB_FILES FAST_LIB_FILES TOP_FLOW_SDC TILE_FAST_LIB
 TOP_CONGESTION_VARIABLES := TOP_ROUTE_CONGESTED TOP_ROUTE_ITERATIONS
 
-.PHONY: top-cts top-grt top-detail-route top-final top-signoff
+.PHONY: top-cts top-grt top-detail-route top-eco top-final top-signoff
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-detail-route: $(TOP_STAMPS)/detail_route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 # late stage inputs, by content
@@ -159,10 +160,15 @@ $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/cts.sha FOR
 $(TOP_STAMPS)/detail_route.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/grt.sha FORCE
 	@$(call stage_stamp,$@,route,$<,$(TOP_CONGESTION_VARIABLES),$(TOP_HOOK_DIR)/route_violations.tcl,$(TOP_STAMPS)/grt.sha)
 
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/detail_route.sha FORCE
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/detail_route.sha FORCE
+	@$(call stage_stamp,$@,route,$<,$(TOP_CORNER_VARIABLES) $(TOP_CONGESTION_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,\
+		$(addprefix $(TOP_HOOK_DIR)/,hold_eco.tcl route_layers.tcl) $(PROJECT)/flow/tile/extract_routed.tcl $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
+		$(TOP_STAMPS)/detail_route.sha)
+
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/eco.sha FORCE
 	@$(call stage_stamp,$@,final,$<,$(TOP_CORNER_VARIABLES) TILE_GDS,\
 		$(addprefix $(TOP_HOOK_DIR)/,final_layers.tcl report_routed.tcl) $(FLOW_SCRIPTS)/report_cells.tcl $(TOP_SDC),\
-		$(TOP_STAMPS)/detail_route.sha)
+		$(TOP_STAMPS)/eco.sha)
 
 # late stages
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
@@ -177,15 +183,27 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.done
 	touch $@
 
 # With TOP_ROUTE_CONGESTED the router stops after its bounded passes, and
-# the violations it leaves are counted by type.
+# the violations it leaves are counted by type. The router's own result is
+# kept for the hold ECO, which writes 5_2_route.odb.
 $(TOP_STAMPS)/detail_route.done: $(TOP_STAMPS)/detail_route.sha $(TOP_STAMPS)/grt.done
 	$(call top_late,do-5_2_route)
 	$(call top_late_run,$(TOP_HOOK_DIR)/route_violations.tcl,5_2_violations,VIOLATIONS_REPORT=$(TOP_WORK)/route_violations.rpt)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_detail.odb
+	touch $@
+
+# slew, capacitance and hold on the extracted wires, then routed again (the
+# extraction session is the tile's, which serves any routed database), and
+# the violations that the router leaves counted as after routing
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/detail_route.done
+	$(call top_late_run,$(PROJECT)/flow/tile/extract_routed.tcl,5_2_extract)
+	$(call top_late_run,$(TOP_HOOK_DIR)/hold_eco.tcl,5_2_hold_eco)
+	cp $(TOP_WORK)/reports/$(PLATFORM)/altay_rtr/base/5_2_hold_eco.rpt $(TOP_WORK)/hold_eco.rpt
+	$(call top_late_run,$(TOP_HOOK_DIR)/route_violations.tcl,5_2_eco_violations,VIOLATIONS_REPORT=$(TOP_WORK)/eco_route_violations.rpt ROUTE_LOG=5_2_hold_eco.log)
 	touch $@
 
 # fill, final database, GDS with the tile's merged in, and routed timing at
 # each corner in every mode
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/detail_route.done $(TILE_GDS)
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/eco.done $(TILE_GDS)
 	$(call top_late,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call top_late,do-gds)
 	$(call top_late_run,$(FLOW_SCRIPTS)/report_cells.tcl,6_2_cells,CELL_REPORT=$(TOP_WORK)/routed_cells.rpt RUN_STAGE=6_final.odb)
