@@ -62,7 +62,7 @@ set top_scan [get_ports [list scan_en "scan_in\[32\]" "scan_in\[33\]" "scan_in\[
 set_input_delay {*}$outside -max 470.5 $top_scan
 set_input_delay {*}$outside -min 0 $top_scan
 for {set bit 0} {$bit < 32} {incr bit} {
-  set gate "u_clock_root.g_gate\[[expr {($bit / 4) % 4}]\].u_gate.u_icg/GCLK"
+  set gate "u_clock_root.g_gate?[expr {($bit / 4) % 4}]?.u_gate.u_icg/GCLK"
   set_input_delay -clock clk -reference_pin [get_pins $gate] -max 470.5 [get_ports "scan_in\[$bit\]"]
   set_input_delay -clock clk -reference_pin [get_pins $gate] -min 0 [get_ports "scan_in\[$bit\]"]
 }
