@@ -53,22 +53,8 @@ set_input_delay {*}$outside -max 380 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 
 # scan ports on clk
-# A tile's chain input feeds the first flop of that chain, clocked by its
-# group's gate through the tile's own tree, so its budget counts from the
-# group gate's output at both ends: the window that the wire and the hold
-# buffers must fit is then the same at every corner. Counted from the mean
-# of the top's registers (about 400 ps later at SS than the gate), the
-# maximum left routed top-31 -487.0 ps at SS on scan_in into the tiles once
-# their minimum, which shift needs from the gate, had been repaired at FF.
-# Chain c of tile t is bit 4t+c and shifts with group t mod 4.
-set top_scan [get_ports [list scan_en "scan_in\[32\]" "scan_in\[33\]" "scan_in\[34\]"]]
-set_input_delay {*}$outside -max 470.5 $top_scan
-set_input_delay {*}$outside -min 0 $top_scan
-for {set bit 0} {$bit < 32} {incr bit} {
-  set gate "u_clock_root.g_gate?[expr {($bit / 4) % 4}]?.u_gate.u_icg/GCLK"
-  set_input_delay -clock clk -reference_pin [get_pins $gate] -max 470.5 [get_ports "scan_in\[$bit\]"]
-  set_input_delay -clock clk -reference_pin [get_pins $gate] -min 0 [get_ports "scan_in\[$bit\]"]
-}
+set_input_delay {*}$outside -max 470.5 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 470.5 [get_ports {scan_out* scan_phase}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_phase}]
 

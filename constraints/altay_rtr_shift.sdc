@@ -53,30 +53,11 @@ set_load 5 [get_ports {tx_valid* tx_vc* tx_head* tx_tail* tx_data* rx_credit*}]
 set_load 10 [get_ports {scan_out* scan_phase test_tdo}]
 
 # link ports
-# In this mode the core's registers shift on the shift clocks, and clk keeps
-# only the root's few registers (stagger ring, test control synchronizers,
-# reset synchronizer), whose mean arrival lies some 150 to 300 ps before
-# that of the registers that the functional budgets count from. A
-# neighbour's link registers change on its own shift clocks, on any clk
-# edge, so a link input's maximum stays on clk. Its minimum is checked
-# against the edges of the shift clock of the tile that it enters, and
-# counts from the mean clock arrival of the top's registers, which the tree
-# balances to the tiles' registers (the tiles' own registers are hidden in
-# their timing views). Counted from clk's registers, these minima left
-# routed top-31 with hold misses of up to -107.8 ps at SS (rx_head into
-# g_tile[0]).
 set outside [at_mean_arrival clk]
 set link_inputs [get_ports {rx_valid* rx_vc* rx_head* rx_tail* rx_data* tx_credit*}]
 set link_outputs [get_ports {tx_valid* tx_vc* tx_head* tx_tail* tx_data* rx_credit*}]
 set_input_delay {*}$outside -max 380 $link_inputs
-set core_arrival [mean_clock_arrival shift_clk0_top]
-for {set tile 0} {$tile < 8} {incr tile} {
-  set ports {}
-  foreach {name width} {rx_valid 2 rx_vc 4 rx_head 2 rx_tail 2 rx_data 144 tx_credit 8} {
-    for {set bit [expr {$width * $tile}]} {$bit < $width * ($tile + 1)} {incr bit} { lappend ports "$name\[$bit\]" }
-  }
-  set_input_delay -clock shift_clk[expr {$tile % 4}] -min $core_arrival -add_delay [get_ports $ports]
-}
+set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 380 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
