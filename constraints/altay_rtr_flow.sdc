@@ -47,23 +47,18 @@ set_input_delay {*}$outside -max 380 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 
 # scan ports on clk
+# The tiles' chain inputs count from the mean clock arrival at both ends,
+# as the functional SDCs and flat timing count them. Counting their minimum
+# from the group gates instead (commit c2117dd, for the shift hold that
+# sign-off reads on the tile's views from the shift clocks' own edges)
+# moved their maximum there too, since OpenSTA keeps one reference pin for
+# a port's delays on one clock edge, with or without -add_delay: the flow
+# then saw 48.9 ps of setup where the functional SDC reads -458.3 ps
+# (scan_in[26] on routed top-31), and its hold chains broke the locked
+# 470.5 ps budget. The two cannot both be met on the views (run record
+# Sign-off of top-31 and the port budgets it asked for).
 set_input_delay {*}$outside -max 470.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports [list scan_en "scan_in\[32\]" "scan_in\[33\]" "scan_in\[34\]"]]
-# A tile's chain input shifts on its group's clock, whose registers lie inside
-# the tile, so in shift mode its earliest change counts from the group gate's
-# output and not from the mean of the top's registers (routed top-28: hold
-# -302.5 ps at SS on scan_in into the tiles, which the flow did not see while
-# it timed them from the top's registers). Chain c of tile t is bit 4t+c and
-# shifts with group t mod 4. The maximum stays at the functional budget
-# from the mean of the registers, which sign-off holds to at least 470.5 ps;
-# the window between the two is about 870 ps of the 941 ps period at SS
-# (routed top-31: -487.0 ps of setup on these inputs in func once their hold
-# chains were routed). The gate pins are named with one-character wildcards
-# for the brackets, which also match the netlist's escaped names.
-for {set bit 0} {$bit < 32} {incr bit} {
-  set gate "u_clock_root.g_gate?[expr {($bit / 4) % 4}]?.u_gate.u_icg/GCLK"
-  set_input_delay -clock clk -reference_pin [get_pins $gate] -min 0 [get_ports "scan_in\[$bit\]"]
-}
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 470.5 [get_ports {scan_out* scan_phase}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_phase}]
 
