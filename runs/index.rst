@@ -532,3 +532,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - 76,771 router violations
      - 81,113 cells after the tree
      - top_tree_hold_repair.rst
+   * - top-31 sign-off
+     - top
+     - whole ``signoff run`` of routed top-31 with the views of tile route-7 (clone of 92bd2ee): SIGNOFF FAIL, 18 groups passed; equiv, sdc and levels failed on the configuration and the withdrawn scan_in budget, all since mended; flat timing and the other own checks on its final database
+     - -277.8 in sign-off (withdrawn scan_in budget); -486.0 flat with the locked one
+     - -363 ns (sign-off, 3,417 endpoints)
+     - -43.9 at SS and -43.5 at FF in func; -154.3 at SS in shift; flat -96.4 at SS, -93.8 at FF
+     - not read
+     - 19,243 shorts in the router check; 1,816 in the GDS trace
+     - 55,599 counted by sign-off
+     - top31_signoff.rst
