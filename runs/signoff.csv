@@ -1,19 +1,19 @@
 name,figure,value
 altay_rtr,bench_latency_cycles,10
 altay_rtr,bench_throughput,0.7243
-altay_rtr,cell_area_um2,10606.7
+altay_rtr,cell_area_um2,10208.5
 altay_rtr,core_area_um2,125379
 altay_rtr,die_area_um2,125379
 altay_rtr,excepted_endpoints,36
 altay_rtr,exceptions,14
-altay_rtr,hold_slack_ns,-0.302455
+altay_rtr,hold_slack_ns,-0.154306
 altay_rtr,max_delays_ns,0.941
 altay_rtr,period_ns,0.941
-altay_rtr,power_mw,137.973
-altay_rtr,setup_slack_ns,-0.523832
-altay_rtr,synth_cells,59934
-altay_rtr,timed_endpoints,81781
-altay_rtr,wire_length_um,1.88217e+06
+altay_rtr,power_mw,134.739
+altay_rtr,setup_slack_ns,-0.277831
+altay_rtr,synth_cells,59845
+altay_rtr,timed_endpoints,82045
+altay_rtr,wire_length_um,1.79044e+06
 altay_tile,bench_latency_cycles,10
 altay_tile,bench_throughput,0.7243
 altay_tile,cell_area_um2,3589.2

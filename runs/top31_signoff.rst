@@ -210,3 +210,16 @@ On the final databases of tile route-7 and top-31:
   over the top's 2.0% share on both rails: FAIL.
 - ``make check-functional-ir`` was not run on top-31; its figure is still
   routed top-23's.
+
+The tile's sign-off on the present RTL
+--------------------------------------
+
+The top's ``levels`` group failed because the tile's report of route-7
+predated ``rtl/input_row.sv`` and ``rtl/switch_allocator.sv``, which its
+sources list too. ``signoff run signoff/altay_tile.toml --record -j 2``
+ran again on route-7 from a clone of commit fe84911 (30 min 21 s)::
+
+   SIGNOFF PASS altay_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with the same figures as before (setup +16.5 ps, hold +3.6 ps, 17,383
+synthesized cells, 8.21 mW).
