@@ -31,6 +31,11 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# the flow's cell limits, which the stock stages set for themselves; left
+# out, repair put a weak HB1xp67 on a 128 fF wire and routed top-32's
+# setup fell to -2,605 ps
+set_dont_use $::env(DONT_USE_CELLS)
+
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set block [ord::get_db_block]

@@ -20,42 +20,34 @@ drawn at this scale.
 
 **The design is not signed off and the RTL is not frozen.** The tile is
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
-passes its whole sign-off (tile route-7, `SIGNOFF PASS`). The top is
-routed with GDS (top-28), but only as far as a sign-off run can read it:
-two detailed routing passes left 118,319 violations, nearly all inside
-the allocator region, and the top misses its cell ceiling by more than a
-factor of two, its setup timing (-523.8 ps at SS in sign-off) and its hold
-after routing, which has not been repaired at the top. Top-28 is top-27's
-placement with its clock tree built again after the root gates were fixed
-at the mean of their loads (run record Root gates fixed before the tree):
-top-27's tree builder had cloned the top's root gate, whose copy lacked
-the shift clock, so top-27's routed shift figures are void. One whole `signoff run` of top-28 is recorded in `runs/signoff.csv`
-(`SIGNOFF FAIL`, 20 groups passed; open: size, routing, drc, lvs, slack,
-clocks, electrical, goals), and the scan shift and four-state checks pass
-on its final netlist. The allocator's RTL
-changed once more after top-28 (run record Allocator arrivals and response
-head at the placed top): the arrivals are registered in row order and each
-row keeps its own copy of the configuration response's head, proven
-equivalent to the allocator before. That placed at -178.1 ps (top-29,
-against -207.8 ps for top-27), and at -130.8 ps once the top's own chains
-started and ended beside their ports (top-30, run record Top scan chains
-ending beside their ports). The flow now also times the tiles' chain
-inputs from the group gates, as sign-off does in shift mode, and so repairs
-their hold at the tree stage. On this RTL that repair had not finished
-after 2 h 25 min (top-29). Buffer chains are now put on the short shift
-inputs ahead of it, after which it took 231 s (run record Hold repair at
-the top's tree stage). With them, top-31 (top-30's placement, in the project's build)
-left the tree stage at -108.7 ps of setup with hold met at both corners
-and global route without overflow at -166.7 ps, and two detailed routing
-passes left 76,771 violations (top-28: 118,319). The flow's routed reports
-of top-31 give -487.0 ps at SS in func, on the tiles' chain inputs, whose
-hold chains now break their functional budget, and -240.5 ps at the
-allocator's worst register; no sign-off has run on top-31. Every routed
-and sign-off figure below is of the RTL before the allocator change (commit
-a3cad93). The misses
-below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 um
-(125,379 um2), derived from the tile outline at its routed 52.5%, the
-10 um channels and the 96 um spine (specification, Die).
+passes its whole sign-off (tile route-7, `SIGNOFF PASS`, run again on the
+present RTL from commit fe84911, `SIGNOFF PASS` with the same figures). The top on the present RTL is routed with GDS
+(top-31, in the project's build) and its whole `signoff run` is recorded
+in `runs/signoff.csv` (`SIGNOFF FAIL`, 18 groups passed; failed: equiv,
+sdc, levels; open: size, routing, drc, lvs, slack, clocks, electrical,
+goals; run record Sign-off of top-31 and the port budgets it asked for).
+Two of its failures came from this project's configuration and are fixed:
+equivalence now holds the scan flops' SE pins low in functional mode
+(then 6 of 6), and the tile's own report predated the present RTL. The
+third, sdc, came from a change to the tiles' chain inputs' functional
+budget that broke the locked 470.5 ps, and was taken back, so that run's
+func and capture setup (-277.8 ps, `bus[375]` into a tile's `bus_in`)
+rest on the withdrawn budget; the flow's reports with the locked one give
+-487.0 ps on those inputs. Those inputs' shift hold and their locked
+functional setup cannot both be met on the tile's views, because
+sign-off counts a shift-mode budget from the mean arrival at the top's own
+registers, and the tiles' shift clocks reach none: this stands as a
+`tool:` row in `signoff/pending`, and flat timing (`make
+check-flat-timing`) judges those inputs instead. The top still misses its
+cell ceiling by more than a factor of two (55,599 counted against
+36,000), its routing (19,243 shorts in sign-off's router check, nearly
+all in the allocator region), DRC and LVS (1,816 shorts), setup and hold
+after routing, clock skew across the hierarchy (clk 406.5 ps flat) and
+slew (836 pins). A hold and slew ECO stage on the routed top now runs
+between detailed routing and fill (`make top-eco`); its first run, on top-31's routed database in a scratch build folder (top-32), is in the run record Hold and slew ECO on the routed top (top-32). The die
+is 603.072 x 207.9 um (125,379 um2), derived from the tile outline at its
+routed 52.5%, the 10 um channels and the 96 um spine (specification,
+Die).
 
 ## Targets and results
 
@@ -65,21 +57,21 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,916 routed (647 taps) | tile route-7 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 59,942 synthesized (sign-off counts 55,674 without buffers and ties), 79,822 placed, 85,809 routed (miss); 59,853 synthesized and 75,330 placed with the arrivals registered in row order (miss) | top-27 and top-28 routed (sign-off), top-29 |
+| Top cells | about 12,000 (synthesized at most 24,000) | 59,845 synthesized on the present RTL, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-31 routed (sign-off), top-28 routed (sign-off) |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 (flow's reports, present RTL): -487.0 ps in func and capture on the tiles' chain inputs, -240.5 ps at the worst register, -178.8 ps in shift, -12.1 ps at FF (miss); -523.8 ps in func and capture (6,567 endpoints), -230.7 ps in shift; -220.8 ps at TT, -64.8 ps at FF (miss) | top-31 routed (flow), top-28 routed, sign-off |
-| Hold WNS, top routed | 0 at SS and FF | top-31 (flow's reports): -43.9 ps at SS and -43.5 ps at FF in func, -154.3 ps at SS and -112.8 ps at FF in shift (tile link inputs on the shift clocks, position straps, reset synchronizer) (miss); -49.8 ps at SS and -67.9 ps at FF in func; -302.5 ps at SS and -198.8 ps at FF in shift (miss, not repaired after routing); flat across both levels -79.0 ps at SS and -78.8 ps at FF in func, -246.8 ps at SS in shift | top-28 routed, sign-off and `make check-flat-timing` |
-| Routing, top | no violation | 76,771 left by the router after two passes on the present RTL (top-31, not yet checked by sign-off); 118,319 left by the router after two passes, 88,523 in sign-off's check, 2,034 shorts in the GDS trace (miss); top-23 left 86,746 and broke 20 DRC rules that stock blocks keep | top-31, top-28 routed, sign-off; top-23 routed |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (flow's report); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off |
+| Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed |
+| Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-7, top-28 and top-31 routed |
 | Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed and routed netlists of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-7, top-28 and top-31 routed, top-29 placed |
-| SLVT share | at most 32% | 11.5% of the block (tile 6.0%, top 24.7%) | `make check-slvt`, tile route-7 and top-23 routed |
-| Idle power | at most 15% of full load | 9.4% of the power virus (14.99 of 159.98 mW at TT; tiles 0.885 mW each and top 7.91 mW idle) | `make check-idle-power`, tile route-7 and top-28 routed |
+| SLVT share | at most 32% | 10.3% of the block (tile 6.0%, top 20.5%) | `make check-slvt`, tile route-7 and top-31 routed |
+| Idle power | at most 15% of full load | 9.5% of the power virus (14.78 of 156.34 mW at TT; tiles 0.885 mW each and top 7.70 mW idle) | `make check-idle-power`, tile route-7 and top-31 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
-| Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.35% VDD (tile 0.23%, top 2.12%), 2.96% VSS (tile 0.19%, top 2.77%) at group 0's current, over the top's share (miss) | `make check-shift-ir`, tile route-7 and top-28 routed, at the bumps |
+| Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.48% VDD (tile 0.23%, top 2.26%), 2.84% VSS (tile 0.19%, top 2.65%) at group 0's current, over the top's share (miss); top-28: 2.35% and 2.96% | `make check-shift-ir`, tile route-7 and top-31 routed, at the bumps |
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
@@ -88,16 +80,17 @@ below stand with their figures in `signoff/pending`. The die is 603.072 x 207.9 
 | Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Top-27 was placed on a scratch copy of the repository and its build taken
-over into the project's build folder; top-28 is that placement with its
-clock tree, routing and final stages run again there on commit e5f644a,
-on the routed views of tile route-7, and its whole sign-off ran from a
-copy of commit a3cad93 on that build folder. Those figures come from a
-layout that the router left with violations. Top-28s and top-29 ran on
-scratch copies with their own build folders. The project's own checks ran
-on the final databases of tile route-7 and top-28, except SLVT share
-and functional IR, whose figures are still those of top-23 routed. Throughput and latency are printed by the bench and read by
-`signoff run signoff/altay_rtr.toml --only bench`.
+Top-31 is the present RTL placed, routed and finished in the project's
+build folder (placement of commit 1f15184, tree stage of e33f74c, on the
+routed views of tile route-7); its whole sign-off ran from a clone of
+commit 92bd2ee on that build folder, and the project's own checks ran on
+its final database with those of tile route-7, except functional IR,
+whose figure is still routed top-23's. Top-28 is the RTL before the
+allocator change (commit a3cad93), routed with two detailed routing
+passes; top-27, top-28s, top-29 and top-30 ran on scratch copies or
+scratch build folders. Every routed figure comes from a layout that the
+router left with violations. Throughput and latency are printed by the
+bench and read by `signoff run signoff/altay_rtr.toml --only bench`.
 
 ## Building
 
@@ -129,11 +122,14 @@ synthesized netlist, the top through placement, and the floorplan and scan
 chain checks. It ends with a line `ci: N passed, N failed`.
 
 The top's stages after the clock tree are `make top-grt`,
-`top-detail-route` and `top-final`, and `make top-signoff` runs the
-sign-off of the top. `TOP_ROUTE_CONGESTED=1` (the default in
+`top-detail-route`, `top-eco` (port buffers, slew and hold repair on the
+extracted wires, then every net routed again) and `top-final`, and
+`make top-signoff` runs the sign-off of the top. `TOP_ROUTE_CONGESTED=1` (the default in
 `flow/top/route.mk`) takes the top on with its overflow and stops detailed
 routing after the router's end iteration 1, which is two passes; on top-23
-the passes took 41 and 47 minutes at 8 threads and 32 GB. The project's
+the passes took 41 and 47 minutes at 8 threads and 32 GB, and the ECO
+stage's route takes as long again (37.4 GB at its peak on top-32, so
+nothing large should run beside it on a 47 GB machine). The project's
 own checks take the final databases by default.
 
 ## Documents
@@ -158,28 +154,45 @@ own checks take the final databases by default.
   (8-flit packets, one output per input) runs below full rate. A VC with one
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
-- The top still misses its cell ceiling (59,853 synthesized against
-  24,000) and its timing (-178.1 ps placed on the present RTL, -523.8 ps
-  routed on the RTL before it). The allocator's region (133.5 x 94 um at a
+- The top still misses its cell ceiling (59,845 synthesized against
+  24,000, 55,599 counted by sign-off against 36,000) and its timing
+  (-130.8 ps placed, -277.8 ps routed in sign-off on top-31, with the
+  tiles' chain inputs apart). The allocator's region (133.5 x 94 um at a
   density of 0.5) holds nearly all of the detailed router's markers: two
-  passes left 118,319 violations in top-28, shorts to the supply rails
-  among them, so the routed top's timing, slew and drop figures rest on a
-  layout that is not clean. The region has no inner floorplan yet, a taller
-  spine made it worse twice (top-9, top-28s), and the placer's results for
-  this allocator move a lot from run to run (top-22 overflowed by 506,834
-  against top-23's 3,631 at placement for a change that moved only where
-  the arrivals are rotated).
-- Hold at the routed top misses by 50 ps in func at SS and by 302 ps in
-  shift (the `scan_in` ports into the tiles' scan inputs) in top-28. The
-  flow did not see the second kind until commit c2117dd; it now repairs
-  them at the tree stage with buffer chains (top-31), which left those
-  inputs 27 to 58 ps of setup at SS after the tree and -487.0 ps after
-  routing, against a functional `scan_in` budget that counts from the
-  top's registers while its minimum counts from the group gate. The top has
-  no hold ECO after routing: moving short paths' cells to RVT without new
+  passes left 76,771 violations in top-31, and sign-off's trace finds
+  1,816 shorts, supply shorts among them, so the routed top's timing, slew
+  and drop figures rest on a layout that is not clean. The region has no
+  inner floorplan yet, a taller spine made it worse twice (top-9, top-28s),
+  and the placer's results for this allocator move a lot from run to run
+  (top-22 overflowed by 506,834 against top-23's 3,631 at placement for a
+  change that moved only where the arrivals are rotated). The worst
+  routed register path is the broadcast bus: each bus stage register
+  drives its bit into all eight tiles in one cycle (`bus[375]` into
+  `g_tile[4]`, 0.81 ns from the register's clock pin to the tile's pin).
+- The tiles' chain inputs (`scan_in[0]` to `[31]`) need at least 284 ps
+  from port to tile pin at SS for shift hold as sign-off counts it, and
+  allow at most 214.5 ps for their locked functional budget (run record
+  Sign-off of top-31 and the port budgets it asked for). Sign-off counts
+  the shift budget from the shift clock's own edge at the group gate,
+  since the tiles' registers, the only ones on `shift_clk0` to
+  `shift_clk3`, are hidden in their views; counted from those registers,
+  as flat timing does, both fit. The flow meets the shift hold (buffer
+  chains at the tree stage) and so misses functional setup there (-487.0
+  ps routed, top-31). The same counting puts the link inputs 107.8 ps
+  short of hold in shift mode on the views. Both stand as a `tool:` row.
+- The tile's timing views give each output one clock-to-output arc, its
+  longest path (533 to 545 ps at FF for `bus_out[123]`), so neither the
+  flow nor sign-off sees a tile output's short path: flat timing of
+  top-31 misses hold by 93.8 ps at FF (1,282 endpoints) from tile outputs
+  into the top's bus stages, which timing on the views passes. Hold
+  across the tiles' outputs needs flat repair or views with both arcs;
+  neither exists yet.
+- Hold after routing at the top is repaired only on the tile's views, by
+  the ECO stage (`make top-eco`), which routes every net again and costs a
+  whole detailed route. Moving short paths' cells to RVT without new
   wires, tried on routed top-28, fixed 14 of 47 endpoints at SS and left
-  every hold WNS unchanged, since the worst misses there are clock skew
-  after routing (run record Hold repair at the top's tree stage).
+  every hold WNS unchanged (run record Hold repair at the top's tree
+  stage).
 - The bench's test-mode and crossing tests left the design's assertions on
   while the chains held random data, which the RTL and the synthesized
   netlist never load into the registers. The routed top's netlist did, and
@@ -255,8 +268,8 @@ own checks take the final databases by default.
   counted every cycle after. The configuration unit now takes a drop only
   after an edge that reached the tile, but no bench case drops a flit in
   exactly that cycle yet.
-- The SLVT share and the functional IR figures are still those of routed
-  top-23; idle power and shift IR were run again on routed top-28.
+- The functional IR figure is still that of routed top-23; SLVT share,
+  idle power and shift IR were run again on routed top-31.
 - The allocator's retimings in this revision (VC allocation grant into the
   requests and into the records, row-order input grants and selects) were
   checked by comparing the allocator's outputs cycle for cycle on the
