@@ -542,3 +542,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - 19,243 shorts in the router check; 1,816 in the GDS trace
      - 55,599 counted by sign-off
      - top31_signoff.rst
+   * - top-32
+     - top
+     - routed top-31's router result through the new ECO stage (port buffers, slew and hold repair on the extracted wires, every net routed again, two passes) in a scratch build folder; the repairs ran without the flow's cell limits; final stage stopped
+     - -2,605.0 after the new route (a weak buffer on a 128 fF wire); -277.8 before it
+     - not read
+     - +6.0 before the new route; -6.5 after it (10 endpoints, flow SDC, both corners)
+     - not run
+     - 64,900 router violations
+     - 456 cells added
+     - top_hold_eco.rst

@@ -44,7 +44,7 @@ cell ceiling by more than a factor of two (55,599 counted against
 all in the allocator region), DRC and LVS (1,816 shorts), setup and hold
 after routing, clock skew across the hierarchy (clk 406.5 ps flat) and
 slew (836 pins). A hold and slew ECO stage on the routed top now runs
-between detailed routing and fill (`make top-eco`); its first run, on top-31's routed database in a scratch build folder (top-32), is in the run record Hold and slew ECO on the routed top (top-32). The die
+between detailed routing and fill (`make top-eco`); its first run, on top-31's routed database in a scratch build folder (top-32), brought hold within 6.5 ps and the router's violations to 64,900, but its repairs could use cells that the flow forbids, and a weak buffer on a long wire took setup to -2,605 ps; the stage is mended and not yet routed again (run record Hold and slew ECO on the routed top (top-32)). The die
 is 603.072 x 207.9 um (125,379 um2), derived from the tile outline at its
 routed 52.5%, the 10 um channels and the 96 um spine (specification,
 Die).
@@ -128,7 +128,7 @@ extracted wires, then every net routed again) and `top-final`, and
 `flow/top/route.mk`) takes the top on with its overflow and stops detailed
 routing after the router's end iteration 1, which is two passes; on top-23
 the passes took 41 and 47 minutes at 8 threads and 32 GB, and the ECO
-stage's route takes as long again (37.4 GB at its peak on top-32, so
+stage's route takes as long again (the kernel stopped its first run on top-32 at 37.4 GB, so
 nothing large should run beside it on a 47 GB machine). The project's
 own checks take the final databases by default.
 
