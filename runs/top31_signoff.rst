@@ -144,6 +144,29 @@ scan inputs (-43.9 ps at SS, -43.5 ps at FF); its report lists only the
 worst paths, so whether a link input is among the 263 endpoints failing
 at FF was not read.
 
+Slack of top-31 on the present constraints
+------------------------------------------
+
+``signoff run signoff/altay_rtr.toml --only sdc,slack -j 4`` ran again on
+the same top-31 files from a clone of commit 1e98192 (the SDCs of
+3852254)::
+
+   fail setup/func/SS: -0.48697 ns (at least 0), scan_in[12] to g_tile[3].u_tile/scan_in[0]; 3449 of 26005 endpoints miss
+   fail setup/func/TT: -0.17843 ns, scan_in[12] to g_tile[3].u_tile/scan_in[0]; 35 of 26005 endpoints miss
+   fail setup/func/FF: -0.012128 ns, scan_in[12] to g_tile[3].u_tile/scan_in[0]; 22 of 26005 endpoints miss
+   fail hold/func/SS: -0.043851 ns, bus[447]$_DFF_P_/QN to bus[378]$_DFF_P_/SI; 23 of 25999 endpoints miss
+   fail setup/shift/SS: -0.17876 ns, g_bus[0].u_bus_stage.resp_word[0]$_DFF_P_/QN to g_tile[1].u_tile/node_x[0]
+   fail hold/shift/SS: -0.1078 ns, rx_head[1] to g_tile[0].u_tile/rx_head[1]; 1319 of 26014 endpoints miss
+   fail hold/shift/FF: -0.080077 ns, tx_credit[2] to g_tile[0].u_tile/tx_credit[2]; 1471 of 26014 endpoints miss
+
+(29 of 45 items passed; each miss fell under its row in
+``signoff/pending``, the shift hold items under the tool row.) The
+straps' and the reset's shift hold misses are gone; the link inputs are
+now the worst shift hold endpoints. The ``sdc`` group of the same run,
+which judges the straps' new shift minima against the mean clock arrival,
+had not finished its audit sessions after 45 minutes and was stopped when
+this record was written; its verdict on the present SDCs is not known.
+
 Equivalence with the scan enable held
 -------------------------------------
 

@@ -32,8 +32,8 @@ equivalence now holds the scan flops' SE pins low in functional mode
 third, sdc, came from a change to the tiles' chain inputs' functional
 budget that broke the locked 470.5 ps, and was taken back, so that run's
 func and capture setup (-277.8 ps, `bus[375]` into a tile's `bus_in`)
-rest on the withdrawn budget; the flow's reports with the locked one give
--487.0 ps on those inputs. Those inputs' shift hold and their locked
+rest on the withdrawn budget; sign-off's slack on the present constraints
+(`--only sdc,slack`, sdc unfinished) gives -487.0 ps at SS on those inputs. Those inputs' shift hold and their locked
 functional setup cannot both be met on the tile's views, because
 sign-off counts a shift-mode budget from the mean arrival at the top's own
 registers, and the tiles' shift clocks reach none: this stands as a
@@ -61,7 +61,7 @@ Die).
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (flow's report); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off |
 | Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed |
 | Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
