@@ -100,7 +100,7 @@ tile_late = $(call orfs,$(TILE_ROUTE_CONFIG),$(TILE_WORK),TILE_RTL='$(TILE_RTL)'
 tile_late_run = $(call tile_late,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 TILE_CORNER_VARIABLES := CORNERS SLOW_LIB_FILES FAST_LIB_FILES TILE_FLOW_SDC
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-signoff
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-min-arcs tile-signoff
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
 tile-eco: $(TILE_STAMPS)/eco.done
@@ -133,6 +133,11 @@ $(TILE_STAMPS)/final.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/eco.sh
 $(TILE_STAMPS)/views.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/final.sha FORCE
 	@$(call stage_stamp,$@,generate_abstract,$<,,\
 		$(FLOW_SCRIPTS)/write_views.tcl $(PROJECT)/constraints/altay_tile_abstract.sdc $(TILE_SDC),\
+		$(TILE_STAMPS)/final.sha)
+
+$(TILE_STAMPS)/min_arcs.sha: $(TILE_STAMPS)/environment.route $(TILE_STAMPS)/final.sha FORCE
+	@$(call stage_stamp,$@,min_arcs,$<,,\
+		$(FLOW_SCRIPTS)/write_min_arcs.tcl $(PROJECT)/constraints/altay_tile_abstract.sdc,\
 		$(TILE_STAMPS)/final.sha)
 
 # late stages
@@ -179,6 +184,17 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.sha $(TILE_STAMPS)/final.done $(
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/altay_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/altay_tile.gds
 	cp $(TILE_SDC) $(PROJECT)/constraints/altay_tile_abstract.sdc $(TILE_HANDOFF)/
+	touch $@
+
+# Shortest clock-to-output delay of each output at SS and FF, one session
+# for each corner, which the top's hold ECO assigns to the views' arcs as
+# their minimum (the views carry the longest path only)
+tile-min-arcs: $(TILE_STAMPS)/min_arcs.done
+$(TILE_STAMPS)/min_arcs.done: $(TILE_STAMPS)/min_arcs.sha $(TILE_STAMPS)/final.done
+	mkdir -p $(TILE_WORK)/abstract
+	$(foreach corner,ss ff,$(call tile_late_run,$(FLOW_SCRIPTS)/write_min_arcs.tcl,6_5_min_arcs_$(corner),\
+		VIEW_CORNER=$(corner) MIN_ARCS_FILE=$(TILE_WORK)/abstract/altay_tile_min_arcs_$(corner).txt \
+		VIEW_SDC=$(PROJECT)/constraints/altay_tile_abstract.sdc) &&) true
 	touch $@
 
 # Sign-off reads its files from build/ under the project, so this runs only

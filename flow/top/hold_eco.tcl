@@ -11,6 +11,12 @@
 # routing stage's settings. Nets that the repairs split are not extracted
 # again until the end, so slew and slack read during the repairs are
 # estimates; the figures after the new route and extraction count.
+#
+# Hold is repaired with the tiles' shortest clock-to-output delays assigned
+# to their views' arcs as minimum (tile_min_arcs.tcl), since the views
+# carry only the longest: on routed top-31's router result the assignment
+# took functional hold from -43.9 ps (214 endpoints) to -91.8 ps (1,008),
+# against -93.8 to -96.4 ps (1,282) in flat timing of both netlists.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -54,6 +60,12 @@ proc note {line} {
   flush $report
   puts "hold ECO: $line"
 }
+# hold reads the tiles' shortest clock-to-output delays, which their views
+# leave out (tile_min_arcs.tcl)
+source $::env(TOP_HOOKS)/tile_min_arcs.tcl
+note [eco_figures "routed, on the views' arcs"]
+set assigned [tile_min_arcs_assign [list slow $::env(TILE_MIN_ARCS_SLOW) fast $::env(TILE_MIN_ARCS_FAST)]]
+note "tile arcs given their shortest clock-to-output delay as minimum: $assigned"
 note [eco_figures "routed"]
 
 set before [llength [$block getInsts]]

@@ -160,10 +160,10 @@ $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/cts.sha FOR
 $(TOP_STAMPS)/detail_route.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/grt.sha FORCE
 	@$(call stage_stamp,$@,route,$<,$(TOP_CONGESTION_VARIABLES),$(TOP_HOOK_DIR)/route_violations.tcl,$(TOP_STAMPS)/grt.sha)
 
-$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/detail_route.sha FORCE
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/detail_route.sha $(TILE_STAMPS)/min_arcs.sha FORCE
 	@$(call stage_stamp,$@,route,$<,$(TOP_CORNER_VARIABLES) $(TOP_CONGESTION_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,\
-		$(addprefix $(TOP_HOOK_DIR)/,hold_eco.tcl route_layers.tcl) $(PROJECT)/flow/tile/extract_routed.tcl $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
-		$(TOP_STAMPS)/detail_route.sha)
+		$(addprefix $(TOP_HOOK_DIR)/,hold_eco.tcl tile_min_arcs.tcl route_layers.tcl) $(PROJECT)/flow/tile/extract_routed.tcl $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
+		$(TOP_STAMPS)/detail_route.sha $(TILE_STAMPS)/min_arcs.sha)
 
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/eco.sha FORCE
 	@$(call stage_stamp,$@,final,$<,$(TOP_CORNER_VARIABLES) TILE_GDS,\
@@ -193,10 +193,13 @@ $(TOP_STAMPS)/detail_route.done: $(TOP_STAMPS)/detail_route.sha $(TOP_STAMPS)/gr
 
 # slew, capacitance and hold on the extracted wires, then routed again (the
 # extraction session is the tile's, which serves any routed database), and
-# the violations that the router leaves counted as after routing
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/detail_route.done
+# the violations that the router leaves counted as after routing; hold reads
+# the tiles' shortest clock-to-output delays (tile_min_arcs.tcl)
+TILE_MIN_ARCS := TILE_MIN_ARCS_SLOW=$(abspath $(BUILD))/tile/abstract/altay_tile_min_arcs_ss.txt \
+	TILE_MIN_ARCS_FAST=$(abspath $(BUILD))/tile/abstract/altay_tile_min_arcs_ff.txt
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/detail_route.done $(TILE_STAMPS)/min_arcs.done
 	$(call top_late_run,$(PROJECT)/flow/tile/extract_routed.tcl,5_2_extract)
-	$(call top_late_run,$(TOP_HOOK_DIR)/hold_eco.tcl,5_2_hold_eco)
+	$(call top_late_run,$(TOP_HOOK_DIR)/hold_eco.tcl,5_2_hold_eco,$(TILE_MIN_ARCS))
 	cp $(TOP_WORK)/reports/$(PLATFORM)/altay_rtr/base/5_2_hold_eco.rpt $(TOP_WORK)/hold_eco.rpt
 	$(call top_late_run,$(TOP_HOOK_DIR)/route_violations.tcl,5_2_eco_violations,VIOLATIONS_REPORT=$(TOP_WORK)/eco_route_violations.rpt ROUTE_LOG=5_2_hold_eco.log)
 	touch $@
