@@ -181,15 +181,24 @@ own checks take the final databases by default.
   ps routed, top-31). The same counting puts the link inputs 107.8 ps
   short of hold in shift mode on the views. Both stand as a `tool:` row.
 - The tile's timing views give each output one clock-to-output arc, its
-  longest path (533 to 545 ps at FF for `bus_out[123]`), so neither the
-  flow nor sign-off sees a tile output's short path: flat timing of
-  top-31 misses hold by 93.8 ps at FF (1,282 endpoints) from tile outputs
-  into the top's bus stages, which timing on the views passes. Hold
-  across the tiles' outputs needs flat repair or views with both arcs;
-  neither exists yet.
-- Hold after routing at the top is repaired only on the tile's views, by
-  the ECO stage (`make top-eco`), which routes every net again and costs a
-  whole detailed route. Moving short paths' cells to RVT without new
+  longest path (545 ps at FF for `bus_out[123]`, whose shortest path takes
+  266 ps), so timing on the views, sign-off's included, does not see a tile
+  output's short path: flat timing of top-31 misses hold by 93.8 ps at FF
+  (1,282 endpoints) from tile outputs into the top's bus stages, which
+  timing on the views passes. The top's ECO stage now repairs these:
+  `make tile-min-arcs` writes each output's shortest clock-to-output delay
+  at SS and FF on the routed tile, and the ECO assigns them to the views'
+  arcs as minimum delay (`flow/top/tile_min_arcs.tcl`); on top-31's router
+  result that took hold on the views from -43.9 to -91.8 ps, and repair to
+  -8.8 ps with 3,136 cells added (run record Tile outputs' shortest paths in
+  the top's hold repair). Sign-off
+  still reads the views as written. The bus stages' own clock is part of
+  the cause: in routed top-31 it reaches `bus[420]` at 515 ps at FF, 85 ps
+  after the top's mean, so a tree that clocked them earlier would need fewer
+  of these cells and would help the broadcast's setup as well.
+- Hold after routing at the top is repaired only by the ECO stage
+  (`make top-eco`), on the tile's views with their shortest arcs assigned,
+  and it routes every net again, which costs a whole detailed route. Moving short paths' cells to RVT without new
   wires, tried on routed top-28, fixed 14 of 47 endpoints at SS and left
   every hold WNS unchanged (run record Hold repair at the top's tree
   stage).
