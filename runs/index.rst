@@ -545,10 +545,20 @@ The throughput study (throughput.rst) ran the testbench only.
    * - top-32
      - top
      - routed top-31's router result through the new ECO stage (port buffers, slew and hold repair on the extracted wires, every net routed again, two passes) in a scratch build folder; the repairs ran without the flow's cell limits; final stage stopped
-     - -2,605.0 after the new route (a weak buffer on a 128 fF wire); -277.8 before it
+     - -2,605.0 after the new route (a 128 fF wire, first put down to a weak buffer; top-33 missed the same way without it); -277.8 before it
      - not read
      - +6.0 before the new route; -6.5 after it (10 endpoints, flow SDC, both corners)
      - not run
      - 64,900 router violations
      - 456 cells added
      - top_hold_eco.rst
+   * - top-33
+     - top
+     - rebuilt from synthesis in the project's build (8 threads) with the present constraints; tree, global route, two detailed routing passes; ECO stage with the tiles' shortest clock-to-output delays (3 port buffers, 33 slew buffers, 3,673 hold buffers) and every net routed again; fill, GDS and the flow's routed timing; no sign-off
+     - -182.1 at global route; -266.9 routed before the ECO; -2,310.8 after the ECO's new route (flow SDC, extracted)
+     - not read
+     - before the ECO -46.7 on the views' arcs, -95.4 with the tiles' shortest arcs; -34.3 after repair (18 endpoints); -15.6 after the new route (9 endpoints)
+     - 10 at global route
+     - 79,426 router violations before the ECO, 59,753 after its new route
+     - 3,709 cells added by the ECO
+     - top33_eco.rst

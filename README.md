@@ -22,7 +22,7 @@ drawn at this scale.
 routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
 passes its whole sign-off (tile route-7, `SIGNOFF PASS`, run again on the
 present RTL from commit fe84911, `SIGNOFF PASS` with the same figures). The top on the present RTL is routed with GDS
-(top-31, in the project's build) and its whole `signoff run` is recorded
+(top-31) and its whole `signoff run` is recorded
 in `runs/signoff.csv` (`SIGNOFF FAIL`, 18 groups passed; failed: equiv,
 sdc, levels; open: size, routing, drc, lvs, slack, clocks, electrical,
 goals; run record Sign-off of top-31 and the port budgets it asked for).
@@ -43,8 +43,20 @@ cell ceiling by more than a factor of two (55,599 counted against
 36,000), its routing (19,243 shorts in sign-off's router check, nearly
 all in the allocator region), DRC and LVS (1,816 shorts), setup and hold
 after routing, clock skew across the hierarchy (clk 406.5 ps flat) and
-slew (836 pins). A hold and slew ECO stage on the routed top now runs
-between detailed routing and fill (`make top-eco`); its first run, on top-31's routed database in a scratch build folder (top-32), brought hold within 6.5 ps and the router's violations to 64,900, but its repairs could use cells that the flow forbids, and a weak buffer on a long wire took setup to -2,605 ps; the stage is mended and not yet routed again (run record Hold and slew ECO on the routed top (top-32)). The die
+slew (836 pins). A hold and slew ECO stage on the routed top runs
+between detailed routing and fill (`make top-eco`), and it now repairs
+hold with the tiles' shortest clock-to-output delays assigned to their
+views' arcs, which the views leave out. Top-33, the top rebuilt from
+synthesis in the project's build with the present constraints, read
+-266.9 ps of setup at SS routed before its ECO (flow SDC, extracted);
+the ECO took hold from -95.4 ps to -15.6 ps (9 endpoints) and the
+router's violations from 79,426 to 59,753, but after its new route a
+131 fF net took 1.3 ns of wire delay and setup fell to -2,310.8 ps, as in
+its first trial on top-31's routed database (top-32, -2,605 ps). So the
+ECO's new route is not yet fit to keep, and no sign-off has read top-33
+(run records Hold and slew ECO on the routed top (top-32); Top-33: the
+present constraints from synthesis, and the ECO with the tiles' shortest
+arcs). The die
 is 603.072 x 207.9 um (125,379 um2), derived from the tile outline at its
 routed 52.5%, the 10 um channels and the 96 um spine (specification,
 Die).
@@ -61,8 +73,8 @@ Die).
 | Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off |
-| Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
+| Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
 | Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
@@ -80,9 +92,11 @@ Die).
 | Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Top-31 is the present RTL placed, routed and finished in the project's
-build folder (placement of commit 1f15184, tree stage of e33f74c, on the
-routed views of tile route-7); its whole sign-off ran from a clone of
+Top-31 is the present RTL placed, routed and finished (placement of
+commit 1f15184, tree stage of e33f74c, on the routed views of tile
+route-7); the project's build folder now holds top-33, the same RTL
+rebuilt with the present constraints and the ECO stage (commits cd7a377
+and 202d4f1). Top-31's whole sign-off ran from a clone of
 commit 92bd2ee on that build folder, and the project's own checks ran on
 its final database with those of tile route-7, except functional IR,
 whose figure is still routed top-23's. Top-28 is the RTL before the
@@ -198,7 +212,11 @@ own checks take the final databases by default.
   of these cells and would help the broadcast's setup as well.
 - Hold after routing at the top is repaired only by the ECO stage
   (`make top-eco`), on the tile's views with their shortest arcs assigned,
-  and it routes every net again, which costs a whole detailed route. Moving short paths' cells to RVT without new
+  and it routes every net again, which costs a whole detailed route. In
+  top-33 and top-32 that new route left a long net (131 and 128 fF) with
+  over a nanosecond of wire delay and setup at -2,310.8 and -2,605 ps; the
+  cause is not confirmed (run record Top-33: the present constraints from
+  synthesis, and the ECO with the tiles' shortest arcs). Moving short paths' cells to RVT without new
   wires, tried on routed top-28, fixed 14 of 47 endpoints at SS and left
   every hold WNS unchanged (run record Hold repair at the top's tree
   stage).
