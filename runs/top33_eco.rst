@@ -79,5 +79,23 @@ setup, and the stage needs either the nets' old global routes kept (only
 new and resized cells' nets routed again) or a timing check of the
 incremental global route ahead of the detailed router.
 
-The final stage ran on the ECO's result; its reports are the flow's
-``routed_timing_*.rpt``.
+Final stage
+-----------
+
+The final stage ran on the ECO's result (fill, GDS, the flow's routed
+timing on the views as written, each mode's SDC; ``routed_timing_*.rpt``
+and ``routed_cells.rpt``)::
+
+   func    SS: setup WNS -2310.8 ps, 4787 failing endpoints; hold WNS 5.6 ps
+   func    FF: setup WNS -1553.5 ps, 1084 failing endpoints; hold WNS 2.2 ps
+   shift   SS: setup WNS -1992.6 ps, 394 failing endpoints; hold WNS -306.7 ps, 1328 failing endpoints
+   shift   FF: setup WNS -1553.5 ps, 257 failing endpoints; hold WNS -205.8 ps, 1328 failing endpoints
+   capture as func
+   cells 84146 (taps 5196), cell area 68658.0 um2, utilization 54.9%
+
+Shift hold is 152 ps worse than top-31's on the same reports (-154.3 ps at
+SS). The tree stage sizes the hold chains on the tiles' chain inputs
+against the flow SDC, which now counts their minimum from the mean as the
+functional budget needs, while the shift SDC counts it from the group
+gate's edge; which endpoints make up the 1,328 was not read. That is the
+conflict that the 'tool:' row in ``signoff/pending`` describes.
