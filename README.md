@@ -190,9 +190,12 @@ own checks take the final databases by default.
   the shift budget from the shift clock's own edge at the group gate,
   since the tiles' registers, the only ones on `shift_clk0` to
   `shift_clk3`, are hidden in their views; counted from those registers,
-  as flat timing does, both fit. The flow meets the shift hold (buffer
-  chains at the tree stage) and so misses functional setup there (-487.0
-  ps routed, top-31). The same counting puts the link inputs 107.8 ps
+  as flat timing does, both fit. In top-31 the flow met the shift hold
+  (buffer chains at the tree stage) and so missed functional setup there
+  (-487.0 ps routed); top-33's flow SDC counts their minimum from the mean
+  as the functional budget needs, and its routed shift hold reads
+  -306.7 ps at SS on the shift SDC (run record Top-33: the present
+  constraints from synthesis, and the ECO with the tiles' shortest arcs). The same counting puts the link inputs 107.8 ps
   short of hold in shift mode on the views. Both stand as a `tool:` row.
 - The tile's timing views give each output one clock-to-output arc, its
   longest path (545 ps at FF for `bus_out[123]`, whose shortest path takes
