@@ -38,7 +38,7 @@ set_output_delay {*}$outside -min 0 [get_ports bus_out*]
 # allocator, configuration and clock root, registered at both ends. The
 # inputs get 50 ps more of the cycle than the outputs, to hold their edge
 # registers. Their minimum is the top register's clock to output at FF.
-set registered_inputs [get_ports {grant_valid* grant_vc* sel_valid* sel_input* sel_vc* congested*}]
+set registered_inputs [get_ports {grant_valid* grant_vc* sel_valid* sel_input* sel_vc* congested* link_enable*}]
 set registered_outputs [get_ports {req_valid* req_vc* req_head* req_tail* req_route* req_class* credit_out* drop*}]
 set_input_delay {*}$outside -max 613 $registered_inputs
 set_input_delay {*}$outside -min 20 $registered_inputs

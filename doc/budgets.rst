@@ -78,7 +78,7 @@ a narrower tile keeps the spine shorter.
 Pins
 ----
 
-The spine edge carries 1,415 pins, of which 1,332 are bus pins. The pins
+The spine edge carries 1,429 pins, of which 1,332 are bus pins. The pins
 are ordered bit-major. Bit b of all sixteen ``bus_in`` buses and bit b of
 both ``bus_out`` buses form one group of 18 pins, and group b is centred on
 bit column b. The 74 columns share the width east of the control pins, which
@@ -86,7 +86,8 @@ gives a column pitch of 1.84 um. Eighteen pins on every second M5 track need
 1.73 um, which leaves too little room between groups, so every second M5
 track carries a pin and the M3 track between two M5 pins carries another.
 A group then needs 0.86 um. The control pins (requests, grants, selects,
-credits, congestion flags, drops, port enables, position and reset) sit at
+credits, congestion flags, link enables, drops, port enables, position and
+reset) sit at
 the west end, where route computation and allocation control sit, in three
 blocks (port 0, port 1, then the shared pins). The blocks start 2 um apart,
 which leaves a gap of about 0.7 um between them for a strap pair.
@@ -109,9 +110,9 @@ the top's scan ports.
      - M5
      - M3
    * - south (spine)
-     - 1,415
-     - 708
-     - 707
+     - 1,429
+     - 715
+     - 714
    * - north (links, scan)
      - 332
      - 332
@@ -198,7 +199,7 @@ from its source is three tile pitches along the spine (473 um) plus the
      - 663
      - registered at both ends. The allocator is at most 400 um away
        (65 + 240), the configuration unit 620 um (65 + 372)
-   * - ``grant_*``, ``sel_*``, ``congested``
+   * - ``grant_*``, ``sel_*``, ``congested``, ``link_enable``
      - 613 in, 20 min
      - 300
      - 613

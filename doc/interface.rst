@@ -264,7 +264,10 @@ neither this router nor the destination. Each input keeps a counter k (0 to
 5, reset 0). The k-th of the six candidates in ascending position is chosen,
 and k then advances by one, from 5 back to 0. The head leaves on the port of
 that router with the dimension's detour bit set. A detour bit that is already
-set forbids a second detour in that dimension.
+set forbids a second detour in that dimension. A candidate whose port is
+disabled in ``PORT_ENABLE`` is not taken: the head then takes the minimal
+port, and k advances as for a detour, so that the next congested head tries
+the next candidate.
 
 VC classes
 ~~~~~~~~~~
@@ -333,27 +336,22 @@ counts as a packet from input 14 for this rule. Packets for the
 configuration unit need no VC, and the rule does not hold them.
 
 A packet is allocated a VC only after the packet ahead of it on its input VC
-has been switch-granted up to its tail. In each cycle at most one packet
-from each input and at most one packet for each output is allocated a VC.
-Each output allocates round robin over the inputs, starting after the input
-that it served last. Each input asks for one of its waiting heads per cycle,
-whether or not the head's output has an available VC. A head that is the
-only one of its input waiting is asked for in every cycle. When several are
-waiting, the input asks for a different one in each cycle, taking its VCs
-(at input 14 also the configuration response) in a turn that moves on by one
-place every cycle over five places. In the cycle after one of its heads was
-allocated a VC, that head's request is dropped. This gives two bounds:
-
-* A head that is the only one of its input waiting for VC allocation is
-  allocated before any other input is allocated a second VC of its output,
-  provided a VC that it may take is available whenever the output allocates
-  one.
-* A head whose input has other heads waiting for VC allocation is asked for
-  at least once in five cycles. Behind heads whose outputs have no available
-  VC it can lose up to 4 cycles even when its own output is idle, and then
-  leaves up to 4 cycles later than the Latency table says.
-
-Beyond these bounds the order between competing heads is free.
+has been switch-granted up to its tail. In each cycle at most one packet for
+each output is allocated a VC, and an input can be allocated VCs of several
+outputs in the same cycle. Every waiting head that the pair rule lets ask
+does so in every cycle, whether or not its output has an available VC. Of
+several heads of one input that wait for the same output, only one may ask
+(pair rule): the one whose VC comes first in its input's order. After a
+reset the order is VC 0 to VC 3, then the configuration response (input 14
+only), and a VC that is allocated a VC or granted to the configuration unit
+moves to its end. Each output allocates round robin over the asking inputs,
+starting after the input that it served last. In the cycle after a head was
+allocated a VC, its request is dropped. A waiting head is therefore
+allocated a VC within 80 of its output's allocations, provided a VC that it
+may take is available whenever the output allocates one: its input is served
+at least once in every 16 allocations, and at most four heads of its input
+for that output go first. Beyond this bound the order between competing
+heads is free.
 
 Because of the pair rule, packets from one input to one output are never
 interleaved. The second is allocated a VC only after the first packet's tail
@@ -391,9 +389,13 @@ that had a single credit, cannot be granted again in the next cycle, so such
 a VC is granted at most in every other cycle. Flits of a packet that wait
 together otherwise leave in consecutive cycles while their output VC has
 credits. A head first waits for its VC allocation (VC allocation). Flits for
-the configuration unit also wait for room in the unit and take turns with
-the other VCs of their input that ask for it, so the bound is not given for
-them. Flits of one input VC leave in the order they arrived. There is no
+the configuration unit also wait for room in the unit, so the bound is not
+given for them. Of the VCs of one input with a flit for the unit, the one
+that comes first in the input's order (VC allocation) asks. When inputs 14
+and 15 both ask, the one that was granted the unit last holds back, so each
+is granted the unit after at most two grants to the other, and a VC after at
+most six grants to the other VCs of its input, since the request for the
+wavefront in flight does not yet know its grant. Flits of one input VC leave in the order they arrived. There is no
 ordering between VCs or between inputs, except the one that the pair rule
 gives (VC allocation).
 

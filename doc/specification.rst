@@ -438,17 +438,19 @@ because a row reads nothing else of an arrival that is not valid.
 VC allocation
 ~~~~~~~~~~~~~
 
-Each row registers one VC allocation request per cycle. It picks one of its
-requesters, the four VCs and in the row of input 14 also the configuration
-response, from the row's state after the cycle's updates. The pick follows a
-VC order that moves on by one place every cycle over five places (the four
-VCs and the response), the same in every row. It does not look at the
-outputs, so a row needs no wires from them. A requester can be picked when
-its front packet is valid, has no VC, is routed to an output 0 to 15 and
-passes the pair rule, which says that no other requester of the row owns a
-VC of the same output. The configuration response counts as a packet of
-input 14 for the pair rule, and packets for the configuration unit need no
-VC.
+Each row registers a VC allocation request for each of its requesters that
+may ask, the four VCs and in the row of input 14 also the configuration
+response, from the row's state after the cycle's updates, and sends each
+output one request bit with the requester's class flags. A requester may ask
+when its front packet is valid, has no VC, is routed to an output 0 to 15
+and passes the pair rule, which says that no other requester of the row owns
+a VC of the same output or asks for one. The configuration response counts
+as a packet of input 14 for the pair rule, and packets for the configuration
+unit need no VC. Where several requesters of a row wait for the same output,
+the first in the row's order asks. The order is a matrix of 10 bits that
+moves with the row's state. A requester that was allocated a VC, or whose
+flit the configuration unit was granted, goes behind all others, so a waiting
+requester only moves up. The rows need no wires from the outputs for this.
 
 A VC of an output is available when it is not owned, has at least one
 credit and its port is enabled. VCs 0 and 1 form class 0 and VCs 2 and 3
@@ -559,8 +561,8 @@ packet conditional, and a conditional request is withdrawn only by a grant
 of the last wavefront to its row in its column, which the pair rule rules
 out here. Row r requests column c when one of its requesters is eligible and routed
 to c. For columns 0 to 15 the pair rule leaves at most one such requester in
-a row. For column 16 several VCs of input 14 or 15 may be eligible, and one
-of them is picked in the rotating VC order. On the output side the ready bit
+a row. For column 16 several VCs of input 14 or 15 may be eligible, and the
+first of them in the row's order (VC allocation) asks. On the output side the ready bit
 of row r says that the VC of output c that the input in row r owns has at
 least one credit after the cycle's credits and grants. For column 16 it says
 that the configuration unit has a free request slot, the same for every row.
@@ -694,8 +696,13 @@ Configuration column and responses
 The configuration unit is column 16. Only inputs 14 and 15 can request it,
 and it has two request slots. Configuration packets need no VC allocation
 and the pair rule does not apply to them, so several VCs of input 14 or 15
-can hold one at once. When more than one of them is eligible, one is picked
-in a rotating VC order before the wavefront.
+can hold one at once. When more than one of them is eligible, the first in
+the row's order asks. The two inputs' rows are adjacent, and the wavefront
+reaches the row of input 14 first in column 16 in 16 rotations of 17, so a
+slot that frees would nearly always go to input 14 while it asks. Therefore,
+while the other input asked in the last cycle, the input that took the last
+grant of column 16 holds its request back (a register of that input's
+number beside the array, and one of each input's ask).
 
 The unit's oldest response is a fifth requester in the row of input 14. It
 is a one-flit packet to output 14 or 15 that may take any VC, and it has
@@ -868,6 +875,12 @@ Names and widths are final. Two-port signals are packed by local port, and
      - 16
      - spine
      - congestion flag of each output, registered at the edge before use
+   * - ``link_enable``
+     - in
+     - 14
+     - spine
+     - ``PORT_ENABLE`` bits of ports 0 to 13, registered at the edge, which
+       keep a detour off a disabled port (Detour in the interface document)
    * - ``rx_valid``, ``rx_vc``, ``rx_head``, ``rx_tail``, ``rx_data``
      - in
      - 2, 4, 2, 2, 144
@@ -940,11 +953,12 @@ Names and widths are final. Two-port signals are packed by local port, and
 Pin plan of the spine edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spine edge carries 1,415 pins:
+The spine edge carries 1,429 pins:
 
 * 1,332 bus pins (1,184 of ``bus_in`` and 148 of ``bus_out``),
-* 71 control pins (requests 22, grants 6, selects 14, ``credit_out`` 8,
-  ``congested`` 16, ``drop`` 2, ``idle`` 1, ``port_enable`` 2),
+* 85 control pins (requests 22, grants 6, selects 14, ``credit_out`` 8,
+  ``congested`` 16, ``link_enable`` 14, ``drop`` 2, ``idle`` 1,
+  ``port_enable`` 2),
 * 12 static and global pins (``clk``, ``rst_n``, ``scan_en``, ``tile_id``,
   ``node_x``, ``node_y``).
 
@@ -981,9 +995,9 @@ pins are at the west end.
      - On M5
      - On M3
    * - spine
-     - 1,415
-     - 708
-     - 707
+     - 1,429
+     - 715
+     - 714
    * - outer (links and scan ends)
      - 332
      - 332

@@ -159,6 +159,7 @@ module altay_rtr
       .node_y     (tile_node_y[3*tile +: 3]),
       .port_enable(tile_port_enable[2*tile +: 2]),
       .congested  (congested),
+      .link_enable(port_enable[NUM_PORTS-3:0]),
       .rx_valid   (rx_valid[2*tile +: 2]),
       .rx_vc      (rx_vc[4*tile +: 4]),
       .rx_head    (rx_head[2*tile +: 2]),

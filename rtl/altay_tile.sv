@@ -12,6 +12,7 @@ module altay_tile
   input  logic [2:0]                     node_y,
   input  logic [1:0]                     port_enable,
   input  logic [NUM_PORTS-1:0]           congested,
+  input  logic [NUM_PORTS-3:0]           link_enable,
 
   input  logic [1:0]                     rx_valid,
   input  logic [3:0]                     rx_vc,
@@ -69,11 +70,13 @@ module altay_tile
   // The position straps are static, but we register them so that the route
   // tables start from a clock edge and not from a port with a link budget.
   logic [NUM_PORTS-1:0] congested_q;
+  logic [NUM_PORTS-3:0] link_enable_q;
   logic [2:0]           node_x_q;
   logic [2:0]           node_y_q;
 
   always_ff @(posedge clk) begin
     congested_q <= congested;
+    link_enable_q <= link_enable;
     node_x_q <= node_x;
     node_y_q <= node_y;
   end
@@ -99,6 +102,7 @@ module altay_tile
       .node_y     (node_y_q),
       .port_enable(port_enable[i]),
       .congested  (congested_q),
+      .link_enable(link_enable_q),
       .rx_valid   (rx_valid[i]),
       .rx_vc      (rx_vc[2*i +: 2]),
       .rx_head    (rx_head[i]),

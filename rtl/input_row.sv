@@ -1,14 +1,15 @@
 // One row of the switch allocator. It holds the records of the four VCs of the
 // input that sits in this row for the current cycle, each with a front packet
 // and the packet behind it. Every cycle the row takes in the grant of the last
-// wavefront, enters arrivals, picks a head for VC allocation, and makes the
+// wavefront, enters arrivals, picks heads for VC allocation, and makes the
 // requests for the next wavefront from the updated records. Those requests
 // cannot know the grant of the wavefront that runs in this cycle, so a request
 // that this grant would make wrong is marked, and the array withdraws it if the
 // grant came. The records move to the row below every cycle, because the
 // inputs move down by one row. While no row holds anything the allocator
 // drops `active` and the rows keep their state instead of moving it, which
-// differs only in packet fields that nothing reads while the flags are clear.
+// differs only in packet fields that nothing reads while the flags are clear
+// and in the requesters' order, any of which is a fair start.
 module input_row
   import altay_pkg::*;
 #(
@@ -16,7 +17,8 @@ module input_row
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
   localparam int PACKET_WIDTH = COUNT_BITS + 14,
   localparam int REQUESTERS = NUM_VCS + 1,
-  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 4 * REQUESTERS,
+  localparam int PAIRS = REQUESTERS * (REQUESTERS - 1) / 2,
+  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 4 * REQUESTERS + PAIRS,
   localparam int COLUMNS = NUM_PORTS + 1
 ) (
   input  logic                          clk,
@@ -40,9 +42,6 @@ module input_row
   input  logic [1:0]                    push_vc,
   input  logic [6:0]                    push_code,
 
-  // VC order for this cycle, priority[u*REQUESTERS+v]: u goes before v
-  input  logic [REQUESTERS*REQUESTERS-1:0] priority_order,
-
   // configuration response at the head of its queue, in the row of input 14;
   // the head after this cycle, {valid, port}, with and without its grant
   input  logic                          response_here,
@@ -58,13 +57,11 @@ module input_row
   output logic [COLUMNS-1:0]            request_next,
   output logic [COLUMNS-1:0]            conditional_next,
 
-  // VC allocation
-  output logic                          va_valid,
-  output logic [3:0]                    va_low,
-  output logic [3:0]                    va_high,
-  output logic                          va_class0,
-  output logic                          va_class1,
-  input  logic                          va_grant,
+  // VC allocation, by output
+  output logic [NUM_PORTS-1:0]          va_request,
+  output logic [NUM_PORTS-1:0]          va_class0,
+  output logic [NUM_PORTS-1:0]          va_class1,
+  input  logic [NUM_PORTS-1:0]          va_grant,
 
   // the grant taken in this cycle
   output logic                          granted,
@@ -102,9 +99,10 @@ module input_row
 
   // asked: requesters in the wavefront of this cycle; applied: those of the
   // last wavefront, whose grant arrives in this cycle; va_granted: the
-  // requester whose VC allocation request the last cycle granted, which the
-  // record counts as owned from this cycle on (the grant is registered raw,
-  // so that it does not pass through the record update)
+  // requesters whose VC allocation requests the last cycle granted, which the
+  // records count as owned from this cycle on (the grant is registered raw,
+  // so that it does not pass through the record update); order: which of two
+  // requesters goes first, bit pair_index(u, v) set when u goes before v
   typedef struct packed {
     record_t [NUM_VCS-1:0]  records;
     logic                   response_owned;
@@ -113,7 +111,13 @@ module input_row
     logic [REQUESTERS-1:0]  va_granted;
     logic [REQUESTERS-1:0]  asked;
     logic [REQUESTERS-1:0]  applied;
+    logic [PAIRS-1:0]       order;
   } row_t;
+
+  function automatic int pair_index(int u, int v);
+    return u * (2 * REQUESTERS - u - 1) / 2 + v - u - 1;
+  endfunction
+
 
   row_t state_q;
   row_t state_next;
@@ -156,6 +160,7 @@ module input_row
         state_q.va_granted <= '0;
         state_q.asked <= '0;
         state_q.applied <= '0;
+        state_q.order <= '1;
       end
     end
   end
@@ -235,6 +240,32 @@ module input_row
     end else begin : g_response
       assign taken[v] = state_q.applied[v] & (|(grant_low & route_low[v])) & grant_high[3];
       assign taken_tail[v] = 1'b1;
+    end
+  end
+
+  // Order of the requesters. One that took a VC or a grant of the
+  // configuration unit in the last cycle goes behind all the others, so that
+  // every waiting requester moves up.
+  logic [REQUESTERS-1:0] served;
+  logic [PAIRS-1:0]      order_next;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+
+  always_comb begin
+    for (int v = 0; v < REQUESTERS; v++) begin
+      served[v] = state_q.va_granted[v] | (taken[v] & route_high[v][4]);
+    end
+    order_next = state_q.order;
+    for (int u = 0; u < REQUESTERS; u++) begin
+      for (int v = u + 1; v < REQUESTERS; v++) begin
+        if (served[u] && !served[v]) begin
+          order_next[pair_index(u, v)] = 1'b0;
+        end else if (served[v] && !served[u]) begin
+          order_next[pair_index(u, v)] = 1'b1;
+        end
+        ahead[u][v] = order_next[pair_index(u, v)];
+        ahead[v][u] = ~order_next[pair_index(u, v)];
+      end
+      ahead[u][u] = 1'b0;
     end
   end
 
@@ -364,12 +395,12 @@ module input_row
     conditional[NUM_VCS] = state_q.asked[NUM_VCS];
 
     // several VCs may ask for the configuration unit, which has no VCs of its
-    // own to keep them apart, so one is picked by the rotating order
+    // own to keep them apart, so the first in the order asks
     sink_ask = eligible[NUM_VCS-1:0] & to_sink;
     for (int v = 0; v < NUM_VCS; v++) begin
       sink_pick[v] = sink_ask[v];
       for (int u = 0; u < NUM_VCS; u++) begin
-        if (u != v && sink_ask[u] && priority_order[u*REQUESTERS + v]) begin
+        if (u != v && sink_ask[u] && ahead[u][v]) begin
           sink_pick[v] = 1'b0;
         end
       end
@@ -389,36 +420,46 @@ module input_row
     conditional_next[CONFIG_ROUTE] = |(sink_pick & conditional[NUM_VCS-1:0]);
   end
 
-  // VC allocation request of this cycle, registered by the row above
+  // VC allocation requests of this cycle, registered by the row above
+  logic [REQUESTERS-1:0]              va_asking;
+  logic [REQUESTERS-1:0][NUM_PORTS-1:0] va_route;
+
   always_comb begin
-    va_valid = state_q.va_select[NUM_VCS] & ~response_owned;
-    for (int v = 0; v < NUM_VCS; v++) begin
-      va_valid |= state_q.va_select[v] & ~counted[v].front.owned;
-    end
-    va_low = '0;
-    va_high = '0;
-    va_class0 = state_q.va_select[NUM_VCS];
-    va_class1 = state_q.va_select[NUM_VCS];
+    va_request = '0;
+    va_class0 = '0;
+    va_class1 = '0;
     for (int v = 0; v < REQUESTERS; v++) begin
-      va_low |= {4{state_q.va_select[v]}} & route_low[v];
-      va_high |= {4{state_q.va_select[v]}} & route_high[v][3:0];
-    end
-    for (int v = 0; v < NUM_VCS; v++) begin
-      va_class0 |= state_q.va_select[v] & state_q.records[v].front.class0;
-      va_class1 |= state_q.va_select[v] & state_q.records[v].front.class1;
+      logic class0;
+      logic class1;
+      if (v < NUM_VCS) begin
+        va_asking[v] = state_q.va_select[v] & ~counted[v].front.owned;
+        class0 = state_q.records[v].front.class0;
+        class1 = state_q.records[v].front.class1;
+      end else begin
+        va_asking[v] = state_q.va_select[v] & ~response_owned;
+        class0 = 1'b1;
+        class1 = 1'b1;
+      end
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        va_route[v][c] = route_low[v][c % 4] & route_high[v][c / 4];
+      end
+      va_request |= {NUM_PORTS{va_asking[v]}} & va_route[v];
+      va_class0 |= {NUM_PORTS{state_q.va_select[v] & class0}} & va_route[v];
+      va_class1 |= {NUM_PORTS{state_q.va_select[v] & class1}} & va_route[v];
     end
   end
 
-  // Next VC allocation request. A front packet may ask only when no other
+  // Next VC allocation requests. A front packet may ask only when no other
   // packet of its input owns a VC of the same output, so that an output holds
   // at most one VC for each input and needs one bit per row to say whether it
-  // has a credit for it. The pick does not wait for this cycle's VC
-  // allocation grant: the request now in VC allocation counts as an owner for
-  // the others, another head is picked when there is one, and otherwise the
-  // same head asks again. A request that was granted is masked in the next
-  // cycle, when its record shows it owned.
+  // has a credit for it. Every head that may ask does so in every cycle,
+  // whether or not its output has a VC to give, and of the heads of one
+  // output the first in the order asks. The pick does not wait for this
+  // cycle's VC allocation grant: the request now in VC allocation counts as
+  // an owner for the others, so the same head asks again, and a request that
+  // was granted is masked in the next cycle, when its record shows it owned.
   logic [REQUESTERS-1:0] va_candidate;
-  logic [REQUESTERS-1:0] va_other;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] same_output;
   logic [REQUESTERS-1:0] owner_next;
   logic [REQUESTERS-1:0] owned_before;
   logic [REQUESTERS-1:0] va_select_next;
@@ -435,8 +476,14 @@ module input_row
     va_candidate[NUM_VCS] = response_here & response_valid & ~response_owned;
 
     for (int v = 0; v < REQUESTERS; v++) begin
+      for (int u = 0; u < REQUESTERS; u++) begin
+        same_output[u][v] = (u != v) && (|(low_next[u] & low_next[v])) && (|(high_next[u] & high_next[v]));
+      end
+    end
+
+    for (int v = 0; v < REQUESTERS; v++) begin
       for (int u = 0; u < v; u++) begin
-        if ((|(low_next[u] & low_next[v])) && (|(high_next[u] & high_next[v]))) begin
+        if (same_output[u][v]) begin
           if (owned_before[u] || state_q.va_select[u]) begin
             va_candidate[v] = 1'b0;
           end
@@ -447,17 +494,13 @@ module input_row
       end
     end
 
-    va_other = va_candidate & ~state_q.va_select;
     for (int v = 0; v < REQUESTERS; v++) begin
-      va_select_next[v] = va_other[v];
+      va_select_next[v] = va_candidate[v];
       for (int u = 0; u < REQUESTERS; u++) begin
-        if (u != v && va_other[u] && priority_order[u*REQUESTERS + v]) begin
+        if (same_output[u][v] && va_candidate[u] && ahead[u][v]) begin
           va_select_next[v] = 1'b0;
         end
       end
-    end
-    if (va_other == '0) begin
-      va_select_next = va_candidate & state_q.va_select;
     end
   end
 
@@ -466,7 +509,10 @@ module input_row
     state_next.response_owned = response_owned_next;
     state_next.arrival = arrival_next;
     state_next.va_select = va_select_next;
-    state_next.va_granted = state_q.va_select & {REQUESTERS{va_grant}};
+    for (int v = 0; v < REQUESTERS; v++) begin
+      state_next.va_granted[v] = va_asking[v] & (|(va_grant & va_route[v]));
+    end
+    state_next.order = order_next;
     state_next.asked = asked_next;
     // a requester whose tail is taken now asked in this wavefront for that
     // packet, conditionally, so the array withdraws it
@@ -517,7 +563,7 @@ module input_row
   // flag set here or in the row above, and nothing that could set one.
   idle_row: assert property (@(posedge clk) disable iff (!rst_n)
     !active |-> !busy && !any_flag(row_t'(state_in)) && !push_valid && !(response_here && response_valid)
-                && grant == '0 && !va_grant);
+                && grant == '0 && va_grant == '0);
 
   one_per_input: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (taken & (taken - 1'b1)) == '0);
   one_grant: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (grant & (grant - 1'b1)) == '0);

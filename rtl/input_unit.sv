@@ -23,6 +23,7 @@ module input_unit
   input  logic [2:0]             node_y,
   input  logic                   port_enable,
   input  logic [NUM_PORTS-1:0]   congested,
+  input  logic [NUM_PORTS-3:0]   link_enable,
 
   input  logic                   rx_valid,
   input  logic [VC_BITS-1:0]     rx_vc,
@@ -73,6 +74,7 @@ module input_unit
   logic                   route_class;
   logic                   detour_x;
   logic                   detour_y;
+  logic                   detour_tried;
 
   assign port_number = {tile_id, 1'(LOCAL_PORT)};
 
@@ -91,17 +93,19 @@ module input_unit
     .node_y      (node_y),
     .injection   (port_number >= 4'd14),
     .congested   (congested),
+    .link_enable (link_enable),
     .detour_index(detour_index),
     .route       (route),
     .route_class (route_class),
     .detour_x    (detour_x),
-    .detour_y    (detour_y)
+    .detour_y    (detour_y),
+    .detour_tried(detour_tried)
   );
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       detour_index <= '0;
-    end else if (accept_c1 && rx_head_c1 && (detour_x || detour_y)) begin
+    end else if (accept_c1 && rx_head_c1 && detour_tried) begin
       detour_index <= (detour_index == 3'(DETOUR_LAST)) ? 3'd0 : detour_index + 3'd1;
     end
   end

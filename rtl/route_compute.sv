@@ -5,7 +5,9 @@
 // downstream VCs the hop may take. A minimal hop sends the output with class 0
 // and may take any VC. The hop after a detour sends the output with class 1 and
 // takes VC 2 or 3. A detour hop sends the output plus 16 with class 1 and takes
-// VC 0 or 1. Route 16 with class 0 is the configuration unit.
+// VC 0 or 1. Route 16 with class 0 is the configuration unit. A candidate
+// whose port is disabled is not taken: the head goes minimal instead, and k
+// still moves on, so that the next congested head tries the next candidate.
 module route_compute
   import altay_pkg::*;
 (
@@ -14,11 +16,13 @@ module route_compute
   input  logic [2:0]             node_y,
   input  logic                   injection,
   input  logic [NUM_PORTS-1:0]   congested,
+  input  logic [NUM_PORTS-3:0]   link_enable,
   input  logic [2:0]             detour_index,
   output logic [ROUTE_WIDTH-1:0] route,
   output logic                   route_class,
   output logic                   detour_x,
-  output logic                   detour_y
+  output logic                   detour_y,
+  output logic                   detour_tried
 );
 
   localparam logic [ROUTE_WIDTH-1:0] Y_PORT_BASE = ROUTE_WIDTH'(7);
@@ -51,6 +55,8 @@ module route_compute
   logic [ROUTE_WIDTH-1:0] y_detour_route [8];
   logic [7:0]             x_busy;
   logic [7:0]             y_busy;
+  logic [7:0]             x_detour_open;
+  logic [7:0]             y_detour_open;
 
   assign detour_next = detour_index + 3'd1;
 
@@ -70,22 +76,29 @@ module route_compute
       y_detour_route[d] = Y_PORT_BASE + ROUTE_WIDTH'((detour_index >= y_port) ? detour_next : detour_index);
       x_busy[d] = congested[x_route[d][3:0]];
       y_busy[d] = congested[y_route[d][3:0]];
+      x_detour_open[d] = link_enable[x_detour_route[d][3:0]];
+      y_detour_open[d] = link_enable[y_detour_route[d][3:0]];
     end
   end
 
   // detour decision
   logic x_differs;
   logic y_differs;
+  logic want_x;
+  logic want_y;
   logic take_x;
   logic take_y;
 
   assign x_differs = dest_x != node_x;
   assign y_differs = dest_y != node_y;
-  assign take_x = x_differs & ~marked_x & x_busy[dest_x];
-  assign take_y = ~x_differs & y_differs & ~marked_y & y_busy[dest_y];
+  assign want_x = x_differs & ~marked_x & x_busy[dest_x];
+  assign want_y = ~x_differs & y_differs & ~marked_y & y_busy[dest_y];
+  assign take_x = want_x & x_detour_open[dest_x];
+  assign take_y = want_y & y_detour_open[dest_y];
 
   assign detour_x = ~config_route & take_x;
   assign detour_y = ~config_route & take_y;
+  assign detour_tried = ~config_route & (want_x | want_y);
 
   // route and class
   logic [ROUTE_WIDTH-1:0] route_port;

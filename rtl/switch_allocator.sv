@@ -55,15 +55,15 @@ module switch_allocator
   localparam int ROWS = NUM_PORTS + 1;
   localparam int COLUMNS = NUM_PORTS + 1;
   localparam int REQUESTERS = NUM_VCS + 1;
-  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 4 * REQUESTERS;
+  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 4 * REQUESTERS
+                           + REQUESTERS * (REQUESTERS - 1) / 2;
   localparam int PUSH_WIDTH = 10;
 
-  // rotation of the rows and of the VC order
+  // rotation of the rows
   logic [4:0]          rotation;
   logic [4:0]          rotation_next;
   logic [ROWS-1:0]     rotation_onehot;
   logic [4:0]          unrotation;
-  logic [REQUESTERS-1:0] vc_turn;
 
   assign rotation_next = (rotation == 5'(ROWS - 1)) ? '0 : rotation + 1'b1;
 
@@ -71,31 +71,13 @@ module switch_allocator
     if (!rst_n) begin
       rotation <= '0;
       rotation_onehot <= ROWS'(1);
-      vc_turn <= REQUESTERS'(1);
     end else begin
       rotation <= rotation_next;
       rotation_onehot <= {rotation_onehot[ROWS-2:0], rotation_onehot[ROWS-1]};
-      vc_turn <= {vc_turn[REQUESTERS-2:0], vc_turn[REQUESTERS-1]};
     end
   end
 
   assign unrotation = (rotation == '0) ? '0 : 5'(ROWS) - rotation;
-
-  // u goes before v when it comes first counting from vc_turn
-  logic [REQUESTERS*REQUESTERS-1:0] priority_order;
-
-  always_comb begin
-    priority_order = '0;
-    for (int u = 0; u < REQUESTERS; u++) begin
-      for (int v = 0; v < REQUESTERS; v++) begin
-        for (int k = 0; k < REQUESTERS; k++) begin
-          if ((u - k + REQUESTERS) % REQUESTERS < (v - k + REQUESTERS) % REQUESTERS) begin
-            priority_order[u*REQUESTERS + v] |= vc_turn[k];
-          end
-        end
-      end
-    end
-  end
 
   // arrivals coded, input 16 never requests
   logic [ROWS*PUSH_WIDTH-1:0] push_by_input;
@@ -270,12 +252,10 @@ module switch_allocator
   logic [ROWS-1:0][COLUMNS-1:0]    row_request_next;
   logic [ROWS-1:0][COLUMNS-1:0]    row_conditional_next;
   logic [ROWS-1:0]                 row_tail;
-  logic [ROWS-1:0]                 row_va_valid;
-  logic [ROWS-1:0][3:0]            row_va_low;
-  logic [ROWS-1:0][3:0]            row_va_high;
-  logic [ROWS-1:0]                 row_va_class0;
-  logic [ROWS-1:0]                 row_va_class1;
-  logic [ROWS-1:0]                 row_va_grant;
+  logic [ROWS-1:0][NUM_PORTS-1:0]  row_va_request;
+  logic [ROWS-1:0][NUM_PORTS-1:0]  row_va_class0;
+  logic [ROWS-1:0][NUM_PORTS-1:0]  row_va_class1;
+  logic [ROWS-1:0][NUM_PORTS-1:0]  row_va_grant;
   logic [ROWS-1:0][COLUMNS-1:0]    row_grant;
   logic [ROWS-1:0]                 row_granted;
   logic [ROWS-1:0][1:0]            row_granted_vc;
@@ -310,7 +290,6 @@ module switch_allocator
       .push_valid         (push[9]),
       .push_vc            (push[8:7]),
       .push_code          (push[6:0]),
-      .priority_order     (priority_order),
       .response_here      (rotation_onehot[ROW_OF_14]),
       .response_granted   (response_granted),
       .response_head_taken(response_head_taken),
@@ -319,9 +298,7 @@ module switch_allocator
       .grant              (row_grant[r]),
       .request_next       (row_request_next[r]),
       .conditional_next   (row_conditional_next[r]),
-      .va_valid           (row_va_valid[r]),
-      .va_low             (row_va_low[r]),
-      .va_high            (row_va_high[r]),
+      .va_request         (row_va_request[r]),
       .va_class0          (row_va_class0[r]),
       .va_class1          (row_va_class1[r]),
       .va_grant           (row_va_grant[r]),
@@ -396,9 +373,12 @@ module switch_allocator
   // among them, this wavefront's requests and the VC allocation requests
   logic [COLUMNS-1:0]              column_granted;
   logic [COLUMNS-1:0][4:0]         column_row;
+  logic [COLUMNS-1:0][3:0]         column_input;
   logic [COLUMNS-1:0][ROWS-1:0]    column_grant;
   logic [COLUMNS-1:0][ROWS-1:0]    column_request;
   logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_request;
+  logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_class0;
+  logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_class1;
   logic [NUM_PORTS-1:0][ROWS-1:0]  column_va_grant;
   logic [COLUMNS-1:0][ROWS-1:0]    column_ready_next;
   logic [COLUMNS-1:0][ROWS-1:0]    column_conditional_next;
@@ -416,13 +396,10 @@ module switch_allocator
     end
     for (int c = 0; c < NUM_PORTS; c++) begin
       for (int r = 0; r < ROWS; r++) begin
-        column_va_request[c][r] = row_va_valid[r] & row_va_low[r][c % 4] & row_va_high[r][c / 4];
-      end
-    end
-    for (int r = 0; r < ROWS; r++) begin
-      row_va_grant[r] = 1'b0;
-      for (int c = 0; c < NUM_PORTS; c++) begin
-        row_va_grant[r] |= column_va_grant[c][r];
+        column_va_request[c][r] = row_va_request[r][c];
+        column_va_class0[c][r] = row_va_class0[r][c];
+        column_va_class1[c][r] = row_va_class1[r][c];
+        row_va_grant[r][c] = column_va_grant[c][r];
       end
     end
   end
@@ -445,8 +422,8 @@ module switch_allocator
       .adaptive        (adaptive),
       .threshold       (threshold),
       .va_request      (column_va_request[o]),
-      .va_class0       (row_va_class0),
-      .va_class1       (row_va_class1),
+      .va_class0       (column_va_class0[o]),
+      .va_class1       (column_va_class1[o]),
       .va_grant        (column_va_grant[o]),
       .grant           (column_grant[o]),
       .grant_tail      (row_tail),
@@ -470,14 +447,58 @@ module switch_allocator
   assign column_ready_next[CONFIG_ROUTE] = {ROWS{sink_credit_next[0]}};
   assign column_conditional_next[CONFIG_ROUTE] = {ROWS{sink_asked & ~sink_credit_next[1]}};
 
+  // Inputs 14 and 15 share the configuration unit's slots, and a slot that
+  // frees is taken by whichever of their rows the wavefront reaches first,
+  // which is input 14's in 16 rotations of 17. So while the other input asked
+  // in the last cycle, the input that took the last grant here holds back.
+  logic [ROWS-1:0] row_of_14;
+  logic [ROWS-1:0] row_of_15;
+  logic [1:0]      sink_asking;
+  logic [1:0]      sink_asked_q;
+  logic            sink_last;
+  logic            sink_last_now;
+  logic [ROWS-1:0] sink_hold;
+
+  always_comb begin
+    sink_asking = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_of_14[r] = rotation_onehot[(NUM_PORTS - 2 - r + ROWS) % ROWS];
+      row_of_15[r] = rotation_onehot[(NUM_PORTS - 1 - r + ROWS) % ROWS];
+      sink_asking[0] |= row_of_14[r] & row_request_next[r][CONFIG_ROUTE];
+      sink_asking[1] |= row_of_15[r] & row_request_next[r][CONFIG_ROUTE];
+    end
+  end
+
+  assign sink_last_now = column_granted[CONFIG_ROUTE] ? column_input[CONFIG_ROUTE][0] : sink_last;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      sink_hold[r] = sink_last_now ? row_of_15[r] & sink_asked_q[0] : row_of_14[r] & sink_asked_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sink_asked_q <= '0;
+      sink_last <= 1'b0;
+    end else begin
+      sink_asked_q <= sink_asking;
+      sink_last <= sink_last_now;
+    end
+  end
+
   // requests for the next wavefront, each in the row where its input will be
   logic [ROWS-1:0][COLUMNS-1:0] next_request;
   logic [ROWS-1:0][COLUMNS-1:0] next_conditional;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      for (int c = 0; c < COLUMNS; c++) begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
         next_request[r][c] = row_request_next[(r + 1) % ROWS][c] & column_ready_next[c][r];
+      end
+      next_request[r][CONFIG_ROUTE] = row_request_next[(r + 1) % ROWS][CONFIG_ROUTE] & ~sink_hold[(r + 1) % ROWS]
+                                    & column_ready_next[CONFIG_ROUTE][r];
+      for (int c = 0; c < COLUMNS; c++) begin
         next_conditional[r][c] = row_conditional_next[(r + 1) % ROWS][c] | column_conditional_next[c][r];
       end
     end
@@ -552,7 +573,6 @@ module switch_allocator
   // at the end of cycle 6, and the input number is formed behind the
   // register on the way to the tiles, like the input grants. The
   // configuration unit's select is formed ahead of its register.
-  logic [COLUMNS-1:0][3:0]   column_input;
   logic [NUM_PORTS-1:0][4:0] select_row_q;
   logic [4:0]                select_rotation_q;
 

@@ -46,7 +46,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["grant_*", "sel_*", "congested*"]
+name = ["grant_*", "sel_*", "congested*", "link_enable*"]
 input_ns = [0.020, 0.613]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -109,7 +109,7 @@ foreach port {0 1} {
   lappend north {*}[bits tx_credit [expr {4 * $port}] 4]
   lappend north_blocks $north
 }
-set south [concat [bits congested 0 16] [bits node_x 0 3] [bits node_y 0 3]]
+set south [concat [bits congested 0 16] [bits link_enable 0 14] [bits node_x 0 3] [bits node_y 0 3]]
 lappend south {*}[bits tile_id 0 3] idle rst_n
 lappend south_blocks $south
 set control_south [concat {*}$south_blocks]
