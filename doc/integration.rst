@@ -113,8 +113,10 @@ asynchronous to ``clk``. The block makes the four shift clocks itself from
 ``clk``, so the chip supplies no other clock.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles and ``test_rst_n`` for
-at least 4 ``test_clk`` cycles. The link layers of all 16 ports must take
-the same ``rst_n`` as the block. With R the first ``clk`` edge that samples
+at least 4 ``test_clk`` cycles. At power-up both must be applied, and
+``rst_n`` must stay low for a time after the test reset (interface document,
+Test reset alone). The link layers of all 16 ports must take the same
+``rst_n`` as the block. With R the first ``clk`` edge that samples
 ``rst_n`` high, neither the link layers nor the block may send a flit or a
 credit before R+8, and the block then returns ``VC_DEPTH`` credits per VC on
 every ``rx_credit``. A link layer that leaves reset on its own, or sends
@@ -146,10 +148,12 @@ followed by a core reset before functional traffic.
 In test mode ``scan_en`` high shifts and ``scan_en`` low captures. After
 ``scan_en`` rises, the gates stay shut for 4 cycles and the groups then shift
 in order, group g one ``clk`` cycle after group g-1 and each group once in
-four cycles. ``scan_phase`` is 1 in the cycle that ends with group 0's shift
-edge. After ``scan_en`` falls, the current round ends at group 3, the gates
-stay shut for 4 cycles, and one capture pulse (two with ``double_capture``)
-reaches every flop. The gates then stay shut until ``scan_en`` rises again.
+four cycles. ``scan_phase`` is 1 in the cycle of each round that ends with
+group 0's shift edge, also while group 0 is masked out. After ``scan_en``
+falls, shifting ends at group 3's edge of a round (interface document, Modes
+and shift clocks), the gates stay shut for 4 cycles, and one capture pulse
+(two with ``double_capture``) reaches every flop. The gates then stay shut
+until ``scan_en`` rises again.
 
 .. list-table:: Chain map
    :header-rows: 1
@@ -175,12 +179,12 @@ reaches every flop. The gates then stay shut until ``scan_en`` rises again.
      - 12 to 15, 28 to 31
      - 3
 
-Bit 4t+c is chain c of tile t. Chains hold about 900 flops each (estimate).
-A tester changes a group's ``scan_in`` bits within the two cycles after that
-group's shift edge and strobes its ``scan_out`` bits within the two cycles
-before the next one. The chains invert at every flop (the scan flops have
-only an inverted output), and the scan chain description gives the order and
-polarity of each chain.
+Bit 4t+c is chain c of tile t. The specification gives the chain lengths
+(Scan). A tester changes a group's ``scan_in`` bits within the two cycles
+after that group's shift edge and strobes its ``scan_out`` bits within the
+two cycles before the next one. The chains invert at every flop (the scan
+flops have only an inverted output), and the scan chain description gives
+the order and polarity of each chain.
 
 Power connection
 ----------------

@@ -86,21 +86,30 @@ leaves reset at most 6 ``clk`` cycles after ``rst_n`` rises. Call the first
 * A flit or credit that arrives while the logic behind its port is in reset
   is dropped, so no port accepts a transfer during reset. It is counted in
   ``DROP_COUNT`` if the configuration unit is already out of reset at that
-  time, which is the case for the last two cycles before the tiles leave
-  reset. Transfers during the rest of the reset are dropped without a count.
+  time, which is the case for the cycles that end at edges R+3 and R+4.
+  Transfers during the rest of the reset are dropped without a count.
 * Outputs: ``tx_valid`` and ``rx_credit`` are 0 from the fifth ``clk`` edge
   after the first edge that samples ``rst_n`` low, until the core leaves
   reset. Before that they may still show traffic that was in flight.
+
+While ``test_mode`` is 1 the core takes no reset, since its clock gates pass
+only shift and capture edges. The core sees ``test_mode`` at 0 within 3
+``clk`` cycles of the ``test_clk`` edge that clears it, and the counts above
+then start from the fourth ``clk`` edge after that ``test_clk`` edge, or from
+the first edge that samples ``rst_n`` low if that is later.
 
 Test reset alone
 ~~~~~~~~~~~~~~~~
 
 ``test_rst_n`` must be applied at power-up, because a test control register
 that powers up in test mode keeps the clock gates shut and ``rst_n`` alone
-cannot then reset the core. ``test_rst_n`` low for 4 or more ``test_clk``
-cycles clears the test control register, so ``test_mode`` becomes 0. The core sees the change through a
-two-stage synchronizer within 3 ``clk`` cycles, and the internal scan enable
-and all test behaviour follow at once, even while ``scan_en`` is held at 1.
+cannot then reset the core. ``rst_n`` must stay low until 20 ``clk`` cycles
+after the first ``test_clk`` edge that samples ``test_rst_n`` low, which is 16
+cycles from the start of the counts in Core reset alone. ``test_rst_n`` low
+for 4 or more ``test_clk`` cycles clears the test control register, so
+``test_mode`` becomes 0. The core sees the change through a two-stage
+synchronizer within 3 ``clk`` cycles, and the internal scan enable and all
+test behaviour follow at once, even while ``scan_en`` is held at 1.
 The core's own state is not reset. After a test reset in the middle of a
 shift the core state is undefined (it holds part of a pattern), so a core
 reset must follow before functional traffic. After a test reset during
@@ -461,7 +470,8 @@ and is announced later, ahead of new arrivals. A flit waits when
 
 When waiting flits of several VCs of an input may be announced in the same
 cycle, the VC after the one that last announced a waiting flit goes first,
-and VC 0 follows VC 3. A waiting flit follows the table above from the cycle
+and VC 0 follows VC 3. After a reset VC 0 goes first. A waiting flit follows
+the table above from the cycle
 in which it is announced, which takes the place of cycle 1, so it leaves
 later than cycle 10. Every other flit keeps the table. Its credit comes back when it is read,
 as for any flit. Nothing changes for the sender, which sends on credits
@@ -496,7 +506,9 @@ group is high, every VC of its four outputs holds ``CREDIT_MAX`` credits with
 no owner, and all of this has held for 16 cycles in a row, which covers every
 grant still in flight. It starts again in the second cycle after any of its
 ports is enabled. Its first edge is then also the first at which the tile
-sees the enable. Group 3 holds ports 14 and 15 and never stops. While a group's clock
+sees the enable. It also starts again when a ``CREDIT_MAX`` write to one of
+its outputs breaks the condition. Group 3 holds ports 14 and 15 and never
+stops. While a group's clock
 is stopped its ports see nothing, so the upstream and downstream link layers
 must stay quiet, as the disable procedure requires. Because every credit is
 back before the clock stops, no credit can arrive while it is stopped.
@@ -577,10 +589,13 @@ written value. Between ports 14 and 15, the order of two requests is the
 order of their grants, which is free. A write to an idle configuration unit
 takes effect for flits granted from the eighth cycle after the request's
 grant on, and for flits granted earlier the order against traffic is free.
-``PORT_ENABLE`` acts at VC allocation instead (Port enables). A
-write queued behind a read waits until the read's response has room. A drop
-counted in the cycle of a write that clears ``DROP_COUNT`` is kept, and a
-credit error in the cycle of its clear stays set.
+``PORT_ENABLE`` acts at VC allocation instead (Port enables), and ``MODE``
+and ``THRESHOLD`` act when a head is routed (Detour). They apply to heads
+that are on ``rx_*`` from the sixth cycle after the request's grant on, and
+earlier heads use the old values. A write queued behind a read waits until
+the read's response has room. A drop counted in the cycle of a write that
+clears ``DROP_COUNT`` is kept, and a credit error in the cycle of its clear
+stays set.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -662,7 +677,8 @@ Test ports
      - chain outputs, numbered as ``scan_in``
    * - ``scan_phase``
      - out
-     - 1 in the ``clk`` cycle that ends with a shift edge of group 0
+     - 1 in ring position 0, the ``clk`` cycle that ends with group 0's shift
+       edge, also while group 0 is masked out
    * - ``test_tdi``
      - in
      - serial input of the test control register
@@ -737,17 +753,21 @@ internal scan enable that every scan flop sees.
 * Shift. A one-hot ring on ``clk`` opens group g's gate in ring position g, so
   group g gets one ``clk`` edge in every four, one cycle after group g-1. The
   top's registers shift with group 0 and are masked with it. ``scan_phase`` is 1 in ring position 0.
-* When ``scan_en`` falls, the ring finishes its round up to group 3. All gates
-  then stay shut for 4 cycles, the internal scan enable falls in the first of
-  them, and the capture pulses follow: one cycle with every gate open, or two
-  in a row with ``double_capture``. The gates then stay shut.
+* When ``scan_en`` falls, the ring finishes a round up to group 3. Shifting
+  ends with group 3's edge of the first round in which group 2's shift edge
+  (the ``clk`` edge that ends ring position 2) samples ``scan_en`` low, and a
+  later low gives one more round. All gates then stay shut for 4 cycles, the
+  internal scan enable falls in the first of them, and the capture pulses
+  follow: one cycle with every gate open, or two in a row with
+  ``double_capture``. The gates then stay shut.
 * When ``scan_en`` rises again, the internal scan enable rises, the gates stay
   shut for 4 cycles, and the ring starts again at group 0.
 
 When ``test_mode`` rises, the sequencer starts with every gate shut and the
-internal scan enable at 0, and waits for ``scan_en`` as after a capture: it
-begins shifting only on a rising ``scan_en``, so test mode always starts with
-a shift. When ``test_mode`` falls, the sequencer stops at once and the gates
+internal scan enable at 0, and waits for ``scan_en`` as after a capture. It
+begins shifting once it sees ``scan_en`` high, also when ``scan_en`` is
+already high as test mode starts, so test mode always starts with a shift.
+When ``test_mode`` falls, the sequencer stops at once and the gates
 follow the functional rules. The sequencer looks at ``scan_en`` only at the
 end of a ring round and while it waits with the gates shut, so a rise of
 ``scan_en`` before the capture pulses have been given takes effect after

@@ -1168,9 +1168,10 @@ The tester's view
 ~~~~~~~~~~~~~~~~~
 
 The shift clocks do not leave the block. ``scan_phase`` is a ``clk`` output
-that is 1 in the cycle that ends with a shift edge of group 0. If cycle n has
-``scan_phase`` high, group g shifts at the ``clk`` edge that ends cycle n+g,
-and its next edge ends cycle n+g+4. The scan ports of group g are timed
+that is 1 in ring position 0, the cycle that ends with group 0's shift edge,
+also while group 0 is masked out. If cycle n has ``scan_phase`` high, group
+g shifts at the ``clk`` edge that ends cycle n+g, and its next edge ends
+cycle n+g+4. The scan ports of group g are timed
 against ``shift_clk`` g with half its period (1,882 ps) outside the block. A
 tester therefore changes group g's ``scan_in`` bits within the two cycles
 after the group's edge and strobes its ``scan_out`` bits within the two
@@ -1183,9 +1184,11 @@ Scan
 Every flop is a mux-D scan flop (``SDFHx1`` to ``SDFHx4_ASAP7_75t_R``, QN
 output, no asynchronous reset), which is why all resets are synchronous. No
 reset can then disturb a shift. Each tile has four chains and the top three.
-In the placed tile all 4,044 flops are SDFH cells in four chains of 1,011.
-The plan's figure of about 900 flops per chain and 31,500 flops in all was
-an estimate made before scan insertion. Each chain stays within one level and one group.
+In the placed tile all 4,448 flops are SDFH cells in four chains of 1,112,
+and CI holds the tile's chains to that count. The top's 7,382 scan flops
+form three chains of 2,460 and 2,461 (run top-31). The plan's figure of
+about 900 flops per chain and 31,500 flops in all was an estimate made
+before scan insertion. Each chain stays within one level and one group.
 
 .. list-table::
    :header-rows: 1
@@ -1515,6 +1518,19 @@ Budgets
 The tile's port budgets follow from these and from the spine wires, and
 are derived in the tile budgets document.
 
+``test=uniform`` loads every input fully. In every cycle each input sends a
+flit from one of its VCs that has a flit queued and a credit, chosen at
+random. Packets are 4 flits long and go to one of the 16 outputs with equal
+probability, the input's own port included, with a head destination whose
+minimal route leaves there. Each detour bit is set at injection with
+probability one half, and ``MODE`` stays 0. No packet detours, so a set bit
+of the output's dimension only restricts that hop to VC 2 or 3. Each packet
+takes one of the four input VCs at random, and every input keeps at least
+eight packets queued and one on each VC. The downstream link layer returns
+each credit in the cycle after its flit is on ``tx_*``, and ``CREDIT_MAX``
+is ``VC_DEPTH``. The figure is the number of flits sent in 2,000 cycles
+after 500 cycles of warm-up, divided by 16 ports and 2,000 cycles.
+
 Throughput falls short. Before the VC rule changed (VC classes and
 deadlock), the bench's ``test=uniform`` run gave 0.711 flits per port per
 cycle at ``VC_DEPTH`` 6 against the required 0.8. With the new rule a copy
@@ -1552,12 +1568,18 @@ are kept out of the scan chains. The reset is then taken while the top gate
 is shut, at power-up in test mode or in shift. The top is then in reset at
 the first edge after test mode ends, and the tiles one edge later.
 
-Every clock gate's enable includes the reset, so a register behind a closed
-gate still sees edges while reset is asserted. A group whose clock was
-stopped is opened by the clock root as soon as it sees the synchronized
-reset, which costs the one edge counted for the gates. All registers are
-therefore in reset 6 edges after ``rst_n`` is first sampled low. The 16
-cycles give that path more than twice its length.
+In functional mode a register behind a closed gate still sees edges while
+reset is asserted. The synchronized reset clears a stopped group's sleep
+flag, so the clock root opens the group's gate, which costs the one edge
+counted for the gates. The tile activity gate has the tile's reset in its
+enable, and synthesis adds a gate only where the register's enable covers
+its reset. The top gate and group 3's gate take no reset, because they are
+always open in functional mode. In test mode no gate takes the reset. The
+root gates follow the sequencer alone and every other gate sits behind them,
+so a core reset acts only once test mode has ended (interface document, Core
+reset alone). In functional mode all registers are therefore in reset 6
+edges after ``rst_n`` is first sampled low. The 16 cycles give that path
+more than twice its length.
 
 On release, with R the first edge that samples ``rst_n`` high, the top leaves
 reset at R+2 and the tiles at R+4, so tile registers first change at R+5 and

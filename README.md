@@ -286,10 +286,6 @@ own checks take the final databases by default.
 - The bench case that kills the row 1 configuration-token mutant relies on
   the lower input winning output 0 one wavefront earlier, which holds for
   the present row and diagonal order only.
-- The specification's Resets section says every gate's enable includes the
-  reset, which is not true of the top gate or in test mode, and it does not
-  say that `rst_n` must stay low until the test reset has acted at
-  power-up.
 - The tile's RTL assertions fire before reset has reached the tile when the
   bench starts from random register values, because their `disable iff`
   uses a reset that is not yet low. Runs from zero, as sign-off runs the RTL
