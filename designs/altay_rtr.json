@@ -67,7 +67,8 @@
       "+test=disable",
       "+test=core_reset",
       "+test=test_mode",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,7 +55,8 @@
       "+test=disable",
       "+test=core_reset",
       "+test=test_mode",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=fairness"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

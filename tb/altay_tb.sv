@@ -141,6 +141,7 @@ package altay_bench_pkg;
     int hop_vc_count[4][V];
     int interleave_events = 0;
     int tx_count[P];
+    int packets_out[P][V];
     int tx_log[P][$];
     int sent_flits = 0;
     int window_start = NEVER;
@@ -303,6 +304,8 @@ package altay_bench_pkg;
         alternate_count[port] = 0;
         alternate_target[port] = 0;
         tx_count[port] = 0;
+        for (int vc = 0; vc < V; vc++)
+          packets_out[port][vc] = 0;
       end
       gen_outputs = '1;
       gen_length_min = 4;
@@ -865,6 +868,7 @@ package altay_bench_pkg;
       end
 
       record = inflight[source_port][source_vc].pop_front();
+      packets_out[source_port][source_vc]++;
       check_pair(output_port, vc, source_port, tick);
       check_vc_gap(output_port, source_port, source_vc, tick);
       first = earliest_allocation(source_port, source_vc, record.rx_tick, output_port);
@@ -2519,6 +2523,83 @@ module altay_tb;
     drain();
   endtask
 
+  // Adaptive routing while port 3 is disabled, with nothing sent into port 3 or towards it.
+  // A threshold above any credit sum makes every X output congested, so every head detours,
+  // and the router behind port 3 is a candidate of every head here. A head routed there
+  // would wait for ever, but every packet sent towards an enabled port must leave, minimal
+  // or on a detour. The candidate a head takes is not checked, so the detour log is cleared.
+  task automatic disabled_candidate_case();
+    localparam int DISABLED = 3;
+    localparam int PACKETS = 60;
+    localparam int BOUND = 2000;
+    int input_port;
+    int output_port;
+    int waited;
+    int left;
+    bit delivered;
+
+    bench.config_write(14, 0, REG_PORT_ENABLE, 32'hFFFF & ~(32'h1 << DISABLED));
+    bench.config_read(14, 0, REG_PORT_ENABLE);
+    config_settle();
+    bench.config_write(14, 0, REG_THRESHOLD, 31);
+    bench.config_write(14, 0, REG_MODE, 1);
+    config_settle();
+    bench.quiet_ports[DISABLED] = 1'b1;
+
+    for (int count = 0; count < PACKETS; count++) begin
+      do
+        input_port = bench.random_below(P);
+      while (input_port == DISABLED);
+      do
+        output_port = bench.random_below(X_PORTS);
+      while (output_port == DISABLED);
+      bench.queue_packet(input_port, bench.pick_input_vc(),
+                         bench.make_packet(input_port, output_port, 1, 1'b0, 1'b0));
+    end
+
+    waited = 0;
+    while (waited < BOUND && !bench.links_settled()) begin
+      @(tick_done);
+      waited++;
+    end
+
+    // what is still queued or inside the router, per input VC
+    delivered = bench.links_settled();
+    left = 0;
+    for (int port = 0; port < P; port++)
+      for (int vc = 0; vc < V; vc++)
+        left += bench.send_queue[port][vc].size() + bench.inflight[port][vc].size();
+    if (delivered)
+      $display("disabled port %0d: %0d packets delivered in %0d cycles", DISABLED, PACKETS,
+               waited);
+    else
+      bench.fail($sformatf("disabled port %0d: %0d of %0d packets towards enabled X ports not delivered within %0d cycles",
+                           DISABLED, left, PACKETS, BOUND));
+    for (int port = 0; port < P; port++)
+      for (int vc = 0; vc < V; vc++)
+        if (bench.inflight[port][vc].size() != 0)
+          bench.fail($sformatf("disabled port %0d: input %0d VC %0d, packets left %0d, the oldest sent in cycle %0d towards output %0d",
+                               DISABLED, port, vc,
+                               bench.inflight[port][vc].size() + bench.send_queue[port][vc].size(),
+                               bench.inflight[port][vc][0].rx_tick,
+                               minimal_port(bench.inflight[port][vc][0].data, bench.node_x_position,
+                                            bench.node_y_position)));
+    bench.quiet_ports[DISABLED] = 1'b0;
+    for (int port = 0; port < P; port++)
+      bench.detour_log[port].delete();
+
+    // a core reset clears the heads that are stuck
+    if (delivered) begin
+      bench.config_write(14, 0, REG_MODE, 0);
+      bench.config_write(14, 0, REG_THRESHOLD, 0);
+      bench.config_write(14, 0, REG_PORT_ENABLE, 32'hFFFF);
+      config_settle();
+    end else begin
+      core_reset(16);
+    end
+    drain();
+  endtask
+
   task automatic run_disable();
     logic [P-1:0] stopped;
     stopped = 16'h3F3F;
@@ -2574,6 +2655,7 @@ module altay_tb;
     bench.random_traffic(90);
     wait_ticks(300);
     drain();
+    disabled_candidate_case();
     bench.audit();
   endtask
 
@@ -2833,6 +2915,306 @@ module altay_tb;
     scan_en = 1'b0;
   endtask
 
+  // Streams of the fairness cases. Each input keeps two packets queued on each of its
+  // stream VCs. A polling port keeps one read of DROP_COUNT on each of its VCs and sends
+  // the next when the router has taken the last, which its returned credit shows.
+  int stream_output[P];
+  int stream_length[P];
+  logic [V-1:0] stream_vcs[P];
+  int poll_port = -1;
+  int polls_sent = 0;
+  int front_rx_tick[P][V];
+  int front_since[P][V];
+
+  function automatic void start_stream(int input_port, int output_port, int length,
+                                       logic [V-1:0] vcs);
+    stream_output[input_port] = output_port;
+    stream_length[input_port] = length;
+    stream_vcs[input_port] = vcs;
+  endfunction
+
+  function automatic void stop_streams();
+    for (int port = 0; port < P; port++)
+      stream_vcs[port] = '0;
+    poll_port = -1;
+  endfunction
+
+  function automatic void feed_streams();
+    for (int port = 0; port < P; port++)
+      for (int vc = 0; vc < V; vc++)
+        if (stream_vcs[port][vc] && bench.send_queue[port][vc].size() < 2)
+          bench.queue_packet(port, vc, bench.make_packet(port, stream_output[port],
+                                                         stream_length[port], 1'b0, 1'b0));
+    if (poll_port >= 0)
+      for (int vc = 0; vc < V; vc++)
+        if (bench.send_queue[poll_port][vc].size() == 0 &&
+            bench.up_credit[poll_port][vc] == VC_DEPTH) begin
+          bench.config_read(poll_port, vc, REG_DROP_COUNT);
+          polls_sent++;
+        end
+  endfunction
+
+  task automatic stream_ticks(int count);
+    repeat (count) begin
+      feed_streams();
+      @(tick_done);
+    end
+  endtask
+
+  function automatic bit response_pending(int tag);
+    foreach (bench.response_expect[index])
+      if (bench.response_expect[index].tag == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int stream_packets(int input_port);
+    int total;
+    total = 0;
+    for (int vc = 0; vc < V; vc++)
+      total += bench.packets_out[input_port][vc];
+    return total;
+  endfunction
+
+  function automatic int last_read_tag();
+    return bench.response_expect[bench.response_expect.size() - 1].tag;
+  endfunction
+
+  // cycles for which the oldest flit of an input VC inside the router has not moved
+  function automatic int front_wait(int port, int vc);
+    if (bench.inflight[port][vc].size() == 0) begin
+      front_rx_tick[port][vc] = -1;
+      front_since[port][vc] = bench.edge_count;
+    end else if (bench.inflight[port][vc][0].rx_tick != front_rx_tick[port][vc]) begin
+      front_rx_tick[port][vc] = bench.inflight[port][vc][0].rx_tick;
+      front_since[port][vc] = bench.edge_count;
+    end
+    return bench.edge_count - front_since[port][vc];
+  endfunction
+
+  // every case starts from a core reset, which also clears what a failed case left behind
+  task automatic start_case();
+    stop_streams();
+    bench.stop_traffic();
+    core_reset(16);
+    bench.default_traffic();
+    polls_sent = 0;
+    wait_ticks(20);
+  endtask
+
+  task automatic end_case(int errors_before);
+    stop_streams();
+    if (bench.error_count == errors_before)
+      drain();
+  endtask
+
+  // Port 15 reads THRESHOLD on VC 0 and writes it on VC 1, with a read-back behind the
+  // write, while port 14 polls on all four VCs and input 0 streams to output 14. The two
+  // ports' requests take turns for the configuration unit in some order, so port 15's three
+  // requests must be taken after a few of port 14's.
+  task automatic config_access_case();
+    localparam int BOUND = 400;
+    localparam logic [31:0] VALUE = 17;
+    int errors_before;
+    int read_tag;
+    int check_tag;
+    int polls_before;
+    int waited;
+    errors_before = bench.error_count;
+    start_case();
+    start_stream(0, 14, 3, '1);
+    poll_port = 14;
+    stream_ticks(300);
+
+    read_tag = bench.config_read_either(15, 0, REG_THRESHOLD, 0, VALUE);
+    bench.config_write(15, 1, REG_THRESHOLD, VALUE);
+    bench.config_read(15, 1, REG_THRESHOLD);
+    check_tag = last_read_tag();
+    polls_before = polls_sent;
+    waited = 0;
+    while (waited < BOUND && (response_pending(read_tag) || response_pending(check_tag))) begin
+      stream_ticks(1);
+      waited++;
+    end
+    if (response_pending(read_tag))
+      bench.fail($sformatf("port 15: read of THRESHOLD on VC 0 not answered within %0d cycles, while port 14 had %0d reads taken",
+                           BOUND, polls_sent - polls_before));
+    if (response_pending(check_tag))
+      bench.fail($sformatf("port 15: write of THRESHOLD on VC 1 not read back within %0d cycles, while port 14 had %0d reads taken",
+                           BOUND, polls_sent - polls_before));
+    if (bench.error_count == errors_before)
+      $display("configuration access: port 15 answered within %0d cycles, port 14 had %0d reads taken",
+               waited, polls_sent - polls_before);
+    end_case(errors_before);
+  endtask
+
+  // Output 5 has no credits, since its downstream holds them and input 1 has filled every
+  // VC. Inputs 0, 3, 4 and 9 keep output 10 busy, and input 2 holds a head for output 5 on
+  // VC 0 that cannot be served. The head that input 2 then sends on VC 3 to output 10 must
+  // be allocated a VC while output 10 keeps allocating to the others. It is sent in several
+  // rounds, each a cycle later in the streams than the one before.
+  task automatic blocked_neighbour_case();
+    localparam int BLOCKED = 5;
+    localparam int BUSY = 10;
+    localparam int ROUNDS = 10;
+    localparam int BOUND = 300;
+    int errors_before;
+    int sent_before;
+    int waited;
+    int longest;
+    errors_before = bench.error_count;
+    start_case();
+    bench.down_hold[BLOCKED] = 1'b1;
+    for (int vc = 0; vc < V; vc++)
+      bench.queue_packet(1, vc, bench.make_packet(1, BLOCKED, VC_DEPTH, 1'b0, 1'b0));
+    for (int count = 0; count < 200 && bench.tx_count[BLOCKED] < V * VC_DEPTH; count++)
+      @(tick_done);
+    if (bench.tx_count[BLOCKED] != V * VC_DEPTH)
+      bench.fail($sformatf("output %0d sent %0d flits on %0d credits", BLOCKED,
+                           bench.tx_count[BLOCKED], V * VC_DEPTH));
+
+    start_stream(0, BUSY, 1, '1);
+    start_stream(3, BUSY, 1, '1);
+    start_stream(4, BUSY, 1, '1);
+    start_stream(9, BUSY, 1, '1);
+    stream_ticks(100);
+    bench.queue_packet(2, 0, bench.make_packet(2, BLOCKED, 1, 1'b0, 1'b0));
+    while (bench.send_queue[2][0].size() != 0)
+      stream_ticks(1);
+
+    longest = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      stream_ticks(round + 1);
+      sent_before = bench.tx_count[BUSY];
+      bench.queue_packet(2, 3, bench.make_packet(2, BUSY, 1, 1'b0, 1'b0));
+      waited = 0;
+      while (waited < BOUND && (bench.send_queue[2][3].size() != 0 ||
+                                bench.inflight[2][3].size() != 0)) begin
+        stream_ticks(1);
+        waited++;
+      end
+      if (waited >= BOUND) begin
+        bench.fail($sformatf("input 2 VC 3: head for output %0d (round %0d) not delivered within %0d cycles, while output %0d sent %0d flits of inputs 0, 3, 4 and 9 and input 2 VC 0 waits for output %0d",
+                             BUSY, round, BOUND, BUSY, bench.tx_count[BUSY] - sent_before,
+                             BLOCKED));
+        break;
+      end
+      if (waited > longest)
+        longest = waited;
+    end
+    if (bench.error_count == errors_before)
+      $display("input 2 VC 3: head for output %0d delivered within %0d cycles", BUSY, longest);
+
+    bench.down_hold[BLOCKED] = 1'b0;
+    end_case(errors_before);
+  endtask
+
+  // One input streams packets on all four VCs to one output, whose downstream returns each
+  // credit a fixed number of cycles after its flit. The pair rule lets one packet through
+  // at a time, and each VC that holds a packet must get its turn.
+  task automatic shared_output_case(int input_port, int output_port, int credit_latency);
+    localparam int WINDOW = 1000;
+    localparam int BOUND = 300;
+    int errors_before;
+    int longest[V];
+    int wait_cycles;
+    int credit_due[$];
+    int credit_vc[$];
+    errors_before = bench.error_count;
+    start_case();
+    for (int vc = 0; vc < V; vc++)
+      longest[vc] = 0;
+
+    // A credit allowed after cycle t is returned in cycle t + 1, so one allowed in the cycle
+    // of the flit comes back one cycle later.
+    bench.down_hold[output_port] = 1'b1;
+    start_stream(input_port, output_port, 3, '1);
+    for (int cycle = 0; cycle < WINDOW; cycle++) begin
+      stream_ticks(1);
+      if (bench.tx_valid[output_port]) begin
+        credit_due.push_back(bench.edge_count + credit_latency - 1);
+        credit_vc.push_back(int'(bench.tx_vc[2*output_port +: 2]));
+      end
+      while (credit_due.size() != 0 && credit_due[0] <= bench.edge_count) begin
+        bench.down_allow[output_port][credit_vc[0]]++;
+        void'(credit_due.pop_front());
+        void'(credit_vc.pop_front());
+      end
+      for (int vc = 0; vc < V; vc++) begin
+        wait_cycles = front_wait(input_port, vc);
+        if (wait_cycles > longest[vc])
+          longest[vc] = wait_cycles;
+      end
+    end
+    $display("input %0d to output %0d, credit latency %0d: packets per VC %0d %0d %0d %0d, longest wait %0d %0d %0d %0d cycles",
+             input_port, output_port, credit_latency, bench.packets_out[input_port][0],
+             bench.packets_out[input_port][1], bench.packets_out[input_port][2],
+             bench.packets_out[input_port][3], longest[0], longest[1], longest[2], longest[3]);
+    for (int vc = 0; vc < V; vc++)
+      if (longest[vc] > BOUND)
+        bench.fail($sformatf("input %0d VC %0d: oldest flit for output %0d waited %0d cycles (bound %0d); packets per VC in %0d cycles %0d %0d %0d %0d",
+                             input_port, vc, output_port, longest[vc], BOUND, WINDOW,
+                             bench.packets_out[input_port][0], bench.packets_out[input_port][1],
+                             bench.packets_out[input_port][2], bench.packets_out[input_port][3]));
+    bench.down_hold[output_port] = 1'b0;
+    end_case(errors_before);
+  endtask
+
+  // Input 14 streams to an ejection output on VCs 0 to 2, and the terminal of that output
+  // reads ID on VC 3. The response counts as a packet of input 14 for the pair rule, so it
+  // competes with the stream and must get its turn. The read is repeated in several rounds,
+  // each a cycle later in the stream than the one before.
+  task automatic response_case(int port);
+    localparam int ROUNDS = 10;
+    localparam int BOUND = 300;
+    int errors_before;
+    int tag;
+    int packets_before;
+    int waited;
+    int longest;
+    errors_before = bench.error_count;
+    start_case();
+    start_stream(EJECT_PORT, port, 3, 4'b0111);
+    stream_ticks(100);
+    longest = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      stream_ticks(round + 1);
+      bench.config_read(port, 3, REG_ID);
+      tag = last_read_tag();
+      packets_before = stream_packets(EJECT_PORT);
+      waited = 0;
+      while (waited < BOUND && response_pending(tag)) begin
+        stream_ticks(1);
+        waited++;
+      end
+      if (response_pending(tag)) begin
+        bench.fail($sformatf("output %0d: response to the read from port %0d (round %0d) not sent within %0d cycles, while input 14 sent %0d packets to it",
+                             port, port, round, BOUND,
+                             stream_packets(EJECT_PORT) - packets_before));
+        break;
+      end
+      if (waited > longest)
+        longest = waited;
+    end
+    if (bench.error_count == errors_before)
+      $display("responses on output %0d within %0d cycles of their reads", port, longest);
+    end_case(errors_before);
+  endtask
+
+  task automatic run_fairness();
+    power_up();
+    config_access_case();
+    blocked_neighbour_case();
+    shared_output_case(6, 12, 1);
+    shared_output_case(11, 2, 2);
+    shared_output_case(15, 7, 3);
+    response_case(15);
+    response_case(14);
+    start_case();
+    drain();
+    bench.audit();
+  endtask
+
   // Run control
 
   initial begin
@@ -2859,6 +3241,7 @@ module altay_tb;
       "core_reset": run_core_reset();
       "test_mode": run_test_mode();
       "crossing": run_crossing();
+      "fairness": run_fairness();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d, flits sent %0d", bench.edge_count, bench.sent_flits);

@@ -1,7 +1,7 @@
 # Top-level testbench: build with Verilator and run every test
 
 TB_DIR := $(BUILD)/tb
-TB_TESTS := uniform latency power_virus idle routing config disable core_reset test_mode crossing
+TB_TESTS := uniform latency power_virus idle routing config disable core_reset test_mode crossing fairness
 TB_PERIOD := 0.941
 
 # TB_START=+verilator+rand+reset+2 starts every register at random instead of at zero

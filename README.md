@@ -126,7 +126,7 @@ project's sign-off and is not part of this repository.
 | `make handoff` | the hand-off views of both levels (the top's from a layout that is not clean) |
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
 | `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing |
-| `make bench` | the testbench's ten runs in Verilator |
+| `make bench` | the testbench's eleven runs in Verilator |
 | `make model` | the Murphi models (about 18 minutes) |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
