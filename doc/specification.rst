@@ -1198,8 +1198,8 @@ Scan
 Every flop is a mux-D scan flop (``SDFHx1`` to ``SDFHx4_ASAP7_75t_R``, QN
 output, no asynchronous reset), which is why all resets are synchronous. No
 reset can then disturb a shift. Each tile has four chains and the top three.
-In the placed tile all 4,448 flops are SDFH cells in four chains of 1,112,
-and CI holds the tile's chains to that count. The top's 7,382 scan flops
+In the placed tile all 4,462 flops are SDFH cells in four chains of 1,115
+and 1,116, and CI holds the tile's chains to that count. The top's 7,382 scan flops
 form three chains of 2,460 and 2,461 (run top-31). The plan's figure of
 about 900 flops per chain and 31,500 flops in all was an estimate made
 before scan insertion. Each chain stays within one level and one group.

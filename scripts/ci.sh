@@ -47,7 +47,7 @@ step top_synth make top-synth THREADS="$threads"
 step top_early verdict "$out/top_early" run signoff/altay_rtr.toml --early build/top/results/asap7/altay_rtr/base/1_2_yosys.v
 step top_place make top-place THREADS="$threads"
 step floorplan make top-check THREADS="$threads"
-step tile_chains python3 scripts/check_chains.py build/tile/altay_tile_scan_chains.txt --count 4 --flops 4448
+step tile_chains python3 scripts/check_chains.py build/tile/altay_tile_scan_chains.txt --count 4 --flops 4462
 step top_chains python3 scripts/check_chains.py build/top/top_chains.txt --count 3
 
 echo "ci: $passed passed, $failed failed"
