@@ -82,7 +82,7 @@ The spine edge carries 1,429 pins, of which 1,332 are bus pins. The pins
 are ordered bit-major. Bit b of all sixteen ``bus_in`` buses and bit b of
 both ``bus_out`` buses form one group of 18 pins, and group b is centred on
 bit column b. The 74 columns share the width east of the control pins, which
-gives a column pitch of 1.84 um. Eighteen pins on every second M5 track need
+gives a column pitch of 1.72 um. Eighteen pins on every second M5 track need
 1.73 um, which leaves too little room between groups, so every second M5
 track carries a pin and the M3 track between two M5 pins carries another.
 A group then needs 0.86 um. The control pins (requests, grants, selects,
@@ -130,7 +130,7 @@ Both supply nets have M1 and M2 rails on every row. M5 straps, a VDD and VSS
 pair of 0.12 um straps 0.072 um apart, stand in every gap between edge pins
 that holds a pair with 0.1 um to spare, and every 2.16 um (the platform's
 own M5 pitch) in a wider gap. That puts a pair after every bus bit column
-(1.84 um apart), in the margin west of the pins, between the control pin
+(1.72 um apart), in the margin west of the pins, between the control pin
 blocks and between the control pins and the first column. No strap cuts a
 pin group. M6 straps of 0.288 um, a pair every 2.88 um, cross the whole
 tile and are its supply pins, on which the top's M7 straps land.

@@ -977,7 +977,7 @@ and 12 nm. The tile's 140.4 um edge therefore crosses 3,900 M3 tracks and
 The pins are ordered bit-major. Bit b of all sixteen ``bus_in`` buses and
 bit b of both ``bus_out`` buses form one group of 18 pins, centred on bus
 bit column b. The 74 columns share the width east of the control pins, a
-column pitch of 1.84 um. Eighteen pins on every second M5 track would take
+column pitch of 1.72 um. Eighteen pins on every second M5 track would take
 18 x 0.096 um = 1.73 um and leave too little room between groups. Every
 second M5 track therefore carries a pin and the M3 track between two M5
 pins carries another, so that a group takes 18 x 0.048 um = 0.86 um. The
@@ -1004,7 +1004,7 @@ pins are at the west end.
      - 0
 
 The tile's M5 supply straps stand in the gap after every third bus bit
-column, at 3 x 1.84 um = 5.5 um, so they cut no pin group. The tile flow
+column, at 3 x 1.72 um = 5.2 um, so they cut no pin group. The tile flow
 places the pins in this order, and in the placed tile the 16:1 muxes of each
 bit sit under their pins with the buffer and transmit flops on average
 4.6 um from their column's centre. The tile budgets document (Pins, Grid)
@@ -1311,8 +1311,7 @@ A copy placed on the top's grid, mirrored or not, keeps its tracks on the
 top's tracks. The plan started from 160 x 42 um for 3,000 to 3,700 um2 of
 placed cells. The first placed area came out at 2,593 um2, and the narrower
 tile keeps the spine shorter. The 43.2 um outline routed at 53.8% (tile
-route-5). The 51.84 um outline has not yet been routed, and its run record
-will give the routed figure. The tile is laid out in bit-slice
+route-5). The tile is laid out in bit-slice
 columns from the spine edge to the link edge, with route computation and
 allocation control at the west end.
 
