@@ -52,6 +52,13 @@ package altay_bench_pkg;
     bit adaptive;
   } sent_flit_t;
 
+  // route of a departed head: its detour candidate, or -1 for the minimal port
+  typedef struct {
+    flit_t head;
+    int choice;
+    int output_port;
+  } route_choice_t;
+
   // a read whose value may be either of two, when the order against traffic is free
   typedef struct {
     int port;
@@ -129,6 +136,10 @@ package altay_bench_pkg;
     int vc_tail_tick[P][V];
     int pair_tail_tick[P][P];
     int detour_log[P][$];
+    bit route_logging = 1'b0;
+    route_choice_t route_log[P][int];
+    int route_first_serial[P];
+    int route_first_turn = 0;
     int departed_tick[P];
     int last_tx_vc[P];
     int credit_expect[P][V][$];
@@ -282,6 +293,7 @@ package altay_bench_pkg;
         for (int output_port = 0; output_port < P; output_port++)
           pair_tail_tick[port][output_port] = -NEVER;
         detour_log[port].delete();
+        route_log[port].delete();
         head_serial[port] = 0;
         departed_tick[port] = -1;
         last_tx_vc[port] = -1;
@@ -880,6 +892,8 @@ package altay_bench_pkg;
                        record.tail));
       if (found_index >= 0)
         detour_log[source_port].push_back(record.serial * 8 + found_index);
+      if (route_logging)
+        route_log[source_port][record.serial] = '{record.data, found_index, output_port};
       note_departure(source_port, record, output_port, vc, tick);
       if (tail)
         note_tail(output_port, vc, source_port, source_vc, tick);
@@ -1322,6 +1336,67 @@ package altay_bench_pkg;
                            entries[turn] % 8, turn % NUM_CANDIDATES));
             break;
           end
+      end
+    endfunction
+
+    // Log the route of every head from now on. The next head of each input is at turn
+    // first_turn of its detour counter.
+    function void start_route_log(int first_turn);
+      route_logging = 1'b1;
+      route_first_turn = first_turn;
+      for (int port = 0; port < P; port++) begin
+        route_log[port].delete();
+        route_first_serial[port] = head_serial[port];
+      end
+    endfunction
+
+    function string route_name(int choice, int port);
+      if (choice < 0)
+        return $sformatf("the minimal port %0d", port);
+      return $sformatf("candidate %0d (port %0d)", choice, port);
+    endfunction
+
+    // Every logged head tried a detour. The n-th head of an input tries candidate
+    // (first turn + n) mod 6 and takes it, or its minimal port when the candidate's port is
+    // disabled. The counter advances either way. Only the first mismatch of an input is
+    // reported.
+    function void check_candidate_turns(output int heads, output int refused);
+      int serial;
+      int turn;
+      int candidate;
+      int expected;
+      int expected_port;
+      bit reported;
+      string reason;
+      route_choice_t entry;
+      heads = 0;
+      refused = 0;
+      for (int port = 0; port < P; port++) begin
+        reported = 1'b0;
+        if (!route_log[port].first(serial))
+          continue;
+        do begin
+          entry = route_log[port][serial];
+          turn = (route_first_turn + serial - route_first_serial[port]) % NUM_CANDIDATES;
+          candidate = candidate_port(entry.head, node_x_position, node_y_position, turn);
+          expected = turn;
+          expected_port = candidate;
+          reason = "";
+          if (!port_enabled(candidate)) begin
+            expected = -1;
+            expected_port = minimal_port(entry.head, node_x_position, node_y_position);
+            reason = $sformatf(", because candidate %0d (port %0d) is disabled", turn, candidate);
+            refused++;
+          end
+          heads++;
+          if (!reported && entry.choice != expected) begin
+            fail($sformatf("input %0d: head %0d took %s, expected %s%s", port,
+                           serial - route_first_serial[port],
+                           route_name(entry.choice, entry.output_port),
+                           route_name(expected, expected_port), reason));
+            reported = 1'b1;
+          end
+        end while (route_log[port].next(serial));
       end
     endfunction
 
@@ -2524,20 +2599,30 @@ module altay_tb;
   endtask
 
   // Adaptive routing while port 3 is disabled, with nothing sent into port 3 or towards it.
-  // A threshold above any credit sum makes every X output congested, so every head detours,
-  // and the router behind port 3 is a candidate of every head here. A head routed there
-  // would wait for ever, but every packet sent towards an enabled port must leave, minimal
-  // or on a detour. The candidate a head takes is not checked, so the detour log is cleared.
+  // A threshold above any credit sum makes every X output congested, so every head tries a
+  // detour. The router behind port 3 is a candidate of every head here, the third when the
+  // destination lies below it and the fourth when above. A head whose turn comes to it must
+  // leave on its minimal port, and the next head of its input tries the next candidate.
+  // The case starts after a core reset, so every counter starts at the first candidate. Each
+  // input has one packet queued at a time, so we know the turn of every head when we pick
+  // its destination. At three in four of the turns where some destination meets port 3 we
+  // pick such a destination.
   task automatic disabled_candidate_case();
     localparam int DISABLED = 3;
-    localparam int PACKETS = 60;
+    localparam int PER_INPUT = 12;
     localparam int BOUND = 2000;
-    int input_port;
+    int queued[P];
+    int meeting[$];
     int output_port;
+    int turn;
+    int total;
     int waited;
     int left;
+    int heads;
+    int refused;
     bit delivered;
 
+    core_reset(16);
     bench.config_write(14, 0, REG_PORT_ENABLE, 32'hFFFF & ~(32'h1 << DISABLED));
     bench.config_read(14, 0, REG_PORT_ENABLE);
     config_settle();
@@ -2545,36 +2630,53 @@ module altay_tb;
     bench.config_write(14, 0, REG_MODE, 1);
     config_settle();
     bench.quiet_ports[DISABLED] = 1'b1;
+    bench.start_route_log(0);
 
-    for (int count = 0; count < PACKETS; count++) begin
-      do
-        input_port = bench.random_below(P);
-      while (input_port == DISABLED);
-      do
-        output_port = bench.random_below(X_PORTS);
-      while (output_port == DISABLED);
-      bench.queue_packet(input_port, bench.pick_input_vc(),
-                         bench.make_packet(input_port, output_port, 1, 1'b0, 1'b0));
-    end
-
+    // one packet queued per input at a time, until each has sent its share
+    for (int port = 0; port < P; port++)
+      queued[port] = 0;
+    total = 0;
     waited = 0;
-    while (waited < BOUND && !bench.links_settled()) begin
+    while (waited < BOUND && (total < (P - 1) * PER_INPUT || !bench.links_settled())) begin
+      for (int port = 0; port < P; port++) begin
+        if (port == DISABLED || queued[port] == PER_INPUT || bench.queued_packets(port) != 0)
+          continue;
+        turn = queued[port] % NUM_CANDIDATES;
+        meeting.delete();
+        for (int candidate = 0; candidate < X_PORTS; candidate++)
+          if (candidate != DISABLED &&
+              candidate_port(head_for_output(candidate, bench.node_x_position,
+                                             bench.node_y_position, '0, 1'b0, 1'b0),
+                             bench.node_x_position, bench.node_y_position, turn) == DISABLED)
+            meeting.push_back(candidate);
+        if (meeting.size() != 0 && bench.random_below(4) != 0) begin
+          output_port = meeting[bench.random_below(meeting.size())];
+        end else begin
+          do
+            output_port = bench.random_below(X_PORTS);
+          while (output_port == DISABLED);
+        end
+        bench.queue_packet(port, bench.pick_input_vc(),
+                           bench.make_packet(port, output_port, 1, 1'b0, 1'b0));
+        queued[port]++;
+        total++;
+      end
       @(tick_done);
       waited++;
     end
 
     // what is still queued or inside the router, per input VC
-    delivered = bench.links_settled();
-    left = 0;
+    delivered = bench.links_settled() && total == (P - 1) * PER_INPUT;
+    left = (P - 1) * PER_INPUT - total;
     for (int port = 0; port < P; port++)
       for (int vc = 0; vc < V; vc++)
         left += bench.send_queue[port][vc].size() + bench.inflight[port][vc].size();
     if (delivered)
-      $display("disabled port %0d: %0d packets delivered in %0d cycles", DISABLED, PACKETS,
+      $display("disabled port %0d: %0d packets delivered in %0d cycles", DISABLED, total,
                waited);
     else
       bench.fail($sformatf("disabled port %0d: %0d of %0d packets towards enabled X ports not delivered within %0d cycles",
-                           DISABLED, left, PACKETS, BOUND));
+                           DISABLED, left, (P - 1) * PER_INPUT, BOUND));
     for (int port = 0; port < P; port++)
       for (int vc = 0; vc < V; vc++)
         if (bench.inflight[port][vc].size() != 0)
@@ -2584,7 +2686,18 @@ module altay_tb;
                                bench.inflight[port][vc][0].rx_tick,
                                minimal_port(bench.inflight[port][vc][0].data, bench.node_x_position,
                                             bench.node_y_position)));
+
+    // the turn of every head, checked while port 3 is still disabled in the model
+    bench.check_candidate_turns(heads, refused);
+    $display("disabled port %0d: %0d heads tried a detour, %0d of them at port %0d and sent minimally",
+             DISABLED, heads, refused, DISABLED);
+    if (delivered && heads != total)
+      bench.fail($sformatf("disabled port %0d: %0d heads logged, %0d sent", DISABLED, heads,
+                           total));
+    bench.route_logging = 1'b0;
     bench.quiet_ports[DISABLED] = 1'b0;
+
+    // The audit's detour order counts taken detours only, and here some turns were refused.
     for (int port = 0; port < P; port++)
       bench.detour_log[port].delete();
 
