@@ -425,7 +425,6 @@ module input_row
   logic [REQUESTERS-1:0][NUM_PORTS-1:0] va_route;
 
   always_comb begin
-    va_request = '0;
     va_class0 = '0;
     va_class1 = '0;
     for (int v = 0; v < REQUESTERS; v++) begin
@@ -443,10 +442,11 @@ module input_row
       for (int c = 0; c < NUM_PORTS; c++) begin
         va_route[v][c] = route_low[v][c % 4] & route_high[v][c / 4];
       end
-      va_request |= {NUM_PORTS{va_asking[v]}} & va_route[v];
-      va_class0 |= {NUM_PORTS{state_q.va_select[v] & class0}} & va_route[v];
-      va_class1 |= {NUM_PORTS{state_q.va_select[v] & class1}} & va_route[v];
+      va_class0 |= {NUM_PORTS{va_asking[v] & class0}} & va_route[v];
+      va_class1 |= {NUM_PORTS{va_asking[v] & class1}} & va_route[v];
     end
+    // every head may take one class at least
+    va_request = va_class0 | va_class1;
   end
 
   // Next VC allocation requests. A front packet may ask only when no other
