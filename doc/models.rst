@@ -15,7 +15,7 @@ passes only when the verifier stops with the error it is meant to show. A run
 that times out or cannot be built fails. The logs, with every counterexample
 trace, are in ``$(BUILD)/model``.
 
-.. list-table:: Results of ``make model BUILD=/var/cache/altay-model3 MODEL_THREADS=4``
+.. list-table:: Results of ``make model`` on four threads
    :header-rows: 1
 
    * - Run
@@ -28,25 +28,25 @@ trace, are in ``$(BUILD)/model``.
      - as in ``model/link.m`` (traffic entries 3, 0 and 1)
      - 3,233,248
      - 15,060,784
-     - 107 s
+     - 115 s
      - no error
    * - ``link_column``
      - ``FIRST_ENTRY`` 0 (entries 0, 1 and 2)
      - 1,542,122
      - 6,494,561
-     - 53 s
+     - 56 s
      - no error
    * - ``link_depth2``
      - ``VC_DEPTH`` 2
      - 5,503,439
      - 28,615,458
-     - 203 s
+     - 224 s
      - no error
    * - ``link_column_depth2``
      - ``VC_DEPTH`` 2, ``FIRST_ENTRY`` 0
      - 4,335,500
      - 20,633,470
-     - 147 s
+     - 162 s
      - no error
    * - ``link_burst``
      - ``ENTRY_STEP`` 0 (three packets of entry 3), ``VC_DEPTH`` 4
@@ -58,88 +58,106 @@ trace, are in ``$(BUILD)/model``.
      - as ``link_burst`` with ``FIRST_ENTRY`` 0 (three packets of entry 0)
      - 3,636,876
      - 15,152,096
-     - 118 s
+     - 137 s
      - no error
    * - ``link_one_class``
      - ``VC_CLASSES`` false
-     - 62,476
-     - 204,124
+     - 43,827
+     - 138,871
      - 1 s
      - deadlock after 12 steps, as it must
    * - ``link_detour_any``
      - ``DETOUR_ANY_VC`` true
-     - 421,064
-     - 1,400,076
-     - 9 s
+     - 450,891
+     - 1,479,217
+     - 12 s
      - deadlock after 12 steps, as it must
    * - ``allocator``
      - as in ``model/allocator.m``
-     - 2,049,285
-     - 10,251,886
-     - 151 s
+     - 1,000,634
+     - 5,072,842
+     - 98 s
      - no error
    * - ``allocator_short``
      - ``SHORT_PACKETS`` true, ``VC_DEPTH`` 3, input 0 on one VC
-     - 826,614
-     - 4,678,884
-     - 68 s
+     - 285,592
+     - 1,632,874
+     - 33 s
      - no error
    * - ``allocator_stall``
      - one VC per port, heads from both inputs to both outputs, ``DOWNSTREAM_STALL`` true, ``SHORT_PACKETS`` true
      - 773,792
      - 6,533,796
-     - 65 s
+     - 80 s
      - no error
    * - ``allocator_wait``
      - ``WAIT_LIMIT`` 1
-     - 325
-     - 363
+     - 259
+     - 298
      - 0 s
      - request in the wavefront not granted within the wait limit after 4 cycles, as it must
    * - ``allocator_pair``
      - ``PAIR_RULE`` false
-     - 8,742
-     - 10,046
+     - 6,514
+     - 7,313
      - 0 s
      - flit on a VC that its packet does not own after 6 cycles, as it must
    * - ``allocator_withdraw``
      - ``WITHDRAW`` false
-     - 862
-     - 1,040
+     - 712
+     - 853
      - 0 s
      - input VC granted more flits than it holds after 5 cycles, as it must
    * - ``allocator_last_credit``
      - ``COLUMN_CONDITIONAL`` false, ``CREDIT_MAX`` 1
-     - 1,218
-     - 1,391
+     - 1,774
+     - 1,968
      - 0 s
      - output VC granted more flits than its credits after 5 cycles, as it must
    * - ``allocator_pending``
      - ``ROW_PENDING`` false
-     - 1,260
-     - 1,436
-     - 1 s
+     - 1,165
+     - 1,342
+     - 0 s
      - one grant taken by two VCs of an input after 4 cycles, as it must
    * - ``allocator_third_packet``
      - as ``allocator_short``, ``ANNOUNCE_LIMIT`` false
-     - 158
-     - 157
+     - 172
+     - 172
      - 0 s
      - third packet in a VC after 3 cycles, as it must
+   * - ``allocator_va_order``
+     - ``VA_PASS_LIMIT`` 3
+     - 1,149,366
+     - 5,685,688
+     - 110 s
+     - no error
+   * - ``allocator_va_turn``
+     - as ``allocator_va_order``, ``VA_EVERY_HEAD`` false
+     - 346,473
+     - 1,060,604
+     - 20 s
+     - head passed over in VC allocation more often than the limit after 14 cycles, as it must
+   * - ``allocator_va_fixed_order``
+     - as ``allocator_va_order``, ``VA_ORDER_SERVED`` false
+     - 680,379
+     - 2,595,158
+     - 49 s
+     - head passed over in VC allocation more often than the limit after 17 cycles, as it must
    * - ``allocator_va_wait``
      - as ``allocator_stall`` with two-flit packets, ``VA_PASS_LIMIT`` 1
-     - 143,784
-     - 967,044
-     - 10 s
+     - 131,472
+     - 907,780
+     - 13 s
      - no error
    * - ``allocator_va_alternate``
      - as ``allocator_va_wait``, ``VA_ASK_AGAIN`` false
-     - 2,342
-     - 2,786
+     - 2,682
+     - 3,112
      - 0 s
      - head passed over in VC allocation more often than the limit after 7 cycles, as it must
 
-The whole of ``make model`` took 17 minutes and 19 seconds. The state counts
+The whole of ``make model`` took 22 minutes and 51 seconds. The state counts
 and trace lengths of the failing runs vary from run to run, because the
 threads stop at the first error they meet, so a trace in the log can be
 longer than the one described below. ``allocator_pending`` runs on one
@@ -269,8 +287,8 @@ Left out
 
 The model has one VC per class, where the router has two. Each run takes
 three packets, and no run has the row ring and the column together, because
-all four entries together gave no verdict within five minutes in an earlier
-form of the model. ``VC_DEPTH`` 2 is checked for both sets and 4 only for
+all four entries together give no verdict within five minutes (more than 8.8
+million states). ``VC_DEPTH`` 2 is checked for both sets and 4 only for
 the three-packet bursts. The fragment has one candidate per detour, so the
 rotating counter k is not modelled. Terminals send their packets one after
 the other and take every flit at once. Configuration packets, port enables,
@@ -314,7 +332,7 @@ allocator's register at the end of cycle 2, the router's cycles are these.
      - Work
    * - 3
      - arrival entered in its input VC's record (a head opens the front or
-       the next packet), the row's VA pick made from the updated records
+       the next packet), the row's VA requests made from the updated records
    * - 4
      - arrival counted in its packet, VA of a head, requests for the
        wavefront registered from the records after the last grant, with
@@ -339,8 +357,10 @@ allocator's register at the end of cycle 2, the router's cycles are these.
        (valid, count, tail, route)
    * - arrival register
      - the VC, tail mark and packet of the arrival still to be counted
-   * - VA pick
-     - one requester per row, with the turn of the VCs
+   * - VA requests
+     - per input VC, whether its head asks for VA
+   * - VC order
+     - per input, the place of each VC in the order of its VA requests
    * - asked, applied
      - per input VC, whether it asks in the running wavefront, and whether
        it asked in the wavefront whose grant arrives now
@@ -370,11 +390,14 @@ order of announcements that the router allows and more.
 The rows move down one array row per cycle. The model keeps each input's
 record in place and moves its array row instead, so the wavefront, which
 starts from a fixed diagonal, sees the same orders as in the RTL. VA per
-output is round robin over the inputs. The pointer stands for the mask of
-rows after the last winner, which moves down with the rows and so follows
-the inputs. Among the VCs of one input, the VA pick rotates with a turn that
-steps every cycle through the VCs and one more place, which stands for the
-configuration response of row 14.
+output is round robin over the inputs that ask. The pointer stands for the
+mask of rows after the last winner, which moves down with the rows and so
+follows the inputs. Every head that may ask does so in every cycle, so an
+input can ask several outputs at once, and it can be allocated VCs of
+several outputs in one cycle. Where several heads of one input wait for the
+same output, the one whose VC comes first in the input's order asks. The
+order starts with VC 0 after reset, and a VC that is allocated a VC moves to
+its end.
 
 A model cycle does what the RTL does in one cycle. The wavefront runs on
 last cycle's requests, less every conditional request whose row the last
@@ -387,21 +410,23 @@ that the granted row owns, after adding the credit registered at the spine,
 and releases the VC after a tail. VA gives each output's lowest VC that is
 not owned and had a credit at the start of the cycle to the first requesting
 input from the pointer on, and the pointer moves to the input after the
-winner. This cycle's announcement enters its record. Then the requests for
+winner. A VC whose head was allocated a VC moves to the end of its input's
+order. This cycle's announcement enters its record. Then the requests for
 the next wavefront are registered from the updated state. A row asks a column
 when one of its requesters owns its VC, is routed there and has a count of at
 least 1. The request is conditional when that requester also asks in the
 running wavefront and has fewer than two flits left, or when the VC that the
 row owns has exactly one credit left and the row's request for that column
 is in the running wavefront. The request is ANDed with the column's bit that
-the row's VC has a credit. Last, each row picks its next VA requester from
-the front packets that are valid and not owned, where a requester in VA now
-counts as an owner for the pair rule. The pick takes another head than the
-one in VA now when there is one, first from the VC turn on, and otherwise
-the same head again. It judges the head in VA now by its record before this
-cycle's VA grant, so a granted head can be picked again. The row's VA
-request (``va_valid``) is the picked requester unless its record shows it
-owned, which masks such a head in the next cycle.
+the row's VC has a credit. Last, each row makes its VA requests for the
+next cycle. A head may ask when its front packet is valid and not owned and
+no other VC of its input owns a VC of the same output or asks for one now
+(pair rule). Of the heads of one output that may ask, the first in the order
+asks. A head that asks now is judged by its record before this cycle's VA
+grant, so a granted head asks once more, and its request (``va_request``) is
+masked in the next cycle by its owned bit. A head that asks keeps the other
+heads of its output out, so it asks in every cycle until it is allocated a
+VC.
 
 The model stops with an error when an input VC is granted more flits than
 its record holds, an output VC more flits than its credits, a grant reaches
@@ -409,20 +434,31 @@ a row where no requester of that wavefront takes it or two take it, a flit
 is granted on a VC that its packet does not own, a granted tail mark differs
 from the flit that the tile reads, a downstream VC sees a head while a
 packet owns it, a body flit without an owner or from another packet, or more
-flits than its credits, an input VC record gets a third packet, or a request
-in the wavefront stays ungranted for ``WAIT_LIMIT`` cycles. With two rows
-every cell is on the priority diagonal every other cycle, so the limit is 2.
-With ``VA_PASS_LIMIT`` above 0 it also stops when a head that waits for VA
-at an output, with no other packet of its input owning a VC there, sees more
-than that many VAs of the output to other inputs. With two inputs, a limit
-of 1 is the bound of the interface document (VC allocation): a head that its
-row asks for in every cycle is allocated before the other input is
-allocated a second VC of its output. The model has one VC class, so a VC
-that the output allocates is always one that the head may take. Four invariants hold the
-books: every buffered flit is counted in its record or waits to be, the
-input unit's count of announced packets matches the record, every output
-credit is in the counter or on its way back, and the owner table agrees with
-the owned bits of the records.
+flits than its credits, an input VC record gets a third packet, an input
+asks one output for two VCs in VA, or a request in the wavefront stays
+ungranted for ``WAIT_LIMIT`` cycles. With two rows every cell is on the
+priority diagonal every other cycle, so the limit is 2.
+
+With ``VA_PASS_LIMIT`` above 0 the model also stops when a head that waits
+for VA sees more than that many VAs of its output go elsewhere, to the other
+input or to another VC of its own input. The count pauses while another
+packet of its input owns a VC of that output, because the pair rule then
+keeps the input from asking there. This is the bound of the interface
+document (VC allocation) at the model's size. The input is served at least
+once in every two VAs of the output while it asks, and at most one other VC
+of the input goes first, so with two VCs per input the limit is 3
+(``allocator_va_order``) and with one VC it is 1 (``allocator_va_wait``).
+For example, a head on VC 0 that waits behind VC 1 for the same output can
+see the other input served, then VC 1, then the other input again. With a
+limit of 2 the run stops on that case after 12 cycles, which we confirmed
+once with a temporary run that is not part of ``make model``. The model has
+one VC class, so a VC that the output allocates is always one that the head
+may take.
+
+Four invariants hold the books: every buffered flit is counted in its record
+or waits to be, the input unit's count of announced packets matches the
+record, every output credit is in the counter or on its way back, and the
+owner table agrees with the owned bits of the records.
 
 Decisions
 ~~~~~~~~~
@@ -431,11 +467,27 @@ Decisions
   made it. The pair rule is not enough to find the requester by its route
   alone, because a head that waits for VA may be routed to the same output
   as the packet that owns the row's VC there (``allocator_pending``).
-* The row's VA pick does not depend on this cycle's VA grant. The requester
-  in VA now counts as an owner for the pair rule, another head is picked
-  when there is one, and a head alone in its row is asked for in every
-  cycle. A granted head is dropped from VA by its owned bit in the next
-  cycle.
+* A row's VA requests do not depend on this cycle's VA grant. A head that
+  asks now counts as an owner for the pair rule and asks again in the next
+  cycle, where a granted head is dropped by its owned bit. Leaving it out of
+  the next cycle's requests instead makes a head alone in its row ask only
+  in every other cycle, and it can then lose every VA of its output
+  (``allocator_va_alternate``).
+* Every head that may ask does so in every cycle. A row that asks for one
+  head per cycle, taking its heads in turn, can keep a head out of VA for as
+  long as another VC of its input keeps sending to the same output
+  (``allocator_va_turn``).
+* The order follows service. A fixed order lets VC 0 win every release of
+  the output against a waiting head on VC 1 (``allocator_va_fixed_order``).
+* A VC that is allocated a VC moves to the end of the order in the cycle of
+  the grant, where the RTL moves it one cycle later. No request can tell the
+  two apart, because a head granted in this cycle still asks in the next
+  and keeps the other heads of its output out.
+* The VA bound counts only the VAs of the output while no other packet of
+  the head's input owns a VC there. While such a packet waits for its tail,
+  the other input can be allocated the output's other VC any number of
+  times. A temporary run that counted those VAs too stopped after 35 cycles
+  with the head passed over seven times.
 * VA reads the output VCs as they stand at the start of the cycle. A VC that
   a tail grant releases is offered from the next cycle on, and a credit
   counted in this cycle is offered from the next cycle on.
@@ -462,16 +514,20 @@ downstream releases every flit in the next cycle. ``allocator_stall`` lets
 the downstream hold each flit for any number of cycles, which covers the
 real lag and a stalled link layer, but only with one VC per port. One-flit
 packets and the announcement limit are checked with input 0 on one VC
-(``allocator_short``), because with both VCs the search passed 4.9 million
-states in three minutes without a verdict. A stalled downstream with
-one-flit packets at a depth of 3 gave no verdict within five minutes either.
-Input 1 has one VC and one output, as in the previous form of this model.
+(``allocator_short``), because with both VCs the search gives no verdict
+within five minutes (more than 4.8 million states). A stalled downstream
+with one-flit packets at a depth of 3 passed once in 285 s (2,247,136
+states), too close to the limit to be part of ``make model``.
 
 The model has one VC class, so the class flags of a head and the two VC
-offers of an output are left out. The configuration column, its two request
-slots and its conditional rule (any row's grant withdraws), the
-configuration response, port enables, credit errors, resets and the
-congestion flag are outside the model. The 17 x 17 array and its bound of
+offers of an output are left out. With two VCs per input the order is a
+single choice per input, where the RTL orders five requesters. The
+configuration column, its two request slots and its conditional rule (any
+row's grant withdraws), the pick among the VCs of a row that ask for it,
+which uses the same order, and the hold of the input that took its last
+grant are outside the model. So are the configuration response and its
+place in the order of input 14, port enables, credit errors, resets and the
+congestion flag. The 17 x 17 array and its bound of
 17 cycles are not checked here, and neither is the deadlock freedom of the
 allocator, since the model always has a next cycle.
 
@@ -552,14 +608,34 @@ cycle 1. Input 0 gets VC 0 in cycle 4, and input 1, which lost that VA and
 asks again, gets VC 1 in cycle 5. In the wavefront of cycle 6 both rows ask
 column 0, and one of them waits one cycle.
 
+``allocator_va_turn`` (one VA request per row, heads taken in turn) and
+``allocator_va_fixed_order`` (VC 0 always first) stop on the same case.
+Input 0 sends packet A on VC 0 for output 0 in cycles 0 and 1, and A is
+allocated VC 0 of output 0 in cycle 4. The head of packet H arrives on VC 1
+of input 0 in cycle 3, also for output 0, and the pair rule holds it while
+A owns the VC. In cycle 7 A's tail grant releases the VC, and the heads of
+B (input 0, VC 0) and C (input 1), both for output 0, enter their records.
+H and B may now ask, and the turn, or the fixed order, takes VC 0, so B
+asks. Output 0 allocates VC 1 to C in cycle 8 and VC 0 to B in cycle 9. The
+same happens again with D and E, which arrive in cycle 10 behind B and C:
+E is allocated a VC in cycle 14 and D in cycle 15, the fourth VA of output 0
+that H sees go elsewhere. H can wait like this for as long as the two
+inputs keep sending. With the order of the model, A's VA in cycle 4 puts
+VC 0 behind VC 1, so H asks from cycle 8 and is allocated VC 0 in cycle 9,
+after C.
+
+The bench case: input 0 sends two-flit packets for one output back to back
+on VC 0, a head for the same output arrives on VC 1 while the first packet
+owns its VC, and another input keeps sending packets to that output. The
+head on VC 1 must leave on ``tx_*`` ahead of the second packet on VC 0. The
+same check with all four VCs of one input streaming to one output: while
+one VC waits, each of the others is allocated at most once.
+
 ``allocator_va_wait`` checks the VA bound with one VC per port and a
-downstream that holds flits, and it finds no head passed over twice. An
-earlier form of this run, with ``VA_PASS_LIMIT`` 3, found that a head alone
-in its row could wait for as long as another input kept sending, because
-the pick left the head in VA out of the next cycle also when it was the
-only one. That finding led to the present pick in the RTL.
-``allocator_va_alternate`` restores the earlier pick (``VA_ASK_AGAIN``
-false) and shows the failure with the bound of 1. Inputs 0 and 1 send heads
+downstream that holds flits, and it finds no head passed over twice.
+``allocator_va_alternate`` leaves a head that asked out of the next cycle's
+requests (``VA_ASK_AGAIN`` false) and stops with the bound of 1. Inputs 0
+and 1 send heads
 A and H for output 0, which has one VC, in cycle 0, and input 0 sends A's
 tail in cycle 2. In cycle 4 output 0 allocates its VC to A by the round
 robin, and H is passed over once. H is left out of the pick for cycle 5,
@@ -567,8 +643,8 @@ asks in cycle 6 while A owns the VC, and is left out again for cycle 7. In
 cycle 8 A's tail grant releases the VC and input 0's next head B enters its
 record, while H asks for a VC that is offered only from cycle 9. In cycle 9
 H is left out once more, so B asks alone and is allocated the VC, the
-second VC of output 0 for input 0 while H waits. With the present pick H
-asks in every cycle from 5 on and wins in cycle 9, since the round robin
+second VC of output 0 for input 0 while H waits. With the rule of the model
+H asks in every cycle from 5 on and wins in cycle 9, since the round robin
 starts after input 0.
 
 The bench case: output 1 with one VC that has credits (the bench's

@@ -47,17 +47,22 @@ const
   -- turn of the rows round the array.
   WAIT_LIMIT: 2;
 
-  -- A head that waits for VC allocation at an output sees at most this
-  -- many VC allocations there to other inputs. 0 turns the check off.
+  -- A head that waits for VC allocation sees at most this many VC
+  -- allocations of its output go to other requesters while no other packet
+  -- of its input owns a VC there. 0 turns the check off.
   VA_PASS_LIMIT: 0;
 
-  -- Set false for the earlier VC allocation pick, which left the head now
-  -- in VC allocation out of the next pick even when it was the only one.
+  -- Set false to leave a head that asks for VC allocation in this cycle out
+  -- of the next cycle's requests.
   VA_ASK_AGAIN: true;
 
-  -- Places of the VC turn: the VCs and one more, which stands for the
-  -- configuration response of row 14.
-  TURN_PLACES: 3;
+  -- Set false to have each row ask for one head per cycle, another than the
+  -- one asking now when there is one, taking its VCs in a turn that moves on
+  -- every cycle.
+  VA_EVERY_HEAD: true;
+
+  -- Set false to keep each input's order of its VCs at the reset order.
+  VA_ORDER_SERVED: true;
 
 type
   input_id: 0..INPUTS-1;
@@ -127,7 +132,8 @@ var
   front: array [input_id] of array [vc_id] of packet_record;
   next: array [input_id] of array [vc_id] of packet_record;
   arriving: array [input_id] of arrival;
-  va_select: array [input_id] of vc_or_none;
+  va_select: array [input_id] of array [vc_id] of boolean;
+  order: array [input_id] of array [vc_id] of vc_id;
   asked: array [input_id] of array [vc_id] of boolean;
   applied: array [input_id] of array [vc_id] of boolean;
 
@@ -142,13 +148,12 @@ var
   credit_register: array [output_id] of array [vc_id] of boolean;
   va_pointer: array [output_id] of input_id;
 
-  -- rotation of the rows and of the VC turn
+  -- rotation of the rows
   phase: 0..INPUTS-1;
-  vc_turn: 0..TURN_PLACES-1;
 
   -- checks
   waiting: array [input_id] of array [output_id] of wait_count;
-  passed: array [input_id] of array [output_id] of pass_count;
+  passed: array [input_id] of array [vc_id] of pass_count;
   downstream: array [output_id] of array [vc_id] of tail_queue;
   downstream_open: array [output_id] of array [vc_id] of input_vc;
 
@@ -383,48 +388,45 @@ begin
   return vc_used(i, v) & front[i][v].valid & front[i][v].owned & front[i][v].count > 0;
 end;
 
--- Pair rule: another requester of the input owns a VC of the output, or is
--- in VC allocation for it now. The latter keeps this cycle's VC allocation
--- grant out of the pick.
+-- Pair rule: another requester of the input owns a VC of the output, or
+-- asks for one now. The latter keeps this cycle's VC allocation grant out
+-- of the pick.
 function pair_blocked(i: input_id; v: vc_id): boolean;
 begin
   return exists u: vc_id do
     u != v & vc_used(i, u) & front[i][u].valid & front[i][u].route = front[i][v].route &
-    (front[i][u].owned | va_select[i] = u)
+    (front[i][u].owned | va_select[i][u])
   end;
 end;
 
--- The head in VC allocation now is judged by its record before this
--- cycle's grant (granted), so that the grant stays out of the pick. A
--- granted head that is picked again is masked in the next cycle.
+-- A head that asks now is judged by its record before this cycle's grant
+-- (granted), so that the grant stays out of the pick. A granted head that
+-- asks again is masked in the next cycle.
 function va_candidate(i: input_id; v: vc_id; granted: boolean): boolean;
 begin
   if !vc_used(i, v) | !front[i][v].valid then return false; end;
-  if front[i][v].owned & !(granted & va_select[i] = v) then return false; end;
+  if front[i][v].owned & !granted then return false; end;
+  if !VA_ASK_AGAIN & va_select[i][v] then return false; end;
   return !PAIR_RULE | !pair_blocked(i, v);
 end;
 
--- another head first, counting from the VC turn, else the same head again
-function pick_va(i: input_id; turn: 0..TURN_PLACES-1; granted: boolean): vc_or_none;
-var u: 0..TURN_PLACES-1;
+function ahead(i: input_id; u: vc_id; v: vc_id): boolean;
 begin
-  for k := 0 to TURN_PLACES - 1 do
-    u := (turn + k) % TURN_PLACES;
-    if u < VCS then
-      if u != va_select[i] & va_candidate(i, u, granted) then return u; end;
-    end;
-  end;
-  if VA_ASK_AGAIN & va_select[i] != VCS then
-    if va_candidate(i, va_select[i], granted) then return va_select[i]; end;
-  end;
-  return VCS;
+  return order[i][u] < order[i][v];
 end;
 
--- the row's VA request, va_valid of the RTL
-function va_asks(i: input_id): boolean;
+-- the row's VA request for an output, va_request of the RTL
+function va_asking(i: input_id; o: output_id): vc_or_none;
+var w: vc_or_none;
 begin
-  if va_select[i] = VCS then return false; end;
-  return !front[i][va_select[i]].owned;
+  w := VCS;
+  for v: vc_id do
+    if va_select[i][v] & !front[i][v].owned & front[i][v].route = o then
+      if w != VCS then error "two VC allocation requests of an input for one output"; end;
+      w := v;
+    end;
+  end;
+  return w;
 end;
 
 -- Bookkeeping for the invariants
@@ -500,8 +502,10 @@ begin
 
   for i: input_id do
     arriving[i].valid := false;
-    va_select[i] := VCS;
     for v: vc_id do
+      va_select[i][v] := false;
+      order[i][v] := v;
+      passed[i][v] := 0;
       buffer[i][v].count := 0;
       open[i][v] := false;
       announced[i][v] := 0;
@@ -514,7 +518,6 @@ begin
       request[i][o] := false;
       conditional[i][o] := false;
       waiting[i][o] := 0;
-      passed[i][o] := 0;
     end;
   end;
 
@@ -527,7 +530,6 @@ begin
     end;
   end;
   phase := 0;
-  vc_turn := 0;
 end;
 
 -- One clk cycle. The announcement stands for the request in the
@@ -547,9 +549,14 @@ ruleset send0: send_code; send1: send_code; release: release_set do
       taken_tail: array [input_id] of boolean;
       used: array [output_id] of vc_or_none;
       -- VC allocation
-      va_grant: array [input_id] of boolean;
+      va_grant: array [input_id] of array [vc_id] of boolean;
       va_chosen: array [output_id] of vc_or_none;
       va_winner: array [output_id] of input_or_none;
+      va_vc: array [output_id] of vc_or_none;
+      candidate: array [vc_id] of boolean;
+      placed: array [vc_id] of vc_id;
+      staying: 0..VCS;
+      place: 0..VCS;
       -- running wavefront
       wave: array [input_id] of array [output_id] of boolean;
       wave_grant: array [output_id] of input_or_none;
@@ -698,39 +705,46 @@ ruleset send0: send_code; send1: send_code; release: release_set do
       end;
     end;
 
-    -- VC allocation on last cycle's picks, round robin over the inputs
+    -- VC allocation on last cycle's requests, round robin over the inputs
     for j: input_id do
-      va_grant[j] := false;
+      for u: vc_id do
+        va_grant[j][u] := false;
+      end;
     end;
     for k: output_id do
+      va_vc[k] := VCS;
       if va_chosen[k] != VCS then
         for step := 0 to INPUTS - 1 do
           i := (va_pointer[k] + step) % INPUTS;
-          if va_winner[k] = INPUTS & va_asks(i) then
-            if front[i][va_select[i]].route = k then
+          if va_winner[k] = INPUTS then
+            w := va_asking(i, k);
+            if w != VCS then
               va_winner[k] := i;
+              va_vc[k] := w;
             end;
           end;
         end;
       end;
     end;
 
-    -- heads passed over at their output
+    -- Heads passed over at their output. The count pauses while another
+    -- packet of the head's input owns a VC there, because the pair rule then
+    -- keeps the input out of that output's allocations.
     if VA_PASS_LIMIT > 0 then
       for j: input_id do
-        for k: output_id do
-          if exists u: vc_id do
-            vc_used(j, u) & front[j][u].valid & !front[j][u].owned & front[j][u].route = k &
-            owned_vcs(k, j) = 0
-          end then
-            if va_winner[k] != INPUTS & va_winner[k] != j then
-              if passed[j][k] = VA_PASS_LIMIT then
+        for u: vc_id do
+          if vc_used(j, u) & front[j][u].valid & !front[j][u].owned then
+            o := front[j][u].route;
+            if va_winner[o] = j & va_vc[o] = u then
+              passed[j][u] := 0;
+            elsif va_winner[o] != INPUTS & owned_vcs(o, j) = 0 then
+              if passed[j][u] = VA_PASS_LIMIT then
                 error "head passed over in VC allocation more often than the limit";
               end;
-              passed[j][k] := passed[j][k] + 1;
+              passed[j][u] := passed[j][u] + 1;
             end;
           else
-            passed[j][k] := 0;
+            passed[j][u] := 0;
           end;
         end;
       end;
@@ -744,13 +758,13 @@ ruleset send0: send_code; send1: send_code; release: release_set do
       if va_winner[k] != INPUTS then
         i := va_winner[k];
         owner[k][va_chosen[k]].input := i;
-        owner[k][va_chosen[k]].vc := va_select[i];
-        va_grant[i] := true;
+        owner[k][va_chosen[k]].vc := va_vc[k];
+        va_grant[i][va_vc[k]] := true;
         va_pointer[k] := (i + 1) % INPUTS;
       end;
     end;
 
-    -- records: grant, VC allocation, then this cycle's arrival
+    -- records: grant, VC allocation, order, then this cycle's arrival
     for j: input_id do
       if taken[j] != VCS then
         v := taken[j];
@@ -761,9 +775,31 @@ ruleset send0: send_code; send1: send_code; release: release_set do
           clear_packet(next[j][v]);
         end;
       end;
-      if va_grant[j] then
-        front[j][va_select[j]].owned := true;
+      for u: vc_id do
+        if va_grant[j][u] then front[j][u].owned := true; end;
       end;
+
+      -- A VC that was allocated a VC goes behind the others. The RTL moves
+      -- it one cycle later, which the pick cannot tell apart, because a VC
+      -- granted now still asks and so keeps the others of its output out.
+      if VA_ORDER_SERVED then
+        staying := 0;
+        for u: vc_id do
+          if !va_grant[j][u] then staying := staying + 1; end;
+        end;
+        for u: vc_id do
+          place := 0;
+          for x: vc_id do
+            if va_grant[j][x] = va_grant[j][u] & ahead(j, x, u) then place := place + 1; end;
+          end;
+          if va_grant[j][u] then place := place + staying; end;
+          placed[u] := place;
+        end;
+        for u: vc_id do
+          order[j][u] := placed[u];
+        end;
+      end;
+
       if send[j] != 0 then
         v := send_vc(send[j]);
         m.head := !open[j][v];
@@ -831,14 +867,38 @@ ruleset send0: send_code; send1: send_code; release: release_set do
       end;
     end;
 
-    -- next VA picks, with this cycle's pick counted as an owner
+    -- Next VA requests, with this cycle's requests counted as owners. Of
+    -- the heads of one output, the first in the order asks.
     for j: input_id do
-      w := pick_va(j, vc_turn, va_grant[j]);
-      va_select[j] := w;
+      for u: vc_id do
+        candidate[u] := va_candidate(j, u, va_grant[j][u]);
+      end;
+      if VA_EVERY_HEAD then
+        for u: vc_id do
+          va_select[j][u] := candidate[u] &
+            !exists x: vc_id do
+              x != u & candidate[x] & front[j][x].route = front[j][u].route & ahead(j, x, u)
+            end;
+        end;
+      else
+        -- one head per row, the turn following the rows' phase
+        w := VCS;
+        for step := 0 to VCS - 1 do
+          v := (phase + step) % VCS;
+          if w = VCS & candidate[v] & !va_select[j][v] then w := v; end;
+        end;
+        if w = VCS then
+          for u: vc_id do
+            if candidate[u] & va_select[j][u] then w := u; end;
+          end;
+        end;
+        for u: vc_id do
+          va_select[j][u] := w = u;
+        end;
+      end;
     end;
 
     phase := (phase + 1) % INPUTS;
-    vc_turn := (vc_turn + 1) % TURN_PLACES;
   end;
 end;
 

@@ -18,12 +18,20 @@ BURST := ENTRY_STEP=0 VC_DEPTH=4
 SHORT := SHORT_PACKETS=true VC_DEPTH=3 INPUT0_VCS=1
 
 # one VC per port and a downstream that may hold its flits
-STALL := VCS=1 INPUT0_VCS=1 INPUT1_OUTPUTS=2 DOWNSTREAM_STALL=true RELEASE_SETS=4 TURN_PLACES=2
+STALL := VCS=1 INPUT0_VCS=1 INPUT1_OUTPUTS=2 DOWNSTREAM_STALL=true RELEASE_SETS=4
+
+# A waiting head sees at most three allocations of its output go elsewhere:
+# one to the other input before the other VC of its input, one to that VC,
+# and one more to the other input before the head itself.
+VA_ORDER := VA_PASS_LIMIT=3
 
 # The variants must fail with the error named, and every run counts.
-# allocator_va_wait checks that a head alone in its row loses VC allocation
-# at most once to the other input, and allocator_va_alternate shows that
-# the earlier pick breaks it.
+# allocator_va_order checks the bound on VC allocation with two VCs per
+# input. allocator_va_turn (one request per row, heads taken in turn) and
+# allocator_va_fixed_order (an order that ignores service) break it.
+# allocator_va_wait checks the bound of 1 with one VC per port and a stalled
+# downstream, and allocator_va_alternate shows that a head asking now must
+# ask again in the next cycle.
 model:
 	@status=0; \
 	$(MODEL_CHECK) link model/link.m $(MODEL_DIR) pass || status=1; \
@@ -49,6 +57,11 @@ model:
 	  "one grant taken by two VCs of an input" ROW_PENDING=false || status=1; \
 	$(MODEL_CHECK) allocator_third_packet model/allocator.m $(MODEL_DIR) \
 	  "third packet in a VC" $(SHORT) ANNOUNCE_LIMIT=false || status=1; \
+	$(MODEL_CHECK) allocator_va_order model/allocator.m $(MODEL_DIR) pass $(VA_ORDER) || status=1; \
+	$(MODEL_CHECK) allocator_va_turn model/allocator.m $(MODEL_DIR) \
+	  "head passed over in VC allocation more often than the limit" $(VA_ORDER) VA_EVERY_HEAD=false || status=1; \
+	$(MODEL_CHECK) allocator_va_fixed_order model/allocator.m $(MODEL_DIR) \
+	  "head passed over in VC allocation more often than the limit" $(VA_ORDER) VA_ORDER_SERVED=false || status=1; \
 	$(MODEL_CHECK) allocator_va_wait model/allocator.m $(MODEL_DIR) pass $(STALL) VA_PASS_LIMIT=1 || status=1; \
 	$(MODEL_CHECK) allocator_va_alternate model/allocator.m $(MODEL_DIR) \
 	  "head passed over in VC allocation more often than the limit" $(STALL) VA_PASS_LIMIT=1 VA_ASK_AGAIN=false || status=1; \

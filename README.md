@@ -127,7 +127,7 @@ project's sign-off and is not part of this repository.
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
 | `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing |
 | `make bench` | the testbench's ten runs in Verilator |
-| `make model` | the Murphi models (about 18 minutes) |
+| `make model` | the Murphi models (about 23 minutes) |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the tile through placement with a check of legality, supplies
