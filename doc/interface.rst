@@ -356,8 +356,9 @@ only), and a VC that is allocated a VC or granted to the configuration unit
 moves to its end. Each output allocates round robin over the asking inputs,
 starting after the input that it served last. In the cycle after a head was
 allocated a VC, its request is dropped. A waiting head is therefore
-allocated a VC within 80 of its output's allocations, provided a VC that it
-may take is available whenever the output allocates one: its input is served
+allocated a VC within 80 of its output's allocations that are made while
+the pair rule lets it ask, provided a VC that it may take is available
+whenever the output allocates one: its input is served
 at least once in every 16 allocations, and at most four heads of its input
 for that output go first. Beyond this bound the order between competing
 heads is free.
