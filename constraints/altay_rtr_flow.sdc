@@ -20,7 +20,18 @@ set_false_path -hold -from [get_clocks test_clk] -to [get_clocks clk]
 
 # The mode pins are left free here, without case analysis, so that the
 # internal scan enable gets its buffer tree and the shift paths get hold
-# repair in the flow. Sign-off's modes hold them.
+# repair in the flow. Sign-off's modes hold them, except the shift flag in
+# shift mode.
+
+# internal scan enable
+# The enable changes only at a clk edge that starts 4 cycles with every
+# root gate shut, whether the shift flag or test_mode moves it, so its
+# paths get 4 clk cycles for setup. The hold check stays at the launch
+# edge, which is group 3's last shift edge when shift ends, and the tiles'
+# registers are clocked after the root.
+set internal_scan_enable [get_nets internal_scan_enable]
+set_multicycle_path -setup 4 -through $internal_scan_enable
+set_multicycle_path -hold 3 -through $internal_scan_enable
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -34,13 +34,30 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks test_clk] -to [get_clo
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks clk]
 
 # mode
-# scan_en, test_mode and the sequencer's shift flag are high, so the
-# internal scan enable (the AND of the last two) is high at every scan flop
-# and gate below the root. Both are register outputs, and the flops have
-# only an inverted output, so the pins carry the inverse of the value.
+# scan_en and test_mode are high. test_mode is a register output, and the
+# flops have only an inverted output, so its pin carries the inverse of the
+# value. The sequencer's shift flag stays free, so that the internal scan
+# enable (the AND of the two) follows it and its changes are timed below.
+# The scan flops' D and SI checks do not depend on SE, so no path is lost
+# by leaving it free, and the gates below the root pass their clock.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {test_mode$_DFF_P_/QN}]
-set_case_analysis 0 [get_pins {u_clock_root.shifting$_DFF_P_/QN}]
+
+# internal scan enable
+# The shift flag changes only at a clk edge that starts 4 cycles in which
+# every root gate is shut (clock root, assertions scan_enable_holds and
+# scan_enable_gates_shut), so its paths to the scan flops' SE pins, the
+# tiles' scan_en pins and the test enables of the gates below the root get
+# 4 clk cycles for setup. The multipliers count cycles of clk, the launch
+# clock, and not of the shift clocks that capture. The hold check stays at
+# the launch edge, since the flag falls at the edge that is group 3's last
+# shift edge, and the tiles' registers are clocked after the root. A test
+# reset also drops the enable, through test_mode, which is held here and
+# not timed, because the core state is undefined after it and a core reset
+# follows.
+set shift_flag [get_pins {u_clock_root.shifting$_DFF_P_/CLK}]
+set_multicycle_path -setup -start 4 -from $shift_flag
+set_multicycle_path -hold -start 3 -from $shift_flag
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -54,7 +54,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 470.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# The scan enable is left free here, without case analysis, so that shift
-# paths from QN to SI are timed and get hold repair in the flow.
+# scan enable
+# The scan enable is left free here, without case analysis, so that its
+# tree is timed and repaired in the flow. It changes only at a clk edge that
+# starts 4 cycles with every gate shut, so its paths get 4 clk cycles for
+# setup. The hold check stays at the launch edge, where the tiles of group
+# 3 take their last shift edge.
 set_input_delay {*}$outside -max 350 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

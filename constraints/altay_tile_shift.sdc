@@ -6,9 +6,6 @@ create_clock -name shift_clk -period 3764 -waveform {0 470.5} [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks shift_clk]
 set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 
-# The internal scan enable is high through the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -58,3 +55,13 @@ set_input_delay {*}$outside -max 1882 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1882 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan enable
+# The internal scan enable is left free here, so that its change at the
+# start and end of shift is timed. It changes only at a clk edge that starts
+# 4 shut cycles, one period of shift_clk, so the single-cycle check is the
+# multicycle of 4 clk cycles, with the hold check at the launch edge, where
+# the tiles of group 3 take their last shift edge. The budget is the one
+# of the flow SDC and the timing views.
+set_input_delay {*}$outside -max 350 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -233,8 +233,8 @@ from its source is three tile pitches along the spine (473 um) plus the
      - 563
      - 350
      - the internal scan enable from the clock root, 400 um away with one
-       gate. Only the flow's SDC times it, because every sign-off mode holds
-       it constant
+       gate. The flow's SDC and the ``shift`` SDC time it, with 4 ``clk``
+       cycles for setup and the hold check at the launch edge
 
 The tile gets 250 ps on paths registered at both ends, which covers the
 clock to output, a few gates and about 40 um of wire to or from the pin.
@@ -296,10 +296,13 @@ Modes
 The tile has one clock port, so each mode has one clock on it. In ``func``
 and ``capture`` it is ``clk`` at 941 ps with ``scan_en`` held at 0. In
 ``shift`` it is ``shift_clk`` at 3,764 ps, high for one core half period,
-with ``scan_en`` held at 1. The port delays are the same numbers in every
-mode. The flow's own SDC has ``clk`` alone and leaves ``scan_en`` free, so
-that the shift paths from each QN to the next SI are timed and get hold
-repair.
+with ``scan_en`` free, so that its change at the start and end of shift is
+timed. One ``shift_clk`` period there is the 4 ``clk`` cycles that the
+enable has to settle, and the hold check stays at the launch edge. The port
+delays are the same numbers in every mode. The flow's own SDC has ``clk``
+alone and leaves ``scan_en`` free, with a setup multicycle of 4 and a hold
+multicycle of 3, so that the enable's tree is timed and repaired as in
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +319,10 @@ repair.
      - 0
    * - ``altay_tile_shift.sdc``
      - sign-off, placed timing
-     - 1
+     - free, 350 ps
    * - ``altay_tile_flow.sdc``
      - placement and repair
-     - free, 350 ps
+     - free, 350 ps, multicycle of 4
    * - ``altay_tile_abstract.sdc``
      - the tile's Liberty views, no driving cell
      - free, 350 ps

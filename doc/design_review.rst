@@ -223,11 +223,11 @@ the units concerned now exists.
        cycles, a defined number of capture pulses follows, and the gates are
        shut again for 4 cycles before shifting. The internal scan enable
        changes only in shut cycles and is timed as a 4-cycle multicycle.
-     - RTL assertion in the clock root that the gates stay shut for the 4
-       cycles after every change of the internal scan enable.
+     - RTL assertions in the clock root that the internal scan enable holds,
+       and the gates stay shut, for the 4 cycles after every change.
        ``+test=test_mode``: the ring stops at capture, the capture pulses,
-       and the restart at group 0. Planned: the multicycle in each mode's
-       SDC under sign-off timing.
+       and the restart at group 0. The ``shift`` SDC times the change with
+       the multicycle, in sign-off timing and in flat timing.
    * - S3
      - high
      - The 16-diagonal allocator could grant input 14 or 15 twice in one

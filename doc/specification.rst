@@ -1156,13 +1156,22 @@ After the second shut step the ring starts again at group 0. The internal
 scan enable changes only at the edge that starts a shut step, and that edge
 is the last shift edge of group 3 when shifting ends. At least 4 cycles
 without an edge at any scan flop follow every change, and the next edge comes
-in the fifth cycle. The SDC of each mode gives the paths from the internal
-scan enable register to the SE pins of the scan flops and the test enables of
-the tile gates a setup multicycle of 4 ``clk`` cycles and a hold multicycle of
-3. The hold check then stays at the launch edge, where group 3's last shift
-edge can still be disturbed. In ``shift`` mode the capture clocks are the
+in the fifth cycle. The ``func`` and ``capture`` SDCs hold the internal scan
+enable, which does not change in those modes. The ``shift`` SDC holds only
+``test_mode`` and leaves the sequencer's shift flag free, so both changes of
+the enable are timed there. The paths from the shift flag register to the SE
+pins of the scan flops, the tiles' ``scan_en`` pins and the test enables of
+the gates below the root get a setup multicycle of 4 ``clk`` cycles and a
+hold multicycle of 3. The hold check then stays at the launch edge, where
+group 3's last shift edge can still be disturbed. The capture clocks are the
 shift clocks, and the multiplier is still counted in ``clk`` cycles, relative
-to the launch clock.
+to the launch clock. The tile's ``shift`` SDC leaves ``scan_en`` free with the
+budget of its timing views, and there one ``shift_clk`` period is the 4
+cycles. The flow SDCs give the same multicycle, at the top on every path
+through the enable's net, so that it also covers a test reset, which drops
+the enable through ``test_mode``. Every mode holds ``test_mode``, so
+sign-off does not time that change. The core state is undefined after it,
+and a core reset follows.
 
 The tester's view
 ~~~~~~~~~~~~~~~~~

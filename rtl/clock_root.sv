@@ -196,9 +196,16 @@ module clock_root
     .gated_clk  (top_clk)
   );
 
-  // The scan enable paths carry a 4-cycle multicycle exception, which rests on
-  // these shut cycles.
-  assert property (@(posedge clk) !(|group_enable || top_enable)
+  // The scan enable paths carry a multicycle of 4 clk cycles for setup, with
+  // the hold check at the launch edge. That rests on these two rules: after
+  // each change the internal scan enable holds for at least 4 cycles, and
+  // every gate stays shut in those cycles.
+  scan_enable_holds: assert property (@(posedge clk) internal_scan_enable == $past(internal_scan_enable, 1)
+                   || ($past(internal_scan_enable, 1) == $past(internal_scan_enable, 2)
+                       && $past(internal_scan_enable, 2) == $past(internal_scan_enable, 3)
+                       && $past(internal_scan_enable, 3) == $past(internal_scan_enable, 4)));
+
+  scan_enable_gates_shut: assert property (@(posedge clk) !(|group_enable || top_enable)
                    || (internal_scan_enable == $past(internal_scan_enable, 1)
                        && internal_scan_enable == $past(internal_scan_enable, 2)
                        && internal_scan_enable == $past(internal_scan_enable, 3)

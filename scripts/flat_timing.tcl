@@ -98,24 +98,6 @@ if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so in shift
-# mode every register behind a tile's gate would go untimed. As in the top's
-# placed timing, the shift flag is freed and the constant put on the scan
-# flops' SE pins instead.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_pins {u_clock_root.shifting$_DFF_P_/QN}]
-  set_case_analysis 1 [get_pins -hierarchical -filter "name == SE" -of_objects \
-    [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
-  puts "flat: $mode $corner case 1 moved from the shift flag to the SE pins"
-  # The freed flag also reaches the SE pins of the gates below the root,
-  # which the mode's SDC holds constant. The clock root's assertion keeps
-  # every gate shut for four cycles around each change of the flag, so that
-  # gating check is left out.
-  set_false_path -from [get_pins {u_clock_root.shifting$_DFF_P_/CLK}] \
-    -to [get_pins -hierarchical -filter "name == SE" -of_objects \
-      [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ u_clock_root.*"]]
-}
-
 # slack
 foreach {check side} {setup max hold min} {
   puts [format "flat: %s %s %s WNS %.1f ps TNS %.1f ps failing %d" $mode $corner $check \
@@ -162,5 +144,10 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 report_clock_latency >> $report
+
+# the internal scan enable's change, under its multicycle
+if {$mode eq "shift"} {
+  report_checks -path_delay min_max -from [get_pins {u_clock_root.shifting$_DFF_P_/CLK}] -digits 1 >> $report
+}
 check_setup -verbose >> $report
 puts "flat: $mode $corner done"

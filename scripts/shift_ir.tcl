@@ -17,6 +17,14 @@ if {[catch {read_db $::env(SHIFT_ODB)} message]} {
   fail "cannot read $::env(SHIFT_ODB): $message"
 }
 read_sdc $::env(SHIFT_SDC)
+
+# The shift SDCs leave the scan enable free, so that its change is timed.
+# Through a shift it stays high and carries no activity.
+if {$level eq "tile"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_pins {u_clock_root.shifting$_DFF_P_/QN}]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(SHIFT_PARASITICS) eq "estimate"} {
   estimate_parasitics -placement

@@ -10,19 +10,6 @@ estimate_parasitics -placement
 set mode [lindex [split [file rootname [file tail $::env(MODE_SDC)]] _] end]
 set report $::env(TIMING_REPORT)
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
-# leave every gated register untimed in shift mode. For this report only, the
-# constant is moved from the scan enable port to the flops' SE pins, and the
-# port gets a zero delay so that the gates' SE pins count as constrained.
-set sdc_text [read [set sdc_file [open $::env(MODE_SDC)]]]
-close $sdc_file
-if {[regexp {\nset_case_analysis 1 \[get_ports scan_en\]} $sdc_text]} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
-  puts "Case 1 moved from scan_en to the scan flops' SE pins"
-}
-
 set worst [sta::worst_slack_cmd max]
 set total [sta::total_negative_slack_cmd max]
 set failing [sta::endpoint_violation_count max]

@@ -13,19 +13,6 @@ set_propagated_clock [all_clocks]
 set mode [lindex [split [file rootname [file tail $::env(MODE_SDC)]] _] end]
 set report $::env(TIMING_REPORT)
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so in shift
-# mode the constant goes on the scan flops' SE pins instead, as for placement.
-# The port itself then starts no path, since it is constant through the shift.
-set sdc_text [read [set sdc_file [open $::env(MODE_SDC)]]]
-close $sdc_file
-if {[regexp {\nset_case_analysis 1 \[get_ports scan_en\]} $sdc_text]} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  puts "Case 1 moved from scan_en to the scan flops' SE pins"
-}
-
 set stream [open $report w]
 puts $stream "mode $mode, [file tail $::env(MODE_SDC)], 6_final.odb with 6_final.spef, corner $corner"
 puts $stream [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
@@ -43,4 +30,9 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {capacitance slew fanout} -digits 1 >> $report
+
+# the scan enable's change at the start and end of shift
+if {$mode eq "shift"} {
+  report_checks -path_delay min_max -from [get_ports scan_en] -digits 1 >> $report
+}
 puts [exec head -3 $report]

@@ -26,14 +26,11 @@ if {$overflow eq ""} {
   puts "ok   global route overflow 0"
 }
 
-# Slack at each corner. SE pins are left out, since only scan_en reaches
-# them and every sign-off mode holds it constant. Path groups come out one
-# after another, so the worst is taken over all of them, and an empty result
-# is a miss.
+# Slack at each corner. Path groups come out one after another, so the
+# worst is taken over all of them, and an empty result is a miss.
 proc worst_slack {corner side} {
   set worst ""
   foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100 -endpoint_path_count 1] {
-    if {[get_property [get_property $path endpoint] lib_pin_name] eq "SE"} continue
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack

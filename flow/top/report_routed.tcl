@@ -12,23 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so in shift
-# mode every register behind a gate below the root would go untimed here
-# (sign-off times them). For this report only, the shift flag is freed and
-# the constant put on the scan flops' SE pins and the tiles' scan_en pins.
 set mode [regsub {.*_(\w+)\.sdc$} $::env(MODE_SDC) {\1}]
-if {$mode eq "shift"} {
-  unset_case_analysis [get_pins {u_clock_root.shifting$_DFF_P_/QN}]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == altay_tile"] -filter "name == scan_en"]
-  puts "shift: case 1 moved from the shift flag to the SE and scan_en pins"
-  # The freed flag now reaches the SE pins of the gates below the root,
-  # which the mode's SDC holds constant. The clock root's assertion keeps
-  # every gate shut for four cycles around each change of the flag, so that
-  # gating check is left out here.
-  set_false_path -from [get_pins {u_clock_root.shifting$_DFF_P_/CLK}] \
-    -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG* && full_name !~ u_clock_root.*"] -filter "name == SE"]
-}
 
 set report $::env(TIMING_REPORT)
 set stream [open $report w]
@@ -54,4 +38,9 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {capacitance slew fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {capacitance slew fanout} -digits 1 >> $report
+
+# the internal scan enable's change, under its multicycle
+if {$mode eq "shift"} {
+  report_checks -path_delay min_max -from [get_pins {u_clock_root.shifting$_DFF_P_/CLK}] -digits 1 >> $report
+}
 puts [exec head -3 $report]

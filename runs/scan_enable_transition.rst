@@ -1,0 +1,117 @@
+The internal scan enable's change in shift timing
+=================================================
+
+The internal scan enable is the AND of the sequencer's shift flag
+(``u_clock_root.shifting``) and the synchronized ``test_mode``. Every mode's
+SDC held both registers with case analysis, so the enable was a constant in
+every sign-off mode, and its change at the start and end of shift was timed
+nowhere. The fall is the one that can hurt: the flag falls at the ``clk``
+edge that is group 3's last shift edge, and the root register is clocked
+150 to 450 ps before the registers of tiles 3 and 7. A fall that arrives
+first makes the last shift of every load take functional data, or makes the
+tile's activity gate drop that pulse.
+
+The placed, routed and flat shift timing scripts freed the flag for their own
+reports, because an ICG whose SE is held at 1 passes no rising edge in
+OpenSTA. They then put case 1 on every SDFH SE pin and every tile
+``scan_en`` pin, which removes the check at those pins, and set a false path
+from the flag to the SE pins of the gates below the root.
+
+What OpenSTA does with the scan flops
+-------------------------------------
+
+A scratch netlist of one ``SDFHx1_ASAP7_75t_R`` behind one ICG showed that
+case analysis on SE changes no D or SI check, since the Liberty has an
+unconditioned setup and hold arc on each besides the conditioned ones::
+
+   SE free     f2/D  required 904.36   f2/SI required 911.18   f2/SE required 880.03
+   SE = 1      f2/D  required 904.36   f2/SI required 911.18   (SE: No paths found)
+   SE = 1      f/D behind the ICG: No paths found
+
+So leaving the enable free in a mode loses no path, adds the checks at the
+SE pins and gate test enables, and lets the gates below the root pass their
+clock. ``func`` cannot carry the check, because ``test_mode`` 0 makes the
+enable 0 whatever the flag does, and in ``capture`` the enable does not
+change. The shift SDC now leaves the flag free and gives its paths a setup
+multicycle of 4 and a hold multicycle of 3 with ``-start``, so that both
+count ``clk`` cycles of the launch clock. On the same scratch netlist with
+``shift_clk0`` and ``shift_clk3`` defined as in the shift SDC, the
+multipliers without ``-start`` counted shift clock periods and put the
+setup check of ``shift_clk3`` 12,233 ps after the launch edge and its hold
+check 8,469 ps after it, and ``-setup -start 4`` alone moved the hold check
+to 2,823 ps after the launch edge. With both, the setup check runs from
+1,882 to 5,646 ps and the hold check from 2,823 to 2,823 ps. The tile's shift SDC leaves ``scan_en`` free with the 350 ps
+budget of its views, where one ``shift_clk`` period is the 4 cycles. The
+flow SDCs give the same multicycle on ``clk``, the top's on every path
+through the enable's net. Without that, the placed top below read -350.9 ps
+of setup from ``test_mode`` to the allocator's SE pins on the flow SDC, and
+the placed tile -346.2 ps from ``scan_en``. The global route checks of both
+levels left SE pins out of their worst slack, because no sign-off mode timed
+them, and now count them.
+
+Result
+------
+
+The present RTL was synthesized and placed in a build folder of its own at
+4 threads, the top against the provisional tile view and the tile alone. Timing is at SS with placement parasitics and ideal clocks,
+read in OpenROAD with the platform's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode
+     - Before
+     - After
+   * - top, unconstrained endpoints (``check_setup``)
+     - 16,128 (9,472 tile ``bus_in`` and 6,540 SI among them)
+     - 0
+   * - top, endpoints timed from the shift flag
+     - 0
+     - 7,444 (7,382 SDFH SE, 54 ICG SE, 8 tile ``scan_en``)
+   * - top, worst slack from the shift flag
+     - none
+     - setup +2,499.2 ps, hold +134.3 ps
+   * - tile, unconstrained endpoints
+     - 4,402
+     - 0
+   * - tile, endpoints timed from ``scan_en``
+     - 0
+     - 4,503 (4,448 SDFH SE, 55 ICG SE), hold +51.8 ps
+
+A path to tile 3 shows the multiplier::
+
+   1882.0 1882.0   clock clk (rise edge)
+   5646.0 5646.0   clock shift_clk3 (rise edge)
+                   5318.0   data required time    2780.8   slack (MET)    max
+   2823.0 2823.0   clock clk (rise edge)
+   2823.0 2823.0   clock shift_clk3 (rise edge)
+                   2841.0   data required time     546.9   slack (MET)    min
+
+Flat timing of the two placed netlists, with parasitics that
+``estimate_parasitics -placement -spef_file`` wrote and ideal clocks, read
+the flag's paths into every tile register and gate. The worst hold at FF
+was +67.3 ps (``bus[48]`` of the top), +385.3 ps in group 3, and +627.8 ps
+at the activity gate of tile 3. The clock nets had no parasitics there, so
+the run judges no skew and counts 998 unannotated drivers. Since those
+include the ``clk`` port, ``flat_timing.tcl`` stopped at
+``get_nets -of_objects`` on a port (``unsupported object type Port``), and
+the run used a scratch copy that skips that call.
+
+``signoff run --early`` passed ``exceptions``, ``constrained`` and ``sdc``
+on the placed top and on the tile's floorplan. It lists the two multicycle lines of the
+shift SDC as needing the project's proof, which is the clock root's
+assertions ``scan_enable_holds`` and ``scan_enable_gates_shut``.
+
+What was not run
+----------------
+
+No clock tree was built, so the 150 to 450 ps by which the root leads the
+tiles does not show here, and no figure above is a hold result for the
+layout. The routed top and the routed tile must be timed with this SDC at
+SS and FF, in sign-off and in flat timing. The testbench turns the design's
+assertions off while the core is in test mode, so its ``test_mode`` run does
+not check the two assertions. A local copy of the testbench with them left
+on passed ``test_mode`` and ``crossing``. A sequencer with a capture pulse
+two cycles after the fall tripped ``scan_enable_gates_shut``, and one that
+raised the flag for one cycle after the capture tripped
+``scan_enable_holds``.
