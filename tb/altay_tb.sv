@@ -3105,12 +3105,15 @@ module altay_tb;
     return bench.edge_count - front_since[port][vc];
   endfunction
 
-  // every case starts from a core reset, which also clears what a failed case left behind
-  task automatic start_case();
+  // Every case starts from a core reset, which also clears what a failed case left behind.
+  // A held output gets none of its reset credits until the case allows them.
+  task automatic start_case(int held_output = -1);
     stop_streams();
     bench.stop_traffic();
     core_reset(16);
     bench.default_traffic();
+    if (held_output >= 0)
+      bench.down_hold[held_output] = 1'b1;
     polls_sent = 0;
     wait_ticks(20);
   endtask
@@ -3222,27 +3225,95 @@ module altay_tb;
     end_case(errors_before);
   endtask
 
-  // One input streams packets on all four VCs to one output, whose downstream returns each
-  // credit a fixed number of cycles after its flit. The pair rule lets one packet through
-  // at a time, and each VC that holds a packet must get its turn.
-  task automatic shared_output_case(int input_port, int output_port, int credit_latency);
-    localparam int WINDOW = 1000;
+  function automatic string requester_name(int index);
+    return index == V ? "the response" : $sformatf("VC %0d", index);
+  endfunction
+
+  // One input sends 3-flit packets on its four VCs to one output, whose downstream returns
+  // each credit a fixed number of cycles after its flit. The pair rule lets one packet
+  // through at a time, and the first waiting requester in the input's order goes. The bench
+  // keeps that order from the core reset, and a requester that had waited since well before
+  // the tail ahead of it left must not be passed by one behind it. The output's reset
+  // credits are held back until every VC has a head inside, and VC 0 starts 10 cycles
+  // ahead, so that the first to ask is also the first in the order.
+  //
+  // With every VC streaming, the packets leave from VC 0, 1, 2, 3, 0 and so on, and the
+  // allocations, about five cycles apart, land in all 17 allocator rows. With a reader,
+  // input 14 sends to port 15, whose reads keep a response waiting behind VC 3. With
+  // late_vc0, VC 0 instead gets one packet each time a response leaves, so that it meets
+  // the next response right after the last one went to the end of the order.
+  task automatic shared_output_case(int input_port, int output_port, int credit_latency,
+                                    int packets, int reader = -1, bit late_vc0 = 1'b0);
+    localparam int CYCLE_LIMIT = 8000;
     localparam int BOUND = 300;
+    localparam int STALL = 100;
+    localparam int HEAD_MARGIN = 10;
+    localparam int READ_MARGIN = 20;
     int errors_before;
+    int requesters;
+    logic [V-1:0] streamed;
+    int order[$];
     int longest[V];
+    int seen[V+1];
+    int waited[V+1];
     int wait_cycles;
     int credit_due[$];
     int credit_vc[$];
+    int cycles;
+    int position;
+    int previous;
+    int departed;
+    int responses;
+    int last_tail;
+    int ahead_tail;
+    int last_departure;
+    int youngest_head;
+    int youngest_read;
+    int vc0_first;
     errors_before = bench.error_count;
-    start_case();
+    requesters = reader >= 0 ? V + 1 : V;
+    streamed = late_vc0 ? 4'b1110 : 4'b1111;
+    start_case(output_port);
+    if (late_vc0)
+      bench.queue_packet(input_port, 0, bench.make_packet(input_port, output_port, 3, 1'b0, 1'b0));
+    else
+      start_stream(input_port, output_port, 3, 4'b0001);
+    stream_ticks(10);
+    start_stream(input_port, output_port, 3, streamed);
+    poll_port = reader;
+    stream_ticks(60);
+    if (bench.tx_count[output_port] != 0)
+      bench.fail($sformatf("output %0d sent %0d flits before its credits were returned",
+                           output_port, bench.tx_count[output_port]));
     for (int vc = 0; vc < V; vc++)
+      if (bench.inflight[input_port][vc].size() == 0 || !bench.inflight[input_port][vc][0].head)
+        bench.fail($sformatf("input %0d VC %0d: no head inside after 60 cycles", input_port, vc));
+
+    // waits count from the release of the reset credits
+    for (int vc = 0; vc < V; vc++) begin
+      bench.down_allow[output_port][vc] = VC_DEPTH;
       longest[vc] = 0;
+      front_rx_tick[input_port][vc] = -1;
+    end
+    for (int index = 0; index < V; index++)
+      seen[index] = 0;
+    seen[V] = bench.responses_seen;
+    order.delete();
+    for (int index = 0; index < requesters; index++)
+      order.push_back(index);
+
+    position = 0;
+    previous = -1;
+    responses = 0;
+    vc0_first = 0;
+    last_tail = bench.edge_count;
+    last_departure = bench.edge_count;
+    youngest_head = NEVER;
+    youngest_read = NEVER;
 
     // A credit allowed after cycle t is returned in cycle t + 1, so one allowed in the cycle
     // of the flit comes back one cycle later.
-    bench.down_hold[output_port] = 1'b1;
-    start_stream(input_port, output_port, 3, '1);
-    for (int cycle = 0; cycle < WINDOW; cycle++) begin
+    for (cycles = 0; cycles < CYCLE_LIMIT && position < packets; cycles++) begin
       stream_ticks(1);
       if (bench.tx_valid[output_port]) begin
         credit_due.push_back(bench.edge_count + credit_latency - 1);
@@ -3258,15 +3329,108 @@ module altay_tb;
         if (wait_cycles > longest[vc])
           longest[vc] = wait_cycles;
       end
+
+      // requester of the packet whose head left in this cycle
+      departed = -1;
+      for (int vc = 0; vc < V; vc++)
+        if (bench.packets_out[input_port][vc] != seen[vc]) begin
+          departed = vc;
+          seen[vc] = bench.packets_out[input_port][vc];
+        end
+      if (reader >= 0 && bench.responses_seen != seen[V]) begin
+        departed = V;
+        seen[V] = bench.responses_seen;
+        responses++;
+      end
+      ahead_tail = last_tail;
+      if (bench.tx_valid[output_port] && bench.tx_tail[output_port])
+        last_tail = bench.edge_count;
+      if (departed < 0) begin
+        if (bench.edge_count - last_departure < STALL)
+          continue;
+        bench.fail($sformatf("input %0d to output %0d: no packet for %0d cycles after packet %0d from %s, with %s first in the order",
+                             input_port, output_port, STALL, position - 1,
+                             previous < 0 ? "none" : requester_name(previous),
+                             requester_name(order[0])));
+        break;
+      end
+
+      // How long each requester had waited when the tail of the packet ahead left. A head
+      // that was inside 10 cycles before that tail could ask as soon as the tail's grant
+      // freed the output, and so could the response to a read that went in 20 cycles before.
+      for (int vc = 0; vc < V; vc++) begin
+        waited[vc] = -NEVER;
+        if (vc != departed && bench.inflight[input_port][vc].size() != 0 &&
+            bench.inflight[input_port][vc][0].head)
+          waited[vc] = ahead_tail - bench.inflight[input_port][vc][0].rx_tick;
+      end
+      waited[V] = -NEVER;
+      foreach (bench.response_expect[index])
+        if (bench.response_expect[index].port == reader &&
+            bench.response_expect[index].request_tick != NEVER &&
+            ahead_tail - bench.response_expect[index].request_tick > waited[V])
+          waited[V] = ahead_tail - bench.response_expect[index].request_tick;
+
+      foreach (order[index]) begin
+        if (order[index] == departed)
+          break;
+        if (waited[order[index]] >= (order[index] == V ? READ_MARGIN : HEAD_MARGIN)) begin
+          bench.fail($sformatf("input %0d to output %0d: packet %0d left from %s after a packet from %s, while %s was ahead of it in the order and waited",
+                               input_port, output_port, position, requester_name(departed),
+                               previous < 0 ? "none" : requester_name(previous),
+                               requester_name(order[index])));
+          break;
+        end
+      end
+      if (late_vc0 && departed == 0 && waited[V] >= READ_MARGIN)
+        vc0_first++;
+      foreach (order[index])
+        if (order[index] == departed) begin
+          order.delete(index);
+          break;
+        end
+      order.push_back(departed);
+
+      // every streaming VC and the response always wait
+      for (int vc = 0; vc < V; vc++)
+        if (streamed[vc] && vc != departed && waited[vc] < youngest_head)
+          youngest_head = waited[vc];
+      if (reader >= 0 && departed != V && waited[V] < youngest_read)
+        youngest_read = waited[V];
+
+      if (late_vc0 && departed == V)
+        bench.queue_packet(input_port, 0, bench.make_packet(input_port, output_port, 3, 1'b0, 1'b0));
+      previous = departed;
+      last_departure = bench.edge_count;
+      position++;
     end
-    $display("input %0d to output %0d, credit latency %0d: packets per VC %0d %0d %0d %0d, longest wait %0d %0d %0d %0d cycles",
-             input_port, output_port, credit_latency, bench.packets_out[input_port][0],
+
+    $display("input %0d to output %0d%s, credit latency %0d: %0d packets in %0d cycles, %0d %0d %0d %0d from VCs 0 to 3%s%s",
+             input_port, output_port,
+             reader >= 0 ? $sformatf(" with port %0d reading", reader) : "", credit_latency,
+             position, cycles, bench.packets_out[input_port][0],
              bench.packets_out[input_port][1], bench.packets_out[input_port][2],
-             bench.packets_out[input_port][3], longest[0], longest[1], longest[2], longest[3]);
+             bench.packets_out[input_port][3],
+             reader >= 0 ? $sformatf(" and %0d responses", responses) : "",
+             late_vc0 ? $sformatf(", VC 0 ahead of a waiting response %0d times", vc0_first)
+                      : ", in turn from VC 0");
+    $display("  streaming heads inside for %0d cycles or more before the tail ahead left%s, longest wait %0d %0d %0d %0d cycles",
+             youngest_head,
+             reader >= 0 ? $sformatf(", reads for %0d or more", youngest_read) : "",
+             longest[0], longest[1], longest[2], longest[3]);
+    if (position < packets)
+      bench.fail($sformatf("input %0d to output %0d: %0d packets in %0d cycles, expected %0d",
+                           input_port, output_port, position, cycles, packets));
+    if (youngest_head < HEAD_MARGIN)
+      bench.fail($sformatf("input %0d: a streaming VC's head was inside only %0d cycles before the tail ahead of it left (at least %0d)",
+                           input_port, youngest_head, HEAD_MARGIN));
+    if (reader >= 0 && youngest_read < READ_MARGIN)
+      bench.fail($sformatf("port %0d: the oldest open read went in only %0d cycles before a tail on output %0d left (at least %0d)",
+                           reader, youngest_read, output_port, READ_MARGIN));
     for (int vc = 0; vc < V; vc++)
       if (longest[vc] > BOUND)
         bench.fail($sformatf("input %0d VC %0d: oldest flit for output %0d waited %0d cycles (bound %0d); packets per VC in %0d cycles %0d %0d %0d %0d",
-                             input_port, vc, output_port, longest[vc], BOUND, WINDOW,
+                             input_port, vc, output_port, longest[vc], BOUND, cycles,
                              bench.packets_out[input_port][0], bench.packets_out[input_port][1],
                              bench.packets_out[input_port][2], bench.packets_out[input_port][3]));
     bench.down_hold[output_port] = 1'b0;
@@ -3318,9 +3482,11 @@ module altay_tb;
     power_up();
     config_access_case();
     blocked_neighbour_case();
-    shared_output_case(6, 12, 1);
-    shared_output_case(11, 2, 2);
-    shared_output_case(15, 7, 3);
+    shared_output_case(6, 12, 1, 240);
+    shared_output_case(11, 2, 2, 240);
+    shared_output_case(15, 7, 3, 240);
+    shared_output_case(EJECT_PORT, 15, 1, 300, 15);
+    shared_output_case(EJECT_PORT, 15, 2, 1500, 15, 1'b1);
     response_case(15);
     response_case(14);
     start_case();
