@@ -234,8 +234,9 @@ from its source is three tile pitches along the spine (473 um) plus the
      - 563
      - 350
      - the internal scan enable from the clock root, 400 um away with one
-       gate. The flow's SDC and the ``shift`` SDC time it, with 4 ``clk``
-       cycles for setup and the hold check at the launch edge
+       gate. The ``shift`` SDC times it with 4 ``clk`` cycles for setup
+       and the hold check at the launch edge. The tile's flow SDC times it
+       in one cycle, which is stricter for setup and the same for hold
 
 The tile gets 250 ps on paths registered at both ends, which covers the
 clock to output, a few gates and about 40 um of wire to or from the pin.
@@ -301,9 +302,9 @@ with ``scan_en`` free, so that its change at the start and end of shift is
 timed. One ``shift_clk`` period there is the 4 ``clk`` cycles that the
 enable has to settle, and the hold check stays at the launch edge. The port
 delays are the same numbers in every mode. The flow's own SDC has ``clk``
-alone and leaves ``scan_en`` free, with a setup multicycle of 4 and a hold
-multicycle of 3, so that the enable's tree is timed and repaired as in
-sign-off.
+alone and leaves ``scan_en`` free in a single cycle, stricter for setup than
+the ``shift`` SDC and the same for hold, so that the enable's tree is timed
+and repaired.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,7 @@ sign-off.
      - free, 350 ps
    * - ``altay_tile_flow.sdc``
      - placement and repair
-     - free, 350 ps, multicycle of 4
+     - free, 350 ps
    * - ``altay_tile_abstract.sdc``
      - the tile's Liberty views, no driving cell
      - free, 350 ps

@@ -350,14 +350,16 @@ each output is allocated a VC, and an input can be allocated VCs of several
 outputs in the same cycle. Every waiting head that the pair rule lets ask
 does so in every cycle, whether or not its output has an available VC. Of
 several heads of one input that wait for the same output, only one may ask
-(pair rule): the one whose VC comes first in its input's order. After a
+(pair rule). When none of them asks, the one whose VC comes first in its
+input's order starts, and it keeps asking until it is allocated a VC, also
+when a head that comes earlier in the order arrives meanwhile. After a
 reset the order is VC 0 to VC 3, then the configuration response (input 14
 only), and a VC that is allocated a VC or granted to the configuration unit
 moves to its end. Each output allocates round robin over the asking inputs,
 starting after the input that it served last. In the cycle after a head was
 allocated a VC, its request is dropped. A waiting head is therefore
 allocated a VC within 80 of its output's allocations that are made while
-the pair rule lets it ask, provided a VC that it may take is available
+no other packet of its input owns a VC of that output, provided a VC that it may take is available
 whenever the output allocates one: its input is served
 at least once in every 16 allocations, and at most four heads of its input
 for that output go first. Beyond this bound the order between competing

@@ -446,8 +446,9 @@ when its front packet is valid, has no VC, is routed to an output 0 to 15
 and passes the pair rule, which says that no other requester of the row owns
 a VC of the same output or asks for one. The configuration response counts
 as a packet of input 14 for the pair rule, and packets for the configuration
-unit need no VC. Where several requesters of a row wait for the same output,
-the first in the row's order asks. The order is a matrix of 10 bits that
+unit need no VC. Where several requesters of a row wait for the same output
+and none of them asks, the first in the row's order starts asking, and the
+pair rule then keeps the others out until it is allocated a VC. The order is a matrix of 10 bits that
 moves with the row's state. A requester that was allocated a VC, or whose
 flit the configuration unit was granted, goes behind all others, so a waiting
 requester only moves up. The rows need no wires from the outputs for this.
