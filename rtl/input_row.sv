@@ -18,7 +18,7 @@ module input_row
   localparam int PACKET_WIDTH = COUNT_BITS + 14,
   localparam int REQUESTERS = NUM_VCS + 1,
   localparam int PAIRS = REQUESTERS * (REQUESTERS - 1) / 2,
-  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 4 * REQUESTERS + PAIRS,
+  localparam int ROW_WIDTH = NUM_VCS * 2 * PACKET_WIDTH + 6 + 3 * REQUESTERS + PAIRS + 3 * NUM_PORTS,
   localparam int COLUMNS = NUM_PORTS + 1
 ) (
   input  logic                          clk,
@@ -98,20 +98,24 @@ module input_row
   } arrival_t;
 
   // asked: requesters in the wavefront of this cycle; applied: those of the
-  // last wavefront, whose grant arrives in this cycle; va_granted: the
-  // requesters whose VC allocation requests the last cycle granted, which the
-  // records count as owned from this cycle on (the grant is registered raw,
-  // so that it does not pass through the record update); order: which of two
-  // requesters goes first, bit pair_index(u, v) set when u goes before v
+  // last wavefront, whose grant arrives in this cycle; order: which of two
+  // requesters goes first, bit pair_index(u, v) set when u goes before v;
+  // va_ask0, va_ask1: this cycle's VC allocation requests by output and
+  // class, made in the last cycle; va_won: the outputs that granted the last
+  // cycle's requests, registered raw, so that the grant does not pass through
+  // the record update and the requests start at registers. The records count
+  // a granted requester as owned from this cycle on.
   typedef struct packed {
     record_t [NUM_VCS-1:0]  records;
     logic                   response_owned;
     arrival_t               arrival;
     logic [REQUESTERS-1:0]  va_select;
-    logic [REQUESTERS-1:0]  va_granted;
     logic [REQUESTERS-1:0]  asked;
     logic [REQUESTERS-1:0]  applied;
     logic [PAIRS-1:0]       order;
+    logic [NUM_PORTS-1:0]   va_ask0;
+    logic [NUM_PORTS-1:0]   va_ask1;
+    logic [NUM_PORTS-1:0]   va_won;
   } row_t;
 
   function automatic int pair_index(int u, int v);
@@ -126,7 +130,8 @@ module input_row
   function automatic logic any_flag(row_t row);
     logic flag;
     flag = row.response_owned | row.arrival.valid
-         | (|row.va_select) | (|row.va_granted) | (|row.asked) | (|row.applied);
+         | (|row.va_select) | (|row.asked) | (|row.applied)
+         | (|row.va_ask0) | (|row.va_ask1) | (|row.va_won);
     for (int v = 0; v < NUM_VCS; v++) begin
       flag |= row.records[v].front.valid | row.records[v].front.owned | (|row.records[v].front.count)
             | row.records[v].front.tail;
@@ -157,7 +162,9 @@ module input_row
         state_q.response_owned <= 1'b0;
         state_q.arrival.valid <= 1'b0;
         state_q.va_select <= '0;
-        state_q.va_granted <= '0;
+        state_q.va_ask0 <= '0;
+        state_q.va_ask1 <= '0;
+        state_q.va_won <= '0;
         state_q.asked <= '0;
         state_q.applied <= '0;
         state_q.order <= '1;
@@ -193,16 +200,31 @@ module input_row
     route_high[NUM_VCS] = 5'b01000;
   end
 
+  // VC allocation grant of the last cycle, by requester. The requester that
+  // asked an output then still has its pick, and the pair rule keeps the
+  // row's other requesters of that output out of it.
+  logic [REQUESTERS-1:0][NUM_PORTS-1:0] va_route;
+  logic [REQUESTERS-1:0]                va_granted;
+
+  always_comb begin
+    for (int v = 0; v < REQUESTERS; v++) begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        va_route[v][c] = route_low[v][c % 4] & route_high[v][c / 4];
+      end
+      va_granted[v] = state_q.va_select[v] & (|(state_q.va_won & va_route[v]));
+    end
+  end
+
   // arrival and VC allocation grant of the last cycle count
   record_t [NUM_VCS-1:0] counted;
   logic                  response_owned;
 
-  assign response_owned = state_q.response_owned | state_q.va_granted[NUM_VCS];
+  assign response_owned = state_q.response_owned | va_granted[NUM_VCS];
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       counted[v] = state_q.records[v];
-      counted[v].front.owned = state_q.records[v].front.owned | state_q.va_granted[v];
+      counted[v].front.owned = state_q.records[v].front.owned | va_granted[v];
       if (state_q.arrival.valid && state_q.arrival.vc == 2'(v)) begin
         if (state_q.arrival.to_next) begin
           counted[v].next.count = counted[v].next.count + 1'b1;
@@ -252,7 +274,7 @@ module input_row
 
   always_comb begin
     for (int v = 0; v < REQUESTERS; v++) begin
-      served[v] = state_q.va_granted[v] | (taken[v] & route_high[v][4]);
+      served[v] = va_granted[v] | (taken[v] & route_high[v][4]);
     end
     order_next = state_q.order;
     for (int u = 0; u < REQUESTERS; u++) begin
@@ -420,34 +442,13 @@ module input_row
     conditional_next[CONFIG_ROUTE] = |(sink_pick & conditional[NUM_VCS-1:0]);
   end
 
-  // VC allocation requests of this cycle, registered by the row above
-  logic [REQUESTERS-1:0]              va_asking;
-  logic [REQUESTERS-1:0][NUM_PORTS-1:0] va_route;
+  // VC allocation requests of this cycle, made by the row above in the last
+  // cycle. A request that the last cycle granted is dropped, as its owner.
+  assign va_class0 = state_q.va_ask0 & ~state_q.va_won;
+  assign va_class1 = state_q.va_ask1 & ~state_q.va_won;
 
-  always_comb begin
-    va_class0 = '0;
-    va_class1 = '0;
-    for (int v = 0; v < REQUESTERS; v++) begin
-      logic class0;
-      logic class1;
-      if (v < NUM_VCS) begin
-        va_asking[v] = state_q.va_select[v] & ~counted[v].front.owned;
-        class0 = state_q.records[v].front.class0;
-        class1 = state_q.records[v].front.class1;
-      end else begin
-        va_asking[v] = state_q.va_select[v] & ~response_owned;
-        class0 = 1'b1;
-        class1 = 1'b1;
-      end
-      for (int c = 0; c < NUM_PORTS; c++) begin
-        va_route[v][c] = route_low[v][c % 4] & route_high[v][c / 4];
-      end
-      va_class0 |= {NUM_PORTS{va_asking[v] & class0}} & va_route[v];
-      va_class1 |= {NUM_PORTS{va_asking[v] & class1}} & va_route[v];
-    end
-    // every head may take one class at least
-    va_request = va_class0 | va_class1;
-  end
+  // every head may take one class at least
+  assign va_request = va_class0 | va_class1;
 
   // Next VC allocation requests. A front packet may ask only when no other
   // packet of its input owns a VC of the same output, so that an output holds
@@ -504,14 +505,31 @@ module input_row
     end
   end
 
+  // requests for the next cycle, from the picks and the updated records
+  logic [NUM_PORTS-1:0] va_ask0_next;
+  logic [NUM_PORTS-1:0] va_ask1_next;
+
+  always_comb begin
+    va_ask0_next = '0;
+    va_ask1_next = '0;
+    for (int v = 0; v < REQUESTERS; v++) begin
+      logic class0;
+      logic class1;
+      class0 = (v < NUM_VCS) ? updated[v].front.class0 : 1'b1;
+      class1 = (v < NUM_VCS) ? updated[v].front.class1 : 1'b1;
+      va_ask0_next |= {NUM_PORTS{va_select_next[v] & class0}} & route_next[v][NUM_PORTS-1:0];
+      va_ask1_next |= {NUM_PORTS{va_select_next[v] & class1}} & route_next[v][NUM_PORTS-1:0];
+    end
+  end
+
   always_comb begin
     state_next.records = updated;
     state_next.response_owned = response_owned_next;
     state_next.arrival = arrival_next;
     state_next.va_select = va_select_next;
-    for (int v = 0; v < REQUESTERS; v++) begin
-      state_next.va_granted[v] = va_asking[v] & (|(va_grant & va_route[v]));
-    end
+    state_next.va_ask0 = va_ask0_next;
+    state_next.va_ask1 = va_ask1_next;
+    state_next.va_won = va_grant;
     state_next.order = order_next;
     state_next.asked = asked_next;
     // a requester whose tail is taken now asked in this wavefront for that

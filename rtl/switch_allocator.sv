@@ -55,8 +55,8 @@ module switch_allocator
   localparam int ROWS = NUM_PORTS + 1;
   localparam int COLUMNS = NUM_PORTS + 1;
   localparam int REQUESTERS = NUM_VCS + 1;
-  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 4 * REQUESTERS
-                           + REQUESTERS * (REQUESTERS - 1) / 2;
+  localparam int ROW_WIDTH = NUM_VCS * 2 * ($clog2(VC_DEPTH + 1) + 14) + 6 + 3 * REQUESTERS
+                           + REQUESTERS * (REQUESTERS - 1) / 2 + 3 * NUM_PORTS;
   localparam int PUSH_WIDTH = 10;
 
   // rotation of the rows
