@@ -42,18 +42,22 @@ check 8,469 ps after it, and ``-setup -start 4`` alone moved the hold check
 to 2,823 ps after the launch edge. With both, the setup check runs from
 1,882 to 5,646 ps and the hold check from 2,823 to 2,823 ps. The tile's shift SDC leaves ``scan_en`` free with the 350 ps
 budget of its views, where one ``shift_clk`` period is the 4 cycles. The
-flow SDCs give the same multicycle on ``clk``, the top's on every path
-through the enable's net. Without that, the placed top below read -350.9 ps
-of setup from ``test_mode`` to the allocator's SE pins on the flow SDC, and
-the placed tile -346.2 ps from ``scan_en``. The global route checks of both
-levels left SE pins out of their worst slack, because no sign-off mode timed
-them, and now count them.
+top's flow SDC gives the same multicycle on ``clk``, on every path through
+the enable's net. Without that, the placed top below read -350.9 ps of setup
+from ``test_mode`` to the allocator's SE pins on the flow SDC. The tile's
+flow SDC keeps the single cycle, which is the same for hold and stricter for
+setup. The
+top's global route check left SE pins out of its worst slack, because no
+sign-off mode timed them, and now counts them. The tile's check
+(``flow/tile/route_check.tcl``) still leaves them out: it is an input of the
+tile's global route stage, and tile route-8 was already past that stage on
+the mended RTL when this change was made.
 
 Result
 ------
 
-The present RTL was synthesized and placed in a build folder of its own at
-4 threads, the top against the provisional tile view and the tile alone. Timing is at SS with placement parasitics and ideal clocks,
+The RTL of commit cb9a8c5, before the link enables reached the tile, was
+synthesized and placed in a build folder of its own at 4 threads, the top against the provisional tile view and the tile alone. Timing is at SS with placement parasitics and ideal clocks,
 read in OpenROAD with the platform's Liberty.
 
 .. list-table::
