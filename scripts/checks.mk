@@ -1,4 +1,5 @@
-# Scan shift simulation and four-state reset check on the gate-level netlists
+# Scan shift simulation and four-state reset check on the gate-level netlists,
+# and the proof of the clock root's scan enable assertions
 
 # A netlist may also be an OpenROAD database, from which the check writes Verilog.
 PYTHON ?= python3
@@ -11,7 +12,7 @@ TOP_CHAINS ?= $(abspath $(BUILD))/top/top_chains.txt
 
 .PHONY: check-scan-shift check-four-state check-scan-shift-tile check-scan-shift-top \
 	check-four-state-tile check-four-state-top check-scan-shift-case check-four-state-case \
-	check-scan-shift-top-case
+	check-scan-shift-top-case prove-scan-enable prove-scan-enable-case
 
 check-scan-shift: check-scan-shift-tile check-scan-shift-top
 check-four-state: check-four-state-tile check-four-state-top
@@ -43,3 +44,27 @@ check-four-state-case:
 check-scan-shift-top-case:
 	CHECK_THREADS=$(CHECK_THREADS) bash tests/cases/scan_shift/swapped_tile_clocks.sh $(TOP_NETLIST) $(TOP_CHAINS) \
 		$(TILE_NETLIST) $(TILE_CHAINS) $(CHECK_WORK)/case_swapped_tile_clocks
+
+# Proof of the clock root's scan enable assertions, which the multicycle of
+# the shift flag rests on. SCAN_ENABLE_RTL may name a patched copy of rtl/.
+SCAN_ENABLE_RTL ?= rtl
+
+prove-scan-enable:
+	bash scripts/prove_scan_enable.sh $(SCAN_ENABLE_RTL) $(CHECK_WORK)/prove_scan_enable
+
+# must fail: a gate opens 3 cycles after the enable rises
+SCAN_ENABLE_CASE := $(CHECK_WORK)/case_scan_enable_arm_short
+
+prove-scan-enable-case:
+	rm -rf $(SCAN_ENABLE_CASE)
+	mkdir -p $(SCAN_ENABLE_CASE)
+	cp -r rtl $(SCAN_ENABLE_CASE)/rtl
+	patch -s -p1 -d $(SCAN_ENABLE_CASE) < tests/cases/scan_enable_arm_short.patch
+	bash scripts/prove_scan_enable.sh $(SCAN_ENABLE_CASE)/rtl $(SCAN_ENABLE_CASE)/proof > $(SCAN_ENABLE_CASE)/result.txt; \
+	cat $(SCAN_ENABLE_CASE)/result.txt; \
+	if grep -q '^gates_shut: FAIL (scan_enable_gates_shut ' $(SCAN_ENABLE_CASE)/result.txt; then \
+	  echo "scan_enable_arm_short: rejected as expected"; \
+	else \
+	  echo "scan_enable_arm_short: the proof did not reject a gate that opens early"; \
+	  exit 1; \
+	fi

@@ -20,7 +20,8 @@ POWER_VIRUS_INSTANCES ?= $(CHECK_WORK)/idle_power/power_virus.instances.tsv
 SIGNOFF_REPORTS ?= $(BUILD)/signoff/altay_tile/report.json $(BUILD)/signoff/altay_rtr/report.json
 
 .PHONY: checks check-utilization check-slvt check-idle-power check-shift-ir check-functional-ir check-flat-timing
-checks: check-utilization check-slvt check-idle-power check-shift-ir check-functional-ir check-flat-timing
+checks: check-utilization check-slvt check-idle-power check-shift-ir check-functional-ir check-flat-timing \
+	prove-scan-enable
 
 TILE_ROUTED_CELLS ?= $(BUILD)/tile/routed_cells.rpt
 
