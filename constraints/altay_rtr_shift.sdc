@@ -45,8 +45,8 @@ set_case_analysis 0 [get_pins {test_mode$_DFF_P_/QN}]
 
 # internal scan enable
 # The shift flag changes only at a clk edge that starts 4 cycles in which
-# every root gate is shut (clock root, assertions scan_enable_holds and
-# scan_enable_gates_shut), so its paths to the scan flops' SE pins, the
+# every root gate is shut (clock root, assertion scan_enable_gates_shut,
+# proved by make prove-scan-enable), so its paths to the scan flops' SE pins, the
 # tiles' scan_en pins and the test enables of the gates below the root get
 # 4 clk cycles for setup. The multipliers count cycles of clk, the launch
 # clock, and not of the shift clocks that capture. The hold check stays at

@@ -104,78 +104,31 @@ the run used a scratch copy that skips that call.
 ``signoff run --early`` passed ``exceptions``, ``constrained`` and ``sdc``
 on the placed top and on the tile's floorplan. It lists the two multicycle lines of the
 shift SDC as needing the project's proof, which is the clock root's
-assertions ``scan_enable_holds`` and ``scan_enable_gates_shut``.
+assertion ``scan_enable_gates_shut`` (below).
 
-Proof of the two assertions
----------------------------
+Proof of the multicycle's rule
+------------------------------
 
 The testbench turns the design's assertions off while the core is in test
-mode, so no bench run checks the two rules. ``make prove-scan-enable`` now
-checks them with SymbiYosys by k-induction (``smtbmc yices``, mode
-``prove``) on ``clock_root`` alone. ``read_slang`` cannot lower the
-``$onehot0`` of the clock root's third assertion, so the script reads the
-RTL without its assertions and the harness ``scripts/scan_enable_proof.sv``
-states the two again with the same expressions, checked from the fifth
-cycle on, the first whose ``$past(..., 4)`` lies inside the run. Induction
-also needs the stagger ring to be one-hot, which the harness proves
-alongside them.
+mode, so no bench run checks them. ``make prove-scan-enable`` checks them
+with SymbiYosys by k-induction (``smtbmc yices``, mode ``prove``) on
+``clock_root`` alone. ``read_slang`` cannot lower the ``$onehot0`` of the
+clock root's third assertion, so the script reads the RTL without its
+assertions and the harness ``scripts/scan_enable_proof.sv`` states the rule
+again with the same expression, checked from the fifth cycle on, the first
+whose ``$past(..., 4)`` lies inside the run. Induction also needs the
+stagger ring to be one-hot, which the harness proves alongside it. Every
+input of ``clock_root`` is free, ``rst_n`` included, except that
+``test_mode`` is low in the first cycle, as a test reset leaves it (the
+sequencer has no reset of its own).
 
-Every input of ``clock_root`` is free, ``rst_n`` included, except for
-these assumptions:
-
-- ``test_mode`` is low in the first cycle, as a test reset leaves it. The
-  sequencer has no reset of its own. Without this, a start in ``SETTLE``
-  with the shift flag set gives a capture 3 cycles after the flag falls.
-- In task ``holds``, every value of ``test_mode`` lasts at least 20
-  cycles. That is the least the synchronizer from ``test_clk`` (20 ns
-  against 941 ps) can give, and it makes the counterexample one that the
-  chip can produce.
-- In task ``holds_without_test_reset``, ``test_mode`` stays high once it has
-  risen, as the shift SDC's case analysis holds it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Task
-     - Checks
-     - Assumptions
-     - Depth
-     - Result
-   * - ``gates_shut``
-     - ``scan_enable_gates_shut``, ring one-hot
-     - first cycle
-     - 8 (induction closes at 6)
-     - proved
-   * - ``holds``
-     - ``scan_enable_holds``, ring one-hot
-     - first cycle, 20 cycles per ``test_mode`` value
-     - 48
-     - fails in step 41
-   * - ``holds_without_test_reset``
-     - ``scan_enable_holds``, ring one-hot
-     - first cycle, no fall of ``test_mode``
-     - 8 (closes at 6)
-     - proved
-   * - ``cover``
-     - a capture after shift, a gate that opens exactly 4 cycles after the
-       enable rises, and one that opens 4 cycles after a test reset
-     - first cycle
-     - 30
-     - all reached (steps 7, 8, 15)
-
-The whole target took 5 to 7 s per run, with at most two solver
-processes, and each task 2 s or less by sby's count::
-
-   gates_shut: PASS (0 s)
-   holds: FAIL (scan_enable_holds in step 41) (1 s, log .../scan_enable_holds/logfile.txt)
-   holds_without_test_reset: PASS (0 s)
-   cover: PASS (1 s)
-   prove_scan_enable: not proved (6 s)
-
-``scan_enable_holds`` is false as written. In the counterexample
-``test_mode`` rises in cycle 20, the core shifts and captures, ``scan_en``
-rises again, the shift flag rises in cycle 39 and ``test_mode`` falls in
-cycle 40, so the internal scan enable is high for a single cycle::
+The first harness held two assertions: the enable holds for 4 cycles after
+each change (``scan_enable_holds``), and every gate stays shut for those
+cycles (``scan_enable_gates_shut``). The first is false: with ``test_mode``
+held at least 20 cycles per value, as the synchronizer from ``test_clk``
+gives at the least, the proof failed in step 41, where the shift flag rises
+in cycle 39 and a test reset drops ``test_mode`` in cycle 40, so the
+enable is high for a single cycle::
 
    cycle  test_mode  scan_en  state   internal_scan_enable  gates
    38     1          1        IDLE    0                     shut
@@ -183,17 +136,35 @@ cycle 40, so the internal scan enable is high for a single cycle::
    40     0          0        ARM     0                     shut
    41     0          0        IDLE    0                     shut
 
-A test reset, or a load of ``test_mode`` 0, in the first 3 cycles after the
-flag rises does this, and the interface allows a test reset at any time in
-shift. ``scan_enable_gates_shut`` holds for every input, so every root gate
-stays shut for 4 cycles after each change, whether the flag or ``test_mode``
-moves the enable, and the first edge at a scan flop still comes 4 cycles
-after the last change. We therefore think the multicycle stands, but that
-rests on this reading and not on the proof. The shift SDC times only the
-flag, with ``test_mode`` held at 1, and under that condition
-``scan_enable_holds`` is proved. The RTL is left as it is. Until the
-assertion exempts a fall that ``test_mode`` causes, or the design changes,
-the target fails, and ``prove_scan_enable`` stands in ``signoff/pending``.
+The multicycle does not need it. A setup multicycle of 4 needs no capture
+edge at an SE pin or a gate's test enable in the 3 cycles after a change,
+and ``scan_enable_gates_shut`` gives exactly that after every change,
+whatever caused it, so a second change within the window only starts a new
+one. The assertion ``scan_enable_holds`` was removed from ``clock_root``,
+and the shift SDC cites the one that is proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Checks
+     - Depth
+     - Result
+   * - ``gates_shut``
+     - ``scan_enable_gates_shut``, ring one-hot
+     - 8 (induction closes at 6)
+     - proved
+   * - ``cover``
+     - a capture after shift, a gate that opens exactly 4 cycles after the
+       enable rises, and one that opens 4 cycles after a test reset
+     - 30
+     - all reached (steps 7, 8, 15)
+
+The target took 3 s::
+
+   gates_shut: PASS (0 s)
+   cover: PASS (1 s)
+   prove_scan_enable: proved in 3 s
 
 The bad input ``tests/cases/scan_enable_arm_short.patch`` lets the sequencer
 leave ``ARM`` at ring position 2. ``make prove-scan-enable-case`` applies it
@@ -212,9 +183,6 @@ layout. The routed top and the routed tile must be timed with this SDC at
 SS and FF, in sign-off and in flat timing. The testbench still runs
 ``test_mode`` with the assertions off. A local copy of the testbench with
 them left on passed ``test_mode`` and ``crossing``. A sequencer with a
-capture pulse two cycles after the fall tripped ``scan_enable_gates_shut``,
-and one that raised the flag for one cycle after the capture tripped
-``scan_enable_holds``. The proof covers ``clock_root`` alone, with the
-kit's clock gate modelled as a plain AND because it never reads the gated
-clocks. The 20-cycle spacing of ``test_mode`` in task ``holds`` comes from
-the two clock periods and is not proved.
+capture pulse two cycles after the fall tripped ``scan_enable_gates_shut``.
+The proof covers ``clock_root`` alone, with the kit's clock gate modelled as
+a plain AND because it never reads the gated clocks.

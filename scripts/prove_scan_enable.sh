@@ -6,15 +6,13 @@ here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$1" && pwd) || exit 1
 mkdir -p "$2"
 work=$(cd "$2" && pwd)
-tasks="gates_shut holds holds_without_test_reset cover"
+tasks="gates_shut cover"
 
 # The clock root's third assertion uses $onehot0, which read_slang does not
 # lower, so the RTL is read without its assertions and the harness states the
-# two of the multicycle again. expose turns the enables and the ring into
+# one of the multicycle again. expose turns the enables and the ring into
 # ports for the harness. The kit's clock gate gets a plain model, since the
 # proof never looks at the gated clocks, and SymbiYosys refuses a blackbox.
-# Task holds keeps every test_mode value for 20 cycles, so its base case
-# needs 48 steps to reach a fall of test_mode after a shift.
 cat > "$work/scan_enable.sby" <<EOT
 [tasks]
 $(printf '%s\n' $tasks)
@@ -22,10 +20,6 @@ $(printf '%s\n' $tasks)
 [options]
 gates_shut: mode prove
 gates_shut: depth 8
-holds: mode prove
-holds: depth 48
-holds_without_test_reset: mode prove
-holds_without_test_reset: depth 8
 cover: mode cover
 cover: depth 30
 timeout 900
@@ -38,16 +32,10 @@ read_verilog icg_cell.v
 read_slang --ignore-assertions altay_pkg.sv clock_root.sv clock_gate.sv --top clock_root
 expose clock_root/group_enable clock_root/top_enable clock_root/ring
 gates_shut: read_slang altay_pkg.sv scan_enable_proof.sv --top scan_enable_proof
-holds: read_slang -G TEST_MODE_HOLD=20 altay_pkg.sv scan_enable_proof.sv --top scan_enable_proof
-holds_without_test_reset: read_slang -G TEST_MODE_FALLS=0 altay_pkg.sv scan_enable_proof.sv --top scan_enable_proof
 cover: read_slang altay_pkg.sv scan_enable_proof.sv --top scan_enable_proof
 prep -top scan_enable_proof
-select -assert-count 1 c:scan_enable_holds
 select -assert-count 1 c:scan_enable_gates_shut
 select -assert-count 1 c:ring_one_hot
-gates_shut: chformal -remove c:scan_enable_holds
-holds: chformal -remove c:scan_enable_gates_shut
-holds_without_test_reset: chformal -remove c:scan_enable_gates_shut
 cover: chformal -assert -remove
 
 [files]

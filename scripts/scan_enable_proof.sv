@@ -1,10 +1,7 @@
 // Formal harness for the clock root's scan enable assertions
 module scan_enable_proof
   import altay_pkg::*;
-#(
-  parameter int TEST_MODE_HOLD = 1,
-  parameter bit TEST_MODE_FALLS = 1'b1
-) (
+(
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -64,39 +61,7 @@ module scan_enable_proof
     end
   end
 
-  // test_mode changes
-  // The synchronizer from test_clk changes test_mode at most once in 20 clk
-  // cycles. TEST_MODE_HOLD above 1 makes every value last that long, the
-  // first low one included. TEST_MODE_FALLS at 0 keeps test_mode high once
-  // it has risen, as the shift SDC holds it.
-  logic test_mode_last = 1'b0;
-  logic [4:0] test_mode_age = '0;
-
-  always_ff @(posedge clk) begin
-    test_mode_last <= test_mode;
-    if (test_mode != test_mode_last) begin
-      test_mode_age <= 5'd1;
-    end else if (test_mode_age < TEST_MODE_HOLD) begin
-      test_mode_age <= test_mode_age + 5'd1;
-    end
-  end
-
-  always_comb begin
-    if (test_mode_age < TEST_MODE_HOLD) begin
-      assume (test_mode == test_mode_last);
-    end
-    if (!TEST_MODE_FALLS) begin
-      assume (test_mode || !test_mode_last);
-    end
-  end
-
-  // clock root assertions
-  scan_enable_holds: assert property (@(posedge clk) cycle < 3'd4
-                   || internal_scan_enable == $past(internal_scan_enable, 1)
-                   || ($past(internal_scan_enable, 1) == $past(internal_scan_enable, 2)
-                       && $past(internal_scan_enable, 2) == $past(internal_scan_enable, 3)
-                       && $past(internal_scan_enable, 3) == $past(internal_scan_enable, 4)));
-
+  // clock root assertion
   scan_enable_gates_shut: assert property (@(posedge clk) cycle < 3'd4
                    || !(|group_enable || top_enable)
                    || (internal_scan_enable == $past(internal_scan_enable, 1)

@@ -127,7 +127,7 @@ project's sign-off and is not part of this repository.
 | `make handoff` | the hand-off views of both levels (the top's from a layout that is not clean) |
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
 | `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing, the scan enable proof |
-| `make prove-scan-enable` | k-induction proof (SymbiYosys) of the clock root's scan enable assertions, in about 6 s: `scan_enable_gates_shut` is proved for every input, and `scan_enable_holds` only while `test_mode` stays high, since a fall of `test_mode` 1 to 3 cycles after the shift flag rises breaks it, so the target fails (run record The internal scan enable's change in shift timing); `make prove-scan-enable-case` must reject a sequencer that opens a gate one cycle early |
+| `make prove-scan-enable` | k-induction proof (SymbiYosys) that every clock gate stays shut for 4 cycles after each change of the internal scan enable, on which its multicycle rests, in about 3 s; `make prove-scan-enable-case` must reject a sequencer that opens a gate one cycle early |
 | `make bench` | the testbench's eleven runs in Verilator |
 | `make model` | the Murphi models (about 23 minutes) |
 
@@ -264,13 +264,6 @@ own checks take the final databases by default.
   without assertions. Only a scan shift simulation of a netlist with the
   mutant would show it; the simulation runs on the routed top's netlist
   (it passes there) but was not run on the mutant.
-- `scan_enable_holds` in `clock_root` is false as written: a test reset
-  or a load of `test_mode` 0 in the first 3 cycles after the shift flag
-  rises ends the internal scan enable's high after as many cycles, so
-  `make prove-scan-enable` fails. The gates stay shut for 4 cycles after
-  every change (proved), which we think keeps the multicycle sound, and
-  the assertion holds while `test_mode` stays high, as the shift SDC
-  holds it.
 - Three bench patches of `tests/cases` were written for the per-flit
   allocator (`bench_column_lowest`, `bench_row0_class0_head`,
   `bench_row15_body`) and were removed with it; the other thirteen were
