@@ -25,9 +25,10 @@ tile-abstract: $(TILE_STAMPS)/abstract.done
 $(TILE_STAMPS)/environment: FORCE
 	@$(call orfs_environment,$(TILE_CONFIG),$(TILE_WORK),TILE_RTL='$(TILE_RTL)',$(abspath $@))
 
+# synthesis reads the flow SDC alone (SDC_FILE)
 $(TILE_STAMPS)/synth.sha: $(TILE_STAMPS)/environment FORCE
 	@$(call stage_stamp,$@,synth,$<,SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TEST_ENABLE_NET,\
-		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(TILE_SDC) /opt/signoff/sdc.tcl,)
+		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(PROJECT)/constraints/altay_tile_flow.sdc /opt/signoff/sdc.tcl,)
 
 $(TILE_STAMPS)/floorplan.sha: $(TILE_STAMPS)/environment $(TILE_STAMPS)/synth.sha FORCE
 	@$(call stage_stamp,$@,floorplan,$<,TILE_WIDTH TILE_HEIGHT TILE_MARGIN TEST_ENABLE_NET SCAN_CHAINS SCAN_EXCLUDE,\

@@ -60,9 +60,10 @@ $(TILE_PROVISIONAL)/altay_tile.lef: $(TILE_PROVISIONAL)/ports.json $(TOP_HOOK_DI
 $(TOP_STAMPS)/environment: FORCE
 	@$(call orfs_environment,$(TOP_CONFIG),$(TOP_WORK),TOP_RTL='$(TOP_RTL)' TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB),$(abspath $@))
 
+# synthesis reads the flow SDC alone (SDC_FILE)
 $(TOP_STAMPS)/synth.sha: $(TOP_STAMPS)/environment $(TILE_LEF) FORCE
 	@$(call stage_stamp,$@,synth,$<,SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TEST_ENABLE_NET CLOCK_GATE_ROOTS SYNTH_KEEP_MODULES,\
-		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl,)
+		$(addprefix $(FLOW_SCRIPTS)/,synth.tcl clock_gate_test_enable.tcl) $(PROJECT)/constraints/altay_rtr_flow.sdc /opt/signoff/sdc.tcl,)
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/synth.sha FORCE
 	@$(call stage_stamp,$@,floorplan,$<,TOP_CHANNEL TOP_END_MARGIN TOP_EDGE_STRIP TOP_SPINE_HEIGHT TOP_TILE_HALO \
