@@ -562,3 +562,33 @@ The throughput study (throughput.rst) ran the testbench only.
      - 79,426 router violations before the ECO, 59,753 after its new route
      - 3,709 cells added by the ECO
      - top33_eco.rst
+   * - tile route-8
+     - tile
+     - the delivery mends' RTL from synthesis in the project's build (8 threads), routed, hold ECO, fill, GDS, views and sign-off
+     - +17.9 (sign-off)
+     - 0
+     - +2.5 at FF (sign-off); the flow's report +17.1 at SS
+     - 0
+     - 0 router violations, sign-off PASS
+     - 3,586 (cells and taps)
+     - tile_route8.rst
+   * - top-34s
+     - top
+     - placement of the delivery mends' RTL on the provisional tile view (scratch, 4 threads)
+     - -356.0
+     - -554,980
+     - +0.6 (ideal clocks)
+     - not run
+     - not run
+     - 68,833 (cells and taps)
+     - delivery_mends.rst
+   * - top-35s
+     - top
+     - as top-34s with the rows' VC allocation requests registered
+     - -234.7 (allocator -207.8)
+     - -388,802
+     - -0.1 (ideal clocks)
+     - not run
+     - not run
+     - 69,376 (cells and taps)
+     - delivery_mends.rst

@@ -15,16 +15,16 @@ altay_rtr,synth_cells,59845
 altay_rtr,timed_endpoints,82045
 altay_rtr,wire_length_um,1.79044e+06
 altay_tile,bench_latency_cycles,10
-altay_tile,bench_throughput,0.7243
-altay_tile,cell_area_um2,3589.2
+altay_tile,bench_throughput,0.7269
+altay_tile,cell_area_um2,3586.04
 altay_tile,core_area_um2,6867.76
 altay_tile,die_area_um2,7278.34
 altay_tile,excepted_endpoints,0
-altay_tile,exceptions,3
-altay_tile,hold_slack_ns,0.003616
+altay_tile,exceptions,2
+altay_tile,hold_slack_ns,0.002484
 altay_tile,period_ns,0.941
-altay_tile,power_mw,8.21154
-altay_tile,setup_slack_ns,0.016502
-altay_tile,synth_cells,17383
-altay_tile,timed_endpoints,27894
-altay_tile,wire_length_um,106111
+altay_tile,power_mw,8.19907
+altay_tile,setup_slack_ns,0.017906
+altay_tile,synth_cells,17824
+altay_tile,timed_endpoints,32495
+altay_tile,wire_length_um,108124

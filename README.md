@@ -18,10 +18,22 @@ output controls and wavefront array are kept as modules through synthesis
 and held in a 133 x 94 um region at the spine centre; only scan flops are
 drawn at this scale.
 
-**The design is not signed off and the RTL is not frozen.** The tile is
-routed in its final 140.4 x 51.84 um outline at 52.5% utilization and
-passes its whole sign-off (tile route-7, `SIGNOFF PASS`, run again on the
-present RTL from commit fe84911, `SIGNOFF PASS` with the same figures). The top on the present RTL is routed with GDS
+**The design is not signed off and the RTL is not frozen.** The present
+RTL mends three ways in which legal traffic was never delivered (a detour
+onto a disabled port, port 15 without configuration access while port 14
+polls, and VC allocation that could pass over a head while its output kept
+allocating), and shift mode now times the internal scan enable's change
+with its multicycle (run records Three ways in which legal traffic was
+never delivered; The internal scan enable's change in shift timing). The
+tile on the present RTL is tile route-8, routed in its 140.4 x 51.84 um
+outline at 52.5% utilization, which passes its whole sign-off (`SIGNOFF
+PASS`, run record Tile route-8: the tile on the mended RTL). The top has not been
+laid out on the present RTL beyond two scratch placements (top-34s and
+top-35s: placed setup -234.7 ps at SS on the provisional view, -104.9 ps
+in the VC allocation loop). Every routed top figure below, top-31's sign-off
+and top-33's flow figures, comes from the RTL before the mends (commit
+cb9a8c5) on tile route-7's views, and the top's layout and sign-off on the
+present RTL are the next work. On that RTL the top is routed with GDS
 (top-31) and its whole `signoff run` is recorded
 in `runs/signoff.csv` (`SIGNOFF FAIL`, 18 groups passed; failed: equiv,
 sdc, levels; open: size, routing, drc, lvs, slack, clocks, electrical,
@@ -65,38 +77,41 @@ Die).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7243 (0.729 over seeds 1 to 5), miss | bench `+test=uniform`, VC_DEPTH 6, allocator with VC allocation ahead of a two-cycle switch loop |
+| Throughput, uniform random, all ports loaded | at least 0.8 flits per port per cycle | 0.7269 (0.731 over seeds 1 to 5), miss | bench `+test=uniform`, VC_DEPTH 6, allocator with VC allocation ahead of a two-cycle switch loop |
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
-| Tile cells | about 23,000 | 23,916 routed (647 taps) | tile route-7 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 59,845 synthesized on the present RTL, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-31 routed (sign-off), top-28 routed (sign-off) |
-| Setup WNS at SS, tile (every mode) | 0 after routing | +16.5 ps | tile route-7, sign-off |
-| Hold WNS, tile (every mode) | 0 at SS and FF | +3.6 ps (sign-off); the flow's report gives +19.9 ps at SS and +3.6 ps at FF | tile route-7 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-30, top-29, top-27, ideal clocks |
+| Tile cells | about 23,000 | 23,731 routed (647 taps) | tile route-8 |
+| Top cells | about 12,000 (synthesized at most 24,000) | 70,333 synthesized on the present RTL (top-35s); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
+| Setup WNS at SS, tile (every mode) | 0 after routing | +17.9 ps | tile route-8, sign-off |
+| Hold WNS, tile (every mode) | 0 at SS and FF | +2.5 ps (sign-off); the flow's report gives +17.1 ps at SS and +2.5 ps at FF | tile route-8 |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-35s, top-30, top-29, top-27, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
 | Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
 | Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
-| Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-7, `make check-utilization` |
+| Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-8, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
-| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,448 flops), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-7, top-28 and top-31 routed |
-| Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed and routed netlists of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-7, top-28 and top-31 routed, top-29 placed |
+| Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,462 flops in tile route-8, 4,448 in route-7), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-8 and route-7, top-28 and top-31 routed |
+| Control outputs after reset, four-state | none unknown | passes at both levels; passes on the placed and routed netlists of the present allocator RTL (80 of 82 control bits unknown before reset, all known from the reset edge) | `make check-four-state`, tile route-8 and route-7, top-28 and top-31 routed, top-29 placed |
 | SLVT share | at most 32% | 10.3% of the block (tile 6.0%, top 20.5%) | `make check-slvt`, tile route-7 and top-31 routed |
 | Idle power | at most 15% of full load | 9.5% of the power virus (14.78 of 156.34 mW at TT; tiles 0.885 mW each and top 7.70 mW idle) | `make check-idle-power`, tile route-7 and top-31 routed |
 | Functional static IR drop | 3% at 1.25 times the power virus | 2.26% VDD (tile 0.21%, top 2.05%), 2.11% VSS (tile 0.19%, top 1.92%) at the bumps; sign-off's top drop 1.34% at 1x | `make check-functional-ir`, tile route-7 and top-23 routed |
 | Shift static IR drop | 3% at one group's current (top 2.0%, tile 1.0%) | 2.48% VDD (tile 0.23%, top 2.26%), 2.84% VSS (tile 0.19%, top 2.65%) at group 0's current, over the top's share (miss); top-28: 2.35% and 2.96% | `make check-shift-ir`, tile route-7 and top-31 routed, at the bumps |
-| Tile static drop (sign-off) | the tile's 0.4% share | 0.16% VDD, 0.15% VSS | tile route-7, sign-off |
+| Tile static drop (sign-off) | the tile's 0.4% share | 0.23% VDD, 0.16% VSS | tile route-8, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
-| Tile port register skew | 47 ps | 36 ps at SS | tile route-7, sign-off |
+| Tile port register skew | 47 ps | 32.9 ps at SS | tile route-8, sign-off |
 | Spine global route | no overflow | 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-31, top-29, top-28, top-23 routed |
 | Skew across the hierarchy | at most 100 ps | top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 with top-31 and with top-28 routed |
 | Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
-Top-31 is the present RTL placed, routed and finished (placement of
+Tile route-8 is the present RTL, built in the project's build folder
+from synthesis at 8 threads. Top-34s and top-35s are scratch placements of
+the present RTL's top on the tile's provisional view (4 threads). Top-31
+is the RTL of commit cb9a8c5 placed, routed and finished (placement of
 commit 1f15184, tree stage of e33f74c, on the routed views of tile
-route-7); the project's build folder now holds top-33, the same RTL
-rebuilt with the present constraints and the ECO stage (commits cd7a377
-and 202d4f1). Top-31's whole sign-off ran from a clone of
+route-7), and top-33 the same RTL rebuilt with the constraints of that
+commit and the ECO stage (commits cd7a377 and 202d4f1); neither build
+folder was kept. Top-31's whole sign-off ran from a clone of
 commit 92bd2ee on that build folder, and the project's own checks ran on
 its final database with those of tile route-7, except functional IR,
 whose figure is still routed top-23's. Top-28 is the RTL before the
@@ -233,10 +248,29 @@ own checks take the final databases by default.
   core reset.
 - The bench's check of the VC choice under load fires only where a lower VC
   was surely free over the whole window in which the head's VC allocation
-  can lie, and it rests on the bench's own credit lag of 8 cycles. The round
-  robin bound of VC allocation is not checked by the bench, only by the
-  allocator model, and the latency of a flit that the input unit holds back
-  behind two packets of its VC has no stated bound.
+  can lie, and it rests on the bench's own credit lag of 8 cycles. The
+  bench's fairness run checks starvation bounds of 300 to 400 cycles and
+  the strict turn of four VCs of one input for one output, not the bound of
+  80 allocations of VC allocation, which only the allocator model checks
+  (two inputs and two VCs). The latency of a flit that the input unit holds
+  back behind two packets of its VC has no stated bound.
+- The delivery mends cost the top about 3,800 cells at synthesis (63,682
+  against 59,845) and widened the VC allocation loop. With the rows'
+  requests registered, the scratch placement top-35s reads -234.7 ps of
+setup at SS (a tile's `bus_in` on the provisional view), -207.8 ps in the
+allocator's switch requests and -104.9 ps in the VC allocation loop,
+against top-30's -130.8 ps on the RTL before; the registers raised the
+top's synthesized cells to 70,333
+  (run record Three ways in which legal traffic was never delivered).
+- The tile's global route check (`flow/tile/route_check.tcl`) still leaves
+  scan enable pins out of its worst slack, and the tile's flow SDC times
+  `scan_en` in one cycle (stricter for setup than the shift SDC, the same
+  for hold): changing either would have rebuilt tile route-8, and both wait
+  for the tile's next layout.
+- `scripts/flat_timing.tcl` stops (`unsupported object type Port`) where a
+  net driven by a port has no parasitics; on routed netlists with their
+  SPEF this has not occurred, but the placed trial of the scan enable's
+  timing needed a scratch copy that skips the call.
 - The root gates are now fixed at the mean of their loads before the clock
   tree, so the tree builder no longer clones the top's gate as it did in
   top-27, whose routed shift figures are therefore void. Without the clone
