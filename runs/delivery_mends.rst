@@ -107,6 +107,21 @@ allocator on the routed tile's views. The rows' and output controls' figures
 come from an OpenSTA session on top-35s's placed database with the flow's
 SDC and placement parasitics.
 
+Top-36 placed the same RTL and constraints in the project's build on the
+views of tile route-8 and read -1,697.4 ps in func and -511.3 ps in shift
+(``u_clock_root`` sleep counter) at SS. Its worst path runs from a grant
+register (``column_grant[104]``) through row 2's record update, pick and
+request registers into row 1, 2,586.6 ps in all, of which long wires take
+a large share: the path holds six wire buffers (``BUFx12f`` and
+``BUFx16f``), 213 ps of slew at the grant register's output and 162 to
+206 ps stages in the row's logic. The allocator's flops lie in stripes over
+the whole spine centre (``runs/pictures/top36_placed.png``), wider than
+in top-31. The two placements differ only in the tile view, so the
+allocator's placement again moves a lot between runs, and the request
+registers put the pick's AND-OR on the switch grant path, which top-36
+shows at its worst. The tree stage did not run on top-36; it was stopped
+after placement, at the end of this revision's time.
+
 .. list-table::
    :header-rows: 1
 
@@ -126,6 +141,10 @@ SDC and placement parasitics.
      - -234.7 ps (allocator -207.8 ps, rows' state -104.9 ps, output controls -47.3 ps)
      - 6,507
      - 89,074 (5,196 taps)
+   * - top-36, as top-35s on tile route-8's views, project build, 8 threads
+     - -1,697.4 ps (a row's state register)
+     - 7,670
+     - 88,816 (5,196 taps)
 
 Checks
 ------

@@ -592,3 +592,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 69,376 (cells and taps)
      - delivery_mends.rst
+   * - top-36
+     - top
+     - the present RTL on tile route-8's views in the project's build (8 threads), placement and placed timing; stopped before the tree
+     - -1,697.4
+     - -2,606,549
+     - +0.4 (ideal clocks)
+     - not run
+     - not run
+     - 70,079 (cells and taps)
+     - delivery_mends.rst
