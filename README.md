@@ -275,6 +275,11 @@ between runs, decides this loop more than its logic
   `scan_en` in one cycle (stricter for setup than the shift SDC, the same
   for hold): changing either would have rebuilt tile route-8, and both wait
   for the tile's next layout.
+- `make test` took 78 minutes on the present RTL from a clean clone, with a
+  top placement running beside it, against 41 minutes for the RTL before;
+  the top's placement step took most of it (about 89,000 placed cells,
+  repair over the allocator's long wires), well over the 20 minutes that
+  CI aims at.
 - `scripts/flat_timing.tcl` stops (`unsupported object type Port`) where a
   net driven by a port has no parasitics; on routed netlists with their
   SPEF this has not occurred, but the placed trial of the scan enable's
