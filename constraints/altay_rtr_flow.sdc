@@ -43,6 +43,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {tx_valid* tx_vc* tx_head* tx_tail* tx_data* rx_credit*}]
 set_load 10 [get_ports {scan_out* scan_phase test_tdo}]
 
+# Slew limit of every pin: the cell libraries' default of 320 ps. The tiles'
+# views carry no limit of their own, so without this one the top's nets into
+# the tiles were left unbuffered (a bus register's bit reached the farthest
+# tile's bus_in with 2.7 ns of slew at SS on the placed top).
+set_max_transition 320 [current_design]
+
 # link ports
 set outside [at_mean_arrival clk]
 set link_inputs [get_ports {rx_valid* rx_vc* rx_head* rx_tail* rx_data* tx_credit*}]

@@ -17,6 +17,7 @@ TILE_UTILIZATION_PCT = (50.0, 54.0)
 PLACED_GROWTH = 1.23
 TILE_LAYER = "M6"
 TOP_LAYER = "M7"
+ALLOCATOR_OUTSIDE_PCT = 1.0
 TILE_ORIENTATION = {"north": "N", "south": "FS"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -192,6 +193,17 @@ def main():
     allocator_count = len(registers)
     check("allocator registers inside the region", allocator_count > 0 and not outside,
           f"{len(outside)} of {allocator_count} outside" + (f", first {outside[0]}" if outside else ""))
+    # every cell that carries the allocator's prefix (registers, the kept
+    # modules' logic and the buffers that repair puts on their nets): a few
+    # buffers on nets that leave the region may stand outside it
+    cells = [(name, x, y) for name, master, x, y, *_ in design["components"] if name.startswith("u_allocator.")]
+    spilled = [name for name, x, y in cells
+               if x is None or not (region[0] - slack <= x <= region[2] + slack
+                                    and region[1] - slack <= y <= region[3] + slack)]
+    share = 100.0 * len(spilled) / len(cells) if cells else 100.0
+    check("allocator cells inside the region", cells and share <= ALLOCATOR_OUTSIDE_PCT,
+          f"{len(spilled)} of {len(cells)} outside ({share:.2f}%, at most {ALLOCATOR_OUTSIDE_PCT}%)"
+          + (f", first {spilled[0]}" if spilled else ""))
 
     # keep-outs: rows and cells stay off the tiles and the channels
     tile_boxes = [(x, y, x + tile_width, y + tile_height) for members in rows.values() for x, y, *_ in members]

@@ -60,6 +60,11 @@ export TOP_SCAN_FIRST = 32
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The timing-driven passes' virtual repair keeps no buffers: buffers made
+# there join no group, so the placer spread those of the allocator's nets
+# outside its region (top-36: 5,422 of them, rows' cells up to 300 um
+# apart). repair_design after placement buffers the placed nets instead.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(WORK_HOME)/top_chains.txt
 # The detailed placement optimizer stopped on the allocator's region (bad
@@ -67,4 +72,11 @@ export SCAN_CHAIN_FILE = $(WORK_HOME)/top_chains.txt
 # before legalization, so only the legalizer runs.
 export ENABLE_DPO = 0
 export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/release_region.tcl
+# high-fanout nets get balanced buffer trees ahead of repair_design
+export PRE_RESIZE_TCL = $(TOP_HOOKS)/fanout_trees.tcl
+export FANOUT_TREE_MIN = 64
+export FANOUT_TREE_GROUP = 24
+export FANOUT_TREE_CELL = BUFx6f_ASAP7_75t_R
+# setup repair after legalization (detail_place.tcl)
+export TOP_PLACE_REPAIR_TNS = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/detail_place.tcl

@@ -71,8 +71,8 @@ $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/synth.sha F
 		$(addprefix $(TOP_HOOK_DIR)/,geometry.tcl floorplan.tcl allocator_group.tcl scan_swap.tcl pdn.tcl) $(FLOW_SCRIPTS)/scan_swap.tcl,$(TOP_STAMPS)/synth.sha)
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/floorplan.sha FORCE
-	@$(call stage_stamp,$@,place,$<,TOP_SCAN_CHAINS TOP_SCAN_FIRST SCAN_NO_END,\
-		$(addprefix $(TOP_HOOK_DIR)/,scan_stitch.tcl release_region.tcl detail_place.tcl),$(TOP_STAMPS)/floorplan.sha)
+	@$(call stage_stamp,$@,place,$<,TOP_SCAN_CHAINS TOP_SCAN_FIRST SCAN_NO_END GPL_KEEP_OVERFLOW FANOUT_TREE_MIN FANOUT_TREE_GROUP FANOUT_TREE_CELL TOP_PLACE_REPAIR_TNS,\
+		$(addprefix $(TOP_HOOK_DIR)/,scan_stitch.tcl release_region.tcl fanout_trees.tcl detail_place.tcl),$(TOP_STAMPS)/floorplan.sha)
 
 $(TOP_STAMPS)/picture.sha: $(TOP_STAMPS)/environment $(TOP_STAMPS)/place.sha FORCE
 	@$(call stage_stamp,$@,place,$<,,$(FLOW_SCRIPTS)/picture.tcl,$(TOP_STAMPS)/place.sha)
