@@ -18,8 +18,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# setup and hold at both corners
-repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS)
+# setup at both corners, for at most TOP_SETUP_REPAIR_ITERATIONS moves (0: none)
+if {$::env(TOP_SETUP_REPAIR_ITERATIONS) > 0} {
+  repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_ITERATIONS)
+} else {
+  puts "setup repair after the tree left out (TOP_SETUP_REPAIR_ITERATIONS = 0)"
+}
 
 # Hold chains on the shift inputs
 # Shift inputs short of hold (the tiles' chain inputs and the flops' SI pins)

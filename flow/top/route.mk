@@ -17,13 +17,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 10
 
-# Setup repair after the tree works on the worst 5% of failing endpoints,
-# for at most TOP_SETUP_REPAIR_ITERATIONS moves. The allocator loop misses
-# by about 700 ps at each of its 3,700 endpoints, which sizing and buffering
-# cannot recover. Ten moves took about three minutes at two corners, so an
-# unbounded repair ran for hours and only added buffers to the crowded spine.
+# Setup is repaired at placement (detail_place.tcl), at SS only, where a
+# move took about 0.2 s. After the tree, repair at both corners took 5 s a
+# move at first and 50 s later: on scratch top-38s it made 138 moves in
+# about 55 minutes and took WNS only from -218.8 to -168.9 ps before it was
+# stopped, so the tree stage leaves setup alone (0 moves) and repairs hold.
+# TNS_END_PERCENT serves a bounded repair (TOP_SETUP_REPAIR_ITERATIONS > 0).
 export TNS_END_PERCENT = 5
-export TOP_SETUP_REPAIR_ITERATIONS = 40
+export TOP_SETUP_REPAIR_ITERATIONS = 0
 
 # The stock metrics are left out. Their path reports from the inputs are
 # known to hang where an input gates the clock, as scan_en does here.
