@@ -602,3 +602,33 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 70,079 (cells and taps)
      - delivery_mends.rst
+   * - top-37
+     - top
+     - as top-36 with the placer's virtual repair keeping no buffers (project build, 8 threads); placement and placed timing
+     - -481.3
+     - -654,944
+     - +0.3 (ideal clocks)
+     - not run
+     - not run
+     - 68,688 (cells and taps)
+     - top_placement_repair.rst
+   * - top-38
+     - top
+     - the present RTL from synthesis with commit 783110b (slew limit, fanout trees, setup repair at placement), project build, 8 threads; placement and placed timing
+     - -70.8
+     - -37,914
+     - +2.2 (ideal clocks)
+     - not run
+     - not run
+     - 69,995 (cells and taps)
+     - top_placement_repair.rst
+   * - top-38s
+     - top
+     - scratch: top-37's global placement with commit 783110b's resize and legalization (-71.0 placed), then the tree stage, stopped during setup repair
+     - -168.9 (after the tree, setup repair unfinished)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - top_placement_repair.rst

@@ -28,12 +28,18 @@ never delivered; The internal scan enable's change in shift timing). The
 tile on the present RTL is tile route-8, routed in its 140.4 x 51.84 um
 outline at 52.5% utilization, which passes its whole sign-off (`SIGNOFF
 PASS`, run record Tile route-8: the tile on the mended RTL). The top has not been
-laid out on the present RTL beyond placement: the scratch placement
-top-35s read -234.7 ps of setup at SS on the provisional tile view, and
-top-36, placed in the project's build on tile route-8's views, read
--1,697.4 ps, from a grant register through a row's update and pick into the
-new request registers, over long wires in an allocator spread across the
-spine centre. Every routed top figure below, top-31's sign-off
+laid out on the present RTL beyond placement, and its tree stage is
+running only now: top-38, placed from synthesis in the project's build on
+tile route-8's views, reads -70.8 ps of setup at SS in func and capture
+(1,127 endpoints, the VC allocation loop) and -33.6 ps in shift, with
+ideal clocks on placement parasitics. It places with four changes of the
+flow: the placer's timing-driven passes keep no buffers (top-36 had
+-1,697.4 ps because 5,422 of the allocator's buffers lay outside its
+region), high-fanout nets such as the core reset get balanced buffer
+trees, every SDC sets a 320 ps slew limit that the tiles' pins lacked, and
+setup is repaired at SS after legalization (run record Top placement: the
+allocator's buffers, the reset, the tiles' inputs and setup repair).
+Every routed top figure below, top-31's sign-off
 and top-33's flow figures, comes from the RTL before the mends (commit
 cb9a8c5) on tile route-7's views, and the top's layout and sign-off on the
 present RTL are the next work. On that RTL the top is routed with GDS
@@ -84,10 +90,10 @@ Die).
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,731 routed (647 taps) | tile route-8 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 70,333 synthesized on the present RTL (top-35s); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
+| Top cells | about 12,000 (synthesized at most 24,000) | 70,333 synthesized on the present RTL, 77,514 placed with 5,196 taps (top-38; top-35s synthesized the same); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-38, top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +17.9 ps | tile route-8, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +2.5 ps (sign-off); the flow's report gives +17.1 ps at SS and +2.5 ps at FF | tile route-8 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: -1,697.4 ps, 7,670 endpoints, a row's state register through long wires (top-36, tile route-8's views) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-36, top-35s, top-30, top-29, top-27, ideal clocks |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
 | Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
 | Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
@@ -111,7 +117,10 @@ Tile route-8 is the present RTL, built in the project's build folder
 from synthesis at 8 threads. Top-34s and top-35s are scratch placements of
 the present RTL's top on the tile's provisional view (4 threads), and
 top-36 its placement in the project's build on tile route-8's views (8
-threads, stopped before the tree). Top-31
+threads, stopped before the tree). Top-37 and top-38 are the same build
+with the placement changes of commits 783110b and before (top-38 from
+synthesis, commit 783110b); top-38s is a scratch tree stage on top-37's
+global placement, stopped during its setup repair. Top-31
 is the RTL of commit cb9a8c5 placed, routed and finished (placement of
 commit 1f15184, tree stage of e33f74c, on the routed views of tile
 route-7), and top-33 the same RTL rebuilt with the constraints of that
@@ -265,11 +274,16 @@ own checks take the final databases by default.
 setup at SS (a tile's `bus_in` on the provisional view), -207.8 ps in the
 allocator's switch requests and -104.9 ps in the VC allocation loop,
 against top-30's -130.8 ps on the RTL before; the registers raised the
-top's synthesized cells to 70,333. Top-36, the same RTL placed on tile
-route-8's views, read -1,697.4 ps through the rows' update and request
-registers over long wires, so the allocator's placement, which moves a lot
-between runs, decides this loop more than its logic
-  (run record Three ways in which legal traffic was never delivered).
+top's synthesized cells to 70,333. With setup repaired at placement,
+top-38 reads -70.8 ps placed, still in the VC allocation loop (17 cells
+from a row's state to the next row's request bits), and the tree stage
+no longer repairs setup, since a move there took 5 to 50 s at two
+corners (run records Three ways in which legal traffic was never
+delivered; Top placement: the allocator's buffers, the reset, the tiles'
+inputs and setup repair).
+- The top's global placement takes about 52 to 74 minutes at 8 threads
+  since its timing-driven passes keep no buffers (41 minutes in top-36),
+  which lengthens `make test`.
 - The tile's global route check (`flow/tile/route_check.tcl`) still leaves
   scan enable pins out of its worst slack, and the tile's flow SDC times
   `scan_en` in one cycle (stricter for setup than the shift SDC, the same
