@@ -283,17 +283,19 @@ delivered; Top placement: the allocator's buffers, the reset, the tiles'
 inputs and setup repair).
 - The top's global placement takes about 52 to 74 minutes at 8 threads
   since its timing-driven passes keep no buffers (41 minutes in top-36),
-  which lengthens `make test`.
+  which lengthens `make test`; why the passes take longer without their
+  buffers was not looked into.
 - The tile's global route check (`flow/tile/route_check.tcl`) still leaves
   scan enable pins out of its worst slack, and the tile's flow SDC times
   `scan_en` in one cycle (stricter for setup than the shift SDC, the same
   for hold): changing either would have rebuilt tile route-8, and both wait
   for the tile's next layout.
-- `make test` took 78 minutes on the present RTL from a clean clone, with a
-  top placement running beside it, against 41 minutes for the RTL before;
-  the top's placement step took most of it (about 89,000 placed cells,
-  repair over the allocator's long wires), well over the 20 minutes that
-  CI aims at.
+- `make test` took 117 minutes (7,013 s; 11 of 11 passed) from a clean
+  clone of commit 783110b with a top tree stage running beside it, of
+  which the top's placement step took 89 minutes (global placement
+  without the timing-driven passes' buffers, then setup repair); on the
+  present RTL before that commit it took 78 minutes, and 41 on the RTL
+  before the delivery mends, against the 20 minutes that CI aims at.
 - `scripts/flat_timing.tcl` stops (`unsupported object type Port`) where a
   net driven by a port has no parasitics; on routed netlists with their
   SPEF this has not occurred, but the placed trial of the scan enable's
