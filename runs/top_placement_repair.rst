@@ -163,3 +163,29 @@ taken WNS to -168.9 ps when it was stopped; the stage was not finished.
 Commit fb554a3 sets ``TOP_SETUP_REPAIR_ITERATIONS = 0``, so that the tree
 stage goes straight to the hold chains and hold repair. Why a move costs
 so much more after the tree was not found.
+
+Top-38's tree stage (``make top-cts``, commit fb554a3, 8 threads) took 43
+minutes: 4,025 hold chain buffers on the shift inputs, then hold repair
+at both corners with 6,458 buffers in 1,822 s, which left hold WNS at
+-9.8 ps in its own table (``u_clock_root.scan_request``, ``RSZ-0064``:
+not all within the 6 ps margin). The
+tiles' flops are clocked 41.5 to 84.9 ps after the top's registers at SS
+(28.8 to 54.9 ps at FF). The tree stage's own report at both corners
+reads setup WNS -214.5 ps and TNS -156,016 ps; the cells are 89,387 with
+the taps (56.9% of the core, ``build/top/cts_cells.rpt``).
+
+An OpenSTA session on the tree database (the functional SDC, SS only,
+propagated clocks, placement parasitics) reads -295.3 ps and 2,617
+failing endpoints. The worst group is the grant registers into the rows'
+state (823 endpoints): ``column_grant[144]`` is clocked at 1,044.9 ps and
+row 7's state register at 722.8 ps on the early side (836.7 to 842.2 ps
+late), so the path loses about 320 ps to the tree. The wavefront array's
+289 grant and 289 request registers hang below one clock gate
+(``_19846_``) with five levels of ``BUFx24`` after it, and reach 955.1 to
+1,045.8 ps; the rows' gates have three levels, and row 7's registers sit
+at about 840 ps and row 8's at about 937 ps. The tree builder balanced
+the allocator's gated branches only coarsely, and the flow's own clock
+scripts (``flow/top/clock_latency.tcl``, ``clock_balance.tcl``) look at
+the tiles and the clock root, not at these gates. Balancing the
+allocator's gates against each other, or skewing them on purpose, is the
+next step; it was not started.

@@ -28,11 +28,13 @@ never delivered; The internal scan enable's change in shift timing). The
 tile on the present RTL is tile route-8, routed in its 140.4 x 51.84 um
 outline at 52.5% utilization, which passes its whole sign-off (`SIGNOFF
 PASS`, run record Tile route-8: the tile on the mended RTL). The top has not been
-laid out on the present RTL beyond placement, and its tree stage is
-running only now: top-38, placed from synthesis in the project's build on
-tile route-8's views, reads -70.8 ps of setup at SS in func and capture
-(1,127 endpoints, the VC allocation loop) and -33.6 ps in shift, with
-ideal clocks on placement parasitics. It places with four changes of the
+laid out on the present RTL beyond its clock tree: top-38, placed from
+synthesis in the project's build on tile route-8's views, reads -70.8 ps
+of setup at SS in func and capture (1,127 endpoints, the VC allocation
+loop) and -33.6 ps in shift, with ideal clocks on placement parasitics,
+and -214.5 ps after its tree at both corners (the tree stage's report),
+where the wavefront array's grant registers are clocked up to about
+200 ps after the rows' registers that they feed. It places with four changes of the
 flow: the placer's timing-driven passes keep no buffers (top-36 had
 -1,697.4 ps because 5,422 of the allocator's buffers lay outside its
 region), high-fanout nets such as the core reset get balanced buffer
