@@ -614,11 +614,11 @@ The throughput study (throughput.rst) ran the testbench only.
      - top_placement_repair.rst
    * - top-38
      - top
-     - the present RTL from synthesis with commit 783110b (slew limit, fanout trees, setup repair at placement), project build, 8 threads; placement and placed timing, then the tree stage of commit fb554a3 (no setup repair after the tree)
-     - -70.8 placed; -214.5 after the tree (the stage's report, both corners)
+     - the present RTL from synthesis with commit 783110b (slew limit, fanout trees, setup repair at placement), project build, 8 threads; placement and placed timing, then the tree stage of commit fb554a3 (no setup repair after the tree) and global route
+     - -70.8 placed; -214.5 after the tree (the stage's report, both corners); -305.6 at global route
      - -37,914 placed; -156,016 after the tree
-     - +2.2 (ideal clocks); -9.8 after the tree's hold repair
-     - not run
+     - +2.2 (ideal clocks); -9.8 after the tree's hold repair; -49.8 at global route
+     - 0
      - not run
      - 69,995 (cells and taps)
      - top_placement_repair.rst

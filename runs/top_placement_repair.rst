@@ -189,3 +189,25 @@ scripts (``flow/top/clock_latency.tcl``, ``clock_balance.tcl``) look at
 the tiles and the clock root, not at these gates. Balancing the
 allocator's gates against each other, or skewing them on purpose, is the
 next step; it was not started.
+
+Global route
+------------
+
+Top-38's global route (``make top-grt``, 21 minutes, 8 threads) ended
+with no overflow after its extra iterations (usage 30.7% on M2, 32.8% on
+M3, 33.4% on M4, 32.7% on M5, 26.9% on M6, 9.4% on M7; 2,074,958 um of
+wire). Its check on global-route parasitics at both corners
+(``build/top/route_check.rpt``)::
+
+   ok   global route overflow 0
+   slow corner: setup WNS -305.6 ps, hold WNS -49.7 ps
+   fast corner: setup WNS 151.4 ps, hold WNS -49.8 ps
+   MISS setup WNS -305.6 ps at the slow corner, below -20 ps
+
+The worst setup endpoints are row 9's state registers and a clock gate's
+enable (``_19842_/ENA``, -299.0 ps); the worst hold endpoints are the bus
+stages' scan inputs (``bus[892]`` SI, -49.8 ps), which the ECO stage after
+routing repairs with the tiles' shortest arcs. Detailed routing was not
+started, since setup is far from met and the allocator's clock gates
+come first.
+

@@ -28,13 +28,14 @@ never delivered; The internal scan enable's change in shift timing). The
 tile on the present RTL is tile route-8, routed in its 140.4 x 51.84 um
 outline at 52.5% utilization, which passes its whole sign-off (`SIGNOFF
 PASS`, run record Tile route-8: the tile on the mended RTL). The top has not been
-laid out on the present RTL beyond its clock tree: top-38, placed from
+laid out on the present RTL beyond global route: top-38, placed from
 synthesis in the project's build on tile route-8's views, reads -70.8 ps
 of setup at SS in func and capture (1,127 endpoints, the VC allocation
 loop) and -33.6 ps in shift, with ideal clocks on placement parasitics,
-and -214.5 ps after its tree at both corners (the tree stage's report),
+-214.5 ps after its tree at both corners (the tree stage's report),
 where the wavefront array's grant registers are clocked up to about
-200 ps after the rows' registers that they feed. It places with four changes of the
+200 ps after the rows' registers that they feed, and -305.6 ps with hold
+-49.8 ps at global route, which has no overflow. It places with four changes of the
 flow: the placer's timing-driven passes keep no buffers (top-36 had
 -1,697.4 ps because 5,422 of the allocator's buffers lay outside its
 region), high-fanout nets such as the core reset get balanced buffer
@@ -110,9 +111,9 @@ Die).
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.23% VDD, 0.16% VSS | tile route-8, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 32.9 ps at SS | tile route-8, sign-off |
-| Spine global route | no overflow | 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-31, top-29, top-28, top-23 routed |
+| Spine global route | no overflow | 0 after the tree on the present RTL (top-38); 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-38 global route; top-31, top-29, top-28, top-23 routed |
 | Skew across the hierarchy | at most 100 ps | top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 with top-31 and with top-28 routed |
-| Setup after the top's clock tree, SS | (step before routing) | -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-28, top-27, top-29 and top-31 clock tree and global route stages |
+| Setup after the top's clock tree, SS | (step before routing) | present RTL: -214.5 ps at the tree stage's end (no setup repair after the tree, 6,458 hold buffers), -305.6 ps and hold -49.8 ps at global route with no overflow (top-38); -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-38, top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
 Tile route-8 is the present RTL, built in the project's build folder
