@@ -189,7 +189,8 @@ scripts (``flow/top/clock_latency.tcl``, ``clock_balance.tcl``) look at
 the tiles and the clock root, not at these gates. Balancing the
 allocator's gates against each other, or skewing them on purpose, is the
 next step; it was not started. Skew alone will not close the loop: the
-grant registers also capture the rows' requests, and the paths from the
+request registers below the same gate capture the rows' requests, so an
+earlier gate costs those paths what it gives the grants, and the paths from the
 grant registers to the request registers, whose ends both sit below
 ``_19846_``, read -158.0 ps (289 endpoints) in the same session; which
 part of that the tree stage's hold buffers or the propagated clocks' 5%
