@@ -126,6 +126,16 @@ $(TOP_STAMPS)/timing.done: $(TOP_STAMPS)/timing.sha $(TOP_STAMPS)/place.done
 	touch $@
 
 # Clock tree to GDS, with the settings of route.mk
+
+# Hold and slew ECO on the routed top (hold_eco.tcl), left out by default.
+# It routes every net again from an incremental global route, and on routed
+# top-32 and top-33 that new route took functional setup at SS from -277.8
+# and -266.9 ps to -2,605.0 and -2,310.8 ps (long nets on the lower layers,
+# run record Hold and slew ECO on the routed top). Until it routes only the
+# nets that it changes, the final stage takes the router's own result, whose
+# hold and slew misses the routed reports and sign-off show.
+TOP_HOLD_ECO ?= 0
+export TOP_HOLD_ECO
 TOP_ROUTE_CONFIG := $(PROJECT)/flow/top/route.mk
 TOP_FLOW_SDC := $(PROJECT)/constraints/altay_rtr_flow.sdc
 TILE_FAST_LIB := $(if $(filter $(TILE_ABSTRACT)/%,$(TILE_LIB)),$(TILE_ABSTRACT)/altay_tile_ff.lib,$(TILE_LIB))
@@ -162,7 +172,7 @@ $(TOP_STAMPS)/detail_route.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/gr
 	@$(call stage_stamp,$@,route,$<,$(TOP_CONGESTION_VARIABLES),$(TOP_HOOK_DIR)/route_violations.tcl,$(TOP_STAMPS)/grt.sha)
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/environment.route $(TOP_STAMPS)/detail_route.sha $(TILE_STAMPS)/min_arcs.sha FORCE
-	@$(call stage_stamp,$@,route,$<,$(TOP_CORNER_VARIABLES) $(TOP_CONGESTION_VARIABLES) HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,\
+	@$(call stage_stamp,$@,route,$<,$(TOP_CORNER_VARIABLES) $(TOP_CONGESTION_VARIABLES) TOP_HOLD_ECO HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RCX_RULES,\
 		$(addprefix $(TOP_HOOK_DIR)/,hold_eco.tcl tile_min_arcs.tcl route_layers.tcl) $(PROJECT)/flow/tile/extract_routed.tcl $(TOP_FLOW_SDC) /opt/signoff/sdc.tcl,\
 		$(TOP_STAMPS)/detail_route.sha $(TILE_STAMPS)/min_arcs.sha)
 
@@ -198,11 +208,18 @@ $(TOP_STAMPS)/detail_route.done: $(TOP_STAMPS)/detail_route.sha $(TOP_STAMPS)/gr
 # the tiles' shortest clock-to-output delays (tile_min_arcs.tcl)
 TILE_MIN_ARCS := TILE_MIN_ARCS_SLOW=$(abspath $(BUILD))/tile/abstract/altay_tile_min_arcs_ss.txt \
 	TILE_MIN_ARCS_FAST=$(abspath $(BUILD))/tile/abstract/altay_tile_min_arcs_ff.txt
+# With TOP_HOLD_ECO = 0 the stage is left out: the final stage
+# takes the router's own result, and hold_eco.rpt says so.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/detail_route.done $(TILE_STAMPS)/min_arcs.done
+ifeq ($(TOP_HOLD_ECO),1)
 	$(call top_late_run,$(PROJECT)/flow/tile/extract_routed.tcl,5_2_extract)
 	$(call top_late_run,$(TOP_HOOK_DIR)/hold_eco.tcl,5_2_hold_eco,$(TILE_MIN_ARCS))
 	cp $(TOP_WORK)/reports/$(PLATFORM)/altay_rtr/base/5_2_hold_eco.rpt $(TOP_WORK)/hold_eco.rpt
 	$(call top_late_run,$(TOP_HOOK_DIR)/route_violations.tcl,5_2_eco_violations,VIOLATIONS_REPORT=$(TOP_WORK)/eco_route_violations.rpt ROUTE_LOG=5_2_hold_eco.log)
+else
+	cp $(TOP_RESULTS)/5_2_route_detail.odb $(TOP_RESULTS)/5_2_route.odb
+	echo "hold ECO left out (TOP_HOLD_ECO = 0): 5_2_route.odb is the router's result, with no hold, slew or capacitance repair on the extracted wires" > $(TOP_WORK)/hold_eco.rpt
+endif
 	touch $@
 
 # fill, final database, GDS with the tile's merged in, and routed timing at
