@@ -672,3 +672,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - not run
      - 85,474 (cells and taps)
      - top_flops_gates.rst
+   * - top-40
+     - top
+     - the present RTL (commit aa7fb13) from synthesis, project build, tile route-8's views, 8 threads: placement (flow e5d14b7), tree and global route (5e6c529), two detailed routing passes, final stage with the hold ECO left out (cbd5ccc)
+     - +47.0 placed; -145.7 after the tree; -205.4 at global route (flow SDC, from ``test_mode``); -303.0 routed (the flow's extraction, func)
+     - 0 placed; -13,707 after the tree; -476,745 routed
+     - +3.7 placed; -12.5 after the tree's repair; -69.3 at SS and -73.2 at FF routed (func), -248.2 in shift
+     - 1 (M4)
+     - 96,074 router violations
+     - 70,203 placed; 71,428 routed (90,364 cells and taps)
+     - top40.rst

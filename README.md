@@ -9,15 +9,16 @@ eight times, four above and four below a spine that holds the 16x16 wavefront
 switch allocator, the bus stages, the configuration unit and the clock root.
 Every flop is a mux-D scan flop, on four staggered shift clocks in test mode.
 
-![Placed top of run top-31: eight tiles around the spine, the allocator's scan flops at the centre](runs/pictures/top31_placed.png)
+![Placed top of run top-40: eight tiles around the spine, the allocator's scan flops at the centre](runs/pictures/top40_placed.png)
 
-The picture shows the placed top of run top-31, made by `make top-picture`
-from the project's build on the RTL of commit cb9a8c5, before the delivery
-mends, and on the views of tile route-7 (run record Hold repair at the
-top's tree stage). The allocator's rows,
-output controls and wavefront array are kept as modules through synthesis
-and held in a 133 x 94 um region at the spine centre; only scan flops are
-drawn at this scale.
+The picture shows the placed top of run top-40, made by `make top-picture`
+from the project's build on the present RTL (commit aa7fb13) and the views
+of tile route-8 (run record Top-40: the present RTL laid out). The
+allocator's rows, output controls and wavefront array are kept as modules
+through synthesis and held in a 133 x 94 um region at the spine centre;
+only scan flops are drawn at this scale. The routed top of the same run,
+with the router's unrepaired violations marked, is
+`runs/pictures/top40_routed.png`.
 
 **The design is not signed off and the RTL is not frozen.** The present
 RTL mends four ways in which legal traffic was never delivered (a detour
@@ -31,32 +32,30 @@ scan enable's change in shift timing). The last mend lies in the
 allocator and the clock root, so the tile's RTL is unchanged since tile
 route-8, routed in its 140.4 x 51.84 um outline at 52.5% utilization,
 which passes its whole sign-off (`SIGNOFF PASS`, run record Tile route-8:
-the tile on the mended RTL). The top has not been laid out on the present
-RTL. Top-39 placed the RTL of the late-disable mend before its flag was
-registered in the output controls (commit 22b8b38) and read -94.8 ps at SS
-with ideal clocks, starting at that flag; top-38, the RTL before the
-late-disable mend (commit 8c896ed), read -70.8 ps placed, -214.5 ps after
-its tree and -305.6 ps with hold -49.8 ps at global route, which had no
-overflow (run records Top placement: the allocator's buffers, the reset,
-the tiles' inputs and setup repair; Top placement and tree: scan flop
-sizes, repair rounds and wide clock gates). The flow places with these
-changes: the placer's timing-driven passes keep no buffers, high-fanout
-nets such as the core reset get balanced buffer trees, every SDC sets a
-320 ps slew limit that the tiles' pins lacked, and setup is repaired at SS
-after legalization in up to three rounds, aiming 100 ps beyond zero and
-sizing scan flops as well, which took top-39's placement to +54.0 ps in a
-scratch session. The tree stage splits clock gates of more than 220 sinks
-and clocks the registers behind failing gate enables with their gates; on
-a scratch tree of that repaired placement (no hold repair) setup read
--85.1 ps at the registers and -164.5 ps at the gates' enables, against
--203.5 and -214.5 ps for top-38's placement and tree, and the whole tree
-stage with hold repair read -164.5 ps (TNS -8,543 ps) against top-38's
--214.5 ps (TNS -156,016 ps), with 5,213 hold buffers against 10,483
-(scratch top-39s).
-Every routed top figure below, top-31's sign-off
-and top-33's flow figures, comes from the RTL before the delivery mends
-(commit cb9a8c5) on tile route-7's views, and the top's layout and
-sign-off on the present RTL are the next work. On that RTL the top is routed with GDS
+the tile on the mended RTL), and passed it again as a whole (27 groups)
+on the present RTL with sign-off 1.6d (run record Top-40: the present RTL
+laid out).
+
+The top is laid out on the present RTL as top-40 (project build, 8
+threads, tile route-8's views; run record Top-40: the present RTL laid
+out). It is the first top placement to meet the placed target: +47.0 ps
+at SS in func and capture and +53.3 ps in shift, ideal clocks, TNS 0,
+79,009 cells with taps. After the tree (wide gates split, enable registers
+moved, 3,232 hold chain and 6,590 hold repair buffers, 90,364 cells) the
+stage read -145.7 ps, and global route left an overflow of 1 (M4) and
+-205.4 ps on the flow SDC, whose two worst paths start at `test_mode`,
+which every sign-off mode holds constant. Detailed routing (two passes,
+3 h 32 min) left 96,074 violations, whose markers the routed picture shows massed
+in the allocator region.
+The hold ECO was left out (below), and the flow's routed reports on its
+own extraction read, at SS: func and capture setup -303.0 ps (4,722
+endpoints; row 0's state into `conditional_q[285]`, launched 200 ps
+after its capture register's clock and through a weak cell on a 30 fF
+net), hold -69.3 ps (104 endpoints; -73.2 ps at FF, 458 endpoints); shift
+setup -223.5 ps, hold -248.2 ps (1,432 endpoints).
+The routed top figures of top-31 and top-33 that follow come from the RTL
+before the delivery mends (commit cb9a8c5) on tile route-7's views. On
+that RTL the top is routed with GDS
 (top-31) and its whole `signoff run` is recorded
 in `runs/signoff.csv` (`SIGNOFF FAIL`, 18 groups passed; failed: equiv,
 sdc, levels; open: size, routing, drc, lvs, slack, clocks, electrical,
@@ -78,8 +77,9 @@ cell ceiling by more than a factor of two (55,599 counted against
 36,000), its routing (19,243 shorts in sign-off's router check, nearly
 all in the allocator region), DRC and LVS (1,816 shorts), setup and hold
 after routing, clock skew across the hierarchy (clk 406.5 ps flat) and
-slew (836 pins). A hold and slew ECO stage on the routed top runs
-between detailed routing and fill (`make top-eco`), and it now repairs
+slew (836 pins). A hold and slew ECO stage on the routed top can run
+between detailed routing and fill (`make top-eco TOP_HOLD_ECO=1`; it is
+left out by default since its new route broke setup, as below), and it repairs
 hold with the tiles' shortest clock-to-output delays assigned to their
 views' arcs, which the views leave out. Top-33, the top rebuilt from
 synthesis in the project's build with the present constraints, read
@@ -104,13 +104,13 @@ Die).
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,731 routed (647 taps) | tile route-8 |
-| Top cells | about 12,000 (synthesized at most 24,000) | 70,333 synthesized on the RTL before the late-disable mend, 77,514 placed with 5,196 taps (top-38; top-35s synthesized the same); 78,232 placed with taps on the late-disable mend before its flag was registered (top-39); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-38, top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
+| Top cells | about 12,000 (synthesized at most 24,000) | present RTL: 71,844 synthesized, 79,009 placed with 5,196 taps, 90,364 after the tree, 90,364 routed (no cell added after the tree) (top-40) (miss); 70,333 synthesized on the RTL before the late-disable mend, 77,514 placed with 5,196 taps (top-38; top-35s synthesized the same); 78,232 placed with taps on the late-disable mend before its flag was registered (top-39); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-40; top-38, top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +17.9 ps | tile route-8, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +2.5 ps (sign-off); the flow's report gives +17.1 ps at SS and +2.5 ps at FF | tile route-8 |
-| Placed setup WNS at SS, top (func) | no worse than -47 ps | the late-disable mend before its flag was registered: -94.8 ps, 1,342 endpoints, from the clock root's `group_open` into an output control (top-39, one repair round) (miss), +54.0 ps and TNS 0 on the same placement after three repair rounds with a 100 ps margin and scan flop sizing (scratch session, not a flow run); RTL before the late-disable mend: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-39, top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
-| Hold WNS, top routed | 0 at SS and FF | top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
-| Routing, top | no violation | top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-31 and top-28 routed, sign-off |
+| Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: +47.0 ps, TNS 0, after three repair rounds with a 100 ps margin and scan flop sizing (+53.3 ps in shift) (top-40, tile route-8's views) (met); the late-disable mend before its flag was registered: -94.8 ps, 1,342 endpoints, from the clock root's `group_open` into an output control (top-39, one repair round) (miss), +54.0 ps and TNS 0 on the same placement after three repair rounds with a 100 ps margin and scan flop sizing (scratch session, not a flow run); RTL before the late-disable mend: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-40; top-39, top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 on the flow's extraction with the hold ECO left out: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -223.5 ps in shift (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, the flow's reports; top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
+| Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 on the flow's extraction, no hold repair after routing: -69.3 ps at SS and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS in shift (1,432 endpoints) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, the flow's reports; top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
+| Routing, top | no violation | present RTL: 96,074 left by the router after two passes (top-40) (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed; top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-8, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,462 flops in tile route-8, 4,448 in route-7), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-8 and route-7, top-28 and top-31 routed |
@@ -122,9 +122,9 @@ Die).
 | Tile static drop (sign-off) | the tile's 0.4% share | 0.23% VDD, 0.16% VSS | tile route-8, sign-off |
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 32.9 ps at SS | tile route-8, sign-off |
-| Spine global route | no overflow | 0 after the tree on the RTL before the late-disable mend (top-38); 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-38 global route; top-31, top-29, top-28, top-23 routed |
+| Spine global route | no overflow | 1 after the tree on the present RTL (M4; top-40); 0 after the tree on the RTL before the late-disable mend (top-38); 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-40 global route; top-38 global route; top-31, top-29, top-28, top-23 routed |
 | Skew across the hierarchy | at most 100 ps | top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 with top-31 and with top-28 routed |
-| Setup after the top's clock tree, SS | (step before routing) | scratch trees without hold repair, registers and gate enables apart: -203.5 and -214.5 ps on top-38's placement, -182.4 and -238.4 ps with the wide gate split, -85.1 and -164.5 ps with the split and the enable registers moved on top-39's placement repaired to +54.0 ps, and the whole stage with hold repair there -164.5 ps, TNS -8,543 ps, hold +6.0 ps with 5,213 hold buffers (top-38s2, top-38s3, top-39s, run record Top placement and tree: scan flop sizes, repair rounds and wide clock gates); RTL before the late-disable mend: -214.5 ps at the tree stage's end (no setup repair after the tree, 6,458 hold buffers), -305.6 ps and hold -49.8 ps at global route with no overflow (top-38); -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | scratch trees; top-38, top-28, top-27, top-29 and top-31 clock tree and global route stages |
+| Setup after the top's clock tree, SS | (step before routing) | present RTL: -145.7 ps, TNS -13,707 ps at the tree stage's end (both corners, 3,232 chain and 6,590 hold buffers, hold -12.5 ps left), -205.4 ps on global-route parasitics with the flow SDC, from `test_mode`, which sign-off's modes hold constant (top-40); scratch trees without hold repair, registers and gate enables apart: -203.5 and -214.5 ps on top-38's placement, -182.4 and -238.4 ps with the wide gate split, -85.1 and -164.5 ps with the split and the enable registers moved on top-39's placement repaired to +54.0 ps, and the whole stage with hold repair there -164.5 ps, TNS -8,543 ps, hold +6.0 ps with 5,213 hold buffers (top-38s2, top-38s3, top-39s, run record Top placement and tree: scan flop sizes, repair rounds and wide clock gates); RTL before the late-disable mend: -214.5 ps at the tree stage's end (no setup repair after the tree, 6,458 hold buffers), -305.6 ps and hold -49.8 ps at global route with no overflow (top-38); -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-40 clock tree and global route stages; scratch trees; top-38, top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
 Tile route-8 is the present tile RTL, built in the project's build folder
@@ -184,15 +184,18 @@ synthesized netlist, the top through placement, and the floorplan and scan
 chain checks. It ends with a line `ci: N passed, N failed`.
 
 The top's stages after the clock tree are `make top-grt`,
-`top-detail-route`, `top-eco` (port buffers, slew and hold repair on the
-extracted wires, then every net routed again) and `top-final`, and
+`top-detail-route`, `top-eco` and `top-final`, and
 `make top-signoff` runs the sign-off of the top. `TOP_ROUTE_CONGESTED=1` (the default in
 `flow/top/route.mk`) takes the top on with its overflow and stops detailed
 routing after the router's end iteration 1, which is two passes; on top-23
-the passes took 41 and 47 minutes at 8 threads and 32 GB, and the ECO
-stage's route takes as long again (the kernel stopped its first run on top-32 at 37.4 GB, so
-nothing large should run beside it on a 47 GB machine). The project's
-own checks take the final databases by default.
+the passes took 41 and 47 minutes at 8 threads and 32 GB, and on top-40
+3 h 32 min and 34.7 GB with other work beside them. `top-eco` hands the
+router's result on unchanged unless `TOP_HOLD_ECO=1`, which runs port
+buffers, slew and hold repair on the extracted wires and then routes every
+net again; that route takes as long as the first (the kernel stopped its
+first run on top-32 at 37.4 GB, so nothing large should run beside it on a
+47 GB machine), and on top-32 and top-33 it broke setup by about 2 ns. The
+project's own checks take the final databases by default.
 
 ## Documents
 
@@ -321,12 +324,13 @@ inputs and setup repair).
   `scan_en` in one cycle (stricter for setup than the shift SDC, the same
   for hold): changing either would have rebuilt tile route-8, and both wait
   for the tile's next layout.
-- `make test` took 117 minutes (7,013 s; 11 of 11 passed) from a clean
-  clone of commit 783110b with a top tree stage running beside it, of
-  which the top's placement step took 89 minutes (global placement
-  without the timing-driven passes' buffers, then setup repair); on the
-  present RTL before that commit it took 78 minutes, and 41 on the RTL
-  before the delivery mends, against the 20 minutes that CI aims at.
+- `make test` took 157 minutes (11 of 11 passed) from a clean clone of
+  commit e5d14b7 with other top runs beside it, of which the top's
+  placement step took 130 minutes (7,787 s: global placement without the
+  timing-driven passes' buffers, 88 minutes in top-40, then up to three
+  rounds of setup repair); CI's own run of commit 5e6c529 took 7,728 s.
+  Before the repair rounds it took 117 minutes, and 41 on the RTL before
+  the delivery mends, against the 20 minutes that CI aims at.
 - `scripts/flat_timing.tcl` stops (`unsupported object type Port`) where a
   net driven by a port has no parasitics; on routed netlists with their
   SPEF this has not occurred, but the placed trial of the scan enable's
