@@ -156,3 +156,32 @@ with the same figures as route-8's recorded run (setup +17.9 ps, hold
 +2.5 ps, 32,495 timed endpoints, 8.20 mW); ``record`` now passes as well.
 The top's ``levels`` check reads the tile's report in the build's default
 sign-off folder, which is route-8's recorded run on the same version.
+
+Sign-off
+--------
+
+``signoff run signoff/altay_rtr.toml -j 6 --only
+lock,design,size,equiv,rtl,structure,crossings,placement,grid,macros,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels``
+on the final database in the project's build, own output folder, from
+20:45. drc and gatesim were left out until the rest passes, and the
+function groups (lock, design, bench, coverage, mutants) passed on this RTL
+in the previous run of them (run record A detour onto a port that is being
+disabled). Groups ended by 21:30::
+
+   PASS  lock, design, structure, placement, equiv, crossings, rtl, grid,
+         macros, power, parasitics, corners, ir
+   OPEN  size         65,941 cells (at most 36,000), buffers and ties aside
+   OPEN  electrical   1,852 pins over the 0.32 ns slew limit at SS (164 TT,
+                      114 FF), worst 0.628 ns; one capacitance miss at FF
+   FAIL  slack        30 of 45; setup func/capture SS -303.0 ps (4,722),
+                      func TT -24.0 ps, shift SS -223.5 ps; hold func
+                      -69.3 / -65.4 / -73.2 ps at SS / TT / FF; shift
+                      hold -248.2 / -194.3 / -167.8 ps (the tool row);
+                      output setup in shift -44.8 ps (tile 5's tx_valid[0]
+                      to tx_valid[10]), which had no pending row and now has
+   OPEN  lvs          1,720 shorts, VDD to VSS among them
+
+slack fails rather than stays open only through the new output setup
+item. The ``tool:`` row was tried again: sign-off 1.6d still counts the
+tiles' chain inputs' shift budget from the group gate's edge, and they
+miss hold as before.

@@ -52,7 +52,17 @@ own extraction read, at SS: func and capture setup -303.0 ps (4,722
 endpoints; row 0's state into `conditional_q[285]`, launched 200 ps
 after its capture register's clock and through a weak cell on a 30 fF
 net), hold -69.3 ps (104 endpoints; -73.2 ps at FF, 458 endpoints); shift
-setup -223.5 ps, hold -248.2 ps (1,432 endpoints).
+setup -223.5 ps, hold -248.2 ps (1,432 endpoints). Sign-off (`signoff run
+--only` with every layout, logic and timing group but drc and gatesim,
+which are left out until the rest passes; the function groups passed on
+this RTL before; routing, clocks, sdc, constrained, exceptions and levels
+had not ended when these figures were written) gives the same slack, and passes lock, design, structure, placement, equiv, crossings,
+rtl, grid, macros, power, parasitics, corners and ir; size counts 65,941
+cells against 36,000; electrical finds 1,852 pins over the slew limit at
+SS (worst 0.628 ns, no repair after routing); LVS traces 1,720 shorts
+from the router's violations. The `tool:` row on the shift budget of the
+tiles' chain inputs still stands: sign-off 1.6d counts them as before
+(-248.2 ps at SS, `scan_in[14]` to tile 3's `scan_in[2]`).
 The routed top figures of top-31 and top-33 that follow come from the RTL
 before the delivery mends (commit cb9a8c5) on tile route-7's views. On
 that RTL the top is routed with GDS
@@ -104,13 +114,13 @@ Die).
 | Port-to-port latency without contention | at most 13 cycles | 10 | bench `+test=latency` |
 | Allocator, registered request to registered grant | at most 4 cycles | 4 (request registered at the end of cycle 2, grant at the end of cycle 6) | pipeline of the specification; the bench checks the 10-cycle latency exactly |
 | Tile cells | about 23,000 | 23,731 routed (647 taps) | tile route-8 |
-| Top cells | about 12,000 (synthesized at most 24,000) | present RTL: 71,844 synthesized, 79,009 placed with 5,196 taps, 90,364 after the tree, 90,364 routed (no cell added after the tree) (top-40) (miss); 70,333 synthesized on the RTL before the late-disable mend, 77,514 placed with 5,196 taps (top-38; top-35s synthesized the same); 78,232 placed with taps on the late-disable mend before its flag was registered (top-39); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-40; top-38, top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
+| Top cells | about 12,000 (synthesized at most 24,000) | present RTL: 71,844 synthesized, 79,009 placed with 5,196 taps, 90,364 after the tree, 90,364 routed (no cell added after the tree), 65,941 counted by sign-off without buffers and ties (top-40) (miss); 70,333 synthesized on the RTL before the late-disable mend, 77,514 placed with 5,196 taps (top-38; top-35s synthesized the same); 78,232 placed with taps on the late-disable mend before its flag was registered (top-39); 59,845 synthesized on the RTL before the delivery mends, 55,599 counted by sign-off without buffers and ties, 81,105 cells routed (miss); 59,942 synthesized, 55,674 counted, 85,809 routed on the RTL before (miss) | top-40 routed (sign-off); top-38, top-35s; top-31 routed (sign-off), top-28 routed (sign-off) |
 | Setup WNS at SS, tile (every mode) | 0 after routing | +17.9 ps | tile route-8, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +2.5 ps (sign-off); the flow's report gives +17.1 ps at SS and +2.5 ps at FF | tile route-8 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: +47.0 ps, TNS 0, after three repair rounds with a 100 ps margin and scan flop sizing (+53.3 ps in shift) (top-40, tile route-8's views) (met); the late-disable mend before its flag was registered: -94.8 ps, 1,342 endpoints, from the clock root's `group_open` into an output control (top-39, one repair round) (miss), +54.0 ps and TNS 0 on the same placement after three repair rounds with a 100 ps margin and scan flop sizing (scratch session, not a flow run); RTL before the late-disable mend: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-40; top-39, top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 on the flow's extraction with the hold ECO left out: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -223.5 ps in shift (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, the flow's reports; top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
-| Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 on the flow's extraction, no hold repair after routing: -69.3 ps at SS and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS in shift (1,432 endpoints) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, the flow's reports; top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
-| Routing, top | no violation | present RTL: 96,074 left by the router after two passes (top-40) (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed; top-31 and top-28 routed, sign-off |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 routed with the hold ECO left out, sign-off: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -24.0 ps at TT, -223.5 ps in shift (a tile's `req_route` into `push_by_row[54]`), and shift output setup -44.8 ps (a tile's `tx_valid` to a port); the flow's routed reports read the same (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, sign-off and the flow's reports; top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
+| Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 routed, no hold repair after routing, sign-off: -69.3 ps at SS, -65.4 ps at TT and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS and -167.8 ps at FF in shift (1,432 and 1,778 endpoints, the tiles' chain inputs, the `tool:` row) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, sign-off and the flow's reports; top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
+| Routing, top | no violation | present RTL: 96,074 left by the router after two passes, 1,720 shorts in sign-off's GDS trace, VDD to VSS among them; sign-off's router check and DRC not read (top-40) (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed, sign-off; top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-8, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,462 flops in tile route-8, 4,448 in route-7), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-8 and route-7, top-28 and top-31 routed |
