@@ -229,19 +229,24 @@ project's own checks take the final databases by default.
   (8-flit packets, one output per input) runs below full rate. A VC with one
   buffered flit, or an output VC with one credit, asks every other cycle.
   Throughput on `test=uniform` is about 0.73 against 0.8.
-- The top still misses its cell ceiling (59,845 synthesized against
-  24,000, 55,599 counted by sign-off against 36,000) and its timing
-  (-130.8 ps placed, -277.8 ps routed in sign-off on top-31, with the
-  tiles' chain inputs apart). The allocator's region (133.5 x 94 um at a
-  density of 0.5) holds nearly all of the detailed router's markers: two
-  passes left 76,771 violations in top-31, and sign-off's trace finds
-  1,816 shorts, supply shorts among them, so the routed top's timing, slew
-  and drop figures rest on a layout that is not clean. The region has no
+- The top still misses its cell ceiling (71,844 synthesized against
+  24,000, 65,941 counted by sign-off against 36,000 in top-40) and its
+  routed timing (-303.0 ps setup and -73.2 ps hold in sign-off on top-40,
+  which met its placed target at +47.0 ps; the tree's skew between the
+  allocator's rows and its array registers and unrepaired routed wires
+  make the difference). The allocator's region (133.5 x 94 um at a
+  density of 0.5) holds the detailed router's markers: two passes left
+  96,074 violations in top-40 (76,771 in top-31), and sign-off's trace
+  finds 1,720 shorts, supply shorts among them, so the routed top's
+  timing, slew and drop figures rest on a layout that is not clean. No
+  hold, slew or capacitance repair runs after routing while the ECO
+  stage's full new route breaks setup. The region has no
   inner floorplan yet, a taller spine made it worse twice (top-9, top-28s),
   and the placer's results for this allocator move a lot from run to run
   (top-22 overflowed by 506,834 against top-23's 3,631 at placement for a
-  change that moved only where the arrivals are rotated). The worst
-  routed register path is the broadcast bus: each bus stage register
+  change that moved only where the arrivals are rotated). In top-31 the worst
+  routed register path was the broadcast bus (in top-40 `bus[457]` into
+  `g_tile[4]` reads -268.2 ps at SS, second to the allocator's -303.0 ps): each bus stage register
   drives its bit into all eight tiles in one cycle (`bus[375]` into
   `g_tile[4]`, 0.81 ns from the register's clock pin to the tile's pin).
 - The tiles' chain inputs (`scan_in[0]` to `[31]`) need at least 284 ps
