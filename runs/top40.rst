@@ -185,3 +185,9 @@ slack fails rather than stays open only through the new output setup
 item. The ``tool:`` row was tried again: sign-off 1.6d still counts the
 tiles' chain inputs' shift budget from the group gate's edge, and they
 miss hold as before.
+
+The groups routing, clocks, sdc, constrained, exceptions and levels had
+not ended at 22:09 (sign-off's router check about 30 minutes into one
+window of the allocator region, the func and shift timing audits about 55
+minutes in). The run was stopped there, unfinished: it has no verdict
+line and no ``report.json``, and those six groups have not judged top-40.
