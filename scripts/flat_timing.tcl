@@ -145,9 +145,17 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 report_clock_latency >> $report
 
-# the internal scan enable's change, under its multicycle
+# the internal scan enable's change, under its multicycle: the worst paths
+# from the shift flag, then every one of them by level and endpoint kind;
+# each tile copy must have flag paths into its scan flops and clock gates
 if {$mode eq "shift"} {
-  report_checks -path_delay min_max -from [get_pins {u_clock_root.shifting$_DFF_P_/CLK}] -digits 1 >> $report
+  set flag [get_pins -quiet {u_clock_root.shifting$_DFF_P_/CLK}]
+  if {$flag eq ""} {
+    fail "shift flag register u_clock_root.shifting not found"
+  }
+  report_checks -path_delay min_max -from $flag -digits 1 >> $report
+  source [file join [file dirname [info script]] scan_enable_paths.tcl]
+  scan_enable_paths "flat: $mode $corner" $flag [lmap tile $tiles {get_full_name $tile}] {flop_SE gate_test_enable} fail
 }
 check_setup -verbose >> $report
 puts "flat: $mode $corner done"

@@ -249,3 +249,9 @@ top-signoff: $(TOP_STAMPS)/final.done
 top-allocator-layout: $(TOP_STAMPS)/place.done
 	$(call top_run,$(TOP_HOOK_DIR)/allocator_layout.tcl,3_9_allocator_layout,PLACED_DB=$(TOP_RESULTS)/3_place.odb \
 		REGION_FILE=$(TOP_RESULTS)/allocator_region.txt LAYOUT_REPORT=$(TOP_WORK)/allocator_layout.rpt)
+
+# the internal scan enable's change on the routed top, shift mode, SS and FF
+.PHONY: top-scan-enable
+top-scan-enable: $(TOP_STAMPS)/final.done
+	$(foreach corner,ss ff,$(call top_late_run,$(TOP_HOOK_DIR)/report_scan_enable.tcl,6_4_scan_enable_$(corner),\
+		SCAN_ENABLE_REPORT=$(TOP_WORK)/routed_scan_enable_$(corner).rpt TIMING_CORNER=$(corner)) &&) true
