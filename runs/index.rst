@@ -682,3 +682,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - 96,074 router violations
      - 70,203 placed; 71,428 routed (90,364 cells and taps)
      - top40.rst
+   * - top-40r
+     - top
+     - top-40 built again from commit 64e753c in the project's build (tile route-8 again at 8 threads, the top at 12 threads): the same figures at every step through the final stage; then ``make top-scan-enable`` and ``make check-flat-timing``
+     - -303.0 routed (the flow's extraction, func); flat -315.4 (capture and func SS); shift flag paths at least +2,403.0
+     - -476,745 routed
+     - -69.3 at SS and -73.2 at FF routed (func), -248.2 in shift; flat -148.3 in shift at SS; shift flag paths at least +21.1 at FF on the top, +8.8 flat (none failing)
+     - 1 (M4)
+     - 96,074 router violations
+     - 71,428 routed (90,364 cells and taps)
+     - top40_scan_enable_fall.rst

@@ -63,6 +63,15 @@ SS (worst 0.628 ns, no repair after routing); LVS traces 1,720 shorts
 from the router's violations. The `tool:` row on the shift budget of the
 tiles' chain inputs still stands: sign-off 1.6d counts them as before
 (-248.2 ps at SS, `scan_in[14]` to tile 3's `scan_in[2]`).
+Top-40 and tile route-8 were built again from the committed files, with the
+same figures at every step (the top at 12 threads). On that build the
+shift flag's paths, which carry the internal scan enable's fall at group
+3's last shift edge, meet setup and hold at SS and FF on the routed top
+(hold at least +21.1 ps at FF) and flat across both levels (at least
++8.8 ps at FF, +338.6 ps into tiles 3 and 7), so none of the shift hold
+misses lies on them; flat timing of top-40 fails as a whole (setup
+-315.4 ps, hold -148.3 ps, clk skew 448.7 ps) (run record The shift flag's
+fall on routed top-40 and across the hierarchy).
 The routed top figures of top-31 and top-33 that follow come from the RTL
 before the delivery mends (commit cb9a8c5) on tile route-7's views. On
 that RTL the top is routed with GDS
@@ -118,8 +127,8 @@ Die).
 | Setup WNS at SS, tile (every mode) | 0 after routing | +17.9 ps | tile route-8, sign-off |
 | Hold WNS, tile (every mode) | 0 at SS and FF | +2.5 ps (sign-off); the flow's report gives +17.1 ps at SS and +2.5 ps at FF | tile route-8 |
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: +47.0 ps, TNS 0, after three repair rounds with a 100 ps margin and scan flop sizing (+53.3 ps in shift) (top-40, tile route-8's views) (met); the late-disable mend before its flag was registered: -94.8 ps, 1,342 endpoints, from the clock root's `group_open` into an output control (top-39, one repair round) (miss), +54.0 ps and TNS 0 on the same placement after three repair rounds with a 100 ps margin and scan flop sizing (scratch session, not a flow run); RTL before the late-disable mend: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-40; top-39, top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
-| Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 routed with the hold ECO left out, sign-off: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -24.0 ps at TT, -223.5 ps in shift (a tile's `req_route` into `push_by_row[54]`), and shift output setup -44.8 ps (a tile's `tx_valid` to a port); the flow's routed reports read the same (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT; flat across both levels -486.0 ps at SS in func (3,189 endpoints) (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, sign-off and the flow's reports; top-31 routed, sign-off, the flow's reports and `make check-flat-timing`; top-28 routed, sign-off; top-33 ECO stage |
-| Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 routed, no hold repair after routing, sign-off: -69.3 ps at SS, -65.4 ps at TT and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS and -167.8 ps at FF in shift (1,432 and 1,778 endpoints, the tiles' chain inputs, the `tool:` row) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row); flat across both levels -96.4 ps at SS and -93.8 ps at FF in func (1,282 endpoints at FF, tile outputs into the bus stages), -43.9 ps and -43.5 ps in shift (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, sign-off and the flow's reports; top-31 routed, sign-off and `make check-flat-timing`; top-28 routed; top-33 ECO stage |
+| Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 routed with the hold ECO left out, sign-off: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -24.0 ps at TT, -223.5 ps in shift (a tile's `req_route` into `push_by_row[54]`), and shift output setup -44.8 ps (a tile's `tx_valid` to a port); the flow's routed reports read the same; flat across both levels with tile route-8 -315.4 ps at SS in func and capture (3,669 func endpoints, a bus register into tile 4's `tx_data[5]`), -216.9 ps in shift (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, sign-off, the flow's reports and `make check-flat-timing` (rebuilt, run record The shift flag's fall on routed top-40 and across the hierarchy); top-31 routed, sign-off and the flow's reports; top-28 routed, sign-off; top-33 ECO stage |
+| Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 routed, no hold repair after routing, sign-off: -69.3 ps at SS, -65.4 ps at TT and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS and -167.8 ps at FF in shift (1,432 and 1,778 endpoints, the tiles' chain inputs, the `tool:` row); flat across both levels with tile route-8 -69.3 ps at SS and -73.2 ps at FF in func (587 endpoints at FF), -148.3 ps at SS and -101.8 ps at FF in shift (1,432 and 1,778 endpoints) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row) (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, sign-off, the flow's reports and `make check-flat-timing`; top-31 routed, sign-off; top-28 routed; top-33 ECO stage |
 | Routing, top | no violation | present RTL: 96,074 left by the router after two passes, 1,720 shorts in sign-off's GDS trace, VDD to VSS among them; sign-off's router check and DRC not read (top-40) (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed, sign-off; top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-8, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
@@ -133,7 +142,8 @@ Die).
 | Top static drop (sign-off) | the top's 2.0% share | 1.34% VDD, 1.23% VSS at the power virus (131.3 mW), fed at the bumps on the M9 straps; 11.6% when fed only at the die's edge pins | top-23 routed, sign-off `ir` |
 | Tile port register skew | 47 ps | 32.9 ps at SS | tile route-8, sign-off |
 | Spine global route | no overflow | 1 after the tree on the present RTL (M4; top-40); 0 after the tree on the RTL before the late-disable mend (top-38); 0 after the tree (top-31); 2,000 at placement (top-29); 64 after the tree (M2 4, M4 17, M6 43) and 5,518 at placement (top-28, top-27's placement); 83,253 after the tree with the tile's layer adjustments (top-23) | top-40 global route; top-38 global route; top-31, top-29, top-28, top-23 routed |
-| Skew across the hierarchy | at most 100 ps | top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-7 with top-31 and with top-28 routed |
+| Skew across the hierarchy | at most 100 ps | top-40 with tile route-8: clk 448.7 ps at SS (register clock latency 457.8 to 906.6 ps), 269.4 ps at FF, shift_clk0 382.6 ps, shift_clk1 to 3 202.9 to 215.0 ps at SS (miss); top-31: clk 406.5 ps at SS (register clock latency 427.0 to 833.5 ps), shift_clk0 302.8 ps, shift_clk1 to 3 183 to 189 ps (miss); top-28: clk 498.5 ps at SS (register clock latency 408.7 to 907.2 ps), shift_clk0 375.7 ps, shift_clk1 to 3 192 to 197 ps (miss) | `make check-flat-timing`, tile route-8 with top-40 routed; tile route-7 with top-31 and with top-28 routed |
+| Internal scan enable's change, shift flag paths (the fall at group 3's last shift edge) | setup and hold met at SS, hold at FF (multicycle 4 / 3 from `clk`) | met: routed top with the tiles' views, 8,372 endpoints, setup at least +2,403.0 ps, hold +49.3 ps at SS and +21.1 ps at FF (tile 0's `scan_en`), none failing; flat across both levels, hold into tiles 3 and 7 at least +575.6 / +526.2 ps at SS and +371.1 / +338.6 ps at FF (SE pins; their clock gates' test enables +731.1 / +683.2 and +460.4 / +427.7 ps), closest tiles 0 and 4 (+8.8 and +18.9 ps at FF), none failing | `make top-scan-enable` and `make check-flat-timing`, top-40 with tile route-8 routed (rebuilt) |
 | Setup after the top's clock tree, SS | (step before routing) | present RTL: -145.7 ps, TNS -13,707 ps at the tree stage's end (both corners, 3,232 chain and 6,590 hold buffers, hold -12.5 ps left), -205.4 ps on global-route parasitics with the flow SDC, from `test_mode`, which sign-off's modes hold constant (top-40); scratch trees without hold repair, registers and gate enables apart: -203.5 and -214.5 ps on top-38's placement, -182.4 and -238.4 ps with the wide gate split, -85.1 and -164.5 ps with the split and the enable registers moved on top-39's placement repaired to +54.0 ps, and the whole stage with hold repair there -164.5 ps, TNS -8,543 ps, hold +6.0 ps with 5,213 hold buffers (top-38s2, top-38s3, top-39s, run record Top placement and tree: scan flop sizes, repair rounds and wide clock gates); RTL before the late-disable mend: -214.5 ps at the tree stage's end (no setup repair after the tree, 6,458 hold buffers), -305.6 ps and hold -49.8 ps at global route with no overflow (top-38); -278.8 ps after setup repair, 4,427 hold buffers, -354.6 ps on global-route parasitics (top-28); -235.3 ps (top-27, root gate cloned); -118.8 ps after setup repair with the arrivals registered in row order (top-29, hold repair stopped unfinished); -108.7 ps and hold +6.0 ps at both corners with hold chains on the shift inputs (4,029 chain and 202 repair buffers, 81,113 cells), -166.7 ps and no overflow at global route (top-31) | top-40 clock tree and global route stages; scratch trees; top-38, top-28, top-27, top-29 and top-31 clock tree and global route stages |
 
 Figures come from the runs recorded in `runs/` (table in `runs/index.rst`).
@@ -178,6 +188,7 @@ project's sign-off and is not part of this repository.
 | `make tile-views` | the tile's clock tree, routing, hold ECO, fill, GDS, and its LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make top` | top synthesis, floorplan, placement, global route, drop estimate, floorplan check |
 | `make top-allocator-layout` | where the placed allocator's rows, output controls and array lie, and the wire demand in its region |
+| `make top-scan-enable` | every path from the shift flag on the routed top at SS and FF, by level and endpoint kind |
 | `make top-cts` | the top's clock tree with setup and hold repair (settings of `flow/top/route.mk`) |
 | `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
 | `make handoff` | the hand-off views of both levels (the top's from a layout that is not clean) |
@@ -204,7 +215,10 @@ router's result on unchanged unless `TOP_HOLD_ECO=1`, which runs port
 buffers, slew and hold repair on the extracted wires and then routes every
 net again; that route takes as long as the first (the kernel stopped its
 first run on top-32 at 37.4 GB, so nothing large should run beside it on a
-47 GB machine), and on top-32 and top-33 it broke setup by about 2 ns. The
+47 GB machine), and on top-32 and top-33 it broke setup by about 2 ns. Build the tile and the top with one `THREADS` value: the thread count is
+part of every stage's stamp, and the top's ECO stage depends on the tile's
+min-arcs stamp, so `make top-final` at another count builds the tile again
+from synthesis. The
 project's own checks take the final databases by default.
 
 ## Documents
