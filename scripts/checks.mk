@@ -68,3 +68,24 @@ prove-scan-enable-case:
 	  echo "scan_enable_arm_short: the proof did not reject a gate that opens early"; \
 	  exit 1; \
 	fi
+
+# Metal spacing on M1 to M3 by the edge-length classes of the kit's design
+# rule manual, over every window of each final GDS (scripts/metal_spacing.py)
+TILE_GDS_FINAL ?= $(abspath $(BUILD))/tile/results/asap7/altay_tile/base/6_final.gds
+TOP_GDS_FINAL ?= $(abspath $(BUILD))/top/results/asap7/altay_rtr/base/6_final.gds
+
+.PHONY: check-metal-spacing check-metal-spacing-tile check-metal-spacing-top check-metal-spacing-case
+
+check-metal-spacing: check-metal-spacing-tile check-metal-spacing-top
+
+check-metal-spacing-tile:
+	$(PYTHON) scripts/metal_spacing.py --gds $(TILE_GDS_FINAL) --top-cell altay_tile \
+		--threads $(CHECK_THREADS) --out $(CHECK_WORK)/metal_spacing_tile
+
+check-metal-spacing-top:
+	$(PYTHON) scripts/metal_spacing.py --gds $(TOP_GDS_FINAL) --top-cell altay_rtr --block altay_tile \
+		--threads $(CHECK_THREADS) --out $(CHECK_WORK)/metal_spacing_top
+
+# must fail on the bad layout and pass on the good one
+check-metal-spacing-case:
+	bash tests/cases/metal_spacing/run.sh $(CHECK_WORK)/case_metal_spacing

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the tile through placement, early
+# Landing checks: function at both levels, the metal spacing check on its
+# bad and good layouts, the tile through placement, early
 # sign-off at both levels, the top's placement, and the floorplan and scan
 # targets.
 set -uo pipefail
@@ -40,6 +41,7 @@ verdict() {
 
 step tile_function verdict "$out/tile_function" run signoff/altay_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/so_tile_function"
 step top_function verdict "$out/top_function" run signoff/altay_rtr.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/so_top_function"
+step metal_spacing_case bash tests/cases/metal_spacing/run.sh "$out/metal_spacing_case"
 step tile_place make tile-place tile-abstract THREADS="$threads"
 step tile_check_placed make tile-check-placed THREADS="$threads"
 step tile_early verdict "$out/tile_early" run signoff/altay_tile.toml --early build/tile/results/asap7/altay_tile/base/3_place.odb

@@ -21,7 +21,7 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff/altay_tile/report.json $(BUILD)/signoff/alta
 
 .PHONY: checks check-utilization check-slvt check-idle-power check-shift-ir check-functional-ir check-flat-timing
 checks: check-utilization check-slvt check-idle-power check-shift-ir check-functional-ir check-flat-timing \
-	prove-scan-enable
+	prove-scan-enable check-metal-spacing
 
 TILE_ROUTED_CELLS ?= $(BUILD)/tile/routed_cells.rpt
 

@@ -7,6 +7,12 @@ synth = "build/top/results/asap7/altay_rtr/base/1_2_yosys.v"
 odb = "build/top/results/asap7/altay_rtr/base/6_final.odb"
 gds = "build/top/results/asap7/altay_rtr/base/6_final.gds"
 
+# M1 to M3 spacing by the design rule manual's edge-length classes over the
+# whole die, which the kit's deck does not measure at short edges and checks
+# in sampled windows only
+[decks]
+own = ["scripts/metal_spacing.drc"]
+
 [[macro]]
 name = "altay_tile"
 lef = "build/tile/abstract/altay_tile.lef"

@@ -77,3 +77,8 @@ input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# M1 to M3 spacing by the design rule manual's edge-length classes over the
+# whole layout, which the kit's deck does not measure at short edges
+[decks]
+own = ["scripts/metal_spacing.drc"]
