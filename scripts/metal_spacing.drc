@@ -42,7 +42,9 @@ if $top_cell && $top_cell != ""
 else
   source($input)
 end
-report("Metal spacing M1-M3 by edge length", $report)
+# a relative report path is taken from the working directory (report() alone
+# takes it from the layout's directory)
+report("Metal spacing M1-M3 by edge length", File.expand_path($report))
 
 deep
 threads(($threads || "4").to_i)

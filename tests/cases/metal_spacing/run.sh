@@ -15,6 +15,7 @@ project=$(cd "$here/../../.." && pwd)
 out=$1
 rm -rf "$out"
 mkdir -p "$out"
+# the deck is given relative paths below, as a make rule may give them
 python3 "$here/make_cases.py" "$out" || { echo "metal_spacing case: the layouts were not written"; exit 2; }
 
 python3 "$project/scripts/metal_spacing.py" --gds "$out/bad.gds" --out "$out/bad" --threads 2 > "$out/bad.log" 2>&1
@@ -40,6 +41,12 @@ fi
 # as sign-off runs it (no variables): the classes that stock blocks keep only
 klayout -b -r "$project/scripts/metal_spacing.drc" -rd input="$out/bad.gds" -rd report="$out/kept.lyrdb" \
   > "$out/kept.log" 2>&1 || { echo "metal_spacing case: the deck failed as sign-off runs it"; status=1; }
+# klayout can end with exit 0 when the report could not be written
+if [ ! -s "$out/kept.lyrdb" ] || grep -q ERROR "$out/kept.log"; then
+  echo "metal_spacing case: as sign-off runs it the deck wrote no report $out/kept.lyrdb; see $out/kept.log"
+  cat "$out/kept.log"
+  status=1
+fi
 # the classes with markers (a corner gives two markers, so names only)
 kept=$(sed -n '/<items>/,$p' "$out/kept.lyrdb" 2>/dev/null | grep -o "<category>'[^<]*'</category>" | sed "s/<[/]*category>//g; s/'//g" | sort -u)
 expected_kept=$(grep -v -e '^M1.S.2 ' -e '^M3.S.2 ' "$here/expected_bad.txt" | awk '{ print $1 }' | sort -u)
