@@ -692,3 +692,13 @@ The throughput study (throughput.rst) ran the testbench only.
      - 96,074 router violations
      - 71,428 routed (90,364 cells and taps)
      - top40_scan_enable_fall.rst
+   * - top-40r2
+     - top
+     - top-40 built again from commit ef96f81 in the project's build (tile route-8 and the top at 12 threads): the same figures at every step through the final stage; then the metal spacing check on M1 to M3 and sign-off's drc (default windows and seed 2)
+     - -303.0 routed (the flow's extraction, func)
+     - -476,745 routed
+     - -69.3 at SS and -73.2 at FF routed (func)
+     - 1 (M4)
+     - 96,074 router violations; metal spacing 13,707 places in the kept classes (13,368 in the allocator region), 128,154 in the five that stock blocks break; kit's deck 19 kept rules broken, 11,284 markers (seed 2: 11,353)
+     - 71,428 routed (90,364 cells and taps)
+     - top40_metal_spacing.rst
