@@ -72,6 +72,19 @@ shift flag's paths, which carry the internal scan enable's fall at group
 misses lies on them; flat timing of top-40 fails as a whole (setup
 -315.4 ps, hold -148.3 ps, clk skew 448.7 ps) (run record The shift flag's
 fall on routed top-40 and across the hierarchy).
+On that build the top's GDS breaks the kit's M1 to M3 spacing rules by
+edge length (design rule manual, Table 3.12.1) at 13,707 places that stock
+blocks keep, 13,368 of them in the allocator region and nearly all at the
+detailed router's unrepaired violations (M1.S.floor 252, M2.S.floor 2,074,
+M2.S.4 4,706, M2.S.6 1, M3.S.floor 4,397, M3.S.4 2,258, M3.S.5 16,
+M3.S.6 3; `make check-metal-spacing`); the tile has none. The flow's deck,
+which sign-off runs, leaves most of these gaps out (below), so the project
+adds its own deck, `scripts/metal_spacing.drc`, which sign-off's drc runs
+on the whole die at both levels (`[decks] own`): the tile passes, the top
+fails on the classes above, and the kit's deck breaks 19 rules that stock
+blocks keep on the top, 11,284 markers in 257 of its 1,281 windows
+(11,353 with `--seed 2`), M4.S.2 4,044 the largest (run record Metal
+spacing by edge length on routed top-40 and tile route-8).
 The routed top figures of top-31 and top-33 that follow come from the RTL
 before the delivery mends (commit cb9a8c5) on tile route-7's views. On
 that RTL the top is routed with GDS
@@ -129,7 +142,7 @@ Die).
 | Placed setup WNS at SS, top (func) | no worse than -47 ps | present RTL: +47.0 ps, TNS 0, after three repair rounds with a 100 ps margin and scan flop sizing (+53.3 ps in shift) (top-40, tile route-8's views) (met); the late-disable mend before its flag was registered: -94.8 ps, 1,342 endpoints, from the clock root's `group_open` into an output control (top-39, one repair round) (miss), +54.0 ps and TNS 0 on the same placement after three repair rounds with a 100 ps margin and scan flop sizing (scratch session, not a flow run); RTL before the late-disable mend: -70.8 ps, 1,127 endpoints, the VC allocation loop, after setup repair at placement (top-38, tile route-8's views) (miss); -1,697.4 ps, 7,670 endpoints, a row's state register through long wires, with 5,422 of the allocator's buffers outside its region (top-36) (miss); -234.7 ps, 6,507 endpoints (a tile's `bus_in` on the provisional view; allocator -207.8 ps, VC allocation loop -104.9 ps) (miss); RTL before the delivery mends: -130.8 ps, 1,517 endpoints, in the allocator (miss), with the top's chains ending beside their ports; -178.1 ps (`bus[1181]` to `scan_out[34]`) before that change; -207.8 ps in top-27 | top-40; top-39, top-38, top-36, top-35s, top-30, top-29, top-27, ideal clocks |
 | Setup WNS at SS, top routed (every mode) | 0 after routing | present RTL, top-40 routed with the hold ECO left out, sign-off: -303.0 ps in func and capture (4,722 endpoints, row 0's state into `conditional_q[285]`), -24.0 ps at TT, -223.5 ps in shift (a tile's `req_route` into `push_by_row[54]`), and shift output setup -44.8 ps (a tile's `tx_valid` to a port); the flow's routed reports read the same; flat across both levels with tile route-8 -315.4 ps at SS in func and capture (3,669 func endpoints, a bus register into tile 4's `tx_data[5]`), -216.9 ps in shift (miss); top-31 sign-off: -277.8 ps in func and capture (3,417 endpoints, `bus[375]` into `g_tile[4].u_tile/bus_in[375]`) with a withdrawn budget on the tiles' chain inputs, which read -487.0 ps with the locked one (`--only slack` on the present constraints); -178.8 ps in shift; -56.9 ps at TT (miss); top-28: -523.8 ps (miss); top-33 on the flow's extraction, not signed off: -266.9 ps before its ECO, -2,310.8 ps after the ECO's new route (miss) | top-40 routed, sign-off, the flow's reports and `make check-flat-timing` (rebuilt, run record The shift flag's fall on routed top-40 and across the hierarchy); top-31 routed, sign-off and the flow's reports; top-28 routed, sign-off; top-33 ECO stage |
 | Hold WNS, top routed | 0 at SS and FF | present RTL, top-40 routed, no hold repair after routing, sign-off: -69.3 ps at SS, -65.4 ps at TT and -73.2 ps at FF in func (458 endpoints at FF), -248.2 ps at SS and -167.8 ps at FF in shift (1,432 and 1,778 endpoints, the tiles' chain inputs, the `tool:` row); flat across both levels with tile route-8 -69.3 ps at SS and -73.2 ps at FF in func (587 endpoints at FF), -148.3 ps at SS and -101.8 ps at FF in shift (1,432 and 1,778 endpoints) (miss); top-31 sign-off: -43.9 ps at SS and -43.5 ps at FF in func (182 endpoints at FF, bus stages' scan inputs); -154.3 ps at SS and -112.9 ps at FF in shift (position straps, reset, tile link inputs; the first two fixed in the SDC since, the third a tool row) (miss); top-28: -49.8 ps in func, -302.5 ps in shift (miss); top-33 on the flow's extraction with the tiles' shortest arcs: -95.4 ps before its ECO, -15.6 ps (9 endpoints) after (miss) | top-40 routed, sign-off, the flow's reports and `make check-flat-timing`; top-31 routed, sign-off; top-28 routed; top-33 ECO stage |
-| Routing, top | no violation | present RTL: 96,074 left by the router after two passes, 1,720 shorts in sign-off's GDS trace, VDD to VSS among them; sign-off's router check and DRC not read (top-40) (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed, sign-off; top-31 and top-28 routed, sign-off |
+| Routing, top | no violation | present RTL: 96,074 left by the router after two passes, 1,720 shorts in sign-off's GDS trace, VDD to VSS among them; metal spacing on M1 to M3 13,707 places in the classes that stock blocks keep (13,368 in the allocator region), and sign-off's drc (own deck and the kit's) fails: the kit's deck breaks 19 kept rules, 11,284 markers in 257 windows (top-40, rebuilt); sign-off's router check not read (miss); top-31: 76,771 left by the router after two passes, 19,243 shorts and 36 rule items in sign-off's router check, 1,816 shorts in the GDS trace, 20 DRC rules that stock blocks keep (miss); top-28: 118,319, 88,523, 2,034 (miss) | top-40 routed, sign-off, `make check-metal-spacing`; top-31 and top-28 routed, sign-off |
 | Tile utilization | 52% routed (50 to 54%) | 52.5% | tile route-8, `make check-utilization` |
 | Channels between tiles | at most 12 um | 10.368 um | floorplan check, top-23 |
 | Scan shift through every chain, groups once in four cycles and in order | every chain | passes: tile (4 chains, 4,462 flops in tile route-8, 4,448 in route-7), top with its tiles (35 chains, 42,922 flops in top-28, 42,966 in top-31) | `make check-scan-shift`, tile route-8 and route-7, top-28 and top-31 routed |
@@ -193,7 +206,8 @@ project's sign-off and is not part of this repository.
 | `make signoff` | every level from a clean checkout, `signoff run` at each level, then the project's own checks |
 | `make handoff` | the hand-off views of both levels (the top's from a layout that is not clean) |
 | `make check-scan-shift`, `make check-four-state` | scan shift simulation through every chain, four-state reset check |
-| `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing, the scan enable proof |
+| `make checks` | SLVT share, idle power, shift IR, scaled functional IR, flat timing, the scan enable proof, metal spacing |
+| `make check-metal-spacing` | M1 to M3 spacing by edge length (S.1 to S.6 and a floor below 18 nm) on the whole final GDS of the tile and the top, every class judged; `make check-metal-spacing-case` must fail on a layout with one gap of each kind and pass on a clean one |
 | `make prove-scan-enable` | k-induction proof (SymbiYosys) that every clock gate stays shut for 4 cycles after each change of the internal scan enable, on which its multicycle rests, in about 3 s; `make prove-scan-enable-case` must reject a sequencer that opens a gate one cycle early |
 | `make bench` | the testbench's eleven runs in Verilator |
 | `make model` | the Murphi models (about 23 minutes) |
@@ -201,8 +215,9 @@ project's sign-off and is not part of this repository.
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the tile through placement with a check of legality, supplies
 and constraints, `signoff run --early` on the placed tile and on the top's
-synthesized netlist, the top through placement, and the floorplan and scan
-chain checks. It ends with a line `ci: N passed, N failed`.
+synthesized netlist, the metal spacing check's case (a bad and a good
+layout), the top through placement, and the floorplan and scan chain
+checks. It ends with a line `ci: N passed, N failed`.
 
 The top's stages after the clock tree are `make top-grt`,
 `top-detail-route`, `top-eco` and `top-final`, and
@@ -234,6 +249,24 @@ project's own checks take the final databases by default.
   written by `make tile-signoff SIGNOFF_ARGS=--record`
 
 ## Known weaknesses
+
+- The flow's KLayout deck, which sign-off's drc runs, does not measure
+  most M1 to M3 gaps at short edges: its S.1 drops every marker that
+  touches an edge of 36 nm or less, its S.2 keeps only markers with no
+  edge over 36 nm, its S.3 and S.4-5 drop markers that touch edges of
+  other lengths, and its S.6 drops corner pairs near a long edge; on a
+  large die sign-off also checks only a fifth of the windows. The
+  project's own deck (`scripts/metal_spacing.drc`) measures every class on
+  the whole die, and sign-off runs it for the classes that stock blocks
+  keep. Five classes (M1.S.2, M1.S.4, M1.S.5, M1.S.6, M3.S.2) are broken by
+  every block that the flow builds from the kit's cells, its gcd example
+  included (138 places): V1 landings beside cell pins and the grid's V2/V3
+  pad ends. `make check-metal-spacing` judges them and fails at both
+  levels, 11,035 places in the tile and 128,154 in the top (top-40); no
+  fix for them was tried. The top's 13,707 places in the other classes
+  come from the detailed router's unrepaired violations in the allocator
+  region (run record Metal spacing by edge length on routed top-40 and
+  tile route-8).
 
 - The allocator's switch loop spans two cycles, because the single-cycle
   loop missed placed timing by 1.8 ns (run top-12). After each tail the next
